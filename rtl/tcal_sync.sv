@@ -1,0 +1,24 @@
+// ------------------------------------------------------------------------------
+// tcal_sync.sv           Two-flop reset synchronizer with test bypass
+// ------------------------------------------------------------------------------
+
+module tcal_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  // Both edges are resynchronized, so no register sees a reset change that is
+  // asynchronous to its clock. These two flops stay off the scan chains.
+  logic stage1_n;
+  logic stage2_n;
+
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+
+endmodule

@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------------------
+# tcal_slice.limits.toml     Column-group slice limits from the specification
+# ------------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 50000          # ceiling: twice the planned 25,000 cells of one slice
+
+# ------------------------------------------------------------------------------
+# Corners: SS 0.63 V 100 C for setup, FF for hold
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# ------------------------------------------------------------------------------
+# Static IR drop: 0.5% of the 2% per rail falls inside the slice
+# ------------------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 0.5
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 5.0 }
+
+# ------------------------------------------------------------------------------
+# Layers: M1 to M6 for signals and supplies
+# ------------------------------------------------------------------------------
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ------------------------------------------------------------------------------
+# Clocks by mode
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk_cal"]
+modes          = ["func"]
+period_ns      = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = ["clk_cal"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Throughput of the workload run, increments per cycle
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_return_ipc"
+min    = 2.0
+
+[[goal]]
+figure = "bench_ambient_ipc"
+min    = 1.0
