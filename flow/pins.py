@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# pins.py                Port places on the spine-facing edge
+# ------------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+
+# ------------------------------------------------------------------------------
+# Track grids of the pin layers (offset, pitch) across the edge
+# ------------------------------------------------------------------------------
+
+TRACKS = {
+    "M4": (0.012, 0.048),
+    "M5": (0.012, 0.048),
+    "M6": (0.016, 0.064),
+    "M7": (0.016, 0.064),
+}
+
+WIDTHS = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
+
+
+def read_ports(path, design):
+    text = open(path).read()
+    module = re.search(rf"module\s+{design}\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    if not module:
+        sys.exit(f"pins.py: no module {design} in {path}")
+    ports = []
+    for match in re.finditer(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
+                             module.group(2), re.M):
+        direction, high, low, names = match.groups()
+        for name in names.split(","):
+            name = name.strip()
+            if high is None:
+                ports.append(name)
+            else:
+                step = -1 if int(high) >= int(low) else 1
+                for bit in range(int(low), int(high) - step, -step):
+                    ports.append(f"{name}[{bit}]")
+    return ports
+
+
+def on_track(value, layer):
+    offset, pitch = TRACKS[layer]
+    return round(offset + round((value - offset) / pitch) * pitch, 4)
+
+
+def under_strap(y, layer, grid):
+    strap = grid.get(layer)
+    if strap is None:
+        return False
+    clearance = strap["spacing"] + WIDTHS[layer] / 2
+    low = strap["offset"] - strap["width"] / 2 - clearance
+    high = strap["offset"] + 1.5 * strap["width"] + strap["spacing"] + clearance
+    phase = (y - low) % strap["pitch"]
+    return phase < high - low
+
+
+def group_of(port, prefixes):
+    for prefix in prefixes:
+        if port.startswith(prefix):
+            return prefix
+    return None
+
+
+def bit_order(port):
+    match = re.match(r"(.*?)(?:\[(\d+)\])?$", port)
+    return (match.group(1), int(match.group(2) or 0))
+
+
+# ------------------------------------------------------------------------------
+# Places: groups stacked outwards from the clock pin
+# ------------------------------------------------------------------------------
+
+def place(settings, plan, ports):
+    pins = settings["pins"]
+    x_low, y_low, x_high, y_high = plan["die"]
+    middle = (y_low + y_high) / 2
+    layers = pins["layers"]
+    pitch = pins["pitch"]
+
+    groups = {}
+    for port in ports:
+        if port == pins["clock"]:
+            continue
+        prefix = group_of(port, pins["south"] + pins["north"])
+        if prefix is None:
+            sys.exit(f"pins.py: port {port} is in no group")
+        groups.setdefault(prefix, []).append(port)
+    for members in groups.values():
+        members.sort(key=bit_order)
+
+    # Supply straps on a pin layer run to the edge (the offset is the first
+    # strap's centre), so a pin that would fall on one goes to the other layer.
+    grid = plan.get("grid", {})
+    clock_y = middle
+    while under_strap(clock_y, pins["clock_layer"], grid):
+        clock_y += TRACKS[pins["clock_layer"]][1]
+    places = [(pins["clock"], pins["clock_layer"], clock_y)]
+
+    # South of the clock the groups are stacked downwards, north of it upwards.
+    for side, direction in (("south", -1), ("north", 1)):
+        y = middle + direction * pins["gap"]
+        for prefix in pins[side]:
+            members = groups.get(prefix, [])
+            if direction < 0:
+                members = list(reversed(members))
+            for index, port in enumerate(members):
+                layer = layers[index % len(layers)]
+                if under_strap(on_track(y, layer), layer, grid):
+                    layer = layers[(index + 1) % len(layers)]
+                places.append((port, layer, y))
+                y += direction * pitch
+            y += direction * (pins["gap"] - pitch)
+        if not y_low < y < y_high:
+            sys.exit(f"pins.py: the {side} groups run off the edge at {y:.2f} um")
+
+    x = x_high if pins["edge"] == "east" else x_low
+    return [(port, layer, x, on_track(y, layer)) for port, layer, y in places]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    settings = tomllib.load(open(args.settings, "rb"))
+    plan = json.load(open(args.plan))
+    ports = read_ports(args.netlist, settings["design"])
+    places = place(settings, plan, ports)
+
+    seen = {}
+    for port, layer, x, y in places:
+        key = (layer, y)
+        if key in seen:
+            sys.exit(f"pins.py: {port} and {seen[key]} share {layer} at y {y}")
+        seen[key] = port
+
+    with open(args.tcl, "w") as out:
+        for port, layer, x, y in places:
+            width = WIDTHS[layer]
+            length = 10 * width
+            inward = -1 if settings["pins"]["edge"] == "east" else 1
+            x += inward * length / 2
+            out.write(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:.4f} {y:.4f}}} "
+                      f"-pin_size {{{length:.3f} {width:.3f}}}\n")
+    print(f"pins: {len(places)} ports on the {settings['pins']['edge']} edge")
+
+
+if __name__ == "__main__":
+    main()

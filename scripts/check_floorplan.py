@@ -1,0 +1,377 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_floorplan.py     Placed layout against floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+import tomllib
+
+ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+           "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+TURNED = {"R90", "R270", "MX90", "MY90"}
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+BUFFERS = ("BUF", "INV", "HB")
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                rect = re.search(r"RECT ([-\d. ]+);", pin.group(2))
+                use = re.search(r"USE (\w+)", pin.group(2))
+                if rect:
+                    pins[pin.group(1)] = ([float(v) for v in rect.group(1).split()],
+                                          use.group(1) if use else "SIGNAL")
+            masters[match.group(1)] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
+            }
+    return masters
+
+
+# ------------------------------------------------------------------------------
+# DEF
+# ------------------------------------------------------------------------------
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.S | re.M):
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": ORIENTS[place.group(4)] if place else None,
+        }
+
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.S | re.M):
+        body = match.group(3)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", body)
+        use = re.search(r"\+ USE (\w+)", body)
+        shapes = []
+        for layer, x1, y1, x2, y2 in layers:
+            if place:
+                px, py = float(place.group(1)), float(place.group(2))
+                shapes.append((layer, (px + float(x1)) / units, (py + float(y1)) / units,
+                               (px + float(x2)) / units, (py + float(y2)) / units))
+        pins[match.group(1)] = {"net": match.group(2), "shapes": shapes,
+                                "use": use.group(1) if use else "SIGNAL",
+                                "placed": place is not None}
+
+    blockages = []
+    for match in re.finditer(r"^\s*- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                             section(text, "BLOCKAGES"), re.M):
+        box = [float(v) / units for v in match.groups()[1:]]
+        blockages.append({"soft": "SOFT" in match.group(1), "box": box})
+
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
+        terms = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+        layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", match.group(2)))
+        nets[match.group(1)] = {"terms": terms, "layers": layers}
+
+    special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section(text, "SPECIALNETS")))
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages,
+            "nets": nets, "special_layers": special_layers}
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+def outline(component, master):
+    width, height = master["width"], master["height"]
+    if component["orient"] in TURNED:
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def transform(rect, orient, width, height):
+    x1, y1, x2, y2 = rect
+    if orient in ("MY", "R180"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("MX", "R180"):
+        y1, y2 = height - y2, height - y1
+    return [x1, y1, x2, y2]
+
+
+def pin_side(master, orient):
+    signal = [rect for rect, use in master["pins"].values() if use == "SIGNAL"]
+    west = sum(1 for rect in signal if rect[0] < 0.01)
+    east = sum(1 for rect in signal if rect[2] > master["width"] - 0.01)
+    side = "west" if west >= east else "east"
+    if orient in ("MY", "R180"):
+        side = "east" if side == "west" else "west"
+    return side
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def judge(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:<22} {detail}")
+        if ok:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+def check(settings, layout, masters, report):
+    die = layout["die"]
+    components = layout["components"]
+    core_area = (die[2] - die[0]) * (die[3] - die[1])
+    macros = settings["macros"]
+
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
+    report.judge("masters", not unknown, f"{len(unknown)} without LEF {unknown[:3]}")
+
+    placed = {name: c for name, c in components.items() if c["master"] in masters}
+    unplaced = [name for name, c in placed.items() if c["x"] is None]
+    report.judge("placed", not unplaced, f"{len(unplaced)} unplaced cells")
+    placed = {name: c for name, c in placed.items() if c["x"] is not None}
+
+    # Utilization: cells, taps and macros over the core.
+    macro_area = 0.0
+    cell_area = 0.0
+    for component in placed.values():
+        master = masters[component["master"]]
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        elif not component["master"].startswith(("FILLER", "DECAP")):
+            cell_area += area
+    utilization = (macro_area + cell_area) / core_area
+    target = settings["outline"]["utilization"]
+    tolerance = settings["outline"]["tolerance"]
+    report.judge("utilization", abs(utilization - target) <= tolerance,
+                 f"{100 * utilization:.1f}% (cells {cell_area:.0f}, macros {macro_area:.0f}, "
+                 f"core {core_area:.0f} um2; target {100 * target:.0f} +- {100 * tolerance:.0f}%)")
+
+    # Macros by query, their orientation, edges and pin sides.
+    blocks = {name: c for name, c in placed.items() if masters[c["master"]]["class"] == "BLOCK"}
+    wanted = {column.get(side) for column in settings["column"] for side in ("north", "south")}
+    wanted.discard(None)
+    roles = {}
+    pattern = re.compile(macros["bank_pattern"])
+    for name, component in blocks.items():
+        if component["master"] == macros["table_master"]:
+            roles.setdefault("table", []).append(name)
+        elif component["master"] == macros["bank_master"] and pattern.search(name):
+            roles.setdefault(f"bank{int(pattern.search(name).group(1))}", []).append(name)
+    report.judge("macro roles", set(roles) == wanted and all(len(v) == 1 for v in roles.values())
+                 and len(blocks) == len(wanted),
+                 f"{len(blocks)} macros, roles {sorted(roles)}")
+
+    turned = [name for name, c in blocks.items() if c["orient"] in TURNED]
+    report.judge("macro orientation", not turned, f"{len(turned)} turned by 90 degrees {turned[:2]}")
+
+    loose = []
+    for name, component in blocks.items():
+        box = outline(component, masters[component["master"]])
+        if abs(box[1] - die[1]) > 1e-3 and abs(box[3] - die[3]) > 1e-3:
+            loose.append(name)
+    report.judge("macro edges", not loose, f"{len(loose)} macros off the north and south edges")
+
+    # A macro's pins face its logic: the cells on its signal nets lie on that side.
+    facing = []
+    by_instance = {}
+    for net_name, net in layout["nets"].items():
+        for instance, pin in net["terms"]:
+            by_instance.setdefault(instance, []).append(net_name)
+    for name, component in blocks.items():
+        master = masters[component["master"]]
+        side = pin_side(master, component["orient"])
+        box = outline(component, master)
+        xs = []
+        for net_name in by_instance.get(name, []):
+            for instance, pin in layout["nets"][net_name]["terms"]:
+                other = placed.get(instance)
+                if other and instance != name and masters[other["master"]]["class"] != "BLOCK":
+                    xs.append(other["x"])
+        if not xs:
+            facing.append(f"{name}: no logic on its pins")
+            continue
+        centre = sum(xs) / len(xs)
+        logic_side = "east" if centre > (box[0] + box[2]) / 2 else "west"
+        if side != macros["pin_edge"] or side != logic_side:
+            facing.append(f"{name}: pins {side}, logic {logic_side}")
+    report.judge("macro pin edges", not facing, f"{len(facing)} macros not facing their logic {facing[:2]}")
+
+    # Halos and the hold band.
+    halo = macros["halo"]
+    keep_outs = []
+    for name, component in blocks.items():
+        box = outline(component, masters[component["master"]])
+        keep_outs.append((name, [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]))
+    cells = {name: c for name, c in placed.items() if masters[c["master"]]["class"] != "BLOCK"}
+    intruders = []
+    for name, component in cells.items():
+        box = outline(component, masters[component["master"]])
+        for macro, keep_out in keep_outs:
+            if overlap(box, keep_out):
+                intruders.append(f"{name} in {macro}")
+    report.judge("halos", not intruders, f"{len(intruders)} cells inside a halo {intruders[:2]}")
+
+    band = settings["hold_band"]
+    table = blocks.get(roles.get(band["macro"], [None])[0])
+    if table is None:
+        report.judge("hold band", False, "no width table")
+    else:
+        master = masters[table["master"]]
+        box = outline(table, master)
+        spans = [transform(rect, table["orient"], master["width"], master["height"])
+                 for pin, (rect, use) in master["pins"].items() if pin.startswith(band["pins"])]
+        low = box[1] + min(rect[1] for rect in spans)
+        high = box[1] + max(rect[3] for rect in spans)
+        if pin_side(master, table["orient"]) == "east":
+            band_box = [box[2], low, box[2] + band["depth"], high]
+        else:
+            band_box = [box[0] - band["depth"], low, box[0], high]
+        inside = [name for name, component in cells.items()
+                  if not component["master"].startswith(PHYSICAL) and not name.startswith("hold")
+                  and overlap(outline(component, masters[component["master"]]), band_box)]
+        report.judge("hold band", not inside,
+                     f"{len(inside)} logic cells in {[round(v, 2) for v in band_box]} {inside[:2]}")
+
+    # Pins: one edge, allowed layers.
+    pins = settings["pins"]
+    edge_x = die[2] if pins["edge"] == "east" else die[0]
+    misplaced = []
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            misplaced.append(f"{name} unplaced")
+            continue
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            if layer not in pins["layers"] or not (abs(x1 - edge_x) < 1e-3 or abs(x2 - edge_x) < 1e-3):
+                misplaced.append(f"{name} {layer} at x {x1:.3f}")
+    report.judge("pins", not misplaced,
+                 f"{len(misplaced)} signal pins off the {pins['edge']} edge or layers {pins['layers']} "
+                 f"{misplaced[:2]}")
+
+    # Layers: nothing above the top layer.
+    top = int(settings["outline"]["layers"][1][1:])
+    used = set(layout["special_layers"])
+    for pin in layout["pins"].values():
+        used.update(shape[0] for shape in pin["shapes"])
+    for net in layout["nets"].values():
+        used.update(net["layers"])
+    above = sorted(layer for layer in used if int(layer[1:]) > top)
+    report.judge("layers", not above, f"layers used {sorted(used)}, above M{top}: {above}")
+
+    check_scan(settings, layout, placed, masters, report)
+
+
+def check_scan(settings, layout, placed, masters, report):
+    scan = settings["scan"]
+    nets = layout["nets"]
+    exclude = [re.compile(pattern.replace("*", ".*")) for pattern in scan["exclude"]]
+
+    plain = [name for name, c in placed.items() if c["master"].startswith(("DFF", "SDF") )
+             and not c["master"].startswith("SDF") and not any(p.fullmatch(name) for p in exclude)]
+    report.judge("scan flops", not plain, f"{len(plain)} flops without scan {plain[:2]}")
+
+    # Loads of each net, and the net that each cell output drives.
+    loads = {}
+    outputs = {}
+    for net_name, net in nets.items():
+        for instance, pin in net["terms"]:
+            loads.setdefault(net_name, []).append((instance, pin))
+            if pin in ("QN", "Q", "Y"):
+                outputs[(instance, pin)] = net_name
+    pin_net = {name: pin["net"] for name, pin in layout["pins"].items()}
+
+    flops = {name for name, c in placed.items() if c["master"].startswith("SDF")}
+    on_chain = set()
+    lengths = []
+    broken = []
+    for chain in range(scan["chains"]):
+        net = pin_net.get(f"{scan['input']}[{chain}]")
+        end = f"{scan['output']}[{chain}]"
+        length = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            terms = loads.get(net, [])
+            if any(instance == "PIN" and pin == end for instance, pin in terms):
+                break
+            following = [instance for instance, pin in terms if pin == "SI" and instance in flops]
+            buffers = [instance for instance, pin in terms if pin == "A"
+                       and instance in placed and placed[instance]["master"].startswith(BUFFERS)]
+            if len(following) == 1:
+                on_chain.add(following[0])
+                length += 1
+                net = outputs.get((following[0], "QN"))
+            elif not following and len(buffers) >= 1:
+                net = next((outputs.get((b, "Y")) for b in buffers
+                            if outputs.get((b, "Y")) in nets), None)
+            else:
+                broken.append(f"chain {chain} splits or stops at {net}")
+                net = None
+        if net is None or not any(i == "PIN" and p == end for i, p in loads.get(net, [])):
+            broken.append(f"chain {chain} does not reach {end}")
+        lengths.append(length)
+    report.judge("scan chains", not broken and len(lengths) == scan["chains"],
+                 f"{len(lengths)} chains {lengths} {broken[:2]}")
+
+    missing = flops - on_chain
+    report.judge("flops on chains", not missing, f"{len(on_chain)} of {len(flops)} {sorted(missing)[:2]}")
+    spread = max(lengths) - min(lengths) if lengths else 0
+    report.judge("chain balance", spread <= 1, f"longest minus shortest {spread}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = tomllib.load(open(args.settings, "rb"))
+    masters = read_lef(args.lef)
+    layout = read_def(args.def_file)
+    report = Report()
+    check(settings, layout, masters, report)
+    print(f"{report.passes} passed, {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
