@@ -1,0 +1,205 @@
+# ------------------------------------------------------------------------------
+# Makefile               Build, check and sign off Digby-TCAL
+# ------------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := ci
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+BUILD        := build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+TOOL_THREADS  := 4
+SYNTH_THREADS := 8
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+COMMON_RTL := rtl/tcal_pkg.sv rtl/tcal_clock_gate.sv rtl/tcal_sram_256x64.sv rtl/tcal_sram_64x256.sv
+SLICE_RTL  := $(COMMON_RTL) $(sort $(wildcard rtl/slice_*.sv)) rtl/tcal_slice.sv
+TOP_RTL    := $(SLICE_RTL) rtl/tcal_sync.sv $(sort $(wildcard rtl/top_*.sv)) rtl/tcal_top.sv
+
+SLICE_UNITS := $(basename $(notdir $(sort $(wildcard rtl/slice_*.sv))))
+TOP_UNITS   := $(basename $(notdir $(sort $(wildcard rtl/top_*.sv))))
+
+SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+SLICE_BENCH := tb/tcal_slice_tb.sv
+TOP_BENCH   := tb/tcal_top_tb.sv
+
+# ------------------------------------------------------------------------------
+# RTL and bench
+# ------------------------------------------------------------------------------
+
+LINT_FLAGS := --lint-only -Wall
+
+.PHONY: lint lint-slice lint-top sim-slice sim-top
+
+lint: lint-slice lint-top
+
+lint-slice:
+	verilator $(LINT_FLAGS) --top-module tcal_slice $(SLICE_RTL) $(SRAM_MODELS) $(CELL_MODELS)
+
+lint-top:
+	verilator $(LINT_FLAGS) --top-module tcal_top $(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS)
+
+SEED ?= 1
+TEST ?= workload
+
+sim-slice:
+	$(call simulate,tcal_slice_tb,$(SLICE_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(SLICE_BENCH),+test=$(TEST),$(SEED),$(BUILD)/sim/tcal_slice_$(TEST)_$(SEED).log)
+
+sim-top:
+	$(call simulate,tcal_top_tb,$(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(TOP_BENCH),+test=$(TEST),$(SEED),$(BUILD)/sim/tcal_top_$(TEST)_$(SEED).log)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Slow corner. LVT is the default flavour and RVT may fill in. SLVT is held
+# back until timing needs it, because the specification allows it on at most
+# 35% of the cells of a level.
+SYNTH_VT   := LVT RVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(filter-out %FAKE.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
+
+SRAM_LIBS        := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+SYNTH_MACRO_LIBS := $(SRAM_LIBS)
+
+# Flops without a scan twin are kept out of the mapping, so that every flop
+# becomes a DFFHQNx1-3 that the layout swaps for its SDFHx1-3. Synthesis
+# infers no clock gates, and the RTL's own are kept.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* \
+                  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+SLICE_SYNTH   := $(BUILD)/synth/tcal_slice
+TOP_SYNTH     := $(BUILD)/synth/tcal_top
+SLICE_NETLIST := $(SLICE_SYNTH)/tcal_slice.v
+TOP_NETLIST   := $(TOP_SYNTH)/tcal_top.v
+
+# The top's synthesis reads the slice's timing views once the layout has
+# written them, and otherwise takes the slice as a box.
+SLICE_VIEWS := $(BUILD)/slice
+BLOCK_LIBS  := $(wildcard $(SLICE_VIEWS)/tcal_slice_SS.lib)
+
+.PHONY: synth synth-slice synth-top eqcheck-slice
+
+synth: synth-slice synth-top
+
+synth-slice: $(SLICE_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_RTL) constraints/tcal_slice_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,tcal_slice,$(SLICE_SYNTH),constraints/tcal_slice_func.sdc,$(SLICE_RTL),$(SLICE_UNITS),)
+	$(call count_cells,$@,tcal_slice,$(SLICE_SYNTH)/counts.txt)
+
+$(TOP_NETLIST): SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
+$(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk $(BLOCK_LIBS)
+	$(call synthesize,tcal_top,$(TOP_SYNTH),constraints/tcal_top_func.sdc,$(TOP_RTL),$(TOP_UNITS),tcal_slice)
+	$(call count_cells,$@,tcal_top,$(TOP_SYNTH)/counts.txt)
+
+# Equivalence of the synthesized slice with its RTL, scan held off.
+EQ_LIBS   := $(SYNTH_LIBS) $(SRAM_LIBS)
+EQ_BUDGET := 1800
+
+eqcheck-slice: $(SLICE_NETLIST)
+	$(call check_equivalence,tcal_slice,$(BUILD)/eqcheck/tcal_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_RTL),clk_cal,)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The layout flow's own make files take the netlists, the constraints and the
+# thread count set here.
+THREADS   := $(TOOL_THREADS)
+SLICE_SDC := constraints/tcal_slice_func.sdc
+TOP_SDC   := constraints/tcal_top_func.sdc
+
+-include $(wildcard flow/*.mk)
+
+# CI places the slice through scan stitching after global placement, and then
+# holds the placement to the floorplan and scan targets.
+SLICE_PLACED     := build/slice/5_stitch
+SLICE_PLACED_DEF := $(SLICE_PLACED).def
+
+KIT_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CHECK_LIBS := $(SYNTH_LIBS) $(filter-out %FAKE.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))) $(SRAM_LIBS)
+
+.PHONY: ci-place ci-layout-check check-placed
+
+# A placement fails on a constraint that matches nothing, an unconstrained
+# endpoint, a macro out of place or a supply pin on no supply net.
+ci-place:
+	$(MAKE) slice-stitch
+	test -s $(SLICE_PLACED_DEF)
+	$(MAKE) check-placed
+
+check-placed:
+	mkdir -p $(BUILD)/ci/placed
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
+	DEF_FILE=$(SLICE_PLACED_DEF) SDC_FILE=$(SLICE_SDC) REPORT_DIR=$(BUILD)/ci/placed \
+	  $(PNR_RUN) .ci/check_placed.tcl > $(BUILD)/ci/placed/check.log 2>&1 \
+	  || { grep "FAULT\|faults" $(BUILD)/ci/placed/check.log; exit 1; }
+	grep "unconstrained\|macros:\|supply pins\|faults" $(BUILD)/ci/placed/check.log
+
+ci-layout-check:
+	$(MAKE) slice-check
+
+# Equivalence of the placed and stitched slice with its RTL. The scan outputs
+# are taken off both sides and scan_en is held at 0.
+SLICE_PLACED_NETLIST := $(BUILD)/eqcheck/placed/tcal_slice.v
+
+.PHONY: eqcheck-placed
+
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF) .ci/placed_netlist.tcl
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(KIT_LEFS)" DEF_FILE=$(SLICE_PLACED_DEF) \
+	NETLIST_FILE=$@ REMOVED_PORTS="scan_out" \
+	  $(PNR_RUN) .ci/placed_netlist.tcl > $(dir $@)/netlist.log 2>&1 \
+	  || { tail -n 20 $(dir $@)/netlist.log; exit 1; }
+
+eqcheck-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
+	$(call check_equivalence,tcal_slice,$(BUILD)/eqcheck/tcal_slice_placed,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_RTL),clk_cal,scan_out,)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-slice signoff-top signoff-quick early-slice early-top ci
+
+signoff-slice:
+	signoff run signoff/tcal_slice.toml
+
+signoff-top:
+	signoff run signoff/tcal_top.toml
+
+signoff-quick:
+	signoff run signoff/tcal_slice.toml --only lock,design,bench
+	signoff run signoff/tcal_top.toml --only lock,design,bench
+
+early-slice: $(SLICE_PLACED_DEF)
+	signoff run signoff/tcal_slice.toml --early $(SLICE_PLACED_DEF)
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/tcal_top.toml --early $(TOP_NETLIST)
+
+ci:
+	bash .ci/run
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------

@@ -1,0 +1,38 @@
+{
+  "top": "tcal_slice",
+  "files": [
+    "rtl/tcal_pkg.sv",
+    "rtl/tcal_clock_gate.sv",
+    "rtl/tcal_sram_256x64.sv",
+    "rtl/tcal_sram_64x256.sv",
+    "rtl/slice_hit_in.sv",
+    "rtl/slice_window.sv",
+    "rtl/slice_steer.sv",
+    "rtl/slice_bank.sv",
+    "rtl/slice_reciprocal.sv",
+    "rtl/slice_sweep.sv",
+    "rtl/slice_cdu.sv",
+    "rtl/slice_ctrl.sv",
+    "rtl/tcal_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_cal", "period_ns": 0.8888, "target_ns": 0.8888}
+  ],
+  "reset": {"port": "rst_cal_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tcal_slice_tb",
+    "files": ["tb/tcal_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tcal_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/tcal_slice_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

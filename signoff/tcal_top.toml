@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------------------
+# tcal_top.toml          Calibrator top sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/tcal_top.limits.toml"
+design  = "designs/tcal_top.json"
+
+# ------------------------------------------------------------------------------
+# Build results
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/tcal_top/tcal_top.v"
+def   = "build/top/final.def"
+gds   = "build/top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tcal_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tcal_top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# The hardened slice and the SRAMs inside it
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "tcal_slice"
+lef  = "build/slice/tcal_slice.lef"
+gds  = "build/slice/final.gds"
+lib  = { slow = "build/slice/tcal_slice_SS.lib", typical = "build/slice/tcal_slice_TT.lib", fast = "build/slice/tcal_slice_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# ------------------------------------------------------------------------------
+# Reset ports
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cal_n", "rst_rd_n"]
+modes  = ["func"]
+reason = "each reset port passes two flops of its own tcal_sync on its domain's clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_cal_n", "rst_rd_n"]
+modes  = ["shift"]
+reason = "test_mode takes the synchronizers out of the reset path, and the reset is held while the chains shift"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
