@@ -41,16 +41,24 @@ TOP_BENCH   := tb/tcal_top_tb.sv
 # RTL and bench
 # ------------------------------------------------------------------------------
 
-LINT_FLAGS := --lint-only -Wall
+# The kit's cell models are read for the clock gate alone, so their warnings
+# are waived. Their specify blocks warn before any waiver file applies, and
+# the RTL has none.
+LINT_WAIVER := $(BUILD)/lint/kit_cells.vlt
+LINT_FLAGS  := --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN $(LINT_WAIVER)
 
 .PHONY: lint lint-slice lint-top sim-slice sim-top
 
 lint: lint-slice lint-top
 
-lint-slice:
+$(LINT_WAIVER):
+	mkdir -p $(dir $@)
+	printf '`verilator_config\nlint_off -file "$(CELL_MODELS)"\n' > $@
+
+lint-slice: $(LINT_WAIVER)
 	verilator $(LINT_FLAGS) --top-module tcal_slice $(SLICE_RTL) $(SRAM_MODELS) $(CELL_MODELS)
 
-lint-top:
+lint-top: $(LINT_WAIVER)
 	verilator $(LINT_FLAGS) --top-module tcal_top $(TOP_RTL) $(SRAM_MODELS) $(CELL_MODELS)
 
 SEED ?= 1
