@@ -41,6 +41,8 @@ lint() {
 }
 
 lint slice_sweep rtl/tcal_clock_gate.sv rtl/slice_sweep.sv
+lint slice_cdu rtl/tcal_clock_gate.sv rtl/tcal_sram_64x256.sv tb/models/fakeram7_64x256.v \
+  rtl/slice_reciprocal.sv rtl/slice_cdu.sv
 
 # ------------------------------------------------------------------------------
 # Testbenches
@@ -70,6 +72,7 @@ bench() {
 }
 
 bench tb_slice_sweep
+bench tb_slice_cdu
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
