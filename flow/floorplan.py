@@ -167,7 +167,7 @@ def plan_slice(settings, masters, cells):
         "halo": macros["halo"],
         "hold_band": [round(v, 4) for v in band_box],
         "grid": settings["grid"],
-        "settings": {key: settings[key] for key in ("macros", "scan", "pins", "outline")},
+        "settings": {key: settings[key] for key in ("macros", "scan", "pins", "outline", "power")},
     }
 
 
@@ -198,6 +198,11 @@ def write_tcl(plan, path):
     lines.append(f"set scan_output   {scan['output']}")
     lines.append(f"set scan_exclude  {{{' '.join(scan['exclude'])}}}")
     lines.append(f"set scan_swap     {{{' '.join(f'{k} {v}' for k, v in scan['swap'].items())}}}")
+    power = plan["settings"]["power"]
+    lines.append(f"set power_macro_mw {{{' '.join(f'{k} {v}' for k, v in power['macro_mw'].items())}}}")
+    lines.append(f"set power_activity {power['activity']}")
+    lines.append(f"set power_supply   {power['supply']}")
+    lines.append(f"set power_limit    {power['limit_pct']}")
     lines.append("set macro_places {")
     for role, place in sorted(plan["macros"].items()):
         lines.append(f"  {role:<8} {{{place['master']} {place['x']:.4f} {place['y']:.4f} {place['orient']}}}")

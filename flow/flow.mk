@@ -78,3 +78,10 @@ slice-check: $(SLICE_BUILD)/5_stitch.odb
 slice-check-bad:
 	! $(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) \
 	  --def tests/cases/floorplan_bad/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Static drop estimate, outside CI.
+$(SLICE_BUILD)/reports/ir.rpt: flow/slice/ir.tcl $(SLICE_BUILD)/5_stitch.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/ir.log 2>&1
+
+.PHONY: slice-ir
+slice-ir: $(SLICE_BUILD)/reports/ir.rpt
