@@ -24,9 +24,17 @@ foreach lef $::env(MACRO_LEFS) {
 # Corners: SS for setup, FF for hold
 # ------------------------------------------------------------------------------
 
-define_corners slow fast
+# A timing view is written with its own corner alone (CORNERS), because with
+# both loaded the fast view takes the slow corner's clock-to-output.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
 
-foreach {corner tag} {slow SS fast FF} {
+set corner_tags {slow SS fast FF}
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
   foreach vt {RVT LVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
       read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
@@ -34,6 +42,12 @@ foreach {corner tag} {slow SS fast FF} {
   }
   foreach lib $::env(MACRO_LIBS) {
     read_liberty -corner $corner $lib
+  }
+  set block_libs BLOCK_LIBS_$tag
+  if {[info exists ::env($block_libs)]} {
+    foreach lib $::env($block_libs) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -46,8 +60,11 @@ proc load_stage {name} {
   timing_setup
 }
 
-proc timing_setup {} {
-  read_sdc $::env(SDC_FILE)
+proc timing_setup {{sdc {}}} {
+  if {$sdc eq {}} {
+    set sdc $::env(SDC_FILE)
+  }
+  read_sdc $sdc
   source $::platform/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -10,6 +10,8 @@ import re
 import sys
 import tomllib
 
+import pins
+
 
 # ------------------------------------------------------------------------------
 # Library and netlist reading
@@ -153,12 +155,20 @@ def plan_slice(settings, masters, cells):
     band_box = [table["x"] + table["width"], table["y"] + low,
                 table["x"] + table["width"] + band["depth"], table["y"] + high]
 
+    # The die leaves a thin margin round the core, because the grid's straps and
+    # vias reach a little past the outer rails.
+    margin = outline["core_margin"]
+    for place in places.values():
+        place["x"] = round(place["x"] + margin, 4)
+        place["y"] = round(place["y"] + margin, 4)
+    band_box = [band_box[0] + margin, band_box[1] + margin, band_box[2] + margin, band_box[3] + margin]
+
     core = width * height
     return {
         "level": settings["level"],
         "design": settings["design"],
-        "die": [0.0, 0.0, width, height],
-        "core": [0.0, 0.0, width, height],
+        "die": [0.0, 0.0, round(width + 2 * margin, 4), round(height + 2 * margin, 4)],
+        "core": [margin, margin, round(width + margin, 4), round(height + margin, 4)],
         "cell_area": round(cell_area, 2),
         "macro_area": round(macro_area, 2),
         "utilization": round((cell_area + macro_area) / core, 4),
@@ -172,6 +182,82 @@ def plan_slice(settings, masters, cells):
 
 
 # ------------------------------------------------------------------------------
+# Top: two columns of slices around the spine, the top's logic in the spine
+# ------------------------------------------------------------------------------
+
+def plan_top(settings, masters, cells, ports):
+    outline = settings["outline"]
+    slices = settings["slices"]
+    if slices["master"] not in masters:
+        sys.exit(f"floorplan.py: no LEF for {slices['master']}")
+    block = masters[slices["master"]]
+    if outline["channel"] > outline["channel_max"]:
+        sys.exit(f"floorplan.py: channel {outline['channel']} um over {outline['channel_max']}")
+
+    pattern = re.compile(slices["pattern"])
+    found = {}
+    cell_area = 0.0
+    for master, name in cells:
+        if master == slices["master"]:
+            index = pattern.search(name)
+            if not index:
+                sys.exit(f"floorplan.py: {name} does not match {slices['pattern']}")
+            found[int(index.group(1))] = name
+        elif master in masters:
+            cell_area += masters[master]["width"] * masters[master]["height"]
+        else:
+            sys.exit(f"floorplan.py: no LEF for {master} ({name})")
+    expected = list(range(2 * outline["rows"]))
+    if sorted(found) != expected:
+        sys.exit(f"floorplan.py: slices {sorted(found)}, expected {expected}")
+
+    # The spine takes the wider of its least width and the pin rows.
+    spans = pins.edge_span(settings, ports)
+    spine = max(outline["spine_min"], max(spans.values()) + 2 * settings["pins"]["gap"])
+    spine = snap_up(spine, outline["width_step"])
+
+    row = outline["row_height"]
+    margin = outline["core_margin"]
+    width = 2 * outline["edge_x"] + 2 * block["width"] + spine
+    height = 2 * outline["edge_y"] + outline["rows"] * block["height"] + (outline["rows"] - 1) * outline["channel"]
+    width = snap_up(width, outline["width_step"])
+    height = snap_up(height - 2 * margin, row) + 2 * margin
+
+    places = {}
+    for index, name in found.items():
+        row_index, east = divmod(index, 2)
+        x = outline["edge_x"] + (block["width"] + spine if east else 0.0)
+        y = outline["edge_y"] + row_index * (block["height"] + outline["channel"])
+        places[f"slice{index}"] = {
+            "instance": name,
+            "master": slices["master"],
+            "x": snap(x, outline["site_width"]),
+            "y": round(y, 4),
+            "width": block["width"],
+            "height": block["height"],
+            "orient": slices["east"] if east else slices["west"],
+        }
+
+    spine_box = [outline["edge_x"] + block["width"], margin,
+                 outline["edge_x"] + block["width"] + spine, height - margin]
+    return {
+        "level": settings["level"],
+        "design": settings["design"],
+        "die": [0.0, 0.0, round(width, 4), round(height, 4)],
+        "core": [margin, margin, round(width - margin, 4), round(height - margin, 4)],
+        "spine": [round(v, 4) for v in spine_box],
+        "pin_spans": spans,
+        "cell_area": round(cell_area, 2),
+        "spine_utilization": round(cell_area / (spine * height), 4),
+        "macros": places,
+        "halo": slices["halo"],
+        "hold_band": None,
+        "grid": settings["grid"],
+        "settings": {key: settings[key] for key in ("slices", "scan", "pins", "outline")},
+    }
+
+
+# ------------------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------------------
 
@@ -180,29 +266,42 @@ def write_tcl(plan, path):
         f"set die_area    {{{' '.join(f'{v:.4f}' for v in plan['die'])}}}",
         f"set core_area   {{{' '.join(f'{v:.4f}' for v in plan['core'])}}}",
         f"set macro_halo  {plan['halo']}",
-        f"set hold_band   {{{' '.join(f'{v:.4f}' for v in plan['hold_band'])}}}",
     ]
+    if plan["hold_band"]:
+        lines.append(f"set hold_band   {{{' '.join(f'{v:.4f}' for v in plan['hold_band'])}}}")
+    if plan.get("spine"):
+        lines.append(f"set spine       {{{' '.join(f'{v:.4f}' for v in plan['spine'])}}}")
     grid = plan["grid"]
     lines.append(f"set rail_width  {grid['rail_width']}")
     lines.append(f"set rail_pitch  {grid['rail_pitch']}")
-    for layer in ("M5", "M6"):
+    for layer in ("M5", "M6", "M7", "M8", "M9"):
+        if layer not in grid:
+            continue
         strap = grid[layer]
         lines.append(f"set strap_{layer}  {{{strap['width']} {strap['spacing']} {strap['pitch']} {strap['offset']}}}")
-    macros = plan["settings"]["macros"]
     scan = plan["settings"]["scan"]
-    lines.append(f"set table_master  {macros['table_master']}")
-    lines.append(f"set bank_pattern  {{{macros['bank_pattern']}}}")
+    if "macros" in plan["settings"]:
+        macros = plan["settings"]["macros"]
+        lines.append(f"set table_master  {macros['table_master']}")
+        lines.append(f"set bank_pattern  {{{macros['bank_pattern']}}}")
+    else:
+        slices = plan["settings"]["slices"]
+        lines.append(f"set slice_master  {slices['master']}")
+        lines.append(f"set slice_pattern {{{slices['pattern']}}}")
+        for key in ("cal_chains", "cal_clock", "rd_clock", "slice_chains"):
+            lines.append(f"set scan_{key:<12} {scan[key]}")
     lines.append(f"set scan_chains   {scan['chains']}")
     lines.append(f"set scan_enable   {scan['enable']}")
     lines.append(f"set scan_input    {scan['input']}")
     lines.append(f"set scan_output   {scan['output']}")
     lines.append(f"set scan_exclude  {{{' '.join(scan['exclude'])}}}")
     lines.append(f"set scan_swap     {{{' '.join(f'{k} {v}' for k, v in scan['swap'].items())}}}")
-    power = plan["settings"]["power"]
-    lines.append(f"set power_macro_mw {{{' '.join(f'{k} {v}' for k, v in power['macro_mw'].items())}}}")
-    lines.append(f"set power_activity {power['activity']}")
-    lines.append(f"set power_supply   {power['supply']}")
-    lines.append(f"set power_limit    {power['limit_pct']}")
+    power = plan["settings"].get("power")
+    if power:
+        lines.append(f"set power_macro_mw {{{' '.join(f'{k} {v}' for k, v in power['macro_mw'].items())}}}")
+        lines.append(f"set power_activity {power['activity']}")
+        lines.append(f"set power_supply   {power['supply']}")
+        lines.append(f"set power_limit    {power['limit_pct']}")
     lines.append("set macro_places {")
     for role, place in sorted(plan["macros"].items()):
         lines.append(f"  {role:<8} {{{place['master']} {place['x']:.4f} {place['y']:.4f} {place['orient']}}}")
@@ -222,6 +321,15 @@ def main():
     settings = tomllib.load(open(args.settings, "rb"))
     masters = read_lef_masters(args.lef)
     cells = read_instances(args.netlist)
+    if settings["level"] == "top":
+        plan = plan_top(settings, masters, cells, pins.read_ports(args.netlist, settings["design"]))
+        json.dump(plan, open(args.json, "w"), indent=2)
+        write_tcl(plan, args.tcl)
+        die = plan["die"]
+        print(f"floorplan: {die[2]:.3f} x {die[3]:.3f} um, spine {plan['spine'][2] - plan['spine'][0]:.3f} um "
+              f"(pin rows {plan['pin_spans']['south']:.1f} and {plan['pin_spans']['north']:.1f} um), "
+              f"cells {plan['cell_area']:.0f} um2, {100 * plan['spine_utilization']:.1f}% of the spine")
+        return
     plan = plan_slice(settings, masters, cells)
 
     json.dump(plan, open(args.json, "w"), indent=2)

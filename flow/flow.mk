@@ -11,8 +11,8 @@ PYTHON         ?= python3
 THREADS        ?= 8
 
 CELL_LEFS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS     := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-MACRO_LIBS     := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+SRAM_LEFS      := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIBS      ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ------------------------------------------------------------------------------
@@ -20,23 +20,24 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # ------------------------------------------------------------------------------
 
 SLICE_BUILD    := build/slice
-SLICE_NETLIST  ?= build/synth/tcal_slice.v
-SLICE_SDC      ?= constraints/tcal_slice.sdc
+SLICE_NETLIST  ?= build/synth/tcal_slice/tcal_slice.v
+SLICE_SDC      ?= constraints/tcal_slice_func.sdc
+SLICE_VIEWS    ?= build/views/tcal_slice
 SLICE_SETTINGS := flow/slice/floorplan.toml
 SLICE_DENSITY  ?= 0.60
 
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
             BUILD_DIR=$(abspath $(SLICE_BUILD)) DESIGN=tcal_slice \
             NETLIST=$(abspath $(SLICE_NETLIST)) SDC_FILE=$(abspath $(SLICE_SDC)) \
-            MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" \
+            MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)" \
             DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(SLICE_DENSITY)
 
 SLICE_COMMON := flow/common.tcl $(SLICE_SDC)
 
-$(SLICE_BUILD)/floorplan_plan.tcl: flow/floorplan.py $(SLICE_SETTINGS) $(SLICE_NETLIST)
+$(SLICE_BUILD)/floorplan_plan.tcl: flow/floorplan.py flow/pins.py $(SLICE_SETTINGS) $(SLICE_NETLIST)
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	$(PYTHON) flow/floorplan.py --settings $(SLICE_SETTINGS) --netlist $(SLICE_NETLIST) \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $@ --json $(SLICE_BUILD)/floorplan.json
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --tcl $@ --json $(SLICE_BUILD)/floorplan.json
 
 $(SLICE_BUILD)/pins.tcl: flow/pins.py $(SLICE_BUILD)/floorplan_plan.tcl
 	$(PYTHON) flow/pins.py --settings $(SLICE_SETTINGS) --netlist $(SLICE_NETLIST) \
@@ -49,39 +50,120 @@ $(SLICE_BUILD)/1_floorplan.odb: flow/slice/floorplan.tcl $(SLICE_COMMON) \
 $(SLICE_BUILD)/2_grid.odb: flow/slice/grid.tcl $(SLICE_COMMON) $(SLICE_BUILD)/1_floorplan.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/2_grid.log 2>&1
 
-$(SLICE_BUILD)/3_swap.odb: flow/slice/swap.tcl $(SLICE_COMMON) flow/scan.tcl $(SLICE_BUILD)/2_grid.odb
+$(SLICE_BUILD)/3_swap.odb: flow/slice/swap.tcl flow/scan.tcl $(SLICE_COMMON) $(SLICE_BUILD)/2_grid.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/3_swap.log 2>&1
 
 $(SLICE_BUILD)/4_place.odb: flow/slice/place.tcl $(SLICE_COMMON) $(SLICE_BUILD)/3_swap.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/4_place.log 2>&1
 
-$(SLICE_BUILD)/5_stitch.odb: flow/slice/stitch.tcl $(SLICE_COMMON) flow/scan.tcl $(SLICE_BUILD)/4_place.odb
+$(SLICE_BUILD)/5_stitch.odb: flow/slice/stitch.tcl flow/scan.tcl $(SLICE_COMMON) $(SLICE_BUILD)/4_place.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/5_stitch.log 2>&1
 
 $(SLICE_BUILD)/placed.png: flow/picture.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) DEF_FILE=$(abspath $(SLICE_BUILD)/5_stitch.def) IMAGE_FILE=$(abspath $@) \
-	  IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/picture.log 2>&1
+	  IMAGE_RESOLUTION=0.25 $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/picture.log 2>&1
 
-.PHONY: slice-floorplan slice-grid slice-swap slice-place slice-stitch slice-picture slice-check slice-check-bad
+# Abstract and timing views of the placed slice, estimates until it is routed.
+$(SLICE_BUILD)/tcal_slice.lef: flow/slice/abstract.tcl $(SLICE_BUILD)/5_stitch.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/abstract.log 2>&1
+
+$(SLICE_VIEWS)/tcal_slice_SS.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.odb
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=slow $(PNR_RUN) $< \
+	  > $(SLICE_BUILD)/logs/views_SS.log 2>&1
+
+$(SLICE_VIEWS)/tcal_slice_FF.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.odb
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=fast $(PNR_RUN) $< \
+	  > $(SLICE_BUILD)/logs/views_FF.log 2>&1
+
+# Static drop estimate, outside CI.
+$(SLICE_BUILD)/reports/ir.rpt: flow/slice/ir.tcl $(SLICE_BUILD)/5_stitch.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/ir.log 2>&1
+
+.PHONY: slice-floorplan slice-grid slice-swap slice-place slice-stitch slice-picture
+.PHONY: slice-abstract slice-views slice-ir slice-check slice-check-bad
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-grid:      $(SLICE_BUILD)/2_grid.odb
 slice-swap:      $(SLICE_BUILD)/3_swap.odb
 slice-place:     $(SLICE_BUILD)/4_place.odb
 slice-stitch:    $(SLICE_BUILD)/5_stitch.odb
 slice-picture:   $(SLICE_BUILD)/placed.png
+slice-abstract:  $(SLICE_BUILD)/tcal_slice.lef
+slice-views:     $(SLICE_VIEWS)/tcal_slice_SS.lib $(SLICE_VIEWS)/tcal_slice_FF.lib
+slice-ir:        $(SLICE_BUILD)/reports/ir.rpt
 
 slice-check: $(SLICE_BUILD)/5_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) \
-	  --def $(SLICE_BUILD)/5_stitch.def --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --def $(SLICE_BUILD)/5_stitch.def --lef $(CELL_LEFS) $(SRAM_LEFS)
 
 # The check must reject a layout that breaks every target.
 slice-check-bad:
 	! $(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) \
-	  --def tests/cases/floorplan_bad/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --def tests/cases/floorplan_bad/placed.def --lef $(CELL_LEFS) $(SRAM_LEFS)
 
-# Static drop estimate, outside CI.
-$(SLICE_BUILD)/reports/ir.rpt: flow/slice/ir.tcl $(SLICE_BUILD)/5_stitch.odb
-	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/ir.log 2>&1
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
 
-.PHONY: slice-ir
-slice-ir: $(SLICE_BUILD)/reports/ir.rpt
+TOP_BUILD    := build/top
+TOP_NETLIST  ?= build/synth/tcal_top/tcal_top.v
+TOP_SDC      ?= constraints/tcal_top_func.sdc
+TOP_SETTINGS := flow/top/floorplan.toml
+TOP_DENSITY  ?= 0.60
+SLICE_LEF    := $(SLICE_BUILD)/tcal_slice.lef
+
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+          BUILD_DIR=$(abspath $(TOP_BUILD)) DESIGN=tcal_top \
+          NETLIST=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) \
+          MACRO_LEFS="$(abspath $(SLICE_LEF))" MACRO_LIBS="" \
+          BLOCK_LIBS_SS="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_SS.lib)" \
+          BLOCK_LIBS_FF="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_FF.lib)" \
+          DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_DENSITY)
+
+TOP_COMMON := flow/common.tcl $(TOP_SDC) $(SLICE_LEF)
+
+$(TOP_BUILD)/floorplan_plan.tcl: flow/floorplan.py flow/pins.py $(TOP_SETTINGS) $(TOP_NETLIST) $(SLICE_LEF)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(PYTHON) flow/floorplan.py --settings $(TOP_SETTINGS) --netlist $(TOP_NETLIST) \
+	  --lef $(CELL_LEFS) $(SLICE_LEF) --tcl $@ --json $(TOP_BUILD)/floorplan.json
+
+$(TOP_BUILD)/pins.tcl: flow/pins.py $(TOP_BUILD)/floorplan_plan.tcl
+	$(PYTHON) flow/pins.py --settings $(TOP_SETTINGS) --netlist $(TOP_NETLIST) \
+	  --plan $(TOP_BUILD)/floorplan.json --tcl $@
+
+$(TOP_BUILD)/1_floorplan.odb: flow/top/floorplan.tcl $(TOP_COMMON) \
+                              $(TOP_BUILD)/floorplan_plan.tcl $(TOP_BUILD)/pins.tcl
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/1_floorplan.log 2>&1
+
+$(TOP_BUILD)/2_grid.odb: flow/top/grid.tcl $(TOP_COMMON) $(TOP_BUILD)/1_floorplan.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/2_grid.log 2>&1
+
+$(TOP_BUILD)/3_swap.odb: flow/top/swap.tcl flow/scan.tcl $(TOP_COMMON) $(TOP_BUILD)/2_grid.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/3_swap.log 2>&1
+
+$(TOP_BUILD)/4_place.odb: flow/top/place.tcl $(TOP_COMMON) $(TOP_BUILD)/3_swap.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/4_place.log 2>&1
+
+$(TOP_BUILD)/5_stitch.odb: flow/top/stitch.tcl flow/scan.tcl $(TOP_COMMON) $(TOP_BUILD)/4_place.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/5_stitch.log 2>&1
+
+$(TOP_BUILD)/6_groute.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_stitch.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/6_groute.log 2>&1
+
+$(TOP_BUILD)/placed.png: flow/picture.tcl $(TOP_BUILD)/5_stitch.odb
+	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/5_stitch.def) \
+	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.6 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
+
+.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-groute top-picture top-check
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-grid:      $(TOP_BUILD)/2_grid.odb
+top-swap:      $(TOP_BUILD)/3_swap.odb
+top-place:     $(TOP_BUILD)/4_place.odb
+top-stitch:    $(TOP_BUILD)/5_stitch.odb
+top-groute:    $(TOP_BUILD)/6_groute.odb
+top-picture:   $(TOP_BUILD)/placed.png
+
+top-check: $(TOP_BUILD)/5_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) \
+	  --def $(TOP_BUILD)/5_stitch.def --lef $(CELL_LEFS) $(SLICE_LEF)

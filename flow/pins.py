@@ -122,6 +122,97 @@ def place(settings, plan, ports):
     return [(port, layer, x, on_track(y, layer)) for port, layer, y in places]
 
 
+# ------------------------------------------------------------------------------
+# Places along the south and north edges, centred on the spine
+# ------------------------------------------------------------------------------
+
+def edge_groups(edge, ports):
+    taken = set()
+
+    def members(prefix):
+        chosen = sorted((p for p in ports if p.startswith(prefix) and p not in taken), key=bit_order)
+        taken.update(chosen)
+        return chosen
+
+    middle = members(edge["middle"]["prefix"])
+    beside = members(edge["beside"]["prefix"])
+    half = (len(beside) + 1) // 2
+    west = [(members(group["prefix"]), group["layers"]) for group in edge["west"]]
+    east = [(members(group["prefix"]), group["layers"]) for group in edge["east"]]
+    sequence = [group for group in reversed(west)]
+    sequence.append((beside[:half], edge["beside"]["layers"]))
+    sequence.append((middle, edge["middle"]["layers"]))
+    sequence.append((beside[half:], edge["beside"]["layers"]))
+    sequence.extend(east)
+    return sequence, len(west) + 1, taken
+
+
+def lay_out_edge(settings, edge, ports):
+    """Positions along the edge from 0, and the centre of the middle group."""
+    pins = settings["pins"]
+    sequence, middle_index, taken = edge_groups(edge, ports)
+    places = []
+    last = {}
+    cursor = 0.0
+    middle_span = None
+    for index, (members, layers) in enumerate(sequence):
+        if not members:
+            continue
+        step = max(pins["tracks"][layer] * TRACKS[layer][1] for layer in layers) / len(layers)
+        first = cursor
+        for number, port in enumerate(members):
+            layer = layers[number % len(layers)]
+            least = pins["tracks"][layer] * TRACKS[layer][1]
+            x = max(cursor, last.get(layer, -1e9) + least)
+            x = on_track(x, layer)
+            while layer in last and x < last[layer] + least - 1e-6:
+                x = round(x + TRACKS[layer][1], 4)
+            places.append((port, layer, x))
+            last[layer] = x
+            cursor = x + step
+        if index == middle_index:
+            middle_span = (first, cursor - step)
+        cursor += pins["gap"]
+    return places, middle_span, taken
+
+
+def edge_span(settings, ports):
+    spans = {}
+    for side in ("south", "north"):
+        places, middle, taken = lay_out_edge(settings, settings["pins"][side], ports)
+        spans[side] = places[-1][2] - places[0][2] if places else 0.0
+    return spans
+
+
+def place_edges(settings, plan, ports):
+    x_low, y_low, x_high, y_high = plan["die"]
+    spine_centre = (plan["spine"][0] + plan["spine"][2]) / 2
+    placed = []
+    taken_all = set()
+    for side in ("south", "north"):
+        places, middle, taken = lay_out_edge(settings, settings["pins"][side], ports)
+        taken_all |= taken
+        shift = spine_centre - (middle[0] + middle[1]) / 2
+        y = y_low if side == "south" else y_high
+        for port, layer, x in places:
+            placed.append((port, layer, on_track(x + shift, layer), y))
+    missing = [port for port in ports if port not in taken_all]
+    if missing:
+        sys.exit(f"pins.py: ports in no group {missing[:5]}")
+    return placed
+
+
+def write_edges(places, path):
+    with open(path, "w") as out:
+        for port, layer, x, y in places:
+            width = WIDTHS[layer]
+            length = 10 * width
+            inward = 1 if y < 1 else -1
+            out.write(f"place_pin -pin_name {{{port}}} -layer {layer} "
+                      f"-location {{{x:.4f} {y + inward * length / 2:.4f}}} "
+                      f"-pin_size {{{width:.3f} {length:.3f}}}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
@@ -133,6 +224,11 @@ def main():
     settings = tomllib.load(open(args.settings, "rb"))
     plan = json.load(open(args.plan))
     ports = read_ports(args.netlist, settings["design"])
+    if settings["level"] == "top":
+        places = place_edges(settings, plan, ports)
+        write_edges(places, args.tcl)
+        print(f"pins: {len(places)} ports on the south and north edges")
+        return
     places = place(settings, plan, ports)
 
     seen = {}

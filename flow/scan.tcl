@@ -58,85 +58,100 @@ proc scan_excluded {name patterns} {
 }
 
 # ------------------------------------------------------------------------------
-# Stitch
+# Chain order
 # ------------------------------------------------------------------------------
 
-# The flops are cut into as many bands as chains, with equal counts, from south
-# to north. Each chain runs west along the lower half of its band and back east
-# along the upper half, so it starts and ends near the pins on the east edge.
-# With the pins on the west edge the two halves swap.
-proc scan_stitch {chains input_port output_port {first_chain 0} {pin_edge east} {clock {}}} {
-  set block [ord::get_db_block]
+# Scan flops with their places, on one clock if a clock port is named. A flop
+# behind a clock gate counts on the gate's clock.
+proc scan_flops {{clock {}}} {
   set flops {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    if {$clock ne {}} {
-      set clock_net [[$inst findITerm CLK] getNet]
-      if {![scan_on_clock $clock_net $clock]} {
-        continue
-      }
+    if {$clock ne {} && ![scan_on_clock [[$inst findITerm CLK] getNet] $clock]} {
+      continue
     }
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
-  set count [llength $flops]
-  if {$count < $chains} {
-    error "scan_stitch: $count flops for $chains chains"
-  }
-
-  set flops [lsort -integer -index 2 $flops]
-  set lengths {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set band [lrange $flops $first $last]
-    set middle [expr {[llength $band] / 2}]
-    set outward [lrange $band 0 [expr {$middle - 1}]]
-    set inward [lrange $band $middle end]
-    if {$pin_edge eq "east"} {
-      set order [concat [lsort -integer -decreasing -index 1 $outward] [lsort -integer -index 1 $inward]]
-    } else {
-      set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $inward]]
-    }
-
-    set port_index [expr {$first_chain + $chain}]
-    set source [scan_port_net $block "${input_port}\[$port_index\]" input]
-    foreach entry $order {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $source
-      set source [scan_output_net $block $inst]
-    }
-    scan_drive_output $block "${output_port}\[$port_index\]" $source
-    lappend lengths [llength $order]
-  }
-  puts "scan_stitch: [llength $lengths] chains, lengths $lengths"
-  return $lengths
+  return $flops
 }
 
 proc scan_on_clock {net clock} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        return [scan_on_clock [[$driver findITerm CLK] getNet] $clock]
-      }
-      return 0
-    }
+  if {$net eq "NULL"} {
+    return 0
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $clock} {
       return 1
     }
   }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        return [scan_on_clock [[$driver findITerm CLK] getNet] $clock]
+      }
+      if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+        return [scan_on_clock [[$driver findITerm A] getNet] $clock]
+      }
+    }
+  }
   return 0
 }
 
-proc scan_port_net {block port_name direction} {
+# The flops are cut into bands of equal count from south to north. Each chain
+# runs away from the pin edge along the lower half of its band and back along
+# the upper half, so it starts and ends near the pins.
+proc scan_bands {flops count pin_edge} {
+  set total [llength $flops]
+  if {$total < $count} {
+    error "scan_bands: $total flops for $count chains"
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set away [expr {$pin_edge eq "east" ? "-decreasing" : "-increasing"}]
+  set back [expr {$pin_edge eq "east" ? "-increasing" : "-decreasing"}]
+  set orders {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set middle [expr {[llength $band] / 2}]
+    set order {}
+    foreach entry [concat \
+        [lsort -integer $away -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
+        [lsort -integer $back -index 1 [lrange $band $middle end]]] {
+      lappend order [lindex $entry 0]
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+
+# Joins the flops in order from a source net; returns the last flop's output.
+proc scan_link {source order} {
+  set block [ord::get_db_block]
+  foreach inst $order {
+    [$inst findITerm SI] connect $source
+    set term [$inst findITerm QN]
+    set source [$term getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_net_[$inst getId]"]
+      $term connect $source
+    }
+  }
+  return $source
+}
+
+proc scan_port_net {port_name} {
+  set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL"} {
-    error "scan_stitch: no port $port_name"
+    error "scan: no port $port_name"
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -146,36 +161,63 @@ proc scan_port_net {block port_name direction} {
   return $net
 }
 
-proc scan_output_net {block inst} {
-  set term [$inst findITerm QN]
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_[$inst getId]"]
-    $term connect $net
-  }
-  return $net
-}
-
-# A scan output that the netlist ties low keeps its tie cell until here: the
-# tie is taken off and the port joins the chain's last flop.
-proc scan_drive_output {block port_name net} {
-  set bterm [$block findBTerm $port_name]
+# A scan output that the netlist ties low, or feeds straight from a scan input,
+# is taken off that net, and a tie cell or buffer left driving nothing goes.
+proc scan_drive_port {port_name net} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
   if {$bterm eq "NULL"} {
-    error "scan_stitch: no port $port_name"
+    error "scan: no port $port_name"
   }
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach term [$old getITerms] {
-      set inst [$term getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1 \
-          && [llength [$old getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    scan_remove_dangling $old
   }
   $bterm connect $net
+}
+
+proc scan_drive_pin {term net} {
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+    scan_remove_dangling $old
+  }
+  $term connect $net
+}
+
+proc scan_remove_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      return
+    }
+    lappend drivers [$term getInst]
+  }
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL"} {
+        scan_remove_dangling $input
+      }
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc scan_report {file lengths} {
+  file mkdir [file dirname $file]
+  set out [open $file w]
+  puts $out "chains [llength $lengths]"
+  puts $out "lengths $lengths"
+  close $out
+  puts "scan: [llength $lengths] chains, lengths $lengths"
 }

@@ -153,9 +153,18 @@ class Report:
 
 
 def check(settings, layout, masters, report):
+    if settings["level"] == "top":
+        check_top(settings, layout, masters, report)
+    else:
+        check_slice(settings, layout, masters, report)
+
+
+def check_slice(settings, layout, masters, report):
     die = layout["die"]
+    margin = settings["outline"]["core_margin"]
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
     components = layout["components"]
-    core_area = (die[2] - die[0]) * (die[3] - die[1])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = settings["macros"]
 
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
@@ -204,9 +213,9 @@ def check(settings, layout, masters, report):
     loose = []
     for name, component in blocks.items():
         box = outline(component, masters[component["master"]])
-        if abs(box[1] - die[1]) > 1e-3 and abs(box[3] - die[3]) > 1e-3:
+        if abs(box[1] - core[1]) > 1e-3 and abs(box[3] - core[3]) > 1e-3:
             loose.append(name)
-    report.judge("macro edges", not loose, f"{len(loose)} macros off the north and south edges")
+    report.judge("macro edges", not loose, f"{len(loose)} macros off the north and south core edges")
 
     # A macro's pins face its logic: the cells on its signal nets lie on that side.
     facing = []
@@ -286,17 +295,24 @@ def check(settings, layout, masters, report):
                  f"{len(misplaced)} signal pins off the {pins['edge']} edge or layers {pins['layers']} "
                  f"{misplaced[:2]}")
 
-    # Layers: nothing above the top layer.
-    top = int(settings["outline"]["layers"][1][1:])
-    used = set(layout["special_layers"])
-    for pin in layout["pins"].values():
-        used.update(shape[0] for shape in pin["shapes"])
-    for net in layout["nets"].values():
-        used.update(net["layers"])
-    above = sorted(layer for layer in used if int(layer[1:]) > top)
-    report.judge("layers", not above, f"layers used {sorted(used)}, above M{top}: {above}")
-
+    check_layers(settings, layout, report)
     check_scan(settings, layout, placed, masters, report)
+
+
+def check_layers(settings, layout, report):
+    top = int(settings["outline"]["layers"][1][1:])
+    supply_top = int(settings["outline"]["supply_top"][1:])
+    signal = set()
+    supply = set(layout["special_layers"])
+    for pin in layout["pins"].values():
+        target = supply if pin["use"] in ("POWER", "GROUND") else signal
+        target.update(shape[0] for shape in pin["shapes"])
+    for net in layout["nets"].values():
+        signal.update(net["layers"])
+    above = sorted(layer for layer in signal if int(layer[1:]) > top)
+    above += sorted(layer for layer in supply if int(layer[1:]) > supply_top)
+    report.judge("layers", not above,
+                 f"signal {sorted(signal)}, supply {sorted(supply)}, above the limits: {above}")
 
 
 def check_scan(settings, layout, placed, masters, report):
@@ -319,7 +335,37 @@ def check_scan(settings, layout, placed, masters, report):
     pin_net = {name: pin["net"] for name, pin in layout["pins"].items()}
 
     flops = {name for name, c in placed.items() if c["master"].startswith("SDF")}
-    on_chain = set()
+    blocks = {name for name, c in placed.items() if masters[c["master"]]["class"] == "BLOCK"
+              and f"{scan['input']}[0]" in masters[c["master"]]["pins"]}
+    block_pins = {}
+    for net_name, terms in loads.items():
+        for instance, pin in terms:
+            if instance in blocks:
+                block_pins[(instance, pin)] = net_name
+
+    def next_element(net, end):
+        """The next flop, block scan input or end port behind buffers."""
+        frontier = [net]
+        visited = set()
+        found = []
+        while frontier and len(visited) < 64:
+            current = frontier.pop(0)
+            if current in visited or current is None:
+                continue
+            visited.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN" and pin == end:
+                    found.append(("end", None, current))
+                elif pin == "SI" and instance in flops:
+                    found.append(("flop", instance, current))
+                elif instance in blocks and pin.startswith(scan["input"] + "["):
+                    found.append(("block", (instance, pin), current))
+                elif pin == "A" and instance in placed and placed[instance]["master"].startswith(BUFFERS):
+                    frontier.append(outputs.get((instance, "Y")))
+        return found
+
+    on_chain = {}
+    block_chains = {}
     lengths = []
     broken = []
     for chain in range(scan["chains"]):
@@ -327,34 +373,152 @@ def check_scan(settings, layout, placed, masters, report):
         end = f"{scan['output']}[{chain}]"
         length = 0
         seen = set()
+        reached = False
         while net is not None and net not in seen:
             seen.add(net)
-            terms = loads.get(net, [])
-            if any(instance == "PIN" and pin == end for instance, pin in terms):
+            found = next_element(net, end)
+            if len(found) != 1:
+                broken.append(f"chain {chain} {'splits' if found else 'stops'} at {net}")
                 break
-            following = [instance for instance, pin in terms if pin == "SI" and instance in flops]
-            buffers = [instance for instance, pin in terms if pin == "A"
-                       and instance in placed and placed[instance]["master"].startswith(BUFFERS)]
-            if len(following) == 1:
-                on_chain.add(following[0])
+            kind, element, net = found[0]
+            if kind == "end":
+                reached = True
+                break
+            if kind == "flop":
+                on_chain[element] = chain
                 length += 1
-                net = outputs.get((following[0], "QN"))
-            elif not following and len(buffers) >= 1:
-                net = next((outputs.get((b, "Y")) for b in buffers
-                            if outputs.get((b, "Y")) in nets), None)
+                net = outputs.get((element, "QN"))
             else:
-                broken.append(f"chain {chain} splits or stops at {net}")
-                net = None
-        if net is None or not any(i == "PIN" and p == end for i, p in loads.get(net, [])):
+                instance, pin = element
+                block_chains.setdefault(element, []).append(chain)
+                net = block_pins.get((instance, pin.replace(scan["input"], scan["output"], 1)))
+        if not reached:
             broken.append(f"chain {chain} does not reach {end}")
         lengths.append(length)
     report.judge("scan chains", not broken and len(lengths) == scan["chains"],
-                 f"{len(lengths)} chains {lengths} {broken[:2]}")
+                 f"{len(lengths)} chains, own flops {lengths} {broken[:2]}")
 
-    missing = flops - on_chain
-    report.judge("flops on chains", not missing, f"{len(on_chain)} of {len(flops)} {sorted(missing)[:2]}")
-    spread = max(lengths) - min(lengths) if lengths else 0
-    report.judge("chain balance", spread <= 1, f"longest minus shortest {spread}")
+    missing = sorted(flops - set(on_chain))
+    report.judge("flops on chains", not missing, f"{len(on_chain)} of {len(flops)} {missing[:2]}")
+
+    # Each chain of each block is passed exactly once.
+    if blocks:
+        wanted = {(b, f"{scan['input']}[{k}]") for b in blocks for k in range(scan["slice_chains"])}
+        twice = [key for key, chains in block_chains.items() if len(chains) > 1]
+        unused = sorted(wanted - set(block_chains))
+        report.judge("block chains", not twice and not unused,
+                     f"{len(block_chains)} of {len(wanted)} block chains passed, "
+                     f"{len(twice)} twice, unused {unused[:2]}")
+
+    # Chains on one clock are balanced among themselves.
+    groups = [range(scan["chains"])]
+    if "cal_chains" in scan:
+        groups = [range(scan["cal_chains"]), range(scan["cal_chains"], scan["chains"])]
+    spreads = [max(lengths[i] for i in group) - min(lengths[i] for i in group) for group in groups]
+    report.judge("chain balance", all(spread <= 1 for spread in spreads),
+                 f"longest minus shortest {spreads}")
+
+
+# ------------------------------------------------------------------------------
+# Top: slices around the spine
+# ------------------------------------------------------------------------------
+
+def check_top(settings, layout, masters, report):
+    die = layout["die"]
+    frame = settings["outline"]
+    slices = settings["slices"]
+    components = layout["components"]
+
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
+    report.judge("masters", not unknown, f"{len(unknown)} without LEF {unknown[:3]}")
+    placed = {name: c for name, c in components.items() if c["master"] in masters and c["x"] is not None}
+    unplaced = [name for name, c in components.items() if c["master"] in masters and c["x"] is None]
+    report.judge("placed", not unplaced, f"{len(unplaced)} unplaced cells")
+
+    # Slices by query: index, column and orientation.
+    pattern = re.compile(slices["pattern"])
+    found = {}
+    for name, component in placed.items():
+        if component["master"] == slices["master"]:
+            match = pattern.search(name)
+            found[int(match.group(1)) if match else -1] = (name, component)
+    expected = list(range(2 * frame["rows"]))
+    report.judge("slices", sorted(found) == expected, f"slice indices {sorted(found)}")
+
+    wrong = []
+    boxes = {}
+    for index, (name, component) in found.items():
+        master = masters[component["master"]]
+        boxes[index] = outline(component, master)
+        east = index % 2 == 1
+        want = slices["east"] if east else slices["west"]
+        if component["orient"] != want:
+            wrong.append(f"slice {index} {component['orient']} for {want}")
+    report.judge("slice orientation", not wrong, f"{len(wrong)} wrong {wrong[:2]}")
+
+    # Spine between the columns, every slice's pins facing it.
+    west = [boxes[i] for i in boxes if i % 2 == 0]
+    east = [boxes[i] for i in boxes if i % 2 == 1]
+    spine = [max(b[2] for b in west), die[1], min(b[0] for b in east), die[3]] if west and east else None
+    facing = []
+    for index, (name, component) in found.items():
+        side = pin_side(masters[component["master"]], component["orient"])
+        if side != ("west" if index % 2 else "east"):
+            facing.append(f"slice {index} pins {side}")
+    report.judge("slice pin edges", not facing and spine is not None,
+                 f"spine {spine[2] - spine[0]:.1f} um wide, {len(facing)} slices facing away {facing[:2]}"
+                 if spine else "no spine")
+
+    # Channels: between slice rows and at the die edges.
+    channels = []
+    for column in (west, east):
+        column = sorted(column, key=lambda b: b[1])
+        channels.append(column[0][1] - die[1])
+        channels.append(die[3] - column[-1][3])
+        channels += [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]
+    channels += [min(b[0] for b in west) - die[0], die[2] - max(b[2] for b in east)]
+    widest = max(channels)
+    report.judge("channels", widest <= frame["channel_max"] and min(channels) >= 0,
+                 f"widest {widest:.2f} um, narrowest {min(channels):.2f} um, limit {frame['channel_max']} um")
+
+    # Halos around the slices.
+    halo = slices["halo"]
+    intruders = []
+    for name, component in placed.items():
+        master = masters[component["master"]]
+        if master["class"] == "BLOCK":
+            continue
+        box = outline(component, master)
+        for index, slice_box in boxes.items():
+            if overlap(box, [slice_box[0] - halo, slice_box[1] - halo, slice_box[2] + halo, slice_box[3] + halo]):
+                intruders.append(f"{name} at slice {index}")
+    report.judge("halos", not intruders, f"{len(intruders)} cells inside a halo {intruders[:2]}")
+
+    # Pins: each group on its edge and layers, within the spine.
+    misplaced = []
+    pins = settings["pins"]
+    for side in ("south", "north"):
+        edge = pins[side]
+        groups = [edge["middle"], edge["beside"]] + edge["west"] + edge["east"]
+        edge_y = die[1] if side == "south" else die[3]
+        for name, pin in layout["pins"].items():
+            group = next((g for g in groups if name.startswith(g["prefix"])), None)
+            if group is None or pin["use"] in ("POWER", "GROUND"):
+                continue
+            for layer, x1, y1, x2, y2 in pin["shapes"]:
+                if layer not in group["layers"] or not (abs(y1 - edge_y) < 1e-3 or abs(y2 - edge_y) < 1e-3):
+                    misplaced.append(f"{name} {layer} at y {y1:.2f}")
+                elif spine and not (spine[0] <= x1 and x2 <= spine[2]):
+                    misplaced.append(f"{name} outside the spine at x {x1:.2f}")
+    signal_pins = [p for p in layout["pins"].values() if p["use"] not in ("POWER", "GROUND")]
+    unplaced_pins = [name for name, p in layout["pins"].items()
+                     if p["use"] not in ("POWER", "GROUND") and not p["shapes"]]
+    report.judge("pins", not misplaced and not unplaced_pins,
+                 f"{len(signal_pins)} signal pins, {len(misplaced)} off their edge, layers or the spine "
+                 f"{misplaced[:2]}, {len(unplaced_pins)} unplaced")
+
+    check_layers(settings, layout, report)
+    check_scan(settings, layout, placed, masters, report)
 
 
 def main():

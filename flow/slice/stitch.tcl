@@ -13,10 +13,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Chains
 # ------------------------------------------------------------------------------
 
-set lengths [scan_stitch $scan_chains $scan_input $scan_output]
-set chain_report [open $build/reports/scan_chains.txt w]
-puts $chain_report "chains $lengths"
-close $chain_report
+set lengths {}
+set chain 0
+foreach order [scan_bands [scan_flops] $scan_chains east] {
+  set last [scan_link [scan_port_net "$scan_input\[$chain\]"] $order]
+  scan_drive_port "$scan_output\[$chain\]" $last
+  lappend lengths [llength $order]
+  incr chain
+}
+scan_report $build/reports/scan_chains.txt $lengths
 
 # ------------------------------------------------------------------------------
 # Buffer trees and legal places

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tcal_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 215352 103140 ) ;
+DIEAREA ( 0 0 ) ( 215568 103356 ) ;
 COMPONENTS 12 ;
     - u_cdu.u_table.u_ram fakeram7_64x256 + FIXED ( 0 56340 ) FN ;
     - g_bank\[0\].u_bank.u_sram.u_ram fakeram_256x64 + FIXED ( 118692 0 ) S ;
@@ -22,15 +22,15 @@ PINS 6 ;
     - clk_cal + NET clk_cal + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -160 -16 ) ( 160 16 )
-        + FIXED ( 215192 51600 ) N ;
+        + FIXED ( 215408 51600 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 215232 60012 ) N ;
+        + FIXED ( 215448 60012 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 215232 60396 ) N ;
+        + FIXED ( 215448 60396 ) N ;
     - hit_ready + NET hit_ready + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M3 ( -12 -120 ) ( 12 120 )
@@ -38,18 +38,18 @@ PINS 6 ;
     - mom_valid + NET mom_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -160 -16 ) ( 160 16 )
-        + FIXED ( 215192 70016 ) N ;
+        + FIXED ( 215408 70016 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M6 ( -215336 -144 ) ( 16 144 )
-        + FIXED ( 215336 1041 ) N ;
+        + FIXED ( 215552 1041 ) N ;
 END PINS
 BLOCKAGES 1 ;
     - PLACEMENT + SOFT RECT ( 33250 75876 ) ( 48250 88140 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
-      + ROUTED M6 288 + SHAPE STRIPE ( 0 1041 ) ( 215352 1041 ) ;
+      + ROUTED M6 288 + SHAPE STRIPE ( 0 1041 ) ( 215568 1041 ) ;
 END SPECIALNETS
 NETS 6 ;
     - clk_cal ( PIN clk_cal ) ( u_window.offset_q\[0\]\[0\] CLK ) ( u_window.offset_q\[0\]\[1\] CLK ) + USE SIGNAL ;

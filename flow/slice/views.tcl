@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------------------
+# views.tcl              Slice timing view of one corner
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/5_stitch.odb
+
+# The view is written in a session of its own corner, from constraints without
+# the port driving cells, which would otherwise be counted into every arc.
+set corner [dict get $corner_tags $corners]
+set filtered $build/views_$corner.sdc
+set in [open $::env(SDC_FILE)]
+set out [open $filtered w]
+foreach line [split [read $in] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+file mkdir $::env(VIEW_DIR)
+timing_setup $filtered
+
+estimate_parasitics -placement
+write_timing_model -library_name tcal_slice_$corner $::env(VIEW_DIR)/tcal_slice_$corner.lib

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# stitch.tcl             Top scan chains through the slices, legal places
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $build/floorplan_plan.tcl
+load_stage 4_place
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------------------
+# clk_cal chains: the top's share, then chain k of every slice in turn
+# ------------------------------------------------------------------------------
+
+# The netlist already runs chain k from scan_in[k] through chain k of slice 0
+# to slice 7 and on to scan_out[k]. The top's own clk_cal flops go in ahead of
+# slice 0, in equal shares.
+set block [ord::get_db_block]
+set first_slice {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master
+      && [regexp $slice_pattern [$inst getName] -> index] && $index == 0} {
+    set first_slice $inst
+  }
+}
+if {$first_slice eq {}} {
+  error "stitch: no slice 0"
+}
+
+set lengths {}
+set chain 0
+foreach order [scan_bands [scan_flops $scan_cal_clock] $scan_cal_chains east] {
+  set slice_input [$first_slice findITerm "$scan_input\[$chain\]"]
+  set last [scan_link [scan_port_net "$scan_input\[$chain\]"] $order]
+  scan_drive_pin $slice_input $last
+  lappend lengths [llength $order]
+  incr chain
+}
+
+# ------------------------------------------------------------------------------
+# clk_rd chains: the through bus alone
+# ------------------------------------------------------------------------------
+
+set rd_chains [expr {$scan_chains - $scan_cal_chains}]
+foreach order [scan_bands [scan_flops $scan_rd_clock] $rd_chains east] {
+  set last [scan_link [scan_port_net "$scan_input\[$chain\]"] $order]
+  scan_drive_port "$scan_output\[$chain\]" $last
+  lappend lengths [llength $order]
+  incr chain
+}
+
+# The clk_cal lengths count the top's own flops, ahead of the slices' chains.
+scan_report $build/reports/scan_chains.txt $lengths
+
+# ------------------------------------------------------------------------------
+# Buffer trees and legal places
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Placed timing at SS
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage 5_stitch
+
+save_stage 5_stitch
