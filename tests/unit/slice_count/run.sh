@@ -1,0 +1,133 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# run.sh                 Lint and testbenches of the slice counting path
+# ------------------------------------------------------------------------------
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit_slice_a}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+waivers=$here/lint_waivers.vlt
+threads=3
+limit=120
+
+passed=0
+failed=0
+
+cd "$root" || exit 1
+mkdir -p "$build"
+
+for tool in verilator poppy timeout; do
+  if ! command -v $tool > /dev/null; then
+    echo "FAIL $tool not found"
+    exit 1
+  fi
+done
+if [ ! -f "$cells" ]; then
+  echo "FAIL cell models not found: $cells"
+  exit 1
+fi
+
+report() {
+  local outcome=$1
+  shift
+  echo "$outcome $*"
+  if [ "$outcome" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Lint
+# ------------------------------------------------------------------------------
+
+lint() {
+  local top=$1
+  local pixels=$2
+  shift 2
+  local log=$build/lint_${top}_$pixels.log
+  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" -GPIXELS="$pixels" \
+       rtl/tcal_pkg.sv rtl/tcal_clock_gate.sv "$@" "$cells" --top-module "$top" > "$log" 2>&1; then
+    report PASS "lint $top (PIXELS $pixels)"
+  else
+    report FAIL "lint $top (PIXELS $pixels), see $log"
+  fi
+}
+
+lint_plain() {
+  local top=$1
+  shift
+  local log=$build/lint_$top.log
+  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" \
+       rtl/tcal_pkg.sv rtl/tcal_clock_gate.sv "$@" "$cells" --top-module "$top" > "$log" 2>&1; then
+    report PASS "lint $top"
+  else
+    report FAIL "lint $top, see $log"
+  fi
+}
+
+lint_plain slice_hit_in rtl/slice_hit_in.sv
+lint slice_window 64 rtl/slice_window.sv
+lint slice_window 48 rtl/slice_window.sv
+lint_plain slice_steer rtl/slice_steer.sv
+lint_plain slice_bank rtl/tcal_sram_256x64.sv tb/models/fakeram_256x64.v rtl/slice_bank.sv
+
+# ------------------------------------------------------------------------------
+# Testbenches in Verilator
+# ------------------------------------------------------------------------------
+
+bench() {
+  local top=$1
+  shift
+  local dir=$build/$top
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -j $threads --timescale 1ns/1ps "$waivers" "$@" \
+         -f "$here/$top.f" "$cells" --top-module "$top" --Mdir "$dir" -o sim \
+         > "$dir/build.log" 2>&1; then
+    report FAIL "$top: build, see $dir/build.log"
+    return
+  fi
+  timeout $limit "$dir/sim" > "$dir/run.log" 2>&1
+  local status=$?
+  grep -E "^(coverage|rate|checks|throughput|FIGURE)[a-z_ ]*:? " "$dir/run.log"
+  if [ $status -eq 0 ] && grep -q "^PASS $top" "$dir/run.log"; then
+    report PASS "$top (Verilator)"
+  else
+    grep -E "FAIL|Error|error" "$dir/run.log" | head -20
+    report FAIL "$top (Verilator, status $status), see $dir/run.log"
+  fi
+}
+
+bench tb_slice_bank
+if [ -f "$here/tb_slice_count.f" ]; then
+  bench tb_slice_count
+fi
+
+# ------------------------------------------------------------------------------
+# Bank testbench in four states
+# ------------------------------------------------------------------------------
+
+four_state() {
+  local top=$1
+  local dir=$build/poppy_$top
+  mkdir -p "$dir"
+  timeout 300 poppy sim -f "$here/$top.f" "$cells" --timescale 1ns/1ps --top "$top" --seed 1 \
+    --threads $threads --cache "$dir/cache" > "$dir/run.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q "^PASS $top" "$dir/run.log"; then
+    report PASS "$top (four states)"
+  else
+    grep -E "FAIL|rror" "$dir/run.log" | head -20
+    report FAIL "$top (four states, status $status), see $dir/run.log"
+  fi
+}
+
+four_state tb_slice_bank
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
