@@ -19,7 +19,7 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Slice
 # ------------------------------------------------------------------------------
 
-SLICE_BUILD    := build/slice
+SLICE_BUILD    ?= build/slice
 SLICE_NETLIST  ?= build/synth/tcal_slice/tcal_slice.v
 SLICE_SDC      ?= constraints/tcal_slice_func.sdc
 SLICE_VIEWS    ?= build/views/tcal_slice
@@ -106,7 +106,7 @@ slice-check-bad:
 # Top
 # ------------------------------------------------------------------------------
 
-TOP_BUILD    := build/top
+TOP_BUILD    ?= build/top
 TOP_NETLIST  ?= build/synth/tcal_top/tcal_top.v
 TOP_SDC      ?= constraints/tcal_top_func.sdc
 TOP_SETTINGS := flow/top/floorplan.toml

@@ -22,13 +22,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Drop on each net, fed at the M6 pins
+# Drop on each net, fed along the M6 straps (the pins)
 # ------------------------------------------------------------------------------
 
 set report $build/reports/ir.rpt
 report_power -corner slow > $report
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $power_supply : 0.0}] -corner slow
-  analyze_power_grid -net $net -corner slow -fed_at_ports -voltage_file $build/reports/ir_$net.csv
+  analyze_power_grid -net $net -corner slow -source_type STRAPS -voltage_file $build/reports/ir_$net.csv
 }
 puts "ir: limit $power_limit% of $power_supply V"

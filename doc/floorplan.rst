@@ -1,0 +1,292 @@
+.. ------------------------------------------------------------------------------
+.. floorplan.rst          Slice and top floorplans, pins, grid and scan
+.. ------------------------------------------------------------------------------
+
+==========================
+Digby-TCAL Floorplan
+==========================
+
+1. Slice
+========
+
+The slice is a rectangle about twice as wide as it is tall. The west copy is
+described here: its spine is to the east, and the east copies are the same
+layout placed mirrored about the y axis. The figures below are computed by
+``flow/floorplan.py`` from the synthesized netlist at every run, and the values
+in this document are those of the run recorded in ``runs/``.
+
+1.1 Outline
+-----------
+
+The height is set by a column of two 256x64 banks and the street between them.
+Two banks take 84.0 um, and a street of at least 19 um carries east-west routes
+and buffers, so the core is 103.14 um tall, which is 382 rows of 0.27 um.
+
+The width follows from the utilization target of 46%, counting macros and
+standard cells over the core:
+
+   width = (cell area + macro area) / (0.46 x 103.14 um)
+
+The cell area counts every flop at the size of its scan twin (SDFHx1 is
+0.3645 um2 against 0.2916 um2 for DFFHQNx1), because the flops are swapped
+after the floorplan. The macro area is 6 x 16.72 x 42.0 um plus
+33.25 x 46.8 um, which is 5,770 um2. The planned 25,000 cells of about
+0.16 um2 give some 4,000 um2, and so a width near 206 um. The width is rounded
+up to a multiple of 0.216 um (four sites). The die adds 0.108 um on each side
+of the core, because the grid's outer straps and vias reach about 23 nm past
+the last rails.
+
+The slice's outline figures are listed below.
+
+==========================  ===============  ==========================================
+Figure                      Value            Source
+==========================  ===============  ==========================================
+core height                 103.14 um        2 x 42.0 um + street, in whole rows
+utilization target          46% +- 2%        macros and cells over the core
+core width                  see above        area over 0.46 x height, in steps of 0.216 um
+core margin                 0.108 um         grid vias at the outer rails
+routing layers              M1 to M6         signals and supplies
+==========================  ===============  ==========================================
+
+1.2 Macro columns
+-----------------
+
+The macros stand in columns of two, flush with the north and south core edges,
+from the west edge eastward in the order of the data flow seen from the spine:
+the width table, the code-density banks C0 and C1, then the fine banks F2 and
+F3, then F0 and F1. A bank's index is found from its instance name
+(``bank_pattern``) and the width table by its master, so no instance name is
+written into the scripts.
+
+The fakeram pins lie on the macro's west edge when it is not turned (R0). Every
+macro feeds logic to its east (its bank pipeline, the code-density unit or the
+sweep), so the pins must face east. The north macro of a column is therefore
+mirrored about the y axis (MY), and the south one is turned by 180 degrees
+(R180), which also puts both read ports next to the street. No macro is turned
+by 90 degrees.
+
+The columns and the channels east of them are listed below.
+
+============  ====================  ==========  ==========  =====================================================
+Column        North / south         Width       Channel     Logic in the channel east of it
+============  ====================  ==========  ==========  =====================================================
+table         W / none              33.25 um    24.0 um     hold band, code-density unit
+density       C1 / C0               16.72 um    14.0 um     the two code-density bank pipelines
+fine_high     F3 / F2               16.72 um    14.0 um     the two bank pipelines of F2 and F3
+fine_low      F1 / F0               16.72 um    east part   F0 and F1 pipelines, hit path, window, steering, sweep, control
+============  ====================  ==========  ==========  =====================================================
+
+A channel of 14 um holds two 64-bit read-modify-write pipelines (about 1,400
+cells, some 240 um2) at under 20% density and leaves room for the 139 pins of
+each macro to be reached on M4. The 24 um channel east of the width table holds
+the 15 um hold band and the code-density unit, which also uses the area south
+of the table.
+
+1.3 Keep-outs
+-------------
+
+Every macro has a halo of 1.0 um, a hard placement blockage, and the rows are
+cut at the same distance. In front of the width table's 256 write-data pins,
+which span 12.24 um, a band 15 um deep is kept free for hold buffers: each of
+these pins may need three to five buffers at FF, some 58 to 96 um2 in all.
+The band is a soft blockage, so that its taps stay legal and hold repair can
+use it. Global placement keeps out of a soft blockage only roughly, so the
+stitch stage makes the band hard while it inserts buffers and legalizes, and
+soft again before it saves.
+
+1.4 Pins
+--------
+
+All pins are on the east edge, alternating between M4 and M6 at a pitch of
+0.384 um, so pins on one layer stand 0.768 um apart. ``clk_cal`` is on M6 at
+the middle of the edge. The interface groups are stacked outwards from the
+clock with a 2 um gap between groups, in the order listed below. An M6 pin that
+would fall on an M6 supply strap moves to M4.
+
+========  =====================================  =======
+Side      Groups, from the clock outwards        Ports
+========  =====================================  =======
+south     ``cfg_``, then ``hit_``                97
+north     ``rst_cal_n``, ``mom_``, ``tbl_``,     88
+          then ``scan_``
+========  =====================================  =======
+
+1.5 Power grid
+--------------
+
+The slice's supplies are VDD and VSS. The grid is listed below.
+
+=========  =======  ==========  ==========  ==========  =================================
+Layer      Dir      Width       Spacing     Pitch       Use
+=========  =======  ==========  ==========  ==========  =================================
+M1, M2     h        0.018 um                0.54 um     rails along the rows
+M5         v        0.120 um    0.072 um    2.16 um     straps, over the macros too
+M6         h        0.288 um    0.096 um    2.70 um     straps and the slice's supply pins
+=========  =======  ==========  ==========  ==========  =================================
+
+The macros' supply pins are M4 stripes, joined to the M5 straps that cross
+them. The static drop budget inside the slice is 0.5% of the supply.
+``make slice-ir`` estimates it on the placed slice with the macros' specified
+power (3 mW for each 256x64, 5 mW for the 64x256), a toggle rate of 0.1 on
+every input and the supply fed along the M6 straps. At the stock pitches of 5.4 um
+the worst drop on a stand-in netlist of the slice's size was 11.2%, set by the
+distance along the thin rails to the next M5 strap. The pitches above brought
+it to about 2% there, with an average of under 0.05%. The estimate is vectorless
+and has no clock tree, so sign-off's drop from the workload decides.
+
+1.6 Scan
+--------
+
+Every flop is a scan flop. After the floorplan, each DFFHQNx1 to x3 is replaced
+by SDFHx1 to x3 of the same threshold voltage. Both give QN = !D while the scan
+enable is low, so no register changes polarity and no inverter is needed. In
+shift each stage inverts, which the scan patterns must allow for. The scan
+enable pin of every flop joins ``scan_en``.
+
+After the first global placement the flops are cut into eight bands of equal
+count from south to north. Chain i starts at ``scan_in[i]``, runs west along
+the lower half of band i and back east along the upper half, and ends at
+``scan_out[i]``, so every chain starts and ends near the pins and the lengths
+differ by at most one. The ties that the netlist puts on ``scan_out`` are
+removed. Buffer repair then gives ``scan_en`` its buffer tree.
+
+1.7 Placement
+-------------
+
+Global placement is timing-driven at a target density of 0.6, with a fixed
+seed and one cell site of padding on each side of every cell. The stitch stage
+then repairs slew, capacitance and fanout, legalizes, and reports timing at SS
+with the mission-mode constraints, which carry the 5% derate and the 27 ps
+setup uncertainty. The runs repeat exactly, whatever the thread count.
+
+2. Top
+======
+
+2.1 Outline
+-----------
+
+The top holds two columns of four slices beside a central spine. Slice s
+stands in row s / 2 (counted from the south), in the west column (R0) when s is
+even and in the east column (MY) when it is odd, so the two slices of one row
+share one stage of the hit distribution. Every slice's pins face the spine.
+
+The top's outline figures are listed below, with W and H the slice's size.
+
+==================  ================================================  ==========================
+Figure              Value                                             Note
+==================  ================================================  ==========================
+die width           2 x 4.86 um + 2 W + spine                         rounded to 0.216 um
+die height          2 x 6.21 um + 4 H + 3 x 4.32 um                   core in whole rows
+channels            4.32 um between rows, 6.21 um at the north and    at most 12 um
+                    south edges, 4.86 um at the east and west edges
+spine               the larger of 60 um and the widest pin row        checked at global route
+core                the spine, 0.108 um inside the die                rows, taps and cells
+routing layers      M1 to M7, M8 and M9 for supplies                  M7 only over the slices
+==================  ================================================  ==========================
+
+Rows exist in the spine only, so every cell of the top, tap and repair buffer
+stands between the slice columns. Each slice keeps a 1.0 um halo.
+
+2.2 Spine width
+---------------
+
+The spine must hold the south and north pin rows and the vertical routes of the
+through bus, the hit distribution and the record gather. The pin rows set the
+least width: 257 ``rd_in_`` pins on M7 at one track (0.064 um) take 16.4 um, and
+the 386 ``ev_`` pins, alternating between M5 at two tracks and M7 at one, take
+about 18.5 um more. ``make top-groute`` routes the placed top globally and
+reports the usage of each layer and the tightest area, and the spine is
+widened where that shows overflow.
+
+2.3 Pins
+--------
+
+The middle group of each edge is centred on the spine, and the group beside it
+is split to both of its sides. The groups are listed below, from west to east.
+
+========  =====================================================================  ===============
+Edge      Groups                                                                 Layers
+========  =====================================================================  ===============
+south     ``scan_``, ``test_mode``, ``rst_``, ``clk_``, half of ``ev_``,         M5 and M7;
+          ``rd_in_``, the other half of ``ev_``, ``wb_``                         ``rd_in_`` M7
+north     half of ``res_``, ``rd_out_``, the other half of ``res_``              M5 and M7;
+                                                                                 ``rd_out_`` M7
+========  =====================================================================  ===============
+
+2.4 Power grid
+--------------
+
+The spine has the slice's rails and M5 and M6 straps. M7, M8 and M9 straps run
+out to the die edge over the slices. The M7 straps land on the slices' M6
+supply pins, and M9 carries the top's supply pins. The upper grid is listed
+below.
+
+=========  =======  ==========  ==========  ==========
+Layer      Dir      Width       Spacing     Pitch
+=========  =======  ==========  ==========  ==========
+M7         v        0.544 um    0.096 um    10.8 um
+M8         h        1.600 um    1.000 um    21.6 um
+M9         v        1.600 um    1.000 um    21.6 um
+=========  =======  ==========  ==========  ==========
+
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to
+M9 one of 0.114 um, because the default arrays break the cut spacing rules.
+
+2.5 Scan
+--------
+
+The top has ten chains. The netlist runs chain k (0 to 7) from ``scan_in[k]``
+through chain k of slice 0, then of slice 1 and so on to slice 7, and on to
+``scan_out[k]``. The stitch puts the top's own ``clk_cal`` flops, in eight
+shares of equal count, ahead of slice 0. Chains 8 and 9 hold the ``clk_rd``
+flops of the through bus. The two flops of each reset synchronizer stay plain
+flops and are on no chain.
+
+3. Stages
+=========
+
+Each stage saves an odb and a DEF in ``build/slice`` or ``build/top``, and make
+goes on from the first stage whose inputs changed. The stages are listed below.
+
+===================  ======================  ==================================================
+Target               Output                  Work
+===================  ======================  ==================================================
+``*-floorplan``      ``1_floorplan``         outline, macros or slices, keep-outs, taps, pins
+``*-grid``           ``2_grid``              power grid
+``*-swap``           ``3_swap``              scan flops
+``*-place``          ``4_place``             timing-driven global placement
+``*-stitch``         ``5_stitch``            chains, buffer repair, legal places, timing
+``top-groute``       ``6_groute``            global route of the top, for the spine width
+``slice-abstract``   ``tcal_slice.lef``      the top's view of the slice
+``slice-views``      ``tcal_slice_SS.lib``   timing views, one corner a session
+                     ``tcal_slice_FF.lib``
+``slice-picture``    ``placed.png``          layout picture
+``slice-ir``         ``reports/ir.rpt``      static drop estimate
+===================  ======================  ==================================================
+
+4. Floorplan check
+==================
+
+``scripts/check_floorplan.py`` reads a placed DEF, the LEFs and the level's
+``floorplan.toml``, and fails unless every item below holds. ``make
+slice-check`` and ``make top-check`` run it on the stitched placement, and
+``make slice-check-bad`` shows that it rejects ``tests/cases/floorplan_bad``.
+
+=====================  ==========================================================================
+Item                   Rule
+=====================  ==========================================================================
+utilization            slice: cells, taps and macros over the core within 2 points of 46%
+macro roles            slice: one width table and banks 0 to 5; top: slices 0 to 7
+orientation            no macro turned by 90 degrees; top: even slices R0, odd slices MY
+macro edges            slice: every macro touches the north or the south core edge
+pin edges              slice: every macro's pins face east, where its connected cells lie;
+                       top: every slice's pins face the spine
+halos, hold band       no cell in a halo; no logic cell in the hold band
+channels               top: every channel at most 12 um
+pins                   slice: every signal pin on the east edge on M4 or M6; top: each group on
+                       its edge and layers, within the spine
+layers                 no signal above M6 (slice) or M7 (top), no supply above M6 or M9
+scan                   every flop a scan flop but the excluded ones, the given number of chains
+                       from ``scan_in[i]`` to ``scan_out[i]``, every scan flop on a chain, every
+                       chain of every slice passed once, lengths within one on each clock
+=====================  ==========================================================================
