@@ -202,15 +202,19 @@ widened where that shows overflow.
 --------
 
 The middle group of each edge is centred on the spine, and the group beside it
-is split to both of its sides. The groups are listed below, from west to east.
+is split to both of its sides. The scan outputs are on the north edge, because
+the chains end in the north row of slices and at the north end of the through
+bus: at the south edge, the path from slice 7 to ``scan_out`` crossed the die
+and missed its 355 ps output budget by 65 ps at placement. The groups are
+listed below, from west to east.
 
 ========  =====================================================================  ===============
 Edge      Groups                                                                 Layers
 ========  =====================================================================  ===============
-south     ``scan_``, ``test_mode``, ``rst_``, ``clk_``, half of ``ev_``,         M5 and M7;
-          ``rd_in_``, the other half of ``ev_``, ``wb_``                         ``rd_in_`` M7
-north     half of ``res_``, ``rd_out_``, the other half of ``res_``              M5 and M7;
-                                                                                 ``rd_out_`` M7
+south     ``scan_in``, ``scan_en``, ``test_mode``, ``rst_``, ``clk_``, half of   M5 and M7;
+          ``ev_``, ``rd_in_``, the other half of ``ev_``, ``wb_``                ``rd_in_`` M7
+north     ``scan_out``, half of ``res_``, ``rd_out_``, the other half of         M5 and M7;
+          ``res_``                                                               ``rd_out_`` M7
 ========  =====================================================================  ===============
 
 2.4 Power grid
@@ -239,7 +243,8 @@ The top has ten chains. The netlist runs chain k (0 to 7) from ``scan_in[k]``
 through chain k of slice 0, then of slice 1 and so on to slice 7, and on to
 ``scan_out[k]``. The stitch puts the top's own ``clk_cal`` flops, in eight
 shares of equal count, ahead of slice 0. Chains 8 and 9 hold the ``clk_rd``
-flops of the through bus. The two flops of each reset synchronizer stay plain
+flops of the through bus, each in a strip of equal count from west to east,
+run from south to north. The two flops of each reset synchronizer stay plain
 flops and are on no chain.
 
 3. Stages

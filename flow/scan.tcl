@@ -102,25 +102,35 @@ proc scan_on_clock {net clock} {
   return 0
 }
 
-# The flops are cut into bands of equal count from south to north. Each chain
-# runs away from the pin edge along the lower half of its band and back along
-# the upper half, so it starts and ends near the pins.
+# With the pins on the east or west edge, the flops are cut into bands of equal
+# count from south to north. Each chain runs away from the pin edge along the
+# lower half of its band and back along the upper half, so it starts and ends
+# near the pins. With its input on the south edge and its output on the north
+# one (pin_edge north), a chain takes a strip of equal count from west to east
+# and runs up it.
 proc scan_bands {flops count pin_edge} {
   set total [llength $flops]
   if {$total < $count} {
     error "scan_bands: $total flops for $count chains"
   }
-  set flops [lsort -integer -index 2 $flops]
+  set across [expr {$pin_edge eq "north" ? 1 : 2}]
+  set along [expr {3 - $across}]
+  set flops [lsort -integer -index $across $flops]
   set away [expr {$pin_edge eq "east" ? "-decreasing" : "-increasing"}]
   set back [expr {$pin_edge eq "east" ? "-increasing" : "-decreasing"}]
   set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set middle [expr {[llength $band] / 2}]
+    if {$pin_edge eq "north"} {
+      set entries [lsort -integer -increasing -index $along $band]
+    } else {
+      set middle [expr {[llength $band] / 2}]
+      set entries [concat \
+        [lsort -integer $away -index $along [lrange $band 0 [expr {$middle - 1}]]] \
+        [lsort -integer $back -index $along [lrange $band $middle end]]]
+    }
     set order {}
-    foreach entry [concat \
-        [lsort -integer $away -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
-        [lsort -integer $back -index 1 [lrange $band $middle end]]] {
+    foreach entry $entries {
       lappend order [lindex $entry 0]
     }
     lappend orders $order

@@ -39,11 +39,11 @@ foreach order [scan_bands [scan_flops $scan_cal_clock] $scan_cal_chains east] {
 }
 
 # ------------------------------------------------------------------------------
-# clk_rd chains: the through bus alone
+# clk_rd chains: the through bus alone, from south to north
 # ------------------------------------------------------------------------------
 
 set rd_chains [expr {$scan_chains - $scan_cal_chains}]
-foreach order [scan_bands [scan_flops $scan_rd_clock] $rd_chains east] {
+foreach order [scan_bands [scan_flops $scan_rd_clock] $rd_chains north] {
   set last [scan_link [scan_port_net "$scan_input\[$chain\]"] $order]
   scan_drive_port "$scan_output\[$chain\]" $last
   lappend lengths [llength $order]
