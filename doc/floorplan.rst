@@ -204,8 +204,8 @@ widened where that shows overflow.
 The middle group of each edge is centred on the spine, and the group beside it
 is split to both of its sides. The scan outputs are on the north edge, because
 the chains end in the north row of slices and at the north end of the through
-bus: at the south edge, the path from slice 7 to ``scan_out`` crossed the die
-and missed its 355 ps output budget by 65 ps at placement. The groups are
+bus. At the south edge the path from slice 7 to ``scan_out`` would cross the
+die, some 440 um of wire, which does not fit the 355 ps output budget. The groups are
 listed below, from west to east.
 
 ========  =====================================================================  ===============
