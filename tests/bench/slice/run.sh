@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# run.sh                 Builds and runs the slice testbench in Verilator
+# ------------------------------------------------------------------------------
+#
+# Usage: tests/bench/slice/run.sh [PLUSARGS-FILTER]
+#   SLICE_FILES  replaces the source list (one path a line, globs allowed)
+#   BUILD_DIR    build folder, build/bench_slice/verilator by default
+#   PERIOD_NS    clock period handed to every run, 0.8888 by default
+
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+HERE=$ROOT/tests/bench/slice
+BUILD_DIR=${BUILD_DIR:-$ROOT/build/bench_slice/verilator}
+PERIOD_NS=${PERIOD_NS:-0.8888}
+FILTER=${1:-}
+cd "$ROOT"
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+LIST=${SLICE_FILES:-$HERE/files.txt}
+SOURCES=()
+while read -r line; do
+  [[ -z "$line" || "$line" == \#* ]] && continue
+  line=$(eval echo "$line")
+  for file in $line; do
+    if [[ ! -f "$file" ]]; then
+      echo "run.sh: missing source $file" >&2
+      exit 2
+    fi
+    SOURCES+=("$file")
+  done
+done < "$LIST"
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+mkdir -p "$BUILD_DIR"
+if ! verilator --binary --timing -j 3 -Wno-fatal --top-module tcal_slice_tb \
+       -Mdir "$BUILD_DIR/obj" "${SOURCES[@]}" > "$BUILD_DIR/build.log" 2>&1; then
+  tail -30 "$BUILD_DIR/build.log"
+  echo "run.sh: build failed, see $BUILD_DIR/build.log" >&2
+  exit 2
+fi
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+failed=0
+total_start=$(date +%s.%N)
+while read -r plusargs; do
+  [[ -z "$plusargs" || "$plusargs" == \#* ]] && continue
+  [[ -n "$FILTER" && "$plusargs" != *"$FILTER"* ]] && continue
+  name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+  log=$BUILD_DIR/$name.log
+  start=$(date +%s.%N)
+  set +e
+  # shellcheck disable=SC2086
+  "$BUILD_DIR/obj/Vtcal_slice_tb" $plusargs +period_ns=$PERIOD_NS > "$log" 2>&1
+  status=$?
+  set -e
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+  if [[ $status -ne 0 || "$last" != "BENCH PASS" ]] || grep -q 'BENCH FAIL' "$log"; then
+    failed=1
+    printf '%-48s %6.2f s  FAIL  %s\n' "$name" "$seconds" "${last:-no verdict (exit $status)}"
+  else
+    printf '%-48s %6.2f s  PASS\n' "$name" "$seconds"
+  fi
+  grep -E '^FIGURE' "$log" | sed 's/^/    /' || true
+done < "$HERE/runs.txt"
+printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+exit $failed
