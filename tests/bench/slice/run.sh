@@ -1,18 +1,29 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# run.sh                 Builds and runs the slice testbench in Verilator
+# run.sh                 Runs the slice testbench in Verilator or four-state
 # ------------------------------------------------------------------------------
 #
-# Usage: tests/bench/slice/run.sh [PLUSARGS-FILTER]
+# Usage: tests/bench/slice/run.sh [--four-state] [PLUSARGS-FILTER]
 #   SLICE_FILES  replaces the source list (one path a line, globs allowed)
 #   BUILD_DIR    build folder, build/bench_slice/verilator by default
 #   PERIOD_NS    clock period handed to every run, 0.8888 by default
+#
+# The four-state runs go through the simulator's make macro in tools/.
 
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/bench/slice
-BUILD_DIR=${BUILD_DIR:-$ROOT/build/bench_slice/verilator}
+FOUR_STATE=0
+if [[ "${1:-}" == "--four-state" ]]; then
+  FOUR_STATE=1
+  shift
+fi
+if [[ $FOUR_STATE -eq 1 ]]; then
+  BUILD_DIR=${BUILD_DIR:-$ROOT/build/bench_slice/four_state}
+else
+  BUILD_DIR=${BUILD_DIR:-$ROOT/build/bench_slice/verilator}
+fi
 PERIOD_NS=${PERIOD_NS:-0.8888}
 FILTER=${1:-}
 cd "$ROOT"
@@ -40,7 +51,7 @@ done < "$LIST"
 # ------------------------------------------------------------------------------
 
 mkdir -p "$BUILD_DIR"
-if ! verilator --binary --timing -j 3 -Wno-fatal --top-module tcal_slice_tb \
+if [[ $FOUR_STATE -eq 0 ]] && ! verilator --binary --timing -j 3 -Wno-fatal --top-module tcal_slice_tb \
        -Mdir "$BUILD_DIR/obj" "${SOURCES[@]}" > "$BUILD_DIR/build.log" 2>&1; then
   tail -30 "$BUILD_DIR/build.log"
   echo "run.sh: build failed, see $BUILD_DIR/build.log" >&2
@@ -57,11 +68,20 @@ while read -r plusargs; do
   [[ -z "$plusargs" || "$plusargs" == \#* ]] && continue
   [[ -n "$FILTER" && "$plusargs" != *"$FILTER"* ]] && continue
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
-  log=$BUILD_DIR/$name.log
+  log=$BUILD_DIR/${name//,/_}.log
   start=$(date +%s.%N)
   set +e
-  # shellcheck disable=SC2086
-  "$BUILD_DIR/obj/Vtcal_slice_tb" $plusargs +period_ns=$PERIOD_NS > "$log" 2>&1
+  if [[ $FOUR_STATE -eq 1 ]]; then
+    make --no-print-directory -s -f - run > /dev/null <<EOF
+TOOL_THREADS := 3
+include tools/tools.mk
+run:
+	\$(call simulate,tcal_slice_tb,${SOURCES[*]},$plusargs +period_ns=$PERIOD_NS,1,$log)
+EOF
+  else
+    # shellcheck disable=SC2086
+    "$BUILD_DIR/obj/Vtcal_slice_tb" $plusargs +period_ns=$PERIOD_NS > "$log" 2>&1
+  fi
   status=$?
   set -e
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
