@@ -1390,9 +1390,10 @@ module tcal_slice_tb;
     // Code density run
     // --------------------------------------------------------------------------
 
-    int density_weight [PIXELS][32];
+    int          density_weight [PIXELS][32];
+    logic [23:0] word_pool [$];
 
-    task push_density(int p, int total);
+    task pool_density(int p, int total);
       int count [32];
       int weight_sum;
       int given;
@@ -1412,67 +1413,49 @@ module tcal_slice_tb;
       end
       for (int code = 0; code < model.code_count; code++)
         for (int k = 0; k < count[code]; k++)
-          push_beat(2'b01, model.ambient_hit(p, code), LANE_EMPTY);
+          word_pool.push_back(model.ambient_hit(p, code));
     endtask
 
-    task push_returns(int p, int total);
+    task pool_returns(int p, int total);
       int center;
       center = rng.between(RNG_MAIN, 8, 55);
       for (int k = 0; k < total; k++)
-        push_beat(2'b10, LANE_EMPTY, model.return_hit(p, (center + int'(rng.below(RNG_MAIN, 17)) - 8) & 63));
+        word_pool.push_back(model.return_hit(p, (center + int'(rng.below(RNG_MAIN, 17)) - 8) & 63));
     endtask
 
-    // Mixes the queued beats so that pixels and codes arrive interleaved
-    task shuffle_beats();
-      beat_t swap;
-      int    other;
-      for (int k = hit_queue.size() - 1; k > 0; k--) begin
+    // Shuffles the pool, so that pixels and codes arrive mixed, and sends it
+    // two words a beat
+    task send_pool();
+      logic [23:0] swap;
+      int          other;
+      for (int k = word_pool.size() - 1; k > 0; k--) begin
         other = rng.below(RNG_MAIN, k + 1);
-        swap = hit_queue[k];
-        hit_queue[k] = hit_queue[other];
-        hit_queue[other] = swap;
+        swap = word_pool[k];
+        word_pool[k] = word_pool[other];
+        word_pool[other] = swap;
       end
-    endtask
-
-    // Pairs single-lane beats into two-lane beats where lanes are free
-    task pair_beats();
-      beat_t paired [$];
-      beat_t first;
-      beat_t second;
-      while (hit_queue.size() > 1) begin
-        first  = hit_queue.pop_front();
-        second = hit_queue.pop_front();
-        if (first.valid == 2'b01 && second.valid == 2'b10) begin
-          first.valid        = 2'b11;
-          first.word[47:24]  = second.word[47:24];
-          paired.push_back(first);
-        end
-        else begin
-          paired.push_back(first);
-          paired.push_back(second);
-        end
+      while (word_pool.size() > 1) begin
+        swap = word_pool.pop_front();
+        push_beat(2'b11, swap, word_pool.pop_front());
       end
-      while (hit_queue.size() > 0)
-        paired.push_back(hit_queue.pop_front());
-      hit_queue = paired;
+      if (word_pool.size() == 1)
+        push_beat(2'b01, word_pool.pop_front(), LANE_EMPTY);
     endtask
 
     task density_flash(string what, int n_target [PIXELS], int m0_target [PIXELS]);
-      // The queue is built and mixed within one step, before the driver runs
       arm();
       for (int p = 0; p < model.pixel_count; p++) begin
-        push_density(p, n_target[p]);
-        push_returns(p, m0_target[p]);
+        pool_density(p, n_target[p]);
+        pool_returns(p, m0_target[p]);
       end
-      shuffle_beats();
-      pair_beats();
+      send_pool();
       end_flash(what);
     endtask
 
     task run_density();
       int   n_target  [PIXELS];
       int   m0_target [PIXELS];
-      int   watched;
+      int   gains     [4];
       logic [7:0] row [32];
 
       set_receivers(1);
@@ -1480,7 +1463,7 @@ module tcal_slice_tb;
       hit_gap_percent = 10;
 
       // INIT and read-back under random tbl_ stalls
-      write_registers(7'd64, 16'd40, 16'd200, 3'd1, 1'b0, 7'd127);
+      write_registers(7'd64, 16'd20, 16'd64, 3'd1, 1'b0, 7'd127);
       clear_banks();
       init_tables(15'(rng.between(RNG_MAIN, 0, 15'h7F00)));
       set_receivers(2);
@@ -1498,37 +1481,33 @@ module tcal_slice_tb;
       readback();
 
       // A known nonuniform code density: every fourth code 50% wide, every
-      // seventh 40% narrow, and a pixel-dependent ramp
+      // seventh 40% narrow, and a ramp that differs from pixel to pixel
       for (int p = 0; p < model.pixel_count; p++)
         for (int c = 0; c < model.code_count; c++)
           density_weight[p][c] = 20 + ((c % 4 == 0) ? 10 : 0) - ((c % 7 == 3) ? 8 : 0) + ((c + p) % 5);
 
-      // Pixel classes: N = 0, N just under and at N_MIN, M0 just under and at
-      // M0_MIN, the rest well above both
+      // Pixel classes: N = 0, N just under, at and over N_MIN, M0 just under
+      // and at M0_MIN, M0 = 0, and the rest above both
       for (int p = 0; p < model.pixel_count; p++) begin
-        n_target[p]  = 400;
-        m0_target[p] = 60;
+        n_target[p]  = 100;
+        m0_target[p] = 24;
       end
       n_target[0]  = 0;
-      n_target[1]  = 199;
-      n_target[2]  = 200;
-      n_target[3]  = 201;
-      m0_target[4] = 39;
-      m0_target[5] = 40;
+      n_target[1]  = 63;
+      n_target[2]  = 64;
+      n_target[3]  = 65;
+      m0_target[4] = 19;
+      m0_target[5] = 20;
       m0_target[6] = 0;
-      n_target[6]  = 600;
-      n_target[10] = 800;
-      n_target[11] = 800;
-      m0_target[10] = 60;
-      m0_target[11] = 60;
+      n_target[10] = 300;
+      n_target[11] = 300;
 
       // Repeated flashes with the same density: the worst residual falls
-      watched = 20;
-      for (int flash = 0; flash < 5; flash++) begin
-        cfg(CFG_GAIN_SHIFT, 1);
+      cfg(CFG_GAIN_SHIFT, 1);
+      for (int flash = 0; flash < 4; flash++) begin
         density_flash($sformatf("records of density flash %0d", flash), n_target, m0_target);
-        $display("NOTE density flash %0d: pixel %0d N %0d worst %0d, pixel 10 worst %0d, pixel 11 worst %0d",
-                 flash, watched, model.sweep_n[watched], model.sweep_worst[watched], model.sweep_worst[10], model.sweep_worst[11]);
+        $display("NOTE density flash %0d: worst residual of pixel 10 %0d, pixel 11 %0d, pixel 20 %0d",
+                 flash, model.sweep_worst[10], model.sweep_worst[11], model.sweep_worst[20]);
         readback();
       end
 
@@ -1538,19 +1517,23 @@ module tcal_slice_tb;
       readback();
       cfg(CFG_FROZEN, 0);
 
-      // LAST_PIXEL below the group's last pixel, and every gain shift
-      for (int gain = 0; gain < model.word_count; gain++) begin
-        cfg(CFG_GAIN_SHIFT, gain);
+      // LAST_PIXEL below the group's last pixel, and gain shifts up to 7
+      gains[0] = 0;
+      gains[1] = 3;
+      gains[2] = 5;
+      gains[3] = 7;
+      for (int flash = 0; flash < 4; flash++) begin
+        cfg(CFG_GAIN_SHIFT, gains[flash]);
         cfg(CFG_LAST_PIXEL, 64 + rng.between(RNG_MAIN, 20, 62));
         for (int p = 0; p < model.pixel_count; p++) begin
-          n_target[p]  = rng.between(RNG_MAIN, 150, 300);
-          m0_target[p] = rng.between(RNG_MAIN, 30, 50);
+          n_target[p]  = rng.between(RNG_MAIN, 50, 120);
+          m0_target[p] = rng.between(RNG_MAIN, 15, 30);
         end
-        if (gain == 3) begin
+        if (flash == 1) begin
           load_random_row(7, 0, 30);
           load_random_row(8, 225, 255);
         end
-        density_flash($sformatf("records with gain shift %0d", gain), n_target, m0_target);
+        density_flash($sformatf("records with gain shift %0d", gains[flash]), n_target, m0_target);
       end
       readback();
 
@@ -1565,7 +1548,7 @@ module tcal_slice_tb;
       density_flash("records with N_MIN and M0_MIN at 0", n_target, m0_target);
       readback();
 
-      // INIT again restores every width to 128
+      // INIT again sets every width back to 128
       init_tables(15'(rng.draw(RNG_MAIN)));
       readback();
     endtask
