@@ -80,36 +80,37 @@ lint_plain slice_bank rtl/tcal_sram_256x64.sv tb/models/fakeram_256x64.v rtl/sli
 # Testbenches in Verilator
 # ------------------------------------------------------------------------------
 
+# bench TOP NAME [VERILATOR OPTIONS]
 bench() {
   local top=$1
-  shift
-  local dir=$build/$top
+  local name=$2
+  shift 2
+  local dir=$build/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  if ! verilator --binary --timing -j $threads --timescale 1ns/1ps "$waivers" "$@" \
+  if ! verilator --binary --timing --assert -j $threads --timescale 1ns/1ps "$waivers" "$@" \
          -f "$here/$top.f" "$cells" --top-module "$top" --Mdir "$dir" -o sim \
          > "$dir/build.log" 2>&1; then
-    report FAIL "$top: build, see $dir/build.log"
+    report FAIL "$name: build, see $dir/build.log"
     return
   fi
   timeout $limit "$dir/sim" > "$dir/run.log" 2>&1
   local status=$?
-  grep -E "^(coverage|rate|checks|throughput|FIGURE)[a-z_ ]*:? " "$dir/run.log"
+  grep -E "^(coverage|rate|checks|throughput): " "$dir/run.log"
   if [ $status -eq 0 ] && grep -q "^PASS $top" "$dir/run.log"; then
-    report PASS "$top (Verilator)"
+    report PASS "$name (Verilator)"
   else
     grep -E "FAIL|Error|error" "$dir/run.log" | head -20
-    report FAIL "$top (Verilator, status $status), see $dir/run.log"
+    report FAIL "$name (Verilator, status $status), see $dir/run.log"
   fi
 }
 
-bench tb_slice_bank
-if [ -f "$here/tb_slice_count.f" ]; then
-  bench tb_slice_count
-fi
+bench tb_slice_bank tb_slice_bank
+bench tb_slice_count tb_slice_count
+bench tb_slice_count tb_slice_count_48 -GPIXELS=48
 
 # ------------------------------------------------------------------------------
-# Bank testbench in four states
+# Testbenches in four states
 # ------------------------------------------------------------------------------
 
 four_state() {
@@ -128,6 +129,7 @@ four_state() {
 }
 
 four_state tb_slice_bank
+four_state tb_slice_count
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
