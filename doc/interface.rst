@@ -122,7 +122,7 @@ states of section 5 in which each is legal.
 Code    Name              Legal in    Action
 ======  ================  ==========  ===========================================================
 8'h01   ``REG_WRITE``     every       lanes 2-15 each hold ``{addr[7:0], data[15:0]}``; addr 0 is no write
-8'h02   ``PASS_START``    IDLE        start the pass of pixel group ``arg``; pass base = arg x P
+8'h02   ``PASS_START``    IDLE        start the pass of pixel group ``arg`` (arg x P < 128); pass base = arg x P
 8'h03   ``OFFSET_LOAD``   LOAD        set offsets of slice ``slice``; lanes 2-15 each hold ``{load, pixel[6:0], 1'b0, offset[14:0]}``, lane skipped when load = 0
 8'h04   ``WIDTH_LOAD``    LOAD        set one width row of slice ``slice``; lane 2 bits 6:0 hold the pixel, lanes 3-13 the 256-bit row, row bits 24k+23:24k in lane 3+k (lane 13 carries bits 255:240 in its bits 15:0)
 8'h05   ``FLASH_START``   LOAD        arm every slice and count the hits that follow
@@ -130,15 +130,23 @@ Code    Name              Legal in    Action
 ======  ================  ==========  ===========================================================
 
 The pixel in ``OFFSET_LOAD`` and ``WIDTH_LOAD`` is counted from the pass base
-(0 to P-1); a pixel of P or more is skipped. A packet with another opcode, or
-one received in a state where it is not legal, is dropped and counted in the
-error count of the ``PASS_DONE`` record. Packets take effect in the order
-received. Hit beats received outside COUNT are taken and dropped, and counted
-in the dropped-beat count of ``PASS_DONE``.
+(0 to P-1); a pixel of P or more is skipped. A load for a group that is
+frozen is ignored and not counted. A packet with another opcode, a load for a
+slice number of 8 or more, a ``PASS_START`` whose pass base would be 128 or
+more, or a packet received in a state where it is not legal, is dropped and
+counted in the dropped-packet count of the ``PASS_DONE`` record. Packets take
+effect in the order received. Hit beats received outside COUNT are taken and
+dropped, and counted in the dropped-beat count of ``PASS_DONE``. Both counts
+are cleared when ``PASS_DONE`` has been sent and by reset.
 
-``ev_ready`` is low while a packet is being expanded into slice writes (at most
-16 cycles for one packet), while any slice has no room for the beats in flight
-(section 7.1), and while the top is in reset.
+``ev_ready`` is low in SETUP and WRITEBACK, while a packet is being expanded
+into slice writes (at most 16 cycles for one packet), while any slice has no
+room for the beats in flight (section 7.1), and while the top is in reset. So
+a ``FLASH_START`` sent at once after ``PASS_START`` waits until SETUP ends, and a
+``PASS_START`` sent at once after the last ``READY`` waits until ``PASS_DONE``.
+In PROCESS ``ev_ready`` stays high: hit beats are dropped there, and packets
+other than ``REG_WRITE`` are dropped and counted, because the controller must
+wait for ``READY`` before it sends the next flash.
 
 3.4 Top registers
 -----------------
@@ -151,9 +159,9 @@ after the write; the ones marked "slice" are forwarded to every slice at once.
 Addr   Name              Bits   Default    Meaning
 =====  ================  =====  =========  ==========================================================
 8'h01  ``TARGET``        14     16'h2000   target centroid in bins, 6.8 fixed point (32.0)
-8'h02  ``THRESH_C``      14     16'h0080   centroid residual limit, 6.8 fixed point (0.5 bin)
+8'h02  ``THRESH_C``      14     16'h00C0   centroid residual limit, 6.8 fixed point (0.75 bin)
 8'h03  ``THRESH_W``      9      16'h0008   width residual limit, 1/128 LSB
-8'h04  ``ITER_LIMIT``    8      16'h0010   flashes per pass at most
+8'h04  ``ITER_LIMIT``    8      16'h0010   flashes per pass at most; 0 acts as 1
 8'h05  ``M0_MIN``        16     16'h0040   minimum return count of a valid pixel (slice)
 8'h06  ``N_MIN``         16     16'h0100   minimum ambient count for a width update (slice)
 8'h07  ``GAIN_SHIFT``    3      16'h0002   width update moves by residual / 2^GAIN_SHIFT (slice)
@@ -218,7 +226,7 @@ M0                 sum of c_b
 M1                 sum of b x c_b
 M2                 sum of b^2 x c_b
 peak               the bin with the largest count, the lowest one on a tie
-``m0_ok``          M0 >= ``M0_MIN`` and base + p <= ``LAST_PIXEL``
+``m0_ok``          M0 > 0, M0 >= ``M0_MIN`` and base + p <= ``LAST_PIXEL``
 N                  sum of n_c
 ``n_ok``           N >= ``N_MIN`` and N > 0
 recip              floor(2^30 / N)
@@ -258,6 +266,12 @@ passing iteration. Revision B freezes it after two passing iterations in a row;
 a failing iteration starts the count again. A frozen group keeps its offsets
 and width rows until the next ``PASS_START``. Its slice still counts and sweeps,
 and the top drops its records.
+
+Offsets move in whole codes, so after the last move a pixel's residual lies
+anywhere within half a bin of the target, plus counting noise. ``THRESH_C``
+must therefore exceed 0.5 bin (128), or pixels near the edge pass or fail on
+noise alone. A group with fewer valid pixels than ``MIN_TESTED`` never passes
+and runs to ``ITER_LIMIT``.
 
 5. Top states
 =============
@@ -318,6 +332,11 @@ Type   Name          Fields
 
 For an invalid pixel, centroid, spread and passed are 0. Iteration counts from 1
 for the first flash of a pass. Counts saturate at their field's maximum.
+``PIXEL`` records of one slice come in pixel order; the order between slices is
+free. In ``GROUP``, iterations used counts the flashes in which the group was not
+frozen beforehand, and the sums cover every flash of the pass, also those
+after the group froze. ``PASS_DONE``'s converged groups are a mask, bit s for
+slice s. Revision B counts a marked word once in the marked-word count.
 
 7. Slice ports
 ==============
@@ -407,7 +426,9 @@ Code  Name             Action
 
 The slice's states are IDLE, CLEAR, INIT, COUNT, DRAIN (from the mark until
 every bank queue and pipeline is empty), SWEEP and READBACK. Hits are dropped
-outside COUNT. The mark is ignored outside COUNT.
+outside COUNT. The mark is ignored outside COUNT. The slice is back in IDLE, and
+takes the next command, by the cycle in which its acknowledgement, its trailer
+or its last ``tbl_`` word is at its pins.
 
 9. Slice records
 ================
@@ -463,7 +484,9 @@ asynchronous to its clock. In ``test_mode`` the synchronizer is bypassed.
 A reset of one domain alone leaves the other running. ``rst_rd_n`` alone stops
 the through bus and drops the words in it, and ``clk_cal`` logic goes on.
 ``rst_cal_n`` alone returns every slice and the top to IDLE and drops the words
-in flight, and the through bus goes on.
+in flight, and the through bus goes on. The calibration state is lost, and
+``res_`` does not report the reset, so the controller starts again with
+``PASS_START`` after every ``rst_cal_n``.
 
 Let edge A be the first edge of the domain's clock that samples the reset port
 low, and edge R the first that samples it high again. The synchronizer's output
