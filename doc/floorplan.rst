@@ -76,9 +76,15 @@ fine_high     F3 / F2               16.72 um    14.0 um     the two bank pipelin
 fine_low      F1 / F0               16.72 um    east part   F0 and F1 pipelines, hit path, window, steering, sweep, control
 ============  ====================  ==========  ==========  =====================================================
 
-A channel of 14 um holds two 64-bit read-modify-write pipelines (about 1,400
-cells, some 240 um2) at under 20% density and leaves room for the 139 pins of
-each macro to be reached on M4. The 24 um channel east of the width table holds
+The unit that owns a macro is the instance two levels above it (the unit, then
+its SRAM wrapper). Before global placement each column's owners are put in an
+inclusive region over the channel east of the column, so that the channel
+holds that column's two bank pipelines. The last column's pipelines get a
+region 20 um wide at the west end of the east part. Without the regions the
+placer pulled the bank pipelines towards the steering and sweep logic, spread
+over 70 to 100 um. A channel of 14 um holds two 64-bit read-modify-write
+pipelines (about 3,000 cells) and leaves room for the 139 pins of each macro to
+be reached on M4. The 24 um channel east of the width table holds
 the 15 um hold band and the code-density unit, which also uses the area south
 of the table.
 
@@ -286,6 +292,8 @@ orientation            no macro turned by 90 degrees; top: even slices R0, odd s
 macro edges            slice: every macro touches the north or the south core edge
 pin edges              slice: every macro's pins face east, where its connected cells lie;
                        top: every slice's pins face the spine
+channels               slice: at least 90% of the cells of the units that own a column's macros
+                       lie in the channel east of that column
 halos, hold band       no cell in a halo; no logic cell in the hold band
 channels               top: every channel at most 12 um
 pins                   slice: every signal pin on the east edge on M4 or M6; top: each group on

@@ -69,6 +69,18 @@ proc timing_setup {{sdc {}}} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# A slice macro's role: "table" by its master, "bankN" by its instance name.
+proc macro_role {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::table_master} {
+    return table
+  }
+  if {[regexp $::bank_pattern [$inst getName] -> index]} {
+    return bank$index
+  }
+  error "macro $master [$inst getName] has no role"
+}
+
 proc save_stage {name} {
   write_db  $::build/$name.odb
   write_def $::build/$name.def

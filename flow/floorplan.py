@@ -118,6 +118,7 @@ def plan_slice(settings, masters, cells):
     # is mirrored about the y axis and its south one turned by 180 degrees, which
     # puts both read ports next to the street.
     places = {}
+    regions = {}
     x = 0.0
     for column in settings["column"]:
         column_width = 0.0
@@ -138,6 +139,17 @@ def plan_slice(settings, masters, cells):
                 "orient": orient,
             }
             column_width = max(column_width, master["width"])
+
+        # The units that own a column's macros are kept in the channel east of
+        # it; the width table's unit may also use the area south of the table.
+        halo = macros["halo"]
+        east = x + column_width + halo
+        boxes = [[east, 0.0, x + column_width + column.get("region", column["channel"]) - halo, height]]
+        if column.get("south") is None:
+            north = places[column["north"]]
+            boxes.append([x, 0.0, x + column_width + halo, north["y"] - halo])
+        owners = [column[side] for side in ("north", "south") if column.get(side)]
+        regions[column["name"]] = {"roles": owners, "boxes": [[round(v, 4) for v in box] for box in boxes]}
         x += column_width + column["channel"]
     east_region = width - x
     if east_region < 0.25 * width:
@@ -162,6 +174,8 @@ def plan_slice(settings, masters, cells):
         place["x"] = round(place["x"] + margin, 4)
         place["y"] = round(place["y"] + margin, 4)
     band_box = [band_box[0] + margin, band_box[1] + margin, band_box[2] + margin, band_box[3] + margin]
+    for region in regions.values():
+        region["boxes"] = [[round(v + margin, 4) for v in box] for box in region["boxes"]]
 
     core = width * height
     return {
@@ -174,6 +188,7 @@ def plan_slice(settings, masters, cells):
         "utilization": round((cell_area + macro_area) / core, 4),
         "east_region": round(east_region, 3),
         "macros": places,
+        "regions": regions,
         "halo": macros["halo"],
         "hold_band": [round(v, 4) for v in band_box],
         "grid": settings["grid"],
@@ -302,6 +317,12 @@ def write_tcl(plan, path):
         lines.append(f"set power_activity {power['activity']}")
         lines.append(f"set power_supply   {power['supply']}")
         lines.append(f"set power_limit    {power['limit_pct']}")
+    if plan.get("regions"):
+        lines.append("set unit_regions {")
+        for name, region in plan["regions"].items():
+            boxes = " ".join("{" + " ".join(f"{v:.4f}" for v in box) + "}" for box in region["boxes"])
+            lines.append(f"  {name:<10} {{{{{' '.join(region['roles'])}}} {{{boxes}}}}}")
+        lines.append("}")
     lines.append("set macro_places {")
     for role, place in sorted(plan["macros"].items()):
         lines.append(f"  {role:<8} {{{place['master']} {place['x']:.4f} {place['y']:.4f} {place['orient']}}}")

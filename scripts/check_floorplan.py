@@ -242,6 +242,28 @@ def check_slice(settings, layout, masters, report):
             facing.append(f"{name}: pins {side}, logic {logic_side}")
     report.judge("macro pin edges", not facing, f"{len(facing)} macros not facing their logic {facing[:2]}")
 
+    # Each channel holds the units that own the macros of the column west of it.
+    strays = []
+    for column in settings["column"]:
+        names = [roles[column[side]][0] for side in ("north", "south")
+                 if column.get(side) and column[side] in roles]
+        if not names:
+            continue
+        east = max(outline(blocks[name], masters[blocks[name]["master"]])[2] for name in names)
+        width = column.get("region", column["channel"])
+        boxes = [[east, core[1], east + width, core[3]]]
+        if not column.get("south"):
+            box = outline(blocks[names[0]], masters[blocks[names[0]]["master"]])
+            boxes.append([core[0], core[1], box[2], box[1]])
+        owners = [name.rsplit(".", 2)[0] + "." for name in names]
+        members = [c for name, c in placed.items() if name.startswith(tuple(owners))
+                   and masters[c["master"]]["class"] != "BLOCK"]
+        inside = [c for c in members if any(overlap(outline(c, masters[c["master"]]), box) for box in boxes)]
+        share = len(inside) / len(members) if members else 0.0
+        if share < 0.9:
+            strays.append(f"{column['name']} {100 * share:.0f}%")
+    report.judge("channels", not strays, f"columns whose units are under 90% in their channel {strays}")
+
     # Halos and the hold band.
     halo = macros["halo"]
     keep_outs = []

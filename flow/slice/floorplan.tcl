@@ -28,13 +28,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[$master getName] eq $table_master} {
-    set role table
-  } elseif {[regexp $bank_pattern $name -> index]} {
-    set role bank$index
-  } else {
-    error "floorplan: macro $name has no place"
-  }
+  set role [macro_role $inst]
   lassign [dict get $macro_places $role] place_master x y orient
   if {[$master getName] ne $place_master} {
     error "floorplan: $name is a [$master getName], its place is for $place_master"
