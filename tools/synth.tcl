@@ -54,6 +54,12 @@ read_rtl {*}$read_options {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the registers' mean clock arrival, as sign-off
+# times them once the tree is built. Without a latency synthesis would count
+# them from the clock port, and add the tree's depth to every input budget and
+# take it from every output budget, so each clock is ideal here.
+set_clock_latency 0 [all_clocks]
+
 # Instantiated clock gates stay, also where an enable is constant.
 set gates [get_cells -hierarchical *u_icg]
 if {[llength $gates]} {
