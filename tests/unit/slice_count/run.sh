@@ -75,6 +75,8 @@ lint slice_window 64 rtl/slice_window.sv
 lint slice_window 48 rtl/slice_window.sv
 lint_plain slice_steer rtl/slice_steer.sv
 lint_plain slice_bank rtl/tcal_sram_256x64.sv tb/models/fakeram_256x64.v rtl/slice_bank.sv
+lint_plain tcal_slice rtl/tcal_sram_256x64.sv rtl/tcal_sram_64x256.sv tb/models/fakeram_256x64.v \
+  tb/models/fakeram7_64x256.v $(ls rtl/slice_*.sv) rtl/tcal_slice.sv
 
 # ------------------------------------------------------------------------------
 # Testbenches in Verilator
