@@ -146,13 +146,61 @@ an increment issued after the release reads the cleared word.
 
 ``bank_clear`` writes zero to the 256 words, one per cycle. ``bank_clear_busy``
 is high from the edge that samples the pulse to the edge that performs the
-last write. No increment is issued and no maintenance access is taken while the
-clear runs. The controller sends the pulse only while the bank is idle.
+last write, which is 257 cycles on an idle bank. No increment is issued and no
+maintenance access is taken while the clear runs. The controller sends the
+pulse only while the bank is idle.
 
-4. Model check
+4. Path in front of the banks
+=============================
+
+4.1 Stages
+----------
+
+A beat passes the register stages below on its way to the queues. Every stage
+from stage 1 to the steer register holds while the steer holds a beat, so the
+path stalls as a whole and never drops or repeats a beat.
+
+================  ==============================================================
+Register          Work done before it
+================  ==============================================================
+pin register      none (the spare bit of each word is not captured)
+hit FIFO          32 entries, one clock gate each
+head register     read of the FIFO entry
+stage 1           p = pixel - pass base, drop of outside hits and of hits
+                  outside COUNT or after the mark
+stage 2           first offset select, one candidate per group of 16 pixels
+stage 3           second offset select, d = code - offset
+steer register    return or ambient, bank, word and lane, same-word compare
+bank queue        room check, merge or append
+================  ==============================================================
+
+An offset write is registered with the old value of its pixel and applied at
+the next edge, so the P:1 read and the adder of an add are in separate cycles.
+A request for a pixel whose write is still pending takes the new value.
+
+4.2 Hit FIFO and ready
+----------------------
+
+The FIFO and the head register hold 33 beats. ``hit_ready`` is a register that
+is set when the beats held after the current edge number 15 or fewer. After the
+last cycle with ``hit_ready`` high, up to 16 more beats can be sent (the
+largest round trip), and the beat at the pin inputs and the beat in the pin
+register were not yet counted, so 15 + 16 + 2 = 33 beats fit. The counting
+path testbench stalls the slice behind the barriers and fills the FIFO to
+exactly 33 beats.
+
+4.3 Marks
+---------
+
+The window takes the first mark in COUNT and passes it on in order with the
+hits. It drops every later hit and mark until ``count_enable`` falls, so a hit
+sent after the mark cannot join the sweep. ``mark_out`` pulses when the mark
+moves into the steer register.
+
+5. Model check
 ==============
 
-4.1 Model
+5.1 Model
 ---------
 
 The model (``model/murphi/bank_pipeline.m``) describes one bank cycle by cycle
@@ -179,7 +227,7 @@ Constant          Value  Meaning
 ``INCREMENTS``    7      increments pushed in one flash
 ================  =====  =====================================================
 
-4.2 Properties
+5.2 Properties
 --------------
 
 The properties checked are listed below.
@@ -200,7 +248,7 @@ no deadlock                                    no reachable state stutters (the 
                                                every state a state with all work done is reachable (liveness)
 =============================================  ===================================================================
 
-4.3 Results
+5.3 Results
 -----------
 
 The correct model and six variants, each a design alternative that was
@@ -221,8 +269,8 @@ one_slot_for_two        two entries pushed with one free slot                1,4
 ======================  ==================================================  =========  ==========  =====================================
 
 Each rejected variant was a design decision. The counterexample that decided
-it is listed below with the directed case of the unit testbench
-(``tests/unit/slice_count``) that replays it.
+it is listed below with the directed case of the bank testbench (section 6)
+that replays it.
 
 ======================  ============================================================  ==========================
 Variant                 Counterexample                                                Directed case
@@ -242,18 +290,60 @@ One further alternative passed. Releasing the barrier in the cycle after the
 last maintenance access is taken, before its data return, loses nothing, which
 is why section 3.2 allows it. The case ``release_after_last_access`` covers it.
 
-4.4 What the model leaves out
+5.4 What the model leaves out
 -----------------------------
 
 The model leaves out the lane saturation at 65,535 (its counts wrap instead),
 the marked-word count, the clear, the reset, and the six-bank steer. The steer
 is represented by its effect on one bank, which is the room check and the two
-pushes of one beat. The unit testbench covers the rest.
+pushes of one beat. The unit testbenches cover the rest.
 
-5. Running the check
-====================
+6. Unit testbenches
+===================
 
-``tests/unit/slice_count/run_model.sh`` builds every variant with rumur and
-the C compiler (``-O2 -mcx16``) in ``build/unit_slice_a/model`` and prints one
-line per variant. Names given as arguments select variants. The tool is
+Two testbenches in ``tests/unit/slice_count`` cover the counting path. The
+bank testbench drives one bank as the steer does and checks every maintenance
+read against a saturating scoreboard. The counting-path testbench drives the
+hit pins under a round trip of 16 cycles, acts as the controller, and checks
+every word of the six banks, the outside hits and the marked words after each
+flash. Both also check that no control output is unknown after reset. Their
+cases are listed below.
+
+==================  ==============================================================================
+Testbench           Cases
+==================  ==============================================================================
+``tb_slice_bank``   the six cases of section 5.3, both lanes on one word, a barrier into a full
+                    queue, saturation, clear, maintenance rate and timing, 12,000 random beats with
+                    a sweep every 1,500, and the rate of one bank
+``tb_slice_count``  return and ambient rates, ambient hits in random pixel order, the mark at full
+                    load on one bank, one bin back to back, dropped hits and marks, FIFO skid, the
+                    offset port, and random traffic with outside hits at two pass bases
+==================  ==============================================================================
+
+The results are listed below. The counting-path testbench runs at P = 64 and
+at P = 48. Both testbenches run in Verilator and in the four-state simulator,
+and each was seen to fail on a copy of the RTL with one fault put in (no
+forwarding multiplexer, a return window of 0 to 127, and a ready limit 4 beats
+too high).
+
+=========================================================  ==============================
+Measurement                                                Result
+=========================================================  ==============================
+return hits rotating over F0 to F3, 3,000 cycles           2.000 increments per cycle, no stall
+ambient hits alternating between C0 and C1                 1.000 increments per cycle, no stall
+ambient hits in random pixel order, two per beat           0.893 increments per cycle
+one bank, an increment offered every cycle                 0.502 increments per cycle
+FIFO peak with the slice stalled                           33 of 33 beats
+=========================================================  ==============================
+
+7. Running the checks
+=====================
+
+``tests/unit/slice_count/run.sh`` lints the counting units and the slice, and
+builds and runs both testbenches in ``build/unit_slice_a``. It exits non-zero
+on any failure.
+
+``tests/unit/slice_count/run_model.sh`` builds every model variant with rumur
+and the C compiler (``-O2 -mcx16``) in ``build/unit_slice_a/model`` and prints
+one line per variant. Names given as arguments select variants. The tool is
 installed with ``apt-get install -y rumur``.
