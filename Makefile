@@ -96,7 +96,7 @@ TOP_NETLIST   := $(TOP_SYNTH)/tcal_top.v
 
 # The top's synthesis reads the slice's timing views once the layout has
 # written them, and otherwise takes the slice as a box.
-SLICE_VIEWS := $(BUILD)/slice
+SLICE_VIEWS := $(BUILD)/views/tcal_slice
 BLOCK_LIBS  := $(wildcard $(SLICE_VIEWS)/tcal_slice_SS.lib)
 
 .PHONY: synth synth-slice synth-top eqcheck-slice
@@ -114,7 +114,6 @@ $(SLICE_NETLIST): $(SLICE_RTL) constraints/tcal_slice_func.sdc tools/synth.tcl t
 $(TOP_NETLIST): SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
 $(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk $(BLOCK_LIBS)
 	$(call synthesize,tcal_top,$(TOP_SYNTH),constraints/tcal_top_func.sdc,$(TOP_RTL),$(TOP_UNITS),tcal_slice)
-	$(call count_cells,$@,tcal_top,$(TOP_SYNTH)/counts.txt)
 
 # Equivalence of the synthesized slice with its RTL, scan held off.
 EQ_LIBS   := $(SYNTH_LIBS) $(SRAM_LIBS)

@@ -34,7 +34,7 @@ sdc  = ["constraints/tcal_top_shift.sdc"]
 name = "tcal_slice"
 lef  = "build/slice/tcal_slice.lef"
 gds  = "build/slice/final.gds"
-lib  = { slow = "build/slice/tcal_slice_SS.lib", typical = "build/slice/tcal_slice_TT.lib", fast = "build/slice/tcal_slice_FF.lib" }
+lib  = { slow = "build/views/tcal_slice/tcal_slice_SS.lib", typical = "build/views/tcal_slice/tcal_slice_TT.lib", fast = "build/views/tcal_slice/tcal_slice_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
