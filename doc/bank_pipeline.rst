@@ -255,6 +255,8 @@ The correct model and six variants, each a design alternative that was
 considered and rejected, are checked by ``tests/unit/slice_count/run_model.sh``
 with three threads. The script fails when the correct model reports an error or
 a variant does not, and when a run exceeds 300 s. The results are listed below.
+A failing variant stops at its first error, so its state count differs a
+little from run to run.
 
 ======================  ==================================================  =========  ==========  =====================================
 Variant                 Change                                              States     Time        Result
