@@ -640,6 +640,29 @@ module tcal_slice_tb;
     return LANE_EMPTY;
   endfunction
 
+  // Values for the next cycle are worked out at the rising edge and put on the
+  // pins at the falling edge. An input that changed at the rising edge itself
+  // could reach a flop behind a clock gate in the same step.
+  logic [1:0]  next_hit_valid;
+  logic [47:0] next_hit_word;
+  logic        next_hit_mark;
+  logic        next_cfg_valid;
+  logic [11:0] next_cfg_addr;
+  logic [31:0] next_cfg_wdata;
+  logic        next_mom_ready;
+  logic        next_tbl_ready;
+
+  always @(negedge clk_cal) begin : pin_driver
+    hit_valid <= next_hit_valid;
+    hit_word  <= next_hit_word;
+    hit_mark  <= next_hit_mark;
+    cfg_valid <= next_cfg_valid;
+    cfg_addr  <= next_cfg_addr;
+    cfg_wdata <= next_cfg_wdata;
+    mom_ready <= next_mom_ready;
+    tbl_ready <= next_tbl_ready;
+  end
+
   always @(posedge clk_cal) begin : top_driver
     logic      reset_now;
     logic      sent_command;
@@ -665,48 +688,48 @@ module tcal_slice_tb;
 
     sent_command = 1'b0;
     if (model == null) begin
-      cfg_valid <= 1'b0;
-      hit_valid <= 2'b00;
-      hit_mark  <= 1'b0;
+      next_cfg_valid = 1'b0;
+      next_hit_valid = 2'b00;
+      next_hit_mark  = 1'b0;
     end
     else if (reset_now) begin
       cfg_queue.delete();
       hit_queue.delete();
       model.forget();
-      cfg_valid <= 1'b0;
-      cfg_addr  <= '0;
-      cfg_wdata <= '0;
-      hit_valid <= 2'b00;
-      hit_mark  <= 1'b0;
-      hit_word  <= {LANE_EMPTY, LANE_EMPTY};
+      next_cfg_valid = 1'b0;
+      next_cfg_addr  = '0;
+      next_cfg_wdata = '0;
+      next_hit_valid = 2'b00;
+      next_hit_mark  = 1'b0;
+      next_hit_word  = {LANE_EMPTY, LANE_EMPTY};
     end
     else begin
 
       // Configuration writes, one a cycle
       if (cfg_queue.size() != 0 && !rng.chance(RNG_DRIVER, cfg_gap_percent)) begin
         item = cfg_queue.pop_front();
-        cfg_valid <= 1'b1;
-        cfg_addr  <= item.addr;
-        cfg_wdata <= item.data;
+        next_cfg_valid = 1'b1;
+        next_cfg_addr  = item.addr;
+        next_cfg_wdata = item.data;
         model.write(item.addr, item.data);
         // The order of a command and a beat in one cycle is not defined, so a
         // command or a base change never shares its cycle with a beat.
         sent_command = (item.addr == CFG_COMMAND) || (item.addr == CFG_PASS_BASE);
       end
       else begin
-        cfg_valid <= 1'b0;
-        cfg_addr  <= junk_lanes ? 12'(rng.draw(RNG_DRIVER)) : 12'h000;
-        cfg_wdata <= junk_lanes ? rng.draw(RNG_DRIVER) : 32'h0;
+        next_cfg_valid = 1'b0;
+        next_cfg_addr  = junk_lanes ? 12'(rng.draw(RNG_DRIVER)) : 12'h000;
+        next_cfg_wdata = junk_lanes ? rng.draw(RNG_DRIVER) : 32'h0;
       end
 
       // Hit beats: a beat in cycle t needs hit_ready in cycle t - L
       if (!sent_command && hit_queue.size() != 0 && ready_history[round_trip - 1]
           && !rng.chance(RNG_DRIVER, hit_gap_percent)) begin
         beat = hit_queue.pop_front();
-        hit_valid <= beat.valid;
-        hit_mark  <= beat.mark;
-        hit_word  <= {beat.valid[1] ? beat.word[47:24] : filler_lane(),
-                      beat.valid[0] ? beat.word[23:0]  : filler_lane()};
+        next_hit_valid = beat.valid;
+        next_hit_mark  = beat.mark;
+        next_hit_word  = {beat.valid[1] ? beat.word[47:24] : filler_lane(),
+                          beat.valid[0] ? beat.word[23:0]  : filler_lane()};
         beats_sent++;
         if (beat.mark) begin
           if (model.state == M_COUNT) begin
@@ -725,9 +748,9 @@ module tcal_slice_tb;
         end
       end
       else begin
-        hit_valid <= 2'b00;
-        hit_mark  <= 1'b0;
-        hit_word  <= {filler_lane(), filler_lane()};
+        next_hit_valid = 2'b00;
+        next_hit_mark  = 1'b0;
+        next_hit_word  = {filler_lane(), filler_lane()};
       end
       take_model_errors();
     end
@@ -831,12 +854,12 @@ module tcal_slice_tb;
 
   always @(posedge clk_cal) begin : mom_receiver
     if (model != null)
-      mom_ready <= receiver_step(STREAM_MOM, mom_valid, mom_data, mom_last, !rst_cal_n, mom_ready);
+      next_mom_ready = receiver_step(STREAM_MOM, mom_valid, mom_data, mom_last, !rst_cal_n, mom_ready);
   end
 
   always @(posedge clk_cal) begin : tbl_receiver
     if (model != null)
-      tbl_ready <= receiver_step(STREAM_TBL, tbl_valid, tbl_data, tbl_last, !rst_cal_n, tbl_ready);
+      next_tbl_ready = receiver_step(STREAM_TBL, tbl_valid, tbl_data, tbl_last, !rst_cal_n, tbl_ready);
   end
 
   // Mode 0 is always ready, 1 stalls at random, 2 stalls most of the time
@@ -903,7 +926,7 @@ module tcal_slice_tb;
       cfg(CFG_COMMAND, {1'b0, argument, 12'd0, code});
     endtask
 
-    task wait_sent(string what, int limit = 200000);
+    task wait_sent(string what, int limit = 50000);
       int waited;
       waited = 0;
       while (cfg_queue.size() != 0 || hit_queue.size() != 0) begin
@@ -947,7 +970,7 @@ module tcal_slice_tb;
     endtask
 
     task write_registers(logic [6:0] base, logic [15:0] m0_min, logic [15:0] n_min,
-                                   logic [2:0] gain, logic frozen, logic [6:0] last_pixel);
+                         logic [2:0] gain, logic frozen, logic [6:0] last_pixel);
       cfg(CFG_PASS_BASE,  {25'd0, base});
       cfg(CFG_M0_MIN,     {16'd0, m0_min});
       cfg(CFG_N_MIN,      {16'd0, n_min});
@@ -1021,7 +1044,7 @@ module tcal_slice_tb;
     endtask
 
     task push_random_beats(int count, int return_percent, int outside_percent, int mark_percent,
-                                     int pixel_low = 0, int pixel_high = PIXELS - 1);
+                           int pixel_low = 0, int pixel_high = PIXELS - 1);
       logic [1:0] valid;
       for (int k = 0; k < count; k++) begin
         valid = 2'(rng.between(RNG_MAIN, 1, 3));
@@ -1055,7 +1078,8 @@ module tcal_slice_tb;
           // lane 0 pixel 2k, lane 1 pixel 2k + 1: the four fine banks in turn
           p0 = (2 * load_step) % PIXELS;
           p1 = (2 * load_step + 1) % PIXELS;
-          push_beat(2'b11, model.return_hit(p0, rng.below(RNG_MAIN, 64)), model.return_hit(p1, rng.below(RNG_MAIN, 64)));
+          push_beat(2'b11, model.return_hit(p0, rng.below(RNG_MAIN, 64)),
+                    model.return_hit(p1, rng.below(RNG_MAIN, 64)));
         end
         LOAD_AMBIENT : begin
           // one hit a beat, pixels of alternating parity, lanes in turn
@@ -1179,7 +1203,7 @@ module tcal_slice_tb;
         push_beat(2'b11, model.ambient_hit(p, fine), model.ambient_hit(p, fine));
       end
       for (int gap = 0; gap <= 5; gap++) begin
-        for (int k = 0; k < model.word_count; k++) begin
+        for (int k = 0; k < 8; k++) begin
           p   = rng.below(RNG_MAIN, PIXELS);
           bin = rng.below(RNG_MAIN, 64);
           push_beat(2'b01, model.return_hit(p, bin), LANE_EMPTY);
@@ -1216,11 +1240,13 @@ module tcal_slice_tb;
         for (int k = 0; k < 600; k++) begin
           if (bank < 4) begin
             p = 4 * rng.below(RNG_MAIN, PIXELS / 4) + bank;
-            push_beat(2'b11, model.return_hit(p, rng.below(RNG_MAIN, 64)), model.return_hit(p, rng.below(RNG_MAIN, 64)));
+            push_beat(2'b11, model.return_hit(p, rng.below(RNG_MAIN, 64)),
+                      model.return_hit(p, rng.below(RNG_MAIN, 64)));
           end
           else begin
             p = 2 * rng.below(RNG_MAIN, PIXELS / 2) + bank - 4;
-            push_beat(2'b11, model.ambient_hit(p, rng.below(RNG_MAIN, 32)), model.ambient_hit(p, rng.below(RNG_MAIN, 32)));
+            push_beat(2'b11, model.ambient_hit(p, rng.below(RNG_MAIN, 32)),
+                      model.ambient_hit(p, rng.below(RNG_MAIN, 32)));
           end
         end
         end_flash($sformatf("records after a full queue on bank %0d", bank));
@@ -1245,11 +1271,12 @@ module tcal_slice_tb;
         cfg(CFG_PASS_BASE, base);
         arm();
         for (int k = 0; k < 200; k++)
-          push_beat(2'b11, model.word_of(rng.below(RNG_MAIN, 128), 15'(rng.draw(RNG_MAIN)), rng.chance(RNG_MAIN, 20)),
+          push_beat(2'b11,
+                    model.word_of(rng.below(RNG_MAIN, 128), 15'(rng.draw(RNG_MAIN)), rng.chance(RNG_MAIN, 20)),
                     model.word_of(rng.below(RNG_MAIN, 128), 15'(rng.draw(RNG_MAIN)), rng.chance(RNG_MAIN, 20)));
         end_flash($sformatf("records with pixels 0 to 127 at base %0d", base));
         arm();
-        for (int k = 0; k < model.bin_count; k++)
+        for (int k = 0; k < 64; k++)
           push_beat(2'b11, model.word_of(model.outside_pixel(), 15'(rng.draw(RNG_MAIN)), 1'b0),
                     model.random_hit(50, 50, 0, 0, PIXELS - 1));
         end_flash($sformatf("records at base %0d with few outside hits", base));
@@ -1293,7 +1320,7 @@ module tcal_slice_tb;
       command(CMD_INIT, 15'h1234);
       command(CMD_READBACK);
       command(CMD_ARM);
-      for (int k = 0; k < model.word_count; k++)
+      for (int k = 0; k < 8; k++)
         cfg(CFG_WIDTH_ROW + 12'(8 * 5 + k), 32'hFFFFFFFF);
       push_random_beats(200, 60, 10, 10);
       end_flash("records after commands during COUNT");
@@ -1310,7 +1337,7 @@ module tcal_slice_tb;
       command(CMD_READBACK);
       command(CMD_INIT, 15'h0ABC);
       command(CMD_CLEAR);
-      for (int k = 0; k < model.word_count; k++)
+      for (int k = 0; k < 8; k++)
         cfg(CFG_WIDTH_ROW + 12'(8 * 9 + k), 32'h01010101);
       cycles(200);
       receiver_hold[STREAM_MOM] = 1'b0;
@@ -1325,7 +1352,7 @@ module tcal_slice_tb;
           default : cfg(12'(rng.between(RNG_MAIN, 12'h1C0, 12'h1FF)), rng.draw(RNG_MAIN));
         endcase
       end
-      for (int k = 0; k < model.word_count; k++)
+      for (int k = 0; k < 8; k++)
         cfg(12'(rng.between(RNG_MAIN, 12'h400, 12'hFFF)), rng.draw(RNG_MAIN));
       command(4'd0);
       command(4'd5);
@@ -1338,7 +1365,7 @@ module tcal_slice_tb;
 
       // Width rows loaded between flashes and hits dropped long before ARM
       for (int k = 0; k < 6; k++) begin
-        for (int c = 0; c < model.code_count; c++)
+        for (int c = 0; c < 32; c++)
           row[c] = 8'(rng.draw(RNG_MAIN));
         load_row(rng.below(RNG_MAIN, PIXELS), row);
       end
@@ -1399,10 +1426,10 @@ module tcal_slice_tb;
       int given;
       int c;
       weight_sum = 0;
-      for (int code = 0; code < model.code_count; code++)
+      for (int code = 0; code < 32; code++)
         weight_sum += density_weight[p][code];
       given = 0;
-      for (int code = 0; code < model.code_count; code++) begin
+      for (int code = 0; code < 32; code++) begin
         count[code] = (total * density_weight[p][code]) / weight_sum;
         given += count[code];
       end
@@ -1411,7 +1438,7 @@ module tcal_slice_tb;
         count[c]++;
         given++;
       end
-      for (int code = 0; code < model.code_count; code++)
+      for (int code = 0; code < 32; code++)
         for (int k = 0; k < count[code]; k++)
           word_pool.push_back(model.ambient_hit(p, code));
     endtask
@@ -1444,7 +1471,7 @@ module tcal_slice_tb;
 
     task density_flash(string what, int n_target [PIXELS], int m0_target [PIXELS]);
       arm();
-      for (int p = 0; p < model.pixel_count; p++) begin
+      for (int p = 0; p < PIXELS; p++) begin
         pool_density(p, n_target[p]);
         pool_returns(p, m0_target[p]);
       end
@@ -1471,10 +1498,10 @@ module tcal_slice_tb;
       set_receivers(1);
 
       // Width rows at the clamps: all 0 and all 255
-      for (int c = 0; c < model.code_count; c++)
+      for (int c = 0; c < 32; c++)
         row[c] = 8'd0;
       load_row(10, row);
-      for (int c = 0; c < model.code_count; c++)
+      for (int c = 0; c < 32; c++)
         row[c] = 8'd255;
       load_row(11, row);
       load_random_row(12, 0, 255);
@@ -1482,13 +1509,13 @@ module tcal_slice_tb;
 
       // A known nonuniform code density: every fourth code 50% wide, every
       // seventh 40% narrow, and a ramp that differs from pixel to pixel
-      for (int p = 0; p < model.pixel_count; p++)
-        for (int c = 0; c < model.code_count; c++)
+      for (int p = 0; p < PIXELS; p++)
+        for (int c = 0; c < 32; c++)
           density_weight[p][c] = 20 + ((c % 4 == 0) ? 10 : 0) - ((c % 7 == 3) ? 8 : 0) + ((c + p) % 5);
 
       // Pixel classes: N = 0, N just under, at and over N_MIN, M0 just under
       // and at M0_MIN, M0 = 0, and the rest above both
-      for (int p = 0; p < model.pixel_count; p++) begin
+      for (int p = 0; p < PIXELS; p++) begin
         n_target[p]  = 100;
         m0_target[p] = 24;
       end
@@ -1525,7 +1552,7 @@ module tcal_slice_tb;
       for (int flash = 0; flash < 4; flash++) begin
         cfg(CFG_GAIN_SHIFT, gains[flash]);
         cfg(CFG_LAST_PIXEL, 64 + rng.between(RNG_MAIN, 20, 62));
-        for (int p = 0; p < model.pixel_count; p++) begin
+        for (int p = 0; p < PIXELS; p++) begin
           n_target[p]  = rng.between(RNG_MAIN, 50, 120);
           m0_target[p] = rng.between(RNG_MAIN, 15, 30);
         end
@@ -1541,7 +1568,7 @@ module tcal_slice_tb;
       cfg(CFG_N_MIN, 0);
       cfg(CFG_M0_MIN, 0);
       cfg(CFG_LAST_PIXEL, 127);
-      for (int p = 0; p < model.pixel_count; p++) begin
+      for (int p = 0; p < PIXELS; p++) begin
         n_target[p]  = (p % 3 == 0) ? 0 : rng.between(RNG_MAIN, 1, 40);
         m0_target[p] = (p % 5 == 0) ? 0 : rng.between(RNG_MAIN, 1, 10);
       end
@@ -1556,13 +1583,6 @@ module tcal_slice_tb;
     // --------------------------------------------------------------------------
     // Reset run
     // --------------------------------------------------------------------------
-
-    // Holds rst_cal_n low for exactly length edges, starting at the next edge
-    task pulse_reset(int length);
-      rst_cal_n = 1'b0;
-      cycles(length);
-      rst_cal_n = 1'b1;
-    endtask
 
     // After a reset the slice must offer no stale word, raise hit_ready and
     // take a cfg write and a beat in the first cycle after the release edge.
@@ -1582,13 +1602,18 @@ module tcal_slice_tb;
         1       : cfg(CFG_LAST_PIXEL, last_pixel);
         default : cfg(CFG_PASS_BASE, 64);
       endcase
+      $display("NOTE first write after reset: %s", (first == 0) ? $sformatf("M0_MIN = %0d", m0_min)
+                                                   : (first == 1) ? $sformatf("LAST_PIXEL = %0d", last_pixel)
+                                                   : "PASS_BASE = 64");
       push_random_beats(4, 60, 10, 10);
 
       // The release edge is the next rising edge
       rst_cal_n = 1'b1;
       cycles(64);
-      if (hit_ready_rise_edge < release_edge)
+      if (hit_ready_rise_edge < release_edge) begin
         fail($sformatf("hit_ready still low 64 cycles after reset (scenario %0d)", scenario));
+        finish_run();
+      end
       wait_sent("first accesses after reset");
       if (error_count == 0 && model.mom_expect.size() + model.tbl_expect.size() != 0)
         fail("bench: expectations left after reset");
@@ -1635,7 +1660,7 @@ module tcal_slice_tb;
         case (scenario)
           0 : begin
             // a packet of configuration writes: offsets and width rows
-            for (int p = 0; p < model.pixel_count; p++) begin
+            for (int p = 0; p < PIXELS; p++) begin
               cfg(CFG_OFFSET_SET + 12'(p), rng.draw(RNG_MAIN));
               load_random_row(p, 0, 255);
             end
@@ -1753,7 +1778,7 @@ module tcal_slice_tb;
             // a burst to one word
             hot_pixel = (quiet_high + 1 + int'(rng.below(RNG_MAIN, PIXELS - 8))) % PIXELS;
             hot_bin   = rng.below(RNG_MAIN, 64);
-            for (int j = 0; j < model.word_count; j++)
+            for (int j = 0; j < 8; j++)
               push_beat(2'(rng.between(RNG_MAIN, 1, 3)),
                         model.return_hit(hot_pixel, (hot_bin & ~3) + rng.below(RNG_MAIN, 4), rng.chance(RNG_MAIN, 10)),
                         model.return_hit(hot_pixel, (hot_bin & ~3) + rng.below(RNG_MAIN, 4), rng.chance(RNG_MAIN, 10)));
@@ -1768,10 +1793,13 @@ module tcal_slice_tb;
             push_random_beats(1, 50, 10, 10, 0, quiet_low - 1);
           end
           if (k % 64 == 63) begin
-            // register and offset writes amid the hits
+            // Register and offset writes amid the hits, once most of the beats
+            // before them are out
+            while (hit_queue.size() > 16)
+              cycles(1);
             if (rng.chance(RNG_MAIN, 30))
               cfg(rng.chance(RNG_MAIN, 50) ? CFG_OFFSET_SET + 12'(rng.between(RNG_MAIN, quiet_low, quiet_high))
-                                       : CFG_OFFSET_ADD + 12'(rng.between(RNG_MAIN, quiet_low, quiet_high)),
+                                           : CFG_OFFSET_ADD + 12'(rng.between(RNG_MAIN, quiet_low, quiet_high)),
                   rng.draw(RNG_MAIN));
             if (rng.chance(RNG_MAIN, 20))
               cfg(CFG_M0_MIN, rng.between(RNG_MAIN, 0, 24));
@@ -1853,6 +1881,14 @@ module tcal_slice_tb;
 
     // Pins at rest and the power-up reset, at the minimum of 4 edges in the
     // reset run and longer elsewhere
+    next_hit_valid = 2'b00;
+    next_hit_word  = {LANE_EMPTY, LANE_EMPTY};
+    next_hit_mark  = 1'b0;
+    next_cfg_valid = 1'b0;
+    next_cfg_addr  = '0;
+    next_cfg_wdata = '0;
+    next_mom_ready = 1'b0;
+    next_tbl_ready = 1'b0;
     rst_cal_n = 1'b0;
     hit_valid = 2'b00;
     hit_word  = {LANE_EMPTY, LANE_EMPTY};
@@ -1871,8 +1907,10 @@ module tcal_slice_tb;
     tests.cycles(2);
     powered_up = 1'b1;
     tests.cycles(30);
-    if (hit_ready !== 1'b1)
+    if (hit_ready !== 1'b1) begin
       fail("hit_ready not high 30 cycles after the power-up reset");
+      finish_run();
+    end
 
     case (test_name)
       "workload"   : tests.run_workload();
