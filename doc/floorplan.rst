@@ -31,8 +31,10 @@ The cell area counts every flop at the size of its scan twin (SDFHx1 is
 0.3645 um2 against 0.2916 um2 for DFFHQNx1), because the flops are swapped
 after the floorplan. The macro area is 6 x 16.72 x 42.0 um plus
 33.25 x 46.8 um, which is 5,770 um2. The planned 25,000 cells of about
-0.16 um2 give some 4,000 um2, and so a width near 206 um. The width is rounded
-up to a multiple of 0.216 um (four sites). The die adds 0.108 um on each side
+0.16 um2 gave some 4,000 um2, and so a width near 206 um. The synthesized slice
+has 28,302 cells of 4,945 um2 (7,555 flops, counted as scan flops), which sets
+the core to 225.936 um. The width is rounded up to a multiple of 0.216 um (four
+sites). The die adds 0.108 um on each side
 of the core, because the grid's outer straps and vias reach about 23 nm past
 the last rails.
 
@@ -43,8 +45,10 @@ Figure                      Value            Source
 ==========================  ===============  ==========================================
 core height                 103.14 um        2 x 42.0 um + street, in whole rows
 utilization target          46% +- 2%        macros and cells over the core
-core width                  see above        area over 0.46 x height, in steps of 0.216 um
+core width                  225.936 um       area over 0.46 x height, in steps of 0.216 um
 core margin                 0.108 um         grid vias at the outer rails
+die                         226.152 x        core and margins
+                            103.356 um
 routing layers              M1 to M6         signals and supplies
 ==========================  ===============  ==========================================
 
@@ -65,26 +69,28 @@ mirrored about the y axis (MY), and the south one is turned by 180 degrees
 (R180), which also puts both read ports next to the street. No macro is turned
 by 90 degrees.
 
-The columns and the channels east of them are listed below.
+The columns and the channels east of them are listed below, with the west edge
+of each column in the die.
 
-============  ====================  ==========  ==========  =====================================================
-Column        North / south         Width       Channel     Logic in the channel east of it
-============  ====================  ==========  ==========  =====================================================
-table         W / none              33.25 um    24.0 um     hold band, code-density unit
-density       C1 / C0               16.72 um    14.0 um     the two code-density bank pipelines
-fine_high     F3 / F2               16.72 um    14.0 um     the two bank pipelines of F2 and F3
-fine_low      F1 / F0               16.72 um    east part   F0 and F1 pipelines, hit path, window, steering, sweep, control
-============  ====================  ==========  ==========  =====================================================
+============  ==============  ==========  ==========  ==========  =====================================================
+Column        North / south   West edge   Width       Channel     Logic in the channel east of it
+============  ==============  ==========  ==========  ==========  =====================================================
+table         W / none        0.108 um    33.25 um    24.0 um     hold band, code-density unit
+density       C1 / C0         57.348 um   16.72 um    14.0 um     the two code-density bank pipelines
+fine_high     F3 / F2         88.074 um   16.72 um    14.0 um     the two bank pipelines of F2 and F3
+fine_low      F1 / F0         118.800 um  16.72 um    east part   F0 and F1 pipelines, then the hit path, window,
+                                                                  steering, sweep and control (90.5 um)
+============  ==============  ==========  ==========  ==========  =====================================================
 
 The unit that owns a macro is the instance two levels above it (the unit, then
 its SRAM wrapper). Before global placement each column's owners are put in an
 inclusive region over the channel east of the column, so that the channel
 holds that column's two bank pipelines. The last column's pipelines get a
 region 20 um wide at the west end of the east part. Without the regions the
-placer pulled the bank pipelines towards the steering and sweep logic, spread
-over 70 to 100 um. A channel of 14 um holds two 64-bit read-modify-write
-pipelines (about 3,000 cells) and leaves room for the 139 pins of each macro to
-be reached on M4. The 24 um channel east of the width table holds
+placer spread the bank pipelines over 70 to 100 um towards the steering and
+sweep logic. A channel of 14 um holds two 64-bit read-modify-write pipelines
+(about 3,000 cells) and leaves room for the 139 pins of each macro to be
+reached on M4. The 24 um channel east of the width table holds
 the 15 um hold band and the code-density unit, which also uses the area south
 of the table.
 
@@ -127,18 +133,19 @@ Layer      Dir      Width       Spacing     Pitch       Use
 =========  =======  ==========  ==========  ==========  =================================
 M1, M2     h        0.018 um                0.54 um     rails along the rows
 M5         v        0.120 um    0.072 um    2.16 um     straps, over the macros too
-M6         h        0.288 um    0.096 um    2.70 um     straps and the slice's supply pins
+M6         h        0.288 um    0.096 um    5.40 um     straps and the slice's supply pins
 =========  =======  ==========  ==========  ==========  =================================
 
 The macros' supply pins are M4 stripes, joined to the M5 straps that cross
 them. The static drop budget inside the slice is 0.5% of the supply.
 ``make slice-ir`` estimates it on the placed slice with the macros' specified
 power (3 mW for each 256x64, 5 mW for the 64x256), a toggle rate of 0.1 on
-every input and the supply fed along the M6 straps. At the stock pitches of 5.4 um
-the worst drop on a stand-in netlist of the slice's size was 11.2%, set by the
-distance along the thin rails to the next M5 strap. The pitches above brought
-it to about 2% there, with an average of under 0.05%. The estimate is vectorless
-and has no clock tree, so sign-off's drop from the workload decides.
+every input and the supply fed along the M6 straps, which gives some 47 mW. The
+drop is set by the distance along the thin rails to the next M5 strap. With
+the stock pitch of 5.4 um for the M5 straps the worst drop was 0.69%, and with
+2.16 um it is 0.30% (0.28% on VSS). Halving the M6 pitch as well gained only
+0.01 point, so M6 keeps 5.4 um and its tracks. The estimate is vectorless and
+has no clock tree, so sign-off's drop from the workload decides.
 
 1.6 Scan
 --------
@@ -163,7 +170,9 @@ Global placement is timing-driven at a target density of 0.6, with a fixed
 seed and one cell site of padding on each side of every cell. The stitch stage
 then repairs slew, capacitance and fanout, legalizes, and reports timing at SS
 with the mission-mode constraints, which carry the 5% derate and the 27 ps
-setup uncertainty. The runs repeat exactly, whatever the thread count.
+setup uncertainty. The runs repeat exactly, whatever the thread count. On the synthesized slice
+the placed worst setup slack is +23.5 ps with no failing endpoint, as the
+Slice Placement run record gives.
 
 2. Top
 ======

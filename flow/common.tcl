@@ -32,7 +32,7 @@ if {[info exists ::env(CORNERS)]} {
 }
 define_corners {*}$corners
 
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS fast FF typical TT}
 foreach corner $corners {
   set tag [dict get $corner_tags $corner]
   foreach vt {RVT LVT SLVT} {

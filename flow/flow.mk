@@ -61,7 +61,7 @@ $(SLICE_BUILD)/5_stitch.odb: flow/slice/stitch.tcl flow/scan.tcl $(SLICE_COMMON)
 
 $(SLICE_BUILD)/placed.png: flow/picture.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) DEF_FILE=$(abspath $(SLICE_BUILD)/5_stitch.def) IMAGE_FILE=$(abspath $@) \
-	  IMAGE_RESOLUTION=0.25 $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/picture.log 2>&1
+	  IMAGE_RESOLUTION=0.4 $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/picture.log 2>&1
 
 # Abstract and timing views of the placed slice, estimates until it is routed.
 $(SLICE_BUILD)/tcal_slice.lef: flow/slice/abstract.tcl $(SLICE_BUILD)/5_stitch.odb
@@ -77,6 +77,11 @@ $(SLICE_VIEWS)/tcal_slice_FF.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.o
 	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=fast $(PNR_RUN) $< \
 	  > $(SLICE_BUILD)/logs/views_FF.log 2>&1
 
+$(SLICE_VIEWS)/tcal_slice_TT.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.odb
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=typical $(PNR_RUN) $< \
+	  > $(SLICE_BUILD)/logs/views_TT.log 2>&1
+
 # Static drop estimate, outside CI.
 $(SLICE_BUILD)/reports/ir.rpt: flow/slice/ir.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/ir.log 2>&1
@@ -90,7 +95,7 @@ slice-place:     $(SLICE_BUILD)/4_place.odb
 slice-stitch:    $(SLICE_BUILD)/5_stitch.odb
 slice-picture:   $(SLICE_BUILD)/placed.png
 slice-abstract:  $(SLICE_BUILD)/tcal_slice.lef
-slice-views:     $(SLICE_VIEWS)/tcal_slice_SS.lib $(SLICE_VIEWS)/tcal_slice_FF.lib
+slice-views:     $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tcal_slice_$(corner).lib)
 slice-ir:        $(SLICE_BUILD)/reports/ir.rpt
 
 slice-check: $(SLICE_BUILD)/5_stitch.odb
@@ -119,6 +124,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
           MACRO_LEFS="$(abspath $(SLICE_LEF))" MACRO_LIBS="" \
           BLOCK_LIBS_SS="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_SS.lib)" \
           BLOCK_LIBS_FF="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_FF.lib)" \
+          BLOCK_LIBS_TT="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_TT.lib)" \
           DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_DENSITY)
 
 TOP_COMMON := flow/common.tcl $(TOP_SDC) $(SLICE_LEF)
@@ -153,7 +159,7 @@ $(TOP_BUILD)/6_groute.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_stitc
 
 $(TOP_BUILD)/placed.png: flow/picture.tcl $(TOP_BUILD)/5_stitch.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/5_stitch.def) \
-	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.6 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
+	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
 
 .PHONY: top-floorplan top-grid top-swap top-place top-stitch top-groute top-picture top-check
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb

@@ -14,11 +14,12 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 
 # ------------------------------------------------------------------------------
-# View: cells, macros and keep-outs, without wires
+# View: macros, regions and keep-outs, cells as placement density
 # ------------------------------------------------------------------------------
 
 # The picture needs the graphical mode (offscreen), where the display controls
-# and save_image work on the whole die.
+# and save_image work on the whole die. Cells are drawn as a density map of
+# 3 um bins, because single cells vanish at a scale that keeps the file small.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M4" visible true
 gui::set_display_controls "Nets/*" visible false
@@ -27,6 +28,9 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX 3
+gui::set_heatmap Placement GridY 3
 gui::fit
 
 set die [[ord::get_db_block] getDieArea]
