@@ -21,10 +21,15 @@ layout is present only as mapping functions, which the tests check against the
 table of section 4.2. Hits between two packets are applied as one batch,
 which is exact because every count only grows and saturates at 65,535.
 
-SETUP, PROCESS and WRITEBACK complete before the model takes the next beat.
-A beat that follows ``END_OF_FLASH`` therefore stands for one sent after
-``READY`` or ``PASS_DONE``, and a testbench that replays the beats must wait
-for that record (section 3 of this document lists the wait points).
+SETUP and WRITEBACK complete before the model takes the next beat, because
+``ev_ready`` is low in both. At ``END_OF_FLASH`` the model sweeps every slice
+and sends the flash's ``PIXEL`` records at once, and the top then stays in
+PROCESS while the caller feeds beats with ``hold=True``. Those beats stand for
+beats sent at once after ``END_OF_FLASH``, which the top takes in PROCESS: hit
+beats are dropped and packets other than ``REG_WRITE`` are dropped and counted.
+Any other beat after ``END_OF_FLASH`` stands for one sent after ``READY`` or
+``PASS_DONE``. A testbench that replays the beats must wait for that record at
+each wait point of section 1.2.
 
 1.1 Programming interface
 -------------------------
@@ -35,13 +40,20 @@ The functions and classes that benches and tests use are listed below.
 Name                               Use
 =================================  =======================================================================
 ``Calibrator(revision)``           the top and eight slices; ``revision`` is ``"A"`` or ``"B"``
-``Calibrator.feed(beats)``         takes beats in order and appends to ``.wb`` and ``.res``
+``Calibrator.feed(beats, hold)``   takes beats in order and appends to ``.wb`` and ``.res``; with
+                                   ``hold=True`` the top stays in PROCESS after ``END_OF_FLASH``
+``Calibrator.end_process()``       ends PROCESS with ``READY``, or with the write-back, ``GROUP`` and
+                                   ``PASS_DONE``
 ``Calibrator.converge(records)``   the top's step for one flash, from eight slices' ``mom_`` words
 ``Calibrator.history``             per flash: ``mom_`` words, offsets, tables and frozen groups
 ``Slice.count(words)``             counting of one slice's hit words in COUNT
 ``Slice.sweep()``                  the end-of-flash sweep: ``mom_`` words, table update, bank clear
 ``Slice.readback()``               the ``tbl_`` words of one slice
-``run(beats, revision)``           ``(wb, res)`` of a beat list
+``run(beats, revision, waits)``    ``(wb, res)`` of a beat list; without ``waits`` every ``END_OF_FLASH``
+                                   is followed by a wait
+``canonical_order(res)``           ``res_`` records with each flash's ``PIXEL`` records sorted by slice
+``packet_accepted``                whether a packet is taken: legal in the state, slice below 8 for a
+                                   load, pass base below 128
 ``packet(opcode, ...)``            one packet beat (``reg_write_packets``, ``offset_load_packets`` and
                                    ``width_load_packet`` build the loads)
 ``moments``                        M0, M1, M2 and peak of 64 counts
@@ -89,6 +101,11 @@ File            Digits        Content
                               index equals the number of beats
 ==============  ============  ====================================================================
 
+The beats between an ``END_OF_FLASH`` and the next wait point must be sent at
+once, so that they arrive in PROCESS. The top may send the ``PIXEL`` records of
+one flash in any order between slices, so a testbench compares its records with
+``res.hex`` after ``canonical_order`` on both sides.
+
 The scenarios are listed below.
 
 =================  ===================================================================================
@@ -96,32 +113,41 @@ Name               Content
 =================  ===================================================================================
 ``smoke``          one pass of group 0, skews up to 12 codes, no ambient hits
 ``two_groups``     groups 0 and 1, ambient hits, 5% merge marks, 100 outside hits per flash
-``wide_code``      fine code 9 of slice 0 20% wide, 1,024 ambient hits per pixel, slice 3 drifting
+``wide_code``      fine code 9 of slice 0 20% wide, 1,024 ambient hits per pixel, slice 3 drifting,
+                   an ``OFFSET_LOAD`` and a ``WIDTH_LOAD`` to slice 0 after it froze
 ``dead_pixel``     group 1 with ``LAST_PIXEL`` = 120 and pixel 69 of slice 2 without returns
 ``failed_flash``   flash 2 without returns, ``ITER_LIMIT`` = 2
 ``low_density``    pixels 0-15 without ambient hits, pixels 16-31 below ``N_MIN``
 ``revision_b``     revision B with 10% merge marks
-``mixed_packets``  illegal packets in IDLE, LOAD and COUNT, a hit beat in IDLE, a ``REG_WRITE``
-                   amid hits and an ``OFFSET_LOAD`` with a pixel of 64 or more
+``mixed_packets``  illegal packets in IDLE, LOAD, COUNT and PROCESS, ``PASS_START`` with arguments 2
+                   and 255, loads to slices 8 and 255, hit beats in IDLE and PROCESS, a
+                   ``REG_WRITE`` amid hits and in PROCESS, and an ``OFFSET_LOAD`` with a pixel of
+                   64 or more
 =================  ===================================================================================
 
 2. Tests of the model
 =====================
 
-``python3 -m pytest tests/model`` runs 155 cases in about 7 s. They hold every
+``python3 -m pytest tests/model`` runs 177 cases in about 10 s. They hold every
 formula to values computed by hand (moments and the peak tie, reciprocal,
 width, residual, clamp, centroid and spread rounding, delta rounding of
-negative residuals), check the legality table of section 3.3 for every opcode
-and state, and run the whole-pass cases below.
+negative residuals, the default ``THRESH_C``), check the legality table of
+section 3.3 for every opcode and state, the dropping and counting of packets,
+the beats taken in PROCESS and the clearing of the drop counts, and run the
+whole-pass cases below.
 
 =======================================  ========================================================================
 Case                                     Check
 =======================================  ========================================================================
+Pass sequence                            ``PIXEL`` records only of groups not frozen before the flash, each
+                                         slice's in pixel order, then ``READY``, and at the end eight ``GROUP``
+                                         records and ``PASS_DONE``
 Two groups per column group (R1)         every pixel's offset and eight width words on ``wb_`` and a ``PIXEL``
-                                         record for every pixel of both passes, offsets equal to the true skew
+                                         record for every pixel of both passes, offsets equal to the true
+                                         skew, ``GROUP`` sums over every flash of the pass
 Wide fine code (R2)                      the worst residual of slice 0 falls from 24 to 7 and the group freezes
-                                         at flash 6, its tables unchanged over the ten flashes that follow,
-                                         while slice 3 runs to ``ITER_LIMIT``
+                                         at flash 6, its tables unchanged over the ten flashes that follow
+                                         although loads reach it, while slice 3 runs to ``ITER_LIMIT``
 Dead pixel and ``LAST_PIXEL`` (R3)       invalid pixels report centroid, spread and passed as 0 and keep
                                          ``OFFSET_INIT``, and the groups still converge
 Failed flash                             every group stays unconverged; in revision B a flash without returns
@@ -130,7 +156,8 @@ N = 0 and N below ``N_MIN``              the row stays at 128 and ``worst`` is 0
 =======================================  ========================================================================
 
 Every test was seen to fail at least once against a deliberately broken copy
-of the model (one change at a time, 80 changes in all). No broken copy was
+of the model (one change at a time, 80 changes for the first 155 cases and 17
+more for the settled points of the specification). No broken copy was
 committed.
 
 3. Protocol model
@@ -188,8 +215,10 @@ hit FIFO room                  2
 The correct model explores 560,094 states and 2,002,078 rules in about 7 s
 with two threads. ``tests/model/run_protocol.sh`` builds it with
 ``rumur --threads 2`` and ``cc -O2 -mcx16``, requires it to pass, and requires
-each broken variant of section 4 to fail. A time-out or a missing tool fails
-the script.
+each broken variant of section 4 to fail with its own counterexample. With two
+threads the first error found can differ between runs, so variant 3 may end
+either in the deadlock or in the width row write lost outside IDLE. A time-out
+or a missing tool fails the script.
 
 The model leaves out the data (moments, offsets, widths), the ready latency
 and skid buffers of section 7.1 (a cycle-level matter), register writes other
@@ -226,35 +255,23 @@ Variant  Change                          Counterexample                         
 5. Readings of the specification
 ================================
 
-The model takes the readings below where the Interface Specification leaves a
-choice. Each is covered by a model test, and each should be settled in the
-specification.
+The Interface Specification now settles the points that the first version of
+the model had to choose, and the model follows it. The readings below remain
+open, and each should be settled there.
 
-1. The default ``THRESH_C`` (0.5 bin) equals half the offset step. After the
-   last whole-code move a pixel's residual lies anywhere in plus or minus 0.5
-   bin, so a pixel near the edge passes or fails on counting noise, and a group
-   of 64 such pixels seldom passes. With skews spread evenly over a code and
-   256 returns per pixel, no group of eight passed within ten flashes; with
-   ``THRESH_C`` = 192 and 1,024 returns every group passed within three.
-2. ``m0_ok`` also requires M0 > 0, because ``M0_MIN`` = 0 would otherwise send
-   an empty pixel to the divide.
-3. ``PASS_START`` with an argument above 1 gives a base of 128 or more, which
-   the 7-bit ``PASS_BASE`` cannot hold. The model wraps the base to 7 bits and
-   reports the full argument in ``PASS_DONE``.
-4. ``ITER_LIMIT`` = 0 ends the pass after its first flash.
-5. ``PIXEL`` records go out slice by slice (slice 0 first), in pixel order.
-6. ``converged groups`` in ``PASS_DONE`` is a mask, bit s for slice s, as in
-   ``READY``.
-7. ``iterations used`` in ``GROUP`` counts the flashes in which the group was
-   not frozen before the flash.
-8. The marked-word and outside-hit sums in ``GROUP`` include the flashes after
-   the group froze.
-9. The dropped-beat and dropped-packet counts clear when ``PASS_DONE`` is sent,
-   so drops between passes go into the next ``PASS_DONE``.
-10. Revision B counts a marked word in the marked-word count once, as
-    revision A does.
-11. ``OFFSET_LOAD`` and ``WIDTH_LOAD`` for a slice number of 8 or more do
-    nothing and are not counted as errors.
-12. A group whose valid pixels are fewer than ``MIN_TESTED`` (for example every
-    pixel beyond ``LAST_PIXEL``) can never pass, so the pass always runs to
-    ``ITER_LIMIT``.
+1. A ``REG_WRITE`` taken in PROCESS acts in the model after the flash's
+   computation, so it changes nothing until the next flash. In the RTL a
+   slice register (``M0_MIN``, ``N_MIN``, ``GAIN_SHIFT``, ``LAST_PIXEL``) can
+   reach a slice before its sweep, and a top register (``TARGET``,
+   ``THRESH_C``, ``THRESH_W``, ``MIN_TESTED``) can be read by the top's
+   convergence step after the write. The outcome depends on timing, so the
+   scenarios write only ``ITER_LIMIT`` in PROCESS, and with the value it has.
+2. A beat offered in PROCESS of the last flash of a pass is taken in PROCESS
+   and counted in this ``PASS_DONE`` when it arrives before WRITEBACK begins,
+   and it is taken in IDLE and counted in the next ``PASS_DONE`` when
+   ``ev_ready`` holds it until after ``PASS_DONE``. The model takes the first
+   case for every beat before the wait point. That holds for a few beats sent
+   at once after ``END_OF_FLASH``, because each slice then still has its 64
+   pixels to sweep, one after the other.
+3. Bit 15 of an ``OFFSET_LOAD`` lane is given as 0. The model ignores it and
+   loads the lane when the bit is 1.

@@ -59,7 +59,7 @@ LEGAL_STATES = {
 # address: (name, bits, default, forwarded to the slices)
 REGISTERS = {
     0x01: ("TARGET",      14, 0x2000, False),
-    0x02: ("THRESH_C",    14, 0x0080, False),
+    0x02: ("THRESH_C",    14, 0x00C0, False),
     0x03: ("THRESH_W",     9, 0x0008, False),
     0x04: ("ITER_LIMIT",   8, 0x0010, False),
     0x05: ("M0_MIN",      16, 0x0040, True),
@@ -73,8 +73,22 @@ REGISTERS = {
 REGISTER_ADDRESS = {entry[0]: address for address, entry in REGISTERS.items()}
 
 
+LOADS = (OP_OFFSET_LOAD, OP_WIDTH_LOAD)
+
+
 def packet_legal(opcode, state):
     return state in LEGAL_STATES.get(opcode, set())
+
+
+def packet_accepted(opcode, slice_index, argument, state):
+    """Legal in the state, and naming a slice and pass base that exist."""
+    if not packet_legal(opcode, state):
+        return False
+    if opcode in LOADS and slice_index >= SLICES:
+        return False
+    if opcode == OP_PASS_START and argument * PIXELS >= COLUMN_SIZE:
+        return False
+    return True
 
 
 def saturate(value, bits):
@@ -443,9 +457,11 @@ class Slice:
 class Calibrator:
     """Transaction-level model of tcal_top with its eight slices.
 
-    Beats are taken in order. PASS_START completes SETUP before the next beat,
-    and END_OF_FLASH completes PROCESS (and WRITEBACK) before the next beat, so
-    the beat after END_OF_FLASH stands for one sent after READY or PASS_DONE.
+    Beats are taken in order. SETUP and WRITEBACK finish before the next beat,
+    as ev_ready is low in both. END_OF_FLASH sweeps every slice and sends the
+    PIXEL records at once. The top then stays in PROCESS only while feed() is
+    given hold=True, so those beats stand for ones that arrive before READY.
+    Otherwise READY or the write-back follows before the next beat.
     """
 
     def __init__(self, revision="A"):
@@ -478,17 +494,35 @@ class Calibrator:
 
     # Beat stream
 
-    def feed(self, beats):
+    def feed(self, beats, hold=False):
         lanes = beats_to_lanes(beats)
         is_packet = lanes[:, 0] == LANE_PACKET
         packet_rows = np.flatnonzero(is_packet)
         start = 0
         for row in list(packet_rows) + [len(lanes)]:
             if row > start:
+                self._settle(hold)
                 self._hits(lanes[start:row])
             if row < len(lanes):
+                self._settle(hold)
                 self._packet(lanes[row])
             start = row + 1
+        self._settle(hold)
+
+    def _settle(self, hold):
+        if not hold:
+            self.end_process()
+
+    def end_process(self):
+        """READY, or the write-back with GROUP and PASS_DONE, after a flash."""
+        if self.state != "PROCESS":
+            return
+        limit = max(1, self.register("ITER_LIMIT"))
+        if all(self.frozen) or self.iteration >= limit:
+            self._writeback()
+        else:
+            self.res.append(ready_record(self.iteration, self._mask(self.frozen)))
+            self.state = "LOAD"
 
     def _hits(self, lanes):
         if self.state != "COUNT":
@@ -503,7 +537,7 @@ class Calibrator:
         opcode = (header >> 16) & 0xFF
         slice_index = (header >> 8) & 0xFF
         argument = header & 0xFF
-        if not packet_legal(opcode, self.state):
+        if not packet_accepted(opcode, slice_index, argument, self.state):
             self.dropped_packets += 1
             return
         payload = [int(value) for value in lanes[2:]]
@@ -543,20 +577,16 @@ class Calibrator:
         self.marked = [0] * SLICES
         self.outside = [0] * SLICES
         for unit in self.slices:
-            # PASS_BASE has 7 bits, so an argument above 1 wraps
-            unit.pass_base = (argument * PIXELS) & 0x7F
+            unit.pass_base = argument * PIXELS
             unit.frozen = False
             unit.clear()
             unit.init(self.register("OFFSET_INIT"))
         self.state = "LOAD"
 
-    # Loads to a frozen group are ignored, because it keeps its tables until
-    # the next PASS_START.
-    def _loadable(self, slice_index):
-        return slice_index < SLICES and not self.frozen[slice_index]
-
+    # Loads to a frozen group are ignored and not counted, because the group
+    # keeps its tables until the next PASS_START.
     def _offset_load(self, slice_index, payload):
-        if not self._loadable(slice_index):
+        if self.frozen[slice_index]:
             return
         unit = self.slices[slice_index]
         for lane in payload:
@@ -566,7 +596,7 @@ class Calibrator:
 
     def _width_load(self, slice_index, payload):
         pixel = payload[0] & 0x7F
-        if not self._loadable(slice_index) or pixel >= PIXELS:
+        if self.frozen[slice_index] or pixel >= PIXELS:
             return
         bits = 0
         for index in range(11):
@@ -591,12 +621,6 @@ class Calibrator:
             "tables":  np.array([unit.table.copy() for unit in self.slices]),
             "frozen":  list(self.frozen),
         })
-        limit = self.register("ITER_LIMIT")
-        if all(self.frozen) or self.iteration >= limit:
-            self._writeback()
-        else:
-            self.res.append(ready_record(self.iteration, self._mask(self.frozen)))
-            self.state = "LOAD"
 
     # Convergence
 
@@ -657,7 +681,6 @@ class Calibrator:
         self.res.append(pass_done_record(self.group, self._mask(self.frozen),
                                          self.dropped_beats, self.dropped_packets))
 
-        # Drops between passes go into the next PASS_DONE
         self.dropped_beats = 0
         self.dropped_packets = 0
         self.state = "IDLE"
@@ -667,10 +690,38 @@ class Calibrator:
         return sum(1 << index for index, flag in enumerate(flags) if flag)
 
 
-def run(beats, revision="A"):
+def run(beats, revision="A", waits=None):
+    """Outputs of a beat list. Without waits, every END_OF_FLASH is taken to
+    be followed by a wait for READY or PASS_DONE. With them, the beats between
+    an END_OF_FLASH and the next wait index arrive in PROCESS."""
     model = Calibrator(revision)
-    model.feed(beats)
+    if waits is None:
+        model.feed(beats)
+        return model.wb, model.res
+    start = 0
+    for index in waits:
+        model.feed(beats[start:index], hold=True)
+        model.end_process()
+        start = index
+    model.feed(beats[start:])
     return model.wb, model.res
+
+
+def canonical_order(res):
+    """PIXEL records of one flash sorted by slice, pixel order kept.
+
+    The top may send the slices' PIXEL records in any order between slices,
+    so a bench compares both sides in this form."""
+    ordered = []
+    run_start = 0
+    for index in range(len(res) + 1):
+        if index == len(res) or res[index] >> 60 != RES_PIXEL:
+            block = res[run_start:index]
+            ordered.extend(sorted(block, key=lambda word: (word >> 57) & 7))
+            if index < len(res):
+                ordered.append(res[index])
+            run_start = index + 1
+    return ordered
 
 
 # ------------------------------------------------------------------------------

@@ -154,8 +154,8 @@ def generate(scenario):
     beats = []
     waits = []
 
-    def send(new):
-        model.feed(new)
+    def send(new, hold=False):
+        model.feed(new, hold)
         beats.extend(new)
 
     writes = [(tm.REGISTER_ADDRESS[name], value) for name, value in scenario.registers.items()]
@@ -175,7 +175,10 @@ def generate(scenario):
             send(scenario.inserts.get((pass_index, flash, "count"), []))
             send(tm.lanes_to_beats(lanes[middle:]))
 
-            send([tm.packet(tm.OP_END_OF_FLASH)])
+            # Beats sent at once after END_OF_FLASH arrive in PROCESS
+            send([tm.packet(tm.OP_END_OF_FLASH)], hold=True)
+            send(scenario.inserts.get((pass_index, flash, "process"), []), hold=True)
+            model.end_process()
             waits.append(len(beats))
             if tm.unpack_record(model.res[-1])["type"] == "PASS_DONE":
                 break
@@ -191,9 +194,9 @@ def generate(scenario):
 
 def skews(seed, limit):
     # Skews sit half a code off the integers, so that the return's mean code
-    # lands on a bin. A skew near a half code leaves a residual near the
-    # default THRESH_C after the last whole-code move, and the group then
-    # passes only by chance.
+    # lands on a bin. A skew near a whole code leaves a residual near half a
+    # bin after the last whole-code move, and counting noise then decides
+    # whether the pixel passes.
     rng = np.random.default_rng(seed)
     return rng.integers(-limit, limit + 1, (tm.SLICES, tm.COLUMN_SIZE)) + 0.5
 
@@ -214,8 +217,13 @@ def wide_code():
     ambient = np.full((tm.SLICES, tm.COLUMN_SIZE), 1024, dtype=np.int64)
     drift = np.zeros(tm.SLICES)
     drift[3] = 2.0
+    # Slice 0 is frozen by flash 10, so both loads must be ignored
+    inserts = {
+        (0, 10, "load"): tm.offset_load_packets(0, {0: 1234})
+                         + [tm.width_load_packet(0, 1, [7] * tm.CODES)],
+    }
     return Scenario("wide_code", skew=skews(13, 10), widths=widths, ambient=ambient, drift=drift,
-                    outside=20)
+                    outside=20, inserts=inserts)
 
 
 def dead_pixel():
@@ -249,13 +257,20 @@ def revision_b():
 
 
 def mixed_packets():
+    empty_beat = tm.lanes_to_beats(np.full((1, tm.LANES), tm.LANE_EMPTY))[0]
     inserts = {
-        (0, 0, "idle"):  [tm.packet(tm.OP_FLASH_START), tm.packet(0x07),
-                          tm.lanes_to_beats(np.full((1, tm.LANES), tm.LANE_EMPTY))[0]],
-        (0, 1, "load"):  [tm.packet(tm.OP_END_OF_FLASH), tm.packet(tm.OP_PASS_START, argument=1)],
-        (0, 1, "count"): [tm.packet(tm.OP_FLASH_START), tm.packet(tm.OP_OFFSET_LOAD, 0),
-                          tm.reg_write_packets([(tm.REGISTER_ADDRESS["M0_MIN"], 32)])[0]],
-        (0, 2, "load"):  tm.offset_load_packets(1, {0: 4060, 70: 1}),
+        (0, 0, "idle"):    [tm.packet(tm.OP_FLASH_START), tm.packet(0x07), empty_beat,
+                            tm.packet(tm.OP_PASS_START, argument=2),
+                            tm.packet(tm.OP_PASS_START, argument=0xFF)],
+        (0, 1, "load"):    [tm.packet(tm.OP_END_OF_FLASH), tm.packet(tm.OP_PASS_START, argument=1),
+                            tm.offset_load_packets(8, {0: 1})[0],
+                            tm.width_load_packet(0xFF, 0, [0] * tm.CODES)],
+        (0, 1, "count"):   [tm.packet(tm.OP_FLASH_START), tm.packet(tm.OP_OFFSET_LOAD, 0),
+                            tm.reg_write_packets([(tm.REGISTER_ADDRESS["M0_MIN"], 32)])[0]],
+        (0, 1, "process"): [empty_beat, tm.packet(tm.OP_FLASH_START),
+                            tm.reg_write_packets([(tm.REGISTER_ADDRESS["ITER_LIMIT"], 16)])[0]],
+        (0, 2, "load"):    tm.offset_load_packets(1, {0: 4060, 70: 1}),
+        (0, 3, "process"): [empty_beat, tm.packet(tm.OP_PASS_START)],
     }
     return Scenario("mixed_packets", skew=skews(18, 12), inserts=inserts, outside=40)
 

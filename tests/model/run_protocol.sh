@@ -70,7 +70,8 @@ check() {
 check correct          0 pass ""
 check hits_in_process  1 fail "hit counted in the wrong flash"
 check packets_in_setup 2 fail "deadlock"
-check late_idle        3 fail "deadlock"
+# Two threads find either symptom first
+check late_idle        3 fail "deadlock|width row write lost outside IDLE"
 check frozen_loads     4 fail "(offset|width row) of a frozen group changed"
 check silent_reset     5 fail "deadlock|controller expects none|liveness property"
 

@@ -49,10 +49,21 @@ def expected_offset(scenario, slice_index, pixel):
 def test_pass_sequence_order(generated):
     result = generated("smoke")
     kinds = [record["type"] for record in records(result)]
-    assert kinds == ["PIXEL"] * 512 + ["READY"] + ["PIXEL"] * 512 + ["GROUP"] * 8 + ["PASS_DONE"]
-    first = pixel_records(result, iteration=1)
-    assert [(record["slice"], record["pixel"]) for record in first] == \
-        [(s, p) for s in range(8) for p in range(64)]
+    assert kinds == (["PIXEL"] * 512 + ["READY"] + ["PIXEL"] * 512 + ["READY"] + ["PIXEL"] * 128
+                     + ["GROUP"] * 8 + ["PASS_DONE"])
+
+    # Only groups not frozen before a flash report it
+    frozen = 0
+    for iteration in (1, 2, 3):
+        reported = pixel_records(result, iteration=iteration)
+        active = [s for s in range(8) if not frozen >> s & 1]
+        assert [(record["slice"], record["pixel"]) for record in reported] == \
+            [(s, p) for s in active for p in range(64)]
+        ready = [record for record in records(result) if record["type"] == "READY"]
+        if iteration <= len(ready):
+            frozen = ready[iteration - 1]["frozen"]
+    assert frozen == 0xCF
+
     groups = [record for record in records(result) if record["type"] == "GROUP"]
     assert [record["slice"] for record in groups] == list(range(8))
     assert records(result)[-1] == {"type": "PASS_DONE", "group": 0, "converged": 0xFF,
@@ -75,6 +86,32 @@ def test_wb_layout(generated):
 def test_model_replays_beats(generated):
     result = generated("smoke")
     assert tm.run(result.beats) == (result.wb, result.res)
+    assert tm.run(result.beats, waits=result.waits) == (result.wb, result.res)
+
+
+def test_replay_needs_waits_for_beats_in_process(generated):
+    result = generated("mixed_packets")
+    assert tm.run(result.beats, waits=result.waits) == (result.wb, result.res)
+    assert tm.run(result.beats) != (result.wb, result.res)
+
+
+def test_pixel_order_between_slices_is_free(generated):
+    result = generated("smoke")
+    res = list(result.res)
+    assert tm.canonical_order(res) == res
+
+    # Interleave the slices of the first flash
+    first = res[:512]
+    interleaved = [first[64 * s + p] for p in range(64) for s in range(8)]
+    assert tm.canonical_order(interleaved + res[512:]) == res
+
+    swapped = list(res)
+    swapped[0], swapped[1] = swapped[1], swapped[0]
+    assert tm.canonical_order(swapped) != res
+
+    crossed = list(res)
+    crossed[511], crossed[512] = crossed[512], crossed[511]
+    assert tm.canonical_order(crossed) != res
 
 
 def test_command_line_files(tmp_path):
@@ -82,10 +119,10 @@ def test_command_line_files(tmp_path):
     beats = (tmp_path / "beats.hex").read_text().split()
     wb = (tmp_path / "wb.hex").read_text().split()
     res = (tmp_path / "res.hex").read_text().split()
-    assert {len(line) for line in beats} == {96} and {len(line) for line in wb} == {16}
-    assert tm.run([int(line, 16) for line in beats]) == ([int(line, 16) for line in wb],
-                                                        [int(line, 16) for line in res])
     waits = [int(line) for line in (tmp_path / "waits.txt").read_text().split()]
+    assert {len(line) for line in beats} == {96} and {len(line) for line in wb} == {16}
+    assert tm.run([int(line, 16) for line in beats], waits=waits) == (
+        [int(line, 16) for line in wb], [int(line, 16) for line in res])
     assert waits[-1] == len(beats)
     assert tm.lanes_from_beat(int(beats[waits[0] - 1], 16))[1] >> 16 == tm.OP_END_OF_FLASH
 
@@ -109,8 +146,12 @@ def test_r1_every_pixel_written_and_reported(generated):
     assert [record["group"] for record in done] == [0, 1]
     reported = {(record["slice"], record["pixel"]) for record in pixel_records(result)}
     assert reported == set(offsets)
+    # Sums cover every flash of the pass, also those after the group froze
+    flashes = [sum(1 for entry in result.model.history if entry["group"] == group) for group in (0, 1)]
     groups = [record for record in records(result) if record["type"] == "GROUP"]
-    assert len(groups) == 16 and all(record["outside"] == 200 for record in groups)
+    assert len(groups) == 16
+    assert [record["outside"] for record in groups] == [100 * flashes[0]] * 8 + [100 * flashes[1]] * 8
+    assert any(record["used"] < flashes[index // 8] for index, record in enumerate(groups))
     assert all(record["marked"] > 0 for record in groups)
 
 
@@ -148,6 +189,11 @@ def test_r2_width_converges_and_group_freezes(generated):
     assert groups[0]["converged"] == 1 and groups[0]["used"] == frozen_at
     assert groups[0]["outside"] == 16 * 20
     assert groups[3]["converged"] == 0 and groups[3]["used"] == 16
+
+    # The loads sent to slice 0 after it froze are ignored and not counted
+    assert frozen_at < 10
+    assert offsets[(0, 0)] != 1234 and rows[(0, 1)] != [7] * 32
+    assert records(result)[-1]["dropped_packets"] == 0
 
 
 # ------------------------------------------------------------------------------
@@ -273,7 +319,7 @@ def test_revision_b_needs_two_passing_iterations():
     model = converged_model("B")
     model.converge([craft([0x2000] * 64)] * 8)
     assert model.frozen == [False] * 8
-    model.converge([craft([0x2000] * 63 + [0x2000 + 129])] * 4 + [craft([0x2000] * 64)] * 4)
+    model.converge([craft([0x2000] * 63 + [0x2000 + 193])] * 4 + [craft([0x2000] * 64)] * 4)
     assert model.frozen == [False] * 4 + [True] * 4
     model.converge([craft([0x2000] * 64)] * 8)
     assert model.frozen == [False] * 4 + [True] * 4
@@ -299,7 +345,10 @@ def test_frozen_group_drops_records_and_loads():
     model.converge([craft([0x2000 + 300] * 64)] * 8)
     assert {tm.unpack_record(word)["slice"] for word in model.res[before:]} == set(range(1, 8))
     model.feed(tm.offset_load_packets(0, {4: 777}) + tm.offset_load_packets(1, {4: 777}))
+    model.feed([tm.width_load_packet(0, 4, [9] * 32), tm.width_load_packet(1, 4, [9] * 32)])
     assert model.slices[0].offsets[4] == 0 and model.slices[1].offsets[4] == 777
+    assert list(model.slices[0].table[4]) == [128] * 32 and list(model.slices[1].table[4]) == [9] * 32
+    assert model.dropped_packets == 0
 
 
 # ------------------------------------------------------------------------------
@@ -322,12 +371,14 @@ def test_iteration_limit_zero_acts_as_one():
                            registers={"ITER_LIMIT": 0})
     result = ts.generate(scenario)
     assert [record["type"] for record in records(result)].count("READY") == 0
+    assert len(result.model.history) == 1
+    assert all(record["used"] == 1 for record in records(result) if record["type"] == "GROUP")
 
 
 def test_drop_counters_reported_and_cleared(generated):
     result = generated("mixed_packets")
     done = records(result)[-1]
-    assert (done["dropped_beats"], done["dropped_packets"]) == (1, 6)
+    assert (done["dropped_beats"], done["dropped_packets"]) == (3, 12)
     model = result.model
     assert (model.dropped_beats, model.dropped_packets) == (0, 0)
 

@@ -144,3 +144,14 @@ def test_delta_rounds_half_up(residual, delta):
 ])
 def test_pixel_pass_rule(residual, n_ok, worst, passed):
     assert tm.pixel_passes(residual, n_ok, worst, 128, 8) == passed
+
+
+@pytest.mark.parametrize("residual, passed, moves", [
+    (191, True, False), (192, True, False), (193, False, True),
+    (-192, True, False), (-193, False, True), (-129, True, False),
+])
+def test_default_centroid_limit(residual, passed, moves):
+    limit = tm.REGISTERS[tm.REGISTER_ADDRESS["THRESH_C"]][2]
+    assert limit == 192
+    assert tm.pixel_passes(residual, False, 0, limit, 8) == passed
+    assert (abs(residual) > limit and tm.offset_delta(residual) != 0) == moves

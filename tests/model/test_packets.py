@@ -120,6 +120,106 @@ def test_pass_start_sets_base_and_tables():
         assert set(unit.table.reshape(-1)) == {128}
 
 
+@pytest.mark.parametrize("argument", [2, 3, 0x80, 0xFF])
+def test_pass_start_beyond_column_dropped_and_counted(argument):
+    model = tm.Calibrator()
+    model.feed([tm.packet(tm.OP_PASS_START, argument=argument)])
+    assert model.state == "IDLE" and model.dropped_packets == 1
+    model.feed([tm.packet(tm.OP_PASS_START, argument=1)])
+    assert model.state == "LOAD" and model.dropped_packets == 1
+    assert model.group == 1
+
+
+@pytest.mark.parametrize("slice_index", [8, 9, 0x80, 0xFF])
+def test_loads_for_missing_slice_dropped_and_counted(slice_index):
+    model = model_in("LOAD")
+    model.feed(tm.offset_load_packets(slice_index, {0: 1234}))
+    model.feed([tm.width_load_packet(slice_index, 0, [9] * 32)])
+    assert model.dropped_packets == 2
+    assert all(unit.offsets[0] == 0 and unit.table[0, 0] == 128 for unit in model.slices)
+
+
+def test_load_with_far_pixel_skipped_not_counted():
+    model = model_in("LOAD")
+    model.feed([tm.width_load_packet(2, 64, [9] * 32)])
+    model.feed(tm.offset_load_packets(2, {64: 1234, 127: 1234}))
+    assert model.dropped_packets == 0
+    assert (model.slices[2].offsets == 0).all() and (model.slices[2].table == 128).all()
+
+
+def test_register_defaults():
+    model = tm.Calibrator()
+    assert model.register("THRESH_C") == 0x00C0
+    assert model.register("ITER_LIMIT") == 0x0010
+    assert {name: model.register(name) for name in ("TARGET", "THRESH_W", "M0_MIN", "N_MIN")} == \
+        {"TARGET": 0x2000, "THRESH_W": 8, "M0_MIN": 0x40, "N_MIN": 0x100}
+
+
+# ------------------------------------------------------------------------------
+# Flashes without hits: every group fails, so ITER_LIMIT decides
+# ------------------------------------------------------------------------------
+
+FLASH = [tm.packet(tm.OP_FLASH_START), tm.packet(tm.OP_END_OF_FLASH)]
+
+
+def test_beats_in_process_dropped_and_counted():
+    model = tm.Calibrator()
+    model.feed(tm.reg_write_packets([(tm.REGISTER_ADDRESS["ITER_LIMIT"], 2)]))
+    model.feed([tm.packet(tm.OP_PASS_START)] + FLASH, hold=True)
+    assert model.state == "PROCESS"
+    assert [tm.unpack_record(word)["type"] for word in model.res] == ["PIXEL"] * 512
+
+    late = [hit_beat({0: tm.hit_word(1, 10)}), tm.packet(tm.OP_FLASH_START),
+            tm.packet(tm.OP_OFFSET_LOAD, 0), tm.packet(tm.OP_END_OF_FLASH),
+            tm.reg_write_packets([(tm.REGISTER_ADDRESS["ITER_LIMIT"], 3)])[0]]
+    model.feed(late, hold=True)
+    assert model.state == "PROCESS"
+    assert (model.dropped_beats, model.dropped_packets) == (1, 3)
+    assert model.slices[0].fine.sum() + model.slices[0].density.sum() == 0
+    assert model.register("ITER_LIMIT") == 3
+
+    model.end_process()
+    assert model.state == "LOAD"
+    assert tm.unpack_record(model.res[-1]) == {"type": "READY", "iteration": 1, "frozen": 0}
+
+
+def test_setup_and_writeback_finish_before_next_beat():
+    model = tm.Calibrator()
+    model.feed(tm.reg_write_packets([(tm.REGISTER_ADDRESS["ITER_LIMIT"], 1)]))
+    model.feed([tm.packet(tm.OP_PASS_START), tm.packet(tm.OP_FLASH_START)])
+    assert model.state == "COUNT" and model.dropped_packets == 0
+    model.feed([tm.packet(tm.OP_END_OF_FLASH), tm.packet(tm.OP_PASS_START, argument=1)])
+    assert model.state == "LOAD" and model.dropped_packets == 0
+    kinds = [tm.unpack_record(word)["type"] for word in model.res]
+    assert kinds == ["PIXEL"] * 512 + ["GROUP"] * 8 + ["PASS_DONE"]
+
+
+def test_drop_counts_cleared_after_pass_done():
+    model = tm.Calibrator()
+    model.feed(tm.reg_write_packets([(tm.REGISTER_ADDRESS["ITER_LIMIT"], 1)]))
+    model.feed([hit_beat({})] * 2 + [tm.packet(0x09)])
+    model.feed([tm.packet(tm.OP_PASS_START)] + FLASH, hold=True)
+    model.feed([hit_beat({}), tm.packet(tm.OP_FLASH_START)], hold=True)
+    model.end_process()
+    first = tm.unpack_record(model.res[-1])
+    assert (first["dropped_beats"], first["dropped_packets"]) == (3, 2)
+    assert (model.dropped_beats, model.dropped_packets) == (0, 0)
+
+    # Drops between passes go into the next PASS_DONE
+    model.feed([hit_beat({}), tm.packet(tm.OP_PASS_START, argument=4)])
+    model.feed([tm.packet(tm.OP_PASS_START, argument=1)] + FLASH)
+    second = tm.unpack_record(model.res[-1])
+    assert (second["group"], second["dropped_beats"], second["dropped_packets"]) == (1, 1, 1)
+
+
+def test_reset_clears_counts_and_registers():
+    model = model_in("COUNT")
+    model.feed(tm.reg_write_packets([(tm.REGISTER_ADDRESS["THRESH_C"], 5)]) + [tm.packet(0x09)])
+    model.reset()
+    assert model.state == "IDLE" and model.dropped_packets == 0
+    assert model.register("THRESH_C") == 0x00C0
+
+
 def test_beat_conversion_round_trip():
     rng = np.random.default_rng(3)
     lanes = rng.integers(0, 1 << 24, (20, 16))
