@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------------------
-// kit_models.vlt         Lint waivers for the PDK's cell models
+// lint_waivers.vlt       Lint waivers for files outside the units
 // ------------------------------------------------------------------------------
 
 `verilator_config
@@ -7,3 +7,6 @@
 // The clock gate's cell model comes with the PDK and is not linted here
 lint_off -file "*/asap7sc7p5t_*"
 lint_off -rule SPECIFYIGN -file "*/asap7sc7p5t_*"
+
+// The shared package also holds the top's codes
+lint_off -rule UNUSEDPARAM -file "*/tcal_pkg.sv"

@@ -9,7 +9,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_slice_b}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-waivers=$here/kit_models.vlt
+waivers=$here/lint_waivers.vlt
 threads=3
 
 passed=0
@@ -43,6 +43,7 @@ lint() {
 lint slice_sweep rtl/tcal_clock_gate.sv rtl/slice_sweep.sv
 lint slice_cdu rtl/tcal_clock_gate.sv rtl/tcal_sram_64x256.sv tb/models/fakeram7_64x256.v \
   rtl/slice_reciprocal.sv rtl/slice_cdu.sv
+lint slice_ctrl rtl/tcal_pkg.sv rtl/tcal_clock_gate.sv rtl/slice_stream_out.sv rtl/slice_ctrl.sv
 
 # ------------------------------------------------------------------------------
 # Testbenches
@@ -73,6 +74,7 @@ bench() {
 
 bench tb_slice_sweep
 bench tb_slice_cdu
+bench tb_slice_post
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

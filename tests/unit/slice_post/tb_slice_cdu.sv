@@ -76,8 +76,8 @@ module tb_slice_cdu;
     .row_rdata   (row_rdata)
   );
 
-  tb_bank_model u_c0 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[0]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[0]), .mnt_rvalid(mnt_rvalid[0]), .mnt_rdata(mnt_rdata[0]));
-  tb_bank_model u_c1 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[1]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[1]), .mnt_rvalid(mnt_rvalid[1]), .mnt_rdata(mnt_rdata[1]));
+  tb_bank_model u_c0 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[0]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[0]), .mnt_rvalid(mnt_rvalid[0]), .mnt_rdata(mnt_rdata[0]), .barrier(1'b0), .bank_clear(1'b0), .bank_clear_busy(), .bank_idle(), .bank_drained(), .bank_release(1'b0), .stats_clear(1'b0), .marked_count());
+  tb_bank_model u_c1 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[1]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[1]), .mnt_rvalid(mnt_rvalid[1]), .mnt_rdata(mnt_rdata[1]), .barrier(1'b0), .bank_clear(1'b0), .bank_clear_busy(), .bank_idle(), .bank_drained(), .bank_release(1'b0), .stats_clear(1'b0), .marked_count());
 
   // ----------------------------------------------------------------------------
   // Bank and table contents
@@ -375,11 +375,13 @@ module tb_slice_cdu;
     // Smallest totals: the reciprocal saturates below 9
     n_min = 16'd1;
     for (int total = 1; total <= 12; total++) begin
+      int slot;
       for (int c = 0; c < 32; c++) begin
         counts[c] = 16'd0;
       end
       for (int hit = 0; hit < total; hit++) begin
-        counts[$urandom_range(31)]++;
+        slot = $urandom_range(31);
+        counts[slot]++;
       end
       random_entries();
       run_pixel(30 + total, counts, entries, 1'b1, "small total");
