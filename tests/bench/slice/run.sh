@@ -25,6 +25,7 @@ else
   BUILD_DIR=${BUILD_DIR:-$ROOT/build/bench_slice/verilator}
 fi
 PERIOD_NS=${PERIOD_NS:-0.8888}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 FILTER=${1:-}
 cd "$ROOT"
 
@@ -80,11 +81,11 @@ run:
 EOF
   else
     # shellcheck disable=SC2086
-    "$BUILD_DIR/obj/Vtcal_slice_tb" $plusargs +period_ns=$PERIOD_NS > "$log" 2>&1
+    "$BUILD_DIR/obj/Vtcal_slice_tb" $plusargs +period_ns=$PERIOD_NS < /dev/null > "$log" 2>&1
   fi
   status=$?
   set -e
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { print b - a }')
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   if [[ $status -ne 0 || "$last" != "BENCH PASS" ]] || grep -q 'BENCH FAIL' "$log"; then
     failed=1
@@ -94,5 +95,5 @@ EOF
   fi
   grep -E '^FIGURE' "$log" | sed 's/^/    /' || true
 done < "$HERE/runs.txt"
-printf 'total %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+printf 'total %.2f s\n' "$(awk -v a="$total_start" -v b="$(date +%s.%N)" 'BEGIN { print b - a }')"
 exit $failed
