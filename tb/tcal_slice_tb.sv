@@ -354,7 +354,7 @@ module tcal_slice_tb;
             peak = b;
           end
         end
-        m0_ok = (m0 >= m0_min) && (int'(base) + p <= int'(last_pixel));
+        m0_ok = (m0 > 0) && (m0 >= m0_min) && (int'(base) + p <= int'(last_pixel));
 
         // Code density and worst residual
         n = 0;
@@ -819,7 +819,9 @@ module tcal_slice_tb;
         receiver_reset_edge[stream] = cycle;
       receiver_in_reset[stream]  = 1'b1;
       receiver_occupancy[stream] = 0;
-      // Words sampled at edges A to A + 2 are taken and dropped by the reset
+      // Words sampled at edges A to A + 2 are taken and dropped by the reset.
+      // Section 11 gives these edges for the top's ports, and the slice's
+      // valid flops are held to the same rule here.
       if (valid === 1'b1 && cycle > receiver_reset_edge[stream] + 2)
         fail($sformatf("%svalid high %0d edges into reset", name, cycle - receiver_reset_edge[stream]));
       return 1'b0;
@@ -1363,7 +1365,9 @@ module tcal_slice_tb;
       push_random_beats(200, 60, 10, 10);
       end_flash("records after unlisted writes");
 
-      // Width rows loaded between flashes and hits dropped long before ARM
+      // Width rows loaded between flashes, and hits in IDLE. A hit sent just
+      // before ARM may still be queued when ARM arrives, a case the
+      // specification leaves open, so these hits end 200 cycles ahead of it.
       for (int k = 0; k < 6; k++) begin
         for (int c = 0; c < 32; c++)
           row[c] = 8'(rng.draw(RNG_MAIN));
@@ -1373,6 +1377,9 @@ module tcal_slice_tb;
       wait_sent("hits in IDLE");
       cycles(200);
       readback();
+      arm();
+      push_random_beats(100, 60, 10, 10);
+      end_flash("records of the flash after hits in IDLE");
     endtask
 
     // --------------------------------------------------------------------------
@@ -1564,7 +1571,7 @@ module tcal_slice_tb;
       end
       readback();
 
-      // N_MIN = 0 still needs N > 0, and M0_MIN = 0 passes every pixel in range
+      // N_MIN = 0 still needs N > 0, and M0_MIN = 0 still needs M0 > 0
       cfg(CFG_N_MIN, 0);
       cfg(CFG_M0_MIN, 0);
       cfg(CFG_LAST_PIXEL, 127);
@@ -1585,7 +1592,9 @@ module tcal_slice_tb;
     // --------------------------------------------------------------------------
 
     // After a reset the slice must offer no stale word, raise hit_ready and
-    // take a cfg write and a beat in the first cycle after the release edge.
+    // take a cfg write and a beat in the first cycle after the release edge
+    // (the first edge that samples rst_cal_n high). Section 11 sets this for
+    // the top's ports only, and the slice is held to the same rule here.
     task recover_from_reset(int scenario);
       int   first;
       logic [15:0] m0_min;
