@@ -27,7 +27,7 @@ fail() {
   exit 1
 }
 
-for tool in make python3 timeout patch; do
+for tool in make python3 timeout patch sed; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -130,7 +130,7 @@ if [ ${#netlists[@]} -gt 0 ]; then
   plusargs=+unknown_start
 fi
 
-start=$(date +%s.%N)
+start=$(date +%s%N)
 timeout "$time_limit" make --no-print-directory -s -f - run > "$build/make.log" 2>&1 <<EOF
 TOOL_THREADS := 2
 include tools/tools.mk
@@ -139,7 +139,8 @@ run:
 	\$(call simulate,xcheck_${level}_tb,$flags ${sources[*]},$plusargs,1,$log)
 EOF
 status=$?
-seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+tenths=$(( ($(date +%s%N) - start) / 100000000 ))
+seconds=$((tenths / 10)).$((tenths % 10))
 
 grep "^XCHECK" "$log" 2> /dev/null | grep -v "^XCHECK FAIL" || true
 grep -h "XCHECK FAIL" "$log" 2> /dev/null | sed 's/^.*XCHECK FAIL/XCHECK FAIL/' | sort -u || true
