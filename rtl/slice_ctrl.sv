@@ -617,7 +617,8 @@ module slice_ctrl
 
             SWEEP_WAIT: begin
               if (sw_valid && cd_valid) begin
-                m0_ok      <= sw_m0 >= 24'(m0_min) && pixel_position <= {1'b0, last_pixel};
+                m0_ok      <= sw_m0 != 24'd0 && sw_m0 >= 24'(m0_min)
+                              && pixel_position <= {1'b0, last_pixel};
                 sweep_step <= SWEEP_DECIDE;
               end
             end

@@ -711,7 +711,7 @@ module tb_slice_post;
         peak = bin;
       end
     end
-    m0_ok = m0 >= 64'(ref_m0_min) && int'(ref_pass_base) + pixel <= int'(ref_last_pixel);
+    m0_ok = m0 > 0 && m0 >= 64'(ref_m0_min) && int'(ref_pass_base) + pixel <= int'(ref_last_pixel);
 
     total = 0;
     for (int code = 0; code < 32; code++) begin
@@ -922,9 +922,11 @@ module tb_slice_post;
     tbl_mode = 2'd1;
     run_readback("readback random stalls");
 
-    // Frozen group: records still come, the table stays
+    // Frozen group: records still come, the table stays. M0_MIN = 0 leaves
+    // M0 > 0 as the only count test.
     ready_mode = 2'd1;
     mom_mode   = 2'd2;
+    set_register(12'h002, 16'd0);
     set_register(12'h005, 16'd1);
     set_register(12'h004, 16'd2);
     set_register(12'h001, 16'd0);
@@ -934,9 +936,8 @@ module tb_slice_post;
     tbl_mode = 2'd2;
     run_readback("readback long stalls");
 
-    // Unfrozen again, after a new setup
+    // Unfrozen again, after a new setup, with M0_MIN = 0
     set_register(12'h005, 16'd0);
-    set_register(12'h002, 16'd64);
     run_clear("clear again");
     run_init(15'h0011, "init again");
     mom_mode = 2'd1;
