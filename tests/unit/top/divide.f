@@ -1,0 +1,2 @@
+../../../rtl/top_divide.sv
+tb_top_divide.sv

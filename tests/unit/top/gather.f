@@ -1,0 +1,5 @@
+lint.vlt
+../../../rtl/tcal_clock_gate.sv
+../../../rtl/top_word_fifo.sv
+../../../rtl/top_gather.sv
+tb_top_gather.sv
