@@ -9,9 +9,10 @@
     "rtl/slice_window.sv",
     "rtl/slice_steer.sv",
     "rtl/slice_bank.sv",
-    "rtl/slice_reciprocal.sv",
     "rtl/slice_sweep.sv",
+    "rtl/slice_reciprocal.sv",
     "rtl/slice_cdu.sv",
+    "rtl/slice_stream_out.sv",
     "rtl/slice_ctrl.sv",
     "rtl/tcal_slice.sv"
   ],

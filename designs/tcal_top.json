@@ -10,9 +10,10 @@
     "rtl/slice_window.sv",
     "rtl/slice_steer.sv",
     "rtl/slice_bank.sv",
-    "rtl/slice_reciprocal.sv",
     "rtl/slice_sweep.sv",
+    "rtl/slice_reciprocal.sv",
     "rtl/slice_cdu.sv",
+    "rtl/slice_stream_out.sv",
     "rtl/slice_ctrl.sv",
     "rtl/tcal_slice.sv",
     "rtl/top_reset.sv",
@@ -20,6 +21,8 @@
     "rtl/top_cfg.sv",
     "rtl/top_wb.sv",
     "rtl/top_hit_dist.sv",
+    "rtl/top_word_fifo.sv",
+    "rtl/top_out_pair.sv",
     "rtl/top_gather.sv",
     "rtl/top_divide.sv",
     "rtl/top_converge.sv",
