@@ -106,6 +106,7 @@ module tcal_top (
   logic         in_setup;
   logic         in_load;
   logic         in_count;
+  logic         in_process;
   logic         in_writeback;
   logic         writeback_next;
   logic [7:0]   frozen;
@@ -141,6 +142,7 @@ module tcal_top (
     .in_setup        (in_setup),
     .in_load         (in_load),
     .in_count        (in_count),
+    .in_process      (in_process),
     .in_writeback    (in_writeback),
     .writeback_next  (writeback_next),
     .frozen          (frozen),
@@ -336,6 +338,7 @@ module tcal_top (
     .in_setup       (in_setup),
     .in_load        (in_load),
     .in_count       (in_count),
+    .in_process     (in_process),
     .in_writeback   (in_writeback),
     .writeback_next (writeback_next),
     .frozen         (frozen),

@@ -19,6 +19,7 @@ module top_converge
   output logic        in_setup,
   output logic        in_load,
   output logic        in_count,
+  output logic        in_process,
   output logic        in_writeback,
   output logic        writeback_next,
   output logic [7:0]  frozen,
@@ -133,10 +134,11 @@ module top_converge
   logic        flash_begin;
   logic        flash_end;
 
-  assign in_idle  = state == IDLE;
-  assign in_setup = state == SETUP;
-  assign in_load  = state == LOAD;
-  assign in_count = state == COUNT;
+  assign in_idle    = state == IDLE;
+  assign in_setup   = state == SETUP;
+  assign in_load    = state == LOAD;
+  assign in_count   = state == COUNT;
+  assign in_process = state == PROCESS;
 
   assign in_writeback   = state == WRITEBACK;
   assign writeback_next = (in_writeback & !pass_done_sent) | to_writeback;
@@ -276,9 +278,7 @@ module top_converge
   logic        word_take;
   logic        staged_release;
   logic [5:0]  pixel_count [8];
-  logic        in_process;
 
-  assign in_process = state == PROCESS;
   assign word_ready = !staged;
   assign word_take  = word_valid & !staged;
 

@@ -23,6 +23,7 @@ module top_ev_in
   input  logic         in_setup,
   input  logic         in_load,
   input  logic         in_count,
+  input  logic         in_process,
   input  logic         in_writeback,
   input  logic         writeback_next,
   input  logic [7:0]   frozen,
@@ -130,7 +131,8 @@ module top_ev_in
 
   // A beat taken now sits in the pin register in the next cycle and must be
   // able to leave it then, so ready looks at the next packet and pass states
-  // and at the next value of the registered slice readiness.
+  // and at the next value of the registered slice readiness. PROCESS drops
+  // hit beats and leads to COUNT only through a packet, so it needs no room.
   assign packet_load      = pin_go & pin_packet;
   assign packet_busy_next = !rst & ((packet_busy & !packet_done) | packet_load);
 
@@ -138,7 +140,7 @@ module top_ev_in
     if (port_rst)
       ready_q <= 1'b0;
     else
-      ready_q <= !packet_busy_next & !writeback_next & slices_ready;
+      ready_q <= !packet_busy_next & !writeback_next & (slices_ready | in_process);
   end
 
   // ----------------------------------------------------------------------------
