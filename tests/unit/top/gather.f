@@ -1,4 +1,3 @@
-lint.vlt
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/top_word_fifo.sv
 ../../../rtl/top_gather.sv

@@ -37,7 +37,7 @@ lint_ok=1
 for unit in top_reset top_through top_ev_in top_hit_dist top_cfg top_word_fifo top_gather \
             top_divide top_converge top_out_pair top_wb top_res tcal_top; do
   if ! timeout 300 verilator --lint-only -Wall --unroll-count 4 --timescale 1ns/1ps \
-         -F "$here/top.f" "$here/lint_stand_in.vlt" "$kit" --top-module "$unit" \
+         "$here/lint.vlt" "$here/lint_stand_in.vlt" -F "$here/top.f" "$kit" --top-module "$unit" \
          >> "$lint_log" 2>&1; then
     echo "lint  $unit: FAIL"
     lint_ok=0
@@ -62,7 +62,7 @@ for bench in $benches; do
   log=$dir/run.log
   mkdir -p "$dir"
   if ! timeout 900 verilator --binary --timing -j "$jobs" --unroll-count 4 --timescale 1ns/1ps \
-         -Wno-fatal -F "$list" "$kit" --top-module "$top" --Mdir "$dir/obj" -o sim \
+         -Wno-fatal "$here/lint.vlt" -F "$list" "$kit" --top-module "$top" --Mdir "$dir/obj" -o sim \
          > "$dir/build.log" 2>&1; then
     echo "$bench: FAIL, build, see $dir/build.log"
     failed=$((failed + 1))

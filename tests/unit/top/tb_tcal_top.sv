@@ -68,6 +68,33 @@ module tb_tcal_top
   end
 
   // ----------------------------------------------------------------------------
+  // Control outputs known after reset
+  // ----------------------------------------------------------------------------
+
+  // In a four-state run this catches a flop that reset does not reach, such as
+  // one behind a closed clock gate.
+  int cal_since_reset = 0;
+  int rd_since_reset = 0;
+
+  always @(posedge clk_cal) begin
+    cal_since_reset = rst_cal_n ? cal_since_reset + 1 : 0;
+    if (cal_since_reset > 8 && $isunknown({ev_ready, wb_valid, res_valid, dut.hit_valid,
+                                           dut.hit_mark, dut.cfg_valid, dut.mom_ready,
+                                           dut.tbl_ready})) begin
+      $error("a control output is unknown %0d cycles after reset", cal_since_reset);
+      errors++;
+    end
+  end
+
+  always @(posedge clk_rd) begin
+    rd_since_reset = rst_rd_n ? rd_since_reset + 1 : 0;
+    if (rd_since_reset > 4 && $isunknown(rd_out_valid)) begin
+      $error("rd_out_valid is unknown %0d cycles after reset", rd_since_reset);
+      errors++;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Through bus
   // ----------------------------------------------------------------------------
 

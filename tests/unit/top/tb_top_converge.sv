@@ -27,6 +27,7 @@ module tb_top_converge
   logic        in_setup;
   logic        in_load;
   logic        in_count;
+  logic        in_process;
   logic        in_writeback;
   logic        writeback_next;
   logic [7:0]  frozen_mask;
@@ -554,24 +555,32 @@ module tb_top_converge
     end
     end_flash("second flash");
 
-    // pass of group 0, MIN_TESTED = 0 acts as 1, every group passes at once
+    // pass of group 0, MIN_TESTED = 0 acts as 1: a flash without a valid
+    // pixel still fails, one valid pixel passes, and the pass ends early
     min_tested = 7'd0;
     thresh_c   = 14'h0040;
+    iter_limit = 8'd3;
     start_pass(0);
-    start_flash();
-    for (int p = 0; p < 64; p++) begin
-      for (int s = 0; s < 8; s++) begin
-        record_t r;
-        if (s == 0)
-          r = (p == 33) ? peak_record(32, 64, 0, 1'b0) : invalid_record();
-        else
-          r = peak_record(32, 100 + s, 1, 1'b1);
-        send_record(s, p, r);
+    for (int flash = 0; flash < 2; flash++) begin
+      start_flash();
+      for (int p = 0; p < 64; p++) begin
+        for (int s = 0; s < 8; s++) begin
+          record_t r;
+          if (s == 0)
+            r = (p == 33 && flash == 1) ? peak_record(32, 64, 0, 1'b0) : invalid_record();
+          else
+            r = peak_record(32, 100 + s, 1, 1'b1);
+          send_record(s, p, r);
+        end
       end
+      for (int s = 0; s < 8; s++)
+        send_trailer(s, 1, 1);
+      end_flash((flash == 0) ? "flash without valid pixels" : "flash with one valid pixel");
     end
-    for (int s = 0; s < 8; s++)
-      send_trailer(s, 1, 1);
-    end_flash("single flash");
+    if (iteration != 2) begin
+      $error("group 0 pass ran %0d flashes, expected 2", iteration);
+      errors++;
+    end
 
     $display("tb_top_converge: %0d records and %0d slice writes checked", res_seen, cfg_seen);
     if (errors != 0)

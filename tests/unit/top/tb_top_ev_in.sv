@@ -39,6 +39,7 @@ module tb_top_ev_in
   logic         in_setup;
   logic         in_load;
   logic         in_count;
+  logic         in_process;
   logic         in_writeback;
   logic         writeback_next;
   logic [7:0]   frozen;
@@ -98,6 +99,7 @@ module tb_top_ev_in
     .in_setup        (in_setup),
     .in_load         (in_load),
     .in_count        (in_count),
+    .in_process      (in_process),
     .in_writeback    (in_writeback),
     .writeback_next  (writeback_next),
     .frozen          (frozen),
@@ -195,6 +197,7 @@ module tb_top_ev_in
   assign in_setup       = state == S_SETUP;
   assign in_load        = state == S_LOAD;
   assign in_count       = state == S_COUNT;
+  assign in_process     = state == S_PROCESS;
   assign in_writeback   = state == S_WRITEBACK;
   assign writeback_next = (in_writeback && writeback_cycles != 0)
                         || (state == S_PROCESS && release_writeback);
@@ -232,9 +235,18 @@ module tb_top_ev_in
     end
   end
 
+  // PROCESS takes beats whatever the slices' room, except while a packet expands
+  int process_quiet = 0;
+
   always @(negedge clk) begin
     if (in_writeback && ev_ready) begin
       $error("cycle %0d: ev_ready high in WRITEBACK", cycle);
+      errors++;
+    end
+    process_quiet = (state == S_PROCESS && !u_ev_in.packet_busy && !release_writeback)
+                  ? process_quiet + 1 : 0;
+    if (process_quiet > 2 && !ev_ready) begin
+      $error("cycle %0d: ev_ready low in PROCESS", cycle);
       errors++;
     end
   end

@@ -1,4 +1,3 @@
-lint.vlt
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/tcal_sync.sv
 ../../../rtl/top_reset.sv

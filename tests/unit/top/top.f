@@ -1,4 +1,3 @@
-lint.vlt
 ../../../rtl/tcal_pkg.sv
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/tcal_sync.sv
