@@ -166,13 +166,13 @@ removed. Buffer repair then gives ``scan_en`` its buffer tree.
 1.7 Placement
 -------------
 
-Global placement is timing-driven at a target density of 0.6, with a fixed
-seed and one cell site of padding on each side of every cell. The stitch stage
-then repairs slew, capacitance and fanout, legalizes, and reports timing at SS
-with the mission-mode constraints, which carry the 5% derate and the 27 ps
-setup uncertainty. The runs repeat exactly, whatever the thread count. On the synthesized slice
-the placed worst setup slack is +23.5 ps with no failing endpoint, as the
-Slice Placement run record gives.
+Global placement is timing-driven at a target density of 0.6, with one cell
+site of padding on each side of every cell. The stitch stage then repairs
+slew, capacitance and fanout, repairs setup on the few long nets between units,
+legalizes, and reports timing at SS with the mission-mode constraints, which
+carry the 5% derate and the 27 ps setup uncertainty. The runs repeat exactly,
+whatever the thread count. The placed timing of each netlist is given in the
+Slice Placement run record.
 
 2. Top
 ======
@@ -209,9 +209,22 @@ The spine must hold the south and north pin rows and the vertical routes of the
 through bus, the hit distribution and the record gather. The pin rows set the
 least width: 257 ``rd_in_`` pins on M7 at one track (0.064 um) take 16.4 um, and
 the 386 ``ev_`` pins, alternating between M5 at two tracks and M7 at one, take
-about 18.5 um more. ``make top-groute`` routes the placed top globally and
-reports the usage of each layer and the tightest area, and the spine is
-widened where that shows overflow.
+about 18.5 um more, 47.0 um with the other groups. ``make top-groute`` routes
+the placed top globally and reports the overflow and the tightest area. The
+spine widths tried are listed below. Every one routed without overflow, and the
+tightest areas lie where the slices' pins meet the spine, which a wider spine
+does not relieve, so the spine is 60 um.
+
+============  ==========================  ===================  ==============
+Spine         Overflow of first routes    Rounds to clear it   Tightest area
+============  ==========================  ===================  ==============
+60.048 um     283 tracks, 239 edges       8                    99%
+66.096 um     4,855 tracks, 1,912 edges   6                    103%
+72.144 um     1,522 tracks, 1,041 edges   5                    104%
+============  ==========================  ===================  ==============
+
+With the spine at 60.048 um and the slice at 226.152 x 103.356 um the die is
+522.072 x 438.966 um.
 
 2.3 Pins
 --------

@@ -80,7 +80,44 @@ The slack figures are from the same netlist before the last RTL change, which
 gives +23.5 ps in the run above. M6 keeps its 5.4 um pitch, because halving it
 gained 0.01 point of drop and would have taken a further 14% of the M6 tracks.
 
-5. Not run
+5. Second run
+=============
+
+The control unit's record and table streams changed at commit 7921734, and the
+same stages ran again on the new netlist (28,302 cells of 4,946 um2). Buffer
+repair alone left one path at -88.5 ps:
+
+.. code-block:: text
+
+   rst_ctrl$_DFF_P_/QN (SDFHx1)                                  90.7
+   u_ctrl._2049_/Y (INVx5)             fanout 14, 21.2 fF       230.2
+   u_ctrl.u_table_out._0641_/Y (OR2x4) fanout 12, 25.1 fF       376.9
+   load_slew1838/Y (BUFx2)             18.6 fF, 150 ps slew     528.3
+   load_slew1839/Y (BUFx3)             20.1 fF                  708.8
+   u_ctrl.u_table_out.link_data[10]/D                           898.9
+   slack                                                        -88.5
+
+The control unit's reset fans out to the table stream's data flops, and two
+long nets behind it carry only slew buffers. A setup repair after the buffer
+repair at the stitch stage mended it, as listed below.
+
+=======================  ==========  ==========
+Figure                   Before      After
+=======================  ==========  ==========
+worst setup slack        -88.5 ps    -12.5 ps
+total negative slack     -88.5 ps    -39.4 ps
+design area              10,939      10,957 um2
+SLVT share of cells      4.4%        5.1%
+=======================  ==========  ==========
+
+The worst path left runs from the code-density unit's ``cd_n`` at the west end
+to the record mux of the control unit in the east part, about 130 um of wire
+behind four inverters and a buffer. It is 12.5 ps short, inside the 44 ps that
+placement may miss by. A register stage on ``cd_n`` near the control unit would
+remove it, and the clock tree stage's repair is expected to close it. The
+floorplan check passed all 16 items again, with the same chains.
+
+6. Not run
 ==========
 
 The clock tree, hold repair, routing and sign-off were not run. The drop

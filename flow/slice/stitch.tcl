@@ -41,6 +41,11 @@ foreach blockage [$block getBlockages] {
 
 estimate_parasitics -placement
 repair_design
+
+# A few long nets between units are left to a setup repair here, so that the
+# placed timing shows what the clock tree stage starts from.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 
 foreach blockage $hard_bands {

@@ -59,6 +59,10 @@ scan_report $build/reports/scan_chains.txt $lengths
 
 estimate_parasitics -placement
 repair_design
+
+# A few long nets are left to a setup repair here, as in the slice.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
