@@ -76,5 +76,33 @@ bench tb_slice_sweep
 bench tb_slice_cdu
 bench tb_slice_post
 
+# ------------------------------------------------------------------------------
+# Four-state run
+# ------------------------------------------------------------------------------
+
+# The simulator's command line lives in the tools' make include. X on a
+# control output shows here, where Verilator's two states hide it.
+four_state() {
+  local top=$1
+  local log=$build/four_state/$top.log
+  rm -f "$log"
+  make --no-print-directory -s -f - run > /dev/null 2>&1 <<MAKE
+TOOL_THREADS := $threads
+include tools/tools.mk
+run:
+	\$(call simulate,$top,-f $here/$top.f $cells,,1,$log)
+MAKE
+  local status=$?
+  if [ "$status" -eq 0 ] && grep -q "^PASS $top" "$log"; then
+    echo "PASS $top (four states)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $top (four states, see $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+four_state tb_slice_post
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
