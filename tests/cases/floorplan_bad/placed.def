@@ -1,3 +1,6 @@
+# ------------------------------------------------------------------------------
+# placed.def             Slice layout that breaks every floorplan target
+# ------------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
