@@ -326,7 +326,7 @@ module top_converge
 
   always_ff @(posedge clk) begin
     if (rst | flash_begin) begin
-      for (int slice = 0; slice < 8; slice++)
+      for (int slice = 0; slice < SLICES; slice++)
         pixel_count[slice] <= 6'd0;
     end
     else if (word_take & !word_last & (word_index == 2'd3)) begin
@@ -433,7 +433,7 @@ module top_converge
   always_ff @(posedge clk) begin
     if (flash_begin) begin
       all_pass <= 8'hFF;
-      for (int slice = 0; slice < 8; slice++)
+      for (int slice = 0; slice < SLICES; slice++)
         tested[slice] <= 7'h00;
     end
     else if (proc == P_EMIT && emit_done && m0_ok_now) begin
@@ -453,7 +453,7 @@ module top_converge
 
   always_ff @(posedge clk) begin
     if (pass_begin) begin
-      for (int slice = 0; slice < 8; slice++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
         marked[slice]    <= 24'h0;
         outside[slice]   <= 24'h0;
         iter_used[slice] <= 8'h00;

@@ -2,7 +2,9 @@
 // top_gather.sv          Round-robin gather of slice records and tables
 // ------------------------------------------------------------------------------
 
-module top_gather (
+module top_gather
+  import tcal_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -41,7 +43,7 @@ module top_gather (
   logic [32:0] head [8];
   logic [7:0]  pop;
 
-  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     top_word_fifo #(
       .DEPTH (2),
       .WIDTH (33)
@@ -78,7 +80,7 @@ module top_gather (
     pick       = current;
     pick_valid = 1'b0;
     candidate  = current;
-    for (int offset = 1; offset <= 8; offset++) begin
+    for (int offset = 1; offset <= SLICES; offset++) begin
       candidate = current + 3'(offset);
       if (!pick_valid && head_valid[candidate]) begin
         pick       = candidate;

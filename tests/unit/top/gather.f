@@ -1,4 +1,5 @@
 ../../../rtl/tcal_clock_gate.sv
+../../../rtl/tcal_pkg.sv
 ../../../rtl/top_word_fifo.sv
 ../../../rtl/top_gather.sv
 tb_top_gather.sv
