@@ -367,36 +367,43 @@ module slice_cdu (
   // Update pipeline
   // ----------------------------------------------------------------------------
 
-  // One code a cycle: select, partial products, product, residual, entry
+  // One code a cycle: select, partial products, pair sums, product,
+  // residual, entry
   logic        u1_valid;
   logic        u2_valid;
   logic        u3_valid;
   logic        u4_valid;
+  logic        u5_valid;
   logic        u1_last;
   logic        u2_last;
   logic        u3_last;
   logic        u4_last;
+  logic        u5_last;
   logic [4:0]  u1_code;
   logic [4:0]  u2_code;
   logic [4:0]  u3_code;
   logic [4:0]  u4_code;
+  logic [4:0]  u5_code;
   logic [7:0]  u1_entry;
   logic [7:0]  u2_entry;
   logic [7:0]  u3_entry;
   logic [7:0]  u4_entry;
+  logic [7:0]  u5_entry;
   logic [15:0] u1_count;
   logic [21:0] u2_low_low;
   logic [20:0] u2_low_high;
   logic [21:0] u2_high_low;
   logic [20:0] u2_high_high;
-  logic [24:0] u3_product;
-  logic [8:0]  u4_magnitude;
-  logic        u4_negative;
+  logic [34:0] u3_low;
+  logic [34:0] u3_high;
+  logic [24:0] u4_product;
+  logic [8:0]  u5_magnitude;
+  logic        u5_negative;
 
   logic        update_done_issuing;
 
   assign update_issue = state == MEASURE_UPDATE && !update_done_issuing;
-  assign update_last  = u4_valid && u4_last;
+  assign update_last  = u5_valid && u5_last;
 
   always_ff @(posedge clk_cal) begin
     if (rst || pix_start) begin
@@ -413,20 +420,24 @@ module slice_cdu (
       u2_valid <= 1'b0;
       u3_valid <= 1'b0;
       u4_valid <= 1'b0;
+      u5_valid <= 1'b0;
       u1_last  <= 1'b0;
       u2_last  <= 1'b0;
       u3_last  <= 1'b0;
       u4_last  <= 1'b0;
+      u5_last  <= 1'b0;
     end
     else begin
       u1_valid <= update_issue;
       u2_valid <= u1_valid;
       u3_valid <= u2_valid;
       u4_valid <= u3_valid;
+      u5_valid <= u4_valid;
       u1_last  <= update_issue && issue_code == 5'd31;
       u2_last  <= u1_last;
       u3_last  <= u2_last;
       u4_last  <= u3_last;
+      u5_last  <= u4_last;
     end
   end
 
@@ -447,17 +458,25 @@ module slice_cdu (
     u2_high_high <= u1_count[15:8] * reciprocal[26:14];
   end
 
+  // Products of the low and the high count byte
+  always_ff @(posedge data_clk) begin
+    u3_code  <= u2_code;
+    u3_entry <= u2_entry;
+    u3_low   <= 35'(u2_low_low) + {u2_low_high, 14'd0};
+    u3_high  <= 35'(u2_high_low) + {u2_high_high, 14'd0};
+  end
+
   // Product bits 42 to 18. The low bits only carry into bit 18.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [42:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign product = 43'(u2_low_low) + {8'd0, u2_low_high, 14'd0} + {13'd0, u2_high_low, 8'd0} + {u2_high_high, 22'd0};
+  assign product = 43'(u3_low) + {u3_high, 8'd0};
 
   always_ff @(posedge data_clk) begin
-    u3_code    <= u2_code;
-    u3_entry   <= u2_entry;
-    u3_product <= product[42:18];
+    u4_code    <= u3_code;
+    u4_entry   <= u3_entry;
+    u4_product <= product[42:18];
   end
 
   // Width, residual and its magnitude
@@ -465,21 +484,21 @@ module slice_cdu (
   logic [9:0] above;
   logic [8:0] below;
 
-  assign width = |u3_product[24:9] ? 9'd511 : u3_product[8:0];
-  assign above = {1'b0, width} - {2'b00, u3_entry};
-  assign below = {1'b0, u3_entry} - width;
+  assign width = |u4_product[24:9] ? 9'd511 : u4_product[8:0];
+  assign above = {1'b0, width} - {2'b00, u4_entry};
+  assign below = {1'b0, u4_entry} - width;
 
   always_ff @(posedge data_clk) begin
-    u4_code  <= u3_code;
-    u4_entry <= u3_entry;
+    u5_code  <= u4_code;
+    u5_entry <= u4_entry;
 
     if (above[9]) begin
-      u4_magnitude <= below;
-      u4_negative  <= 1'b1;
+      u5_magnitude <= below;
+      u5_negative  <= 1'b1;
     end
     else begin
-      u4_magnitude <= above[8:0];
-      u4_negative  <= 1'b0;
+      u5_magnitude <= above[8:0];
+      u5_negative  <= 1'b0;
     end
   end
 
@@ -488,29 +507,29 @@ module slice_cdu (
   logic [9:0] raised;
   logic [7:0] lowered;
 
-  assign step    = u4_magnitude >> gain_shift;
-  assign raised  = {2'b00, u4_entry} + {1'b0, step};
-  assign lowered = u4_entry - step[7:0];
+  assign step    = u5_magnitude >> gain_shift;
+  assign raised  = {2'b00, u5_entry} + {1'b0, step};
+  assign lowered = u5_entry - step[7:0];
 
   always_comb begin
-    if (u4_negative) begin
-      update_entry = step > 9'(u4_entry) ? 8'd0 : lowered;
+    if (u5_negative) begin
+      update_entry = step > 9'(u5_entry) ? 8'd0 : lowered;
     end
     else begin
       update_entry = |raised[9:8] ? 8'd255 : raised[7:0];
     end
   end
 
-  assign update_write = u4_valid;
-  assign update_code  = u4_code;
+  assign update_write = u5_valid;
+  assign update_code  = u5_code;
 
   // Worst residual
   always_ff @(posedge data_clk) begin
     if (rst || pix_start) begin
       cd_worst <= 11'd0;
     end
-    else if (u4_valid && 11'(u4_magnitude) > cd_worst) begin
-      cd_worst <= 11'(u4_magnitude);
+    else if (u5_valid && 11'(u5_magnitude) > cd_worst) begin
+      cd_worst <= 11'(u5_magnitude);
     end
   end
 
