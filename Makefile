@@ -83,6 +83,9 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(filter-out %FAKE.lib,$(sort $(wildcard 
 SRAM_LIBS        := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 SYNTH_MACRO_LIBS := $(SRAM_LIBS)
 
+# Every flavour at SS, for netlists that the layout has repaired
+KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(filter-out %FAKE.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))))
+
 # Flops without a scan twin are kept out of the mapping, so that every flop
 # becomes a DFFHQNx1-3 that the layout swaps for its SDFHx1-3. Synthesis
 # infers no clock gates, and the RTL's own are kept.
@@ -94,8 +97,9 @@ TOP_SYNTH     := $(BUILD)/synth/tcal_top
 SLICE_NETLIST := $(SLICE_SYNTH)/tcal_slice.v
 TOP_NETLIST   := $(TOP_SYNTH)/tcal_top.v
 
-# The top's synthesis reads the slice's timing views once the layout has
-# written them, and otherwise takes the slice as a box.
+# The top's synthesis reads the slice's timing views where the layout has
+# written them, and otherwise takes the slice as a box. The views are no
+# prerequisite, so that synthesis of the top never starts the slice layout.
 SLICE_VIEWS := $(BUILD)/views/tcal_slice
 BLOCK_LIBS  := $(wildcard $(SLICE_VIEWS)/tcal_slice_SS.lib)
 
@@ -112,11 +116,11 @@ $(SLICE_NETLIST): $(SLICE_RTL) constraints/tcal_slice_func.sdc tools/synth.tcl t
 	$(call count_cells,$@,tcal_slice,$(SLICE_SYNTH)/counts.txt)
 
 $(TOP_NETLIST): SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
-$(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk $(BLOCK_LIBS)
+$(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,tcal_top,$(TOP_SYNTH),constraints/tcal_top_func.sdc,$(TOP_RTL),$(TOP_UNITS),tcal_slice)
 
 # Equivalence of the synthesized slice with its RTL, scan held off.
-EQ_LIBS   := $(SYNTH_LIBS) $(SRAM_LIBS)
+EQ_LIBS   := $(KIT_LIBS) $(SRAM_LIBS)
 EQ_BUDGET := 1800
 
 eqcheck-slice: $(SLICE_NETLIST)
@@ -140,7 +144,7 @@ SLICE_PLACED     := build/slice/5_stitch
 SLICE_PLACED_DEF := $(SLICE_PLACED).def
 
 KIT_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-CHECK_LIBS := $(SYNTH_LIBS) $(filter-out %FAKE.lib,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))) $(SRAM_LIBS)
+CHECK_LIBS := $(KIT_LIBS) $(SRAM_LIBS)
 
 .PHONY: ci-place ci-layout-check check-placed
 
