@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// tb_slice_cdu.f         Sources of the CDU unit testbench
+// ------------------------------------------------------------------------------
 rtl/tcal_clock_gate.sv
 rtl/tcal_sram_64x256.sv
 tb/models/fakeram7_64x256.v

@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// tb_slice_post.f        Sources of the control, sweep and CDU testbench
+// ------------------------------------------------------------------------------
 rtl/tcal_pkg.sv
 rtl/tcal_clock_gate.sv
 rtl/tcal_sram_64x256.sv
