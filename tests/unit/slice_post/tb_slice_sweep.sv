@@ -54,10 +54,82 @@ module tb_slice_sweep;
     .mnt_rdata   (mnt_rdata)
   );
 
-  tb_bank_model u_f0 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[0]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[0]), .mnt_rvalid(mnt_rvalid[0]), .mnt_rdata(mnt_rdata[0]), .barrier(1'b0), .bank_clear(1'b0), .bank_clear_busy(), .bank_idle(), .bank_drained(), .bank_release(1'b0), .stats_clear(1'b0), .marked_count());
-  tb_bank_model u_f1 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[1]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[1]), .mnt_rvalid(mnt_rvalid[1]), .mnt_rdata(mnt_rdata[1]), .barrier(1'b0), .bank_clear(1'b0), .bank_clear_busy(), .bank_idle(), .bank_drained(), .bank_release(1'b0), .stats_clear(1'b0), .marked_count());
-  tb_bank_model u_f2 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[2]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[2]), .mnt_rvalid(mnt_rvalid[2]), .mnt_rdata(mnt_rdata[2]), .barrier(1'b0), .bank_clear(1'b0), .bank_clear_busy(), .bank_idle(), .bank_drained(), .bank_release(1'b0), .stats_clear(1'b0), .marked_count());
-  tb_bank_model u_f3 (.clk(clk), .rst(rst), .ready_mode(ready_mode), .mnt_valid(mnt_valid[3]), .mnt_addr(mnt_addr), .mnt_ready(mnt_ready[3]), .mnt_rvalid(mnt_rvalid[3]), .mnt_rdata(mnt_rdata[3]), .barrier(1'b0), .bank_clear(1'b0), .bank_clear_busy(), .bank_idle(), .bank_drained(), .bank_release(1'b0), .stats_clear(1'b0), .marked_count());
+  tb_bank_model u_f0 (
+    .clk             (clk),
+    .rst             (rst),
+    .ready_mode      (ready_mode),
+    .mnt_valid       (mnt_valid[0]),
+    .mnt_addr        (mnt_addr),
+    .mnt_ready       (mnt_ready[0]),
+    .mnt_rvalid      (mnt_rvalid[0]),
+    .mnt_rdata       (mnt_rdata[0]),
+    .barrier         (1'b0),
+    .bank_clear      (1'b0),
+    .bank_clear_busy (),
+    .bank_idle       (),
+    .bank_drained    (),
+    .bank_release    (1'b0),
+    .stats_clear     (1'b0),
+    .marked_count    ()
+  );
+
+  tb_bank_model u_f1 (
+    .clk             (clk),
+    .rst             (rst),
+    .ready_mode      (ready_mode),
+    .mnt_valid       (mnt_valid[1]),
+    .mnt_addr        (mnt_addr),
+    .mnt_ready       (mnt_ready[1]),
+    .mnt_rvalid      (mnt_rvalid[1]),
+    .mnt_rdata       (mnt_rdata[1]),
+    .barrier         (1'b0),
+    .bank_clear      (1'b0),
+    .bank_clear_busy (),
+    .bank_idle       (),
+    .bank_drained    (),
+    .bank_release    (1'b0),
+    .stats_clear     (1'b0),
+    .marked_count    ()
+  );
+
+  tb_bank_model u_f2 (
+    .clk             (clk),
+    .rst             (rst),
+    .ready_mode      (ready_mode),
+    .mnt_valid       (mnt_valid[2]),
+    .mnt_addr        (mnt_addr),
+    .mnt_ready       (mnt_ready[2]),
+    .mnt_rvalid      (mnt_rvalid[2]),
+    .mnt_rdata       (mnt_rdata[2]),
+    .barrier         (1'b0),
+    .bank_clear      (1'b0),
+    .bank_clear_busy (),
+    .bank_idle       (),
+    .bank_drained    (),
+    .bank_release    (1'b0),
+    .stats_clear     (1'b0),
+    .marked_count    ()
+  );
+
+  tb_bank_model u_f3 (
+    .clk             (clk),
+    .rst             (rst),
+    .ready_mode      (ready_mode),
+    .mnt_valid       (mnt_valid[3]),
+    .mnt_addr        (mnt_addr),
+    .mnt_ready       (mnt_ready[3]),
+    .mnt_rvalid      (mnt_rvalid[3]),
+    .mnt_rdata       (mnt_rdata[3]),
+    .barrier         (1'b0),
+    .bank_clear      (1'b0),
+    .bank_clear_busy (),
+    .bank_idle       (),
+    .bank_drained    (),
+    .bank_release    (1'b0),
+    .stats_clear     (1'b0),
+    .marked_count    ()
+  );
+
 
   // ----------------------------------------------------------------------------
   // Bank contents
