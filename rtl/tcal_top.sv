@@ -110,8 +110,8 @@ module tcal_top (
   logic         in_writeback;
   logic         writeback_next;
   logic [7:0]   frozen;
-  logic         beat_send;
-  logic         beat_mark;
+  logic         hit_send;
+  logic         mark_send;
   logic [383:0] beat_lanes;
   logic         pass_start;
   logic [7:0]   pass_group;
@@ -121,6 +121,7 @@ module tcal_top (
   logic [7:0]   reg_addr;
   logic [15:0]  reg_data;
   logic         packet_request;
+  logic         packet_busy;
   logic [7:0]   packet_slices;
   logic [11:0]  packet_addr;
   logic [31:0]  packet_data;
@@ -146,8 +147,8 @@ module tcal_top (
     .in_writeback    (in_writeback),
     .writeback_next  (writeback_next),
     .frozen          (frozen),
-    .beat_send       (beat_send),
-    .beat_mark       (beat_mark),
+    .hit_send        (hit_send),
+    .mark_send       (mark_send),
     .beat_lanes      (beat_lanes),
     .pass_start      (pass_start),
     .pass_group      (pass_group),
@@ -157,6 +158,7 @@ module tcal_top (
     .reg_addr        (reg_addr),
     .reg_data        (reg_data),
     .cfg_request     (packet_request),
+    .cfg_busy        (packet_busy),
     .cfg_slices      (packet_slices),
     .cfg_addr        (packet_addr),
     .cfg_data        (packet_data),
@@ -170,8 +172,8 @@ module tcal_top (
     .clk          (clk_cal),
     .row_rst      (row_rst),
     .scan_en      (scan_en),
-    .beat_send    (beat_send),
-    .beat_mark    (beat_mark),
+    .hit_send     (hit_send),
+    .mark_send    (mark_send),
     .beat_lanes   (beat_lanes),
     .hit_valid    (hit_valid),
     .hit_word     (hit_word),
@@ -234,6 +236,7 @@ module tcal_top (
     .wb_data        (wb_cfg_data),
     .wb_grant       (wb_grant),
     .packet_request (packet_request),
+    .packet_busy    (packet_busy),
     .packet_slices  (packet_slices),
     .packet_addr    (packet_addr),
     .packet_data    (packet_data),

@@ -43,6 +43,7 @@ module top_cfg
 
   // packet expansion, last priority
   input  logic         packet_request,
+  input  logic         packet_busy,
   input  logic [7:0]   packet_slices,
   input  logic [11:0]  packet_addr,
   input  logic [31:0]  packet_data,
@@ -135,18 +136,23 @@ module top_cfg
       logic [SLICES_ON-1:0] valid_d;
       logic [11:0]          addr_d;
       logic [31:0]          data_d;
+      logic                 data_load;
       logic                 data_enable;
       logic                 data_clk;
 
+      // Row 0 loads whenever a requester is active, so its gate enable stays
+      // off the long path through the packet decode and the arbiter.
       if (row == 0) begin : g_first
-        assign valid_d = issue_slices;
-        assign addr_d  = issue_addr;
-        assign data_d  = issue_data;
+        assign valid_d   = issue_slices;
+        assign addr_d    = issue_addr;
+        assign data_d    = issue_data;
+        assign data_load = ctrl_request | wb_request | packet_busy;
       end
       else begin : g_next
-        assign valid_d = g_row[row-1].valid_q[SLICES_ON+1:2];
-        assign addr_d  = g_row[row-1].addr_q;
-        assign data_d  = g_row[row-1].data_q;
+        assign valid_d   = g_row[row-1].valid_q[SLICES_ON+1:2];
+        assign addr_d    = g_row[row-1].addr_q;
+        assign data_d    = g_row[row-1].data_q;
+        assign data_load = |valid_d;
       end
 
       always_ff @(posedge clk) begin
@@ -156,7 +162,7 @@ module top_cfg
           valid_q <= valid_d;
       end
 
-      assign data_enable = (|valid_d) | row_rst[row];
+      assign data_enable = data_load | row_rst[row];
 
       tcal_clock_gate u_gate (
         .clk         (clk),

@@ -421,8 +421,13 @@ module top_converge
   logic        group_pass;
   logic        group_freeze;
 
-  assign marked_sum  = {1'b0, marked[staged_slice]} + {1'b0, staged_m2[31:8]};
-  assign outside_sum = {1'b0, outside[staged_slice]} + {17'h0, staged_m2[7:0]};
+  // The trailer's counts are added in one cycle and written in the next
+  always_ff @(posedge clk) begin
+    if (proc == P_SUM) begin
+      marked_sum  <= {1'b0, marked[staged_slice]} + {1'b0, staged_m2[31:8]};
+      outside_sum <= {1'b0, outside[staged_slice]} + {17'h0, staged_m2[7:0]};
+    end
+  end
 
   // Revision A freezes a group after one passing iteration
   assign tested_min   = (min_tested == 7'h00) ? 7'h01 : min_tested;
@@ -459,12 +464,11 @@ module top_converge
         iter_used[slice] <= 8'h00;
       end
     end
-    else if (proc == P_SUM) begin
+    else if (proc == P_DECIDE) begin
       marked[staged_slice]  <= marked_sum[24] ? 24'hFFFFFF : marked_sum[23:0];
       outside[staged_slice] <= outside_sum[24] ? 24'hFFFFFF : outside_sum[23:0];
-    end
-    else if (proc == P_DECIDE && group_freeze) begin
-      iter_used[staged_slice] <= iteration;
+      if (group_freeze)
+        iter_used[staged_slice] <= iteration;
     end
   end
 

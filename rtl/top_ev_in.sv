@@ -29,8 +29,8 @@ module top_ev_in
   input  logic [7:0]   frozen,
 
   // beats up the spine
-  output logic         beat_send,
-  output logic         beat_mark,
+  output logic         hit_send,
+  output logic         mark_send,
   output logic [383:0] beat_lanes,
 
   // pass commands
@@ -46,6 +46,7 @@ module top_ev_in
 
   // slice writes
   output logic         cfg_request,
+  output logic         cfg_busy,
   output logic [7:0]   cfg_slices,
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_data,
@@ -105,8 +106,6 @@ module top_ev_in
   // Beat steering
   // ----------------------------------------------------------------------------
 
-  logic mark_send;
-  logic hit_send;
   logic beat_drop;
 
   always_ff @(posedge clk) begin
@@ -121,8 +120,6 @@ module top_ev_in
   assign hit_send   = pin_go & !pin_packet & in_count;
   assign beat_drop  = pin_go & !pin_packet & !in_count;
 
-  assign beat_send  = hit_send | mark_send;
-  assign beat_mark  = mark_send;
   assign beat_lanes = pin_data;
 
   // ----------------------------------------------------------------------------
@@ -344,6 +341,7 @@ module top_ev_in
   end
 
   assign packet_done  = step_done & last_step;
+  assign cfg_busy     = packet_busy;
   assign end_of_flash = mark_send;
   assign pass_group   = argument;
 

@@ -65,48 +65,58 @@ module top_gather
   // ----------------------------------------------------------------------------
 
   // A slice keeps the grant until its record's fourth word or a last word, so
-  // the words of one record leave together.
-  logic       locked;
-  logic [2:0] current;
-  logic [1:0] index;
-  logic [2:0] pick;
-  logic       pick_valid;
-  logic [2:0] select;
-  logic       take;
-  logic       unit_end;
-  logic [2:0] candidate;
+  // the words of one record leave together. Grants are one-hot, and the slices
+  // after the last grant are kept as a mask, to keep the pick short.
+  logic        locked;
+  logic [7:0]  current;
+  logic [7:0]  after;
+  logic [1:0]  index;
+  logic [7:0]  head_last;
+  logic [7:0]  waiting_after;
+  logic [7:0]  first_after;
+  logic [7:0]  first_any;
+  logic [7:0]  pick;
+  logic [7:0]  grant;
+  logic        take;
+  logic        unit_end;
+  logic [2:0]  grant_slice;
+  logic [32:0] granted_head;
 
-  always_comb begin
-    pick       = current;
-    pick_valid = 1'b0;
-    candidate  = current;
-    for (int offset = 1; offset <= SLICES; offset++) begin
-      candidate = current + 3'(offset);
-      if (!pick_valid && head_valid[candidate]) begin
-        pick       = candidate;
-        pick_valid = 1'b1;
-      end
-    end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_last
+    assign head_last[slice] = head[slice][32];
   end
 
-  assign select   = locked ? current : pick;
-  assign take     = (locked ? head_valid[current] : pick_valid) & (!word_valid | word_ready);
-  assign unit_end = head[select][32] | (index == 2'd3);
+  // lowest waiting slice after the last grant, else lowest waiting slice
+  assign waiting_after = head_valid & after;
+  assign first_after   = waiting_after & (~waiting_after + 8'd1);
+  assign first_any     = head_valid & (~head_valid + 8'd1);
+  assign pick          = (waiting_after != 8'h00) ? first_after : first_any;
+
+  assign grant    = locked ? current : pick;
+  assign take     = ((grant & head_valid) != 8'h00) & (!word_valid | word_ready);
+  assign unit_end = ((grant & head_last) != 8'h00) | (index == 2'd3);
+  assign pop      = take ? grant : 8'h00;
 
   always_comb begin
-    pop         = 8'h00;
-    pop[select] = take;
+    grant_slice  = 3'd0;
+    granted_head = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      grant_slice  = grant_slice | (grant[slice] ? 3'(slice) : 3'd0);
+      granted_head = granted_head | (grant[slice] ? head[slice] : 33'h0);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       locked  <= 1'b0;
-      current <= 3'd7;
+      current <= 8'h80;
+      after   <= 8'hFF;
       index   <= 2'd0;
     end
     else if (take) begin
       locked  <= !unit_end;
-      current <= select;
+      current <= grant;
+      after   <= ~((grant << 1) - 8'd1);
       index   <= unit_end ? 2'd0 : index + 2'd1;
     end
   end
@@ -137,10 +147,10 @@ module top_gather
   );
 
   always_ff @(posedge word_clk) begin
-    word_slice <= select;
+    word_slice <= grant_slice;
     word_index <= index;
-    word_last  <= head[select][32];
-    word_data  <= head[select][31:0];
+    word_last  <= granted_head[32];
+    word_data  <= granted_head[31:0];
   end
 
   // ----------------------------------------------------------------------------

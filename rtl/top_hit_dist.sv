@@ -10,8 +10,8 @@ module top_hit_dist
   input  logic         scan_en,
 
   // beats from the decoder
-  input  logic         beat_send,
-  input  logic         beat_mark,
+  input  logic         hit_send,
+  input  logic         mark_send,
   input  logic [383:0] beat_lanes,
 
   // slice pins, slice s in row s/2
@@ -47,6 +47,7 @@ module top_hit_dist
       logic                mark_d;
       logic [24*LANES-1:0] lanes_d;
       logic                ready_d;
+      logic                lanes_load;
       logic                data_enable;
       logic                data_clk;
 
@@ -56,15 +57,17 @@ module top_hit_dist
 
       if (row == 0) begin : g_first
         for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-          assign valid_d[lane] = beat_send & !beat_mark & (beat_lanes[24*lane +: 24] != LANE_EMPTY);
+          assign valid_d[lane] = hit_send & (beat_lanes[24*lane +: 24] != LANE_EMPTY);
         end
-        assign mark_d  = beat_send & beat_mark;
-        assign lanes_d = beat_lanes;
+        assign mark_d     = mark_send;
+        assign lanes_d    = beat_lanes;
+        assign lanes_load = hit_send;
       end
       else begin : g_next
-        assign valid_d = g_row[row-1].valid_q[LANES+3:4];
-        assign mark_d  = g_row[row-1].mark_q;
-        assign lanes_d = g_row[row-1].lanes_q[24*(LANES+4)-1:96];
+        assign valid_d    = g_row[row-1].valid_q[LANES+3:4];
+        assign mark_d     = g_row[row-1].mark_q;
+        assign lanes_d    = g_row[row-1].lanes_q[24*(LANES+4)-1:96];
+        assign lanes_load = |valid_d;
       end
 
       if (row == 3) begin : g_top
@@ -91,7 +94,7 @@ module top_hit_dist
         end
       end
 
-      assign data_enable = (|valid_d) | row_rst[row];
+      assign data_enable = lanes_load | row_rst[row];
 
       tcal_clock_gate u_gate (
         .clk         (clk),

@@ -54,31 +54,37 @@ module top_word_fifo #(
   end
 
   // ----------------------------------------------------------------------------
-  // Entries, the head always in entry 0
+  // Entries
   // ----------------------------------------------------------------------------
+
+  // A word is written where the write pointer stands, so the slice's data pins
+  // reach the entries without a select, and the head is read by pointer.
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0]        value [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end
+    else begin
+      if (in_valid)
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (out_pop)
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    end
+  end
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
 
-    logic [WIDTH-1:0] value;
-    logic             load;
-    logic [WIDTH-1:0] load_data;
+    logic [WIDTH-1:0] entry;
     logic             load_enable;
     logic             entry_clk;
-    logic             write_here;
 
-    // a push lands behind the entries that stay
-    assign write_here = in_valid & (count_next == COUNT_BITS'(index + 1));
-
-    if (index == DEPTH - 1) begin : g_last
-      assign load      = write_here;
-      assign load_data = in_data;
-    end
-    else begin : g_inner
-      assign load      = write_here | (out_pop & (count > COUNT_BITS'(index + 1)));
-      assign load_data = write_here ? in_data : g_entry[index+1].value;
-    end
-
-    assign load_enable = load | rst;
+    assign load_enable = (in_valid & (write_pointer == POINTER_BITS'(index))) | rst;
 
     tcal_clock_gate u_gate (
       .clk         (clk),
@@ -88,12 +94,14 @@ module top_word_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= load_data;
+      entry <= in_data;
     end
+
+    assign value[index] = entry;
 
   end
 
   assign out_valid = count != '0;
-  assign out_data  = g_entry[0].value;
+  assign out_data  = value[read_pointer];
 
 endmodule

@@ -43,8 +43,8 @@ module tb_top_ev_in
   logic         in_writeback;
   logic         writeback_next;
   logic [7:0]   frozen;
-  logic         beat_send;
-  logic         beat_mark;
+  logic         hit_send;
+  logic         mark_send;
   logic [383:0] beat_lanes;
   logic         pass_start;
   logic [7:0]   pass_group;
@@ -54,6 +54,7 @@ module tb_top_ev_in
   logic [7:0]   reg_addr;
   logic [15:0]  reg_data;
   logic         packet_request;
+  logic         packet_busy;
   logic [7:0]   packet_slices;
   logic [11:0]  packet_addr;
   logic [31:0]  packet_data;
@@ -103,8 +104,8 @@ module tb_top_ev_in
     .in_writeback    (in_writeback),
     .writeback_next  (writeback_next),
     .frozen          (frozen),
-    .beat_send       (beat_send),
-    .beat_mark       (beat_mark),
+    .hit_send        (hit_send),
+    .mark_send       (mark_send),
     .beat_lanes      (beat_lanes),
     .pass_start      (pass_start),
     .pass_group      (pass_group),
@@ -114,6 +115,7 @@ module tb_top_ev_in
     .reg_addr        (reg_addr),
     .reg_data        (reg_data),
     .cfg_request     (packet_request),
+    .cfg_busy        (packet_busy),
     .cfg_slices      (packet_slices),
     .cfg_addr        (packet_addr),
     .cfg_data        (packet_data),
@@ -127,8 +129,8 @@ module tb_top_ev_in
     .clk          (clk),
     .row_rst      (~row_rst_n),
     .scan_en      (1'b0),
-    .beat_send    (beat_send),
-    .beat_mark    (beat_mark),
+    .hit_send     (hit_send),
+    .mark_send    (mark_send),
     .beat_lanes   (beat_lanes),
     .hit_valid    (hit_valid),
     .hit_word     (hit_word),
@@ -166,6 +168,7 @@ module tb_top_ev_in
     .wb_data        (32'h0),
     .wb_grant       (wb_grant),
     .packet_request (packet_request),
+    .packet_busy    (packet_busy),
     .packet_slices  (packet_slices),
     .packet_addr    (packet_addr),
     .packet_data    (packet_data),
