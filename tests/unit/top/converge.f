@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// converge.f             Sources of the convergence testbench
+// ------------------------------------------------------------------------------
 ../../../rtl/tcal_pkg.sv
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/top_out_pair.sv

@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// ev_in.f                Sources of the decoder and spine testbench
+// ------------------------------------------------------------------------------
 ../../../rtl/tcal_pkg.sv
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/tcal_sync.sv

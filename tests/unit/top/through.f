@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// through.f              Sources of the through-bus testbench
+// ------------------------------------------------------------------------------
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/tcal_sync.sv
 ../../../rtl/top_reset.sv

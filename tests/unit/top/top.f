@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// top.f                  Sources of the whole-top testbench, stand-in slices
+// ------------------------------------------------------------------------------
 ../../../rtl/tcal_pkg.sv
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/tcal_sync.sv

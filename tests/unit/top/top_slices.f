@@ -1,3 +1,6 @@
+// ------------------------------------------------------------------------------
+// top_slices.f           Sources of the whole-top testbench, real slices
+// ------------------------------------------------------------------------------
 ../../../rtl/tcal_pkg.sv
 ../../../rtl/tcal_clock_gate.sv
 ../../../rtl/tcal_sram_256x64.sv
