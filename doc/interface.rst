@@ -67,8 +67,8 @@ Port                 Dir   Width  Clock      Function
 
 The through bus has no ready. A word that is present on ``rd_in_`` at an edge
 appears on ``rd_out_`` three ``clk_rd`` cycles later, in order, whatever the
-state of the ``clk_cal`` domain. While ``rd_out_valid`` is low,
-``rd_out_data`` holds the last word carried (unknown before the first one).
+state of the ``clk_cal`` domain. ``rd_out_data`` is defined only while
+``rd_out_valid`` is high.
 
 3. Event link
 =============
@@ -394,7 +394,12 @@ that beat.
 8. Slice registers and commands
 ===============================
 
-Writes on ``cfg_`` are taken at every cycle. The address map is listed below.
+Writes on ``cfg_`` are taken at every cycle. Register fields are in the low bits
+of ``cfg_wdata``; unused bits are ignored. The slice's registers have no defined
+value after reset, so the top writes ``M0_MIN``, ``N_MIN``, ``GAIN_SHIFT``,
+``LAST_PIXEL``, ``PASS_BASE`` and ``FROZEN`` in SETUP, ahead of ``CLEAR`` and
+``INIT``. A slice holds ``hit_ready`` low while it is in reset. The address map
+is listed below.
 
 ====================  =====  ==============================================================
 Address               Bits   Meaning
@@ -407,7 +412,7 @@ Address               Bits   Meaning
 12'h005               1      ``FROZEN``
 12'h006               7      ``LAST_PIXEL``
 12'h100 + p           15     set offset of pixel p
-12'h180 + p           15     add a signed delta to offset p (modulo 2^15)
+12'h180 + p           15     add the signed delta in ``cfg_wdata[14:0]`` to offset p (modulo 2^15)
 12'h200 + 8p + w      32     width row p, word w; the row is written when word 7 arrives
 ====================  =====  ==============================================================
 
