@@ -1,13 +1,11 @@
 # ------------------------------------------------------------------------------
-# tools.mk               Command lines of synthesis, layout, simulation, LEC
+# tools.mk               Command lines of the synthesis, layout and check tools
 # ------------------------------------------------------------------------------
 
 GATESYN := gatesyn
 LAYPNR  := laypnr
 POPPY   := poppy
 EQCHECK := eqcheck
-
-TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
 
 # ------------------------------------------------------------------------------
 # Synthesis
