@@ -99,4 +99,130 @@ proc report_stage {name} {
   report_design_area >> $report
   puts "[file tail $report]: worst slack [format %.1f [sta::worst_slack -max]] ps, \
     tns [format %.1f [sta::total_negative_slack -max]] ps"
+
+  # Slack of each corner, in ps
+  set out [open $report a]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {check side} {setup max hold min} {
+      set line [format "%-6s %-5s worst %8.1f ps  tns %10.1f ps" $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+      puts $out $line
+      puts "$name: $line"
+    }
+  }
+  close $out
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5 (19 ohm/um), where the router puts most of
+# the tree, rather than at the platform's 51 ohm/um. Every read of the
+# constraints sources setRC.tcl again, so this follows each one.
+proc clock_wires {} {
+  set_wire_rc -clock -layer M5
+}
+
+# The net of the register tree nearest to a pin. Its driver is a tree buffer
+# that reaches the clock port through buffers alone, so no clock gate stands
+# in front of it.
+proc clock_leaf_near {term port} {
+  lassign [$term getAvgXY] found x y
+  set best NULL
+  set best_distance 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [clock_buffer_driver $net]
+    if {$driver eq "NULL" || ![clock_drives_flops $net] || ![clock_buffers_to $net $port]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock_leaf_near: no register tree net of $port"
+  }
+  return $best
+}
+
+proc clock_buffer_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set inst [$term getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc clock_drives_flops {net} {
+  foreach term [$net getITerms] {
+    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK"
+        && [string match *DF* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_buffers_to {net port} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [clock_buffer_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+# Puts a cell on the site at or east of a point, in the row that holds it.
+proc place_in_row {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set site [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set column [expr {($x - $origin_x + $site - 1) / $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$origin_x + $column * $site}] $origin_y
+    return
+  }
+  error "place_in_row: no row at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+# Insertion delay (mean register arrival) and skew of a clock at each corner.
+proc report_clocks {name clock} {
+  set report $::build/reports/${name}_clocks.rpt
+  set out [open $report w]
+  set arrivals [::clock_arrival::sinks $clock]
+  dict for {corner pins} $arrivals {
+    set times [dict values $pins]
+    set line [format "%-6s %s registers %d  mean %6.1f ps  earliest %6.1f ps  latest %6.1f ps" \
+      $corner $clock [llength $times] [mean_clock_arrival $clock $corner] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    puts $out $line
+    puts "$name: $line"
+  }
+  close $out
+  report_clock_skew -digits 1 >> $report
+  report_clock_skew -hold -digits 1 >> $report
 }

@@ -174,6 +174,25 @@ def plan_slice(settings, masters, cells):
         place["x"] = round(place["x"] + margin, 4)
         place["y"] = round(place["y"] + margin, 4)
     band_box = [band_box[0] + margin, band_box[1] + margin, band_box[2] + margin, band_box[3] + margin]
+
+    # The router reaches a macro pin only on a track of its layer. A macro that
+    # misses the tracks moves towards the street by the least step that puts
+    # its pins on them (12 nm for a bank turned by 180 degrees).
+    tracks = macros["pin_tracks"]
+    for role, place in places.items():
+        master = masters[place["master"]]
+        layer, rect = next(value for pin, value in sorted(master["pins"].items())
+                           if pin not in ("VDD", "VSS"))
+        center = (rect[1] + rect[3]) / 2
+        if place["orient"] in ("MX", "R180"):
+            center = master["height"] - center
+        off = round((place["y"] + center - tracks["offset"]) % tracks["pitch"], 4) % tracks["pitch"]
+        if off < 1e-4:
+            continue
+        step = tracks["pitch"] - off if place["y"] < margin + height / 2 else -off
+        place["y"] = round(place["y"] + step, 4)
+        if role == band["macro"]:
+            band_box = [band_box[0], band_box[1] + step, band_box[2], band_box[3] + step]
     for region in regions.values():
         region["boxes"] = [[round(v + margin, 4) for v in box] for box in region["boxes"]]
 

@@ -15,6 +15,20 @@ SRAM_LEFS      := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fak
 SRAM_LIBS      ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The routed DEF is merged with the cells' GDS by KLayout, with the platform's
+# layer map. The SRAMs have no GDS and stay black boxes.
+KLAYOUT     ?= klayout
+LAYER_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_EMPTY  := fakeram.*
+
+# $(call merge_gds,DEF,DESIGN,LEFS,GDS,OUT)
+define merge_gds
+	$(KLAYOUT) -zz -rd def_file=$(1) -rd design=$(2) -rd tech=$(LAYER_TECH) \
+	  -rd lefs="$(3)" -rd gds="$(4)" -rd empty='$(SRAM_EMPTY)' -rd out=$(5) -r flow/gds.py
+endef
+
 # ------------------------------------------------------------------------------
 # Slice
 # ------------------------------------------------------------------------------
@@ -59,25 +73,42 @@ $(SLICE_BUILD)/4_place.odb: flow/slice/place.tcl $(SLICE_COMMON) $(SLICE_BUILD)/
 $(SLICE_BUILD)/5_stitch.odb: flow/slice/stitch.tcl flow/scan.tcl $(SLICE_COMMON) $(SLICE_BUILD)/4_place.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/5_stitch.log 2>&1
 
+$(SLICE_BUILD)/6_cts.odb: flow/slice/cts.tcl $(SLICE_COMMON) $(SLICE_BUILD)/5_stitch.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/6_cts.log 2>&1
+
+$(SLICE_BUILD)/7_groute.odb: flow/slice/groute.tcl $(SLICE_COMMON) $(SLICE_BUILD)/6_cts.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/7_groute.log 2>&1
+
+$(SLICE_BUILD)/8_route.odb: flow/slice/route.tcl $(SLICE_COMMON) $(SLICE_BUILD)/7_groute.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/8_route.log 2>&1
+
+$(SLICE_BUILD)/final.odb: flow/slice/final.tcl $(SLICE_COMMON) $(SLICE_BUILD)/8_route.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/9_final.log 2>&1
+
+$(SLICE_BUILD)/final.gds: flow/gds.py $(SLICE_BUILD)/final.odb
+	$(call merge_gds,$(SLICE_BUILD)/final.def,tcal_slice,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),$(CELL_GDS),$@) \
+	  > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail -n 5 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+	tail -n 1 $(SLICE_BUILD)/logs/gds.log
+
 $(SLICE_BUILD)/placed.png: flow/picture.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) DEF_FILE=$(abspath $(SLICE_BUILD)/5_stitch.def) IMAGE_FILE=$(abspath $@) \
 	  IMAGE_RESOLUTION=0.4 $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/picture.log 2>&1
 
-# Abstract and timing views of the placed slice, estimates until it is routed.
-$(SLICE_BUILD)/tcal_slice.lef: flow/slice/abstract.tcl $(SLICE_BUILD)/5_stitch.odb
+# Abstract and timing views of the routed slice.
+$(SLICE_BUILD)/tcal_slice.lef: flow/slice/abstract.tcl $(SLICE_BUILD)/final.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/abstract.log 2>&1
 
-$(SLICE_VIEWS)/tcal_slice_SS.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.odb
+$(SLICE_VIEWS)/tcal_slice_SS.lib: flow/slice/views.tcl $(SLICE_BUILD)/final.odb
 	mkdir -p $(SLICE_VIEWS)
 	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=slow $(PNR_RUN) $< \
 	  > $(SLICE_BUILD)/logs/views_SS.log 2>&1
 
-$(SLICE_VIEWS)/tcal_slice_FF.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.odb
+$(SLICE_VIEWS)/tcal_slice_FF.lib: flow/slice/views.tcl $(SLICE_BUILD)/final.odb
 	mkdir -p $(SLICE_VIEWS)
 	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=fast $(PNR_RUN) $< \
 	  > $(SLICE_BUILD)/logs/views_FF.log 2>&1
 
-$(SLICE_VIEWS)/tcal_slice_TT.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.odb
+$(SLICE_VIEWS)/tcal_slice_TT.lib: flow/slice/views.tcl $(SLICE_BUILD)/final.odb
 	mkdir -p $(SLICE_VIEWS)
 	$(SLICE_ENV) VIEW_DIR=$(abspath $(SLICE_VIEWS)) CORNERS=typical $(PNR_RUN) $< \
 	  > $(SLICE_BUILD)/logs/views_TT.log 2>&1
@@ -86,13 +117,18 @@ $(SLICE_VIEWS)/tcal_slice_TT.lib: flow/slice/views.tcl $(SLICE_BUILD)/5_stitch.o
 $(SLICE_BUILD)/reports/ir.rpt: flow/slice/ir.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/ir.log 2>&1
 
-.PHONY: slice-floorplan slice-grid slice-swap slice-place slice-stitch slice-picture
+.PHONY: slice-floorplan slice-grid slice-swap slice-place slice-stitch slice-cts slice-groute slice-route slice-final slice-gds slice-picture
 .PHONY: slice-abstract slice-views slice-ir slice-check slice-check-bad
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-grid:      $(SLICE_BUILD)/2_grid.odb
 slice-swap:      $(SLICE_BUILD)/3_swap.odb
 slice-place:     $(SLICE_BUILD)/4_place.odb
 slice-stitch:    $(SLICE_BUILD)/5_stitch.odb
+slice-cts:       $(SLICE_BUILD)/6_cts.odb
+slice-groute:    $(SLICE_BUILD)/7_groute.odb
+slice-route:     $(SLICE_BUILD)/8_route.odb
+slice-final:     $(SLICE_BUILD)/final.odb
+slice-gds:       $(SLICE_BUILD)/final.gds
 slice-picture:   $(SLICE_BUILD)/placed.png
 slice-abstract:  $(SLICE_BUILD)/tcal_slice.lef
 slice-views:     $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tcal_slice_$(corner).lib)

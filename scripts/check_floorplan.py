@@ -210,10 +210,12 @@ def check_slice(settings, layout, masters, report):
     turned = [name for name, c in blocks.items() if c["orient"] in TURNED]
     report.judge("macro orientation", not turned, f"{len(turned)} turned by 90 degrees {turned[:2]}")
 
+    # A macro may stand off the edge by less than one track of its pin layer.
+    reach = macros["pin_tracks"]["pitch"] - 1e-3
     loose = []
     for name, component in blocks.items():
         box = outline(component, masters[component["master"]])
-        if abs(box[1] - core[1]) > 1e-3 and abs(box[3] - core[3]) > 1e-3:
+        if abs(box[1] - core[1]) > reach and abs(box[3] - core[3]) > reach:
             loose.append(name)
     report.judge("macro edges", not loose, f"{len(loose)} macros off the north and south core edges")
 

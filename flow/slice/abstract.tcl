@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 5_stitch
+read_db $build/final.odb
 
 # Every layer that the slice uses is closed over its whole area, so the top
 # can only cross it on M7 and above.

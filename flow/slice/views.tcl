@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/5_stitch.odb
+read_db $build/final.odb
 
 # The view is written in a session of its own corner, from constraints without
 # the port driving cells, which would otherwise be counted into every arc.
@@ -19,7 +19,11 @@ foreach line [split [read $in] \n] {
 close $in
 close $out
 file mkdir $::env(VIEW_DIR)
-timing_setup $filtered
 
-estimate_parasitics -placement
+set ::clock_tree_built 1
+timing_setup $filtered
+set_propagated_clock [all_clocks]
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 write_timing_model -library_name tcal_slice_$corner $::env(VIEW_DIR)/tcal_slice_$corner.lib

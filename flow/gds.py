@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------------------
+# gds.py                 Routed DEF merged with the cells' GDS
+# ------------------------------------------------------------------------------
+
+# Run by KLayout in batch mode, with the inputs given as -rd variables:
+#   klayout -zz -rd def_file=D -rd design=N -rd tech=T.lyt -rd lefs="..." \
+#           -rd gds="..." -rd empty=REGEX -rd out=O.gds -r flow/gds.py
+
+import re
+import sys
+
+import pya
+
+# ------------------------------------------------------------------------------
+# DEF with the platform's layer map
+# ------------------------------------------------------------------------------
+
+# The LEF files are named with full paths, because the technology file gives
+# them relative to the DEF's folder, and a DEF read from elsewhere would lose
+# its vias with a warning only.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"gds.py: no cell {design} in the DEF")
+
+# ------------------------------------------------------------------------------
+# Cell views from the GDS files
+# ------------------------------------------------------------------------------
+
+# Cells drawn from their LEF are emptied, so that each takes the shapes of its
+# GDS. Vias made from the DEF keep their shapes.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+
+for path in gds.split():
+    layout.read(path)
+
+# Cells that the design does not use came in with the libraries.
+used = set(top.called_cells()) | {top.cell_index()}
+for index in [cell.cell_index() for cell in layout.each_cell()]:
+    if index not in used:
+        layout.delete_cell(index)
+
+# ------------------------------------------------------------------------------
+# Checks and output
+# ------------------------------------------------------------------------------
+
+allowed = re.compile(empty) if empty else None
+missing = []
+for cell in layout.each_cell():
+    if cell.is_empty() and cell.cell_index() != top.cell_index():
+        if allowed is not None and allowed.fullmatch(cell.name):
+            print(f"gds.py: {cell.name} has no GDS and stays a black box")
+        else:
+            missing.append(cell.name)
+if missing:
+    sys.exit(f"gds.py: {len(missing)} cells without GDS: {' '.join(sorted(missing)[:10])}")
+
+layout.write(out)
+print(f"gds.py: wrote {out}, {layout.cells()} cells")

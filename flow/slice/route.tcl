@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------------------
+# route.tcl              Slice detailed route
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage 7_groute
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The guides are made again from the saved database, because the router
+# reads them from this session's global route.
+global_route -congestion_report_file $build/reports/8_route_congestion.rpt
+detailed_route -output_drc $build/reports/8_route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer M6 -verbose 1
+
+save_stage 8_route
