@@ -38,8 +38,10 @@ module tcal_slice #(
   // Scan
   // ----------------------------------------------------------------------------
 
-  // The chains are stitched in the layout, which replaces this feedthrough
-  assign scan_out = scan_in;
+  // The chains are stitched in the layout. Until then the outputs are tied
+  // low, because a feedthrough here would be a port-to-port path that joins
+  // two port budgets in one cycle.
+  assign scan_out = '0;
 
   // ----------------------------------------------------------------------------
   // Reset pipeline

@@ -460,7 +460,7 @@ module tcal_top (
 
   assign scan_chain[0] = scan_in[7:0];
   assign scan_out[7:0] = scan_chain[8];
-  assign scan_out[9:8] = scan_in[9:8];
+  assign scan_out[9:8] = '0;
 
   tcal_slice u_slice_0 (
     .clk_cal   (clk_cal),
