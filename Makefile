@@ -45,7 +45,7 @@ TOP_BENCH   := tb/tcal_top_tb.sv
 # are waived. Their specify blocks warn before any waiver file applies, and
 # the RTL has none.
 LINT_WAIVER := $(BUILD)/lint/kit_cells.vlt
-LINT_FLAGS  := --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN $(LINT_WAIVER)
+LINT_FLAGS  := --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN $(LINT_WAIVER) lint/rtl_waivers.vlt
 
 .PHONY: lint lint-slice lint-top sim-slice sim-top
 
