@@ -662,6 +662,10 @@ module tb_slice_post;
         density_counts[pixel][slot]++;
       end
     end
+    // One wide code, so an entry can reach the 255 clamp
+    if (kind > 4 && pixel % 3 == 0) begin
+      density_counts[pixel][pixel % 32] = 16'(4 * int'(density_counts[pixel][pixel % 32]));
+    end
     if (kind == 4) begin
       total = 1 + $urandom_range(8);
       for (int hit = 0; hit < total; hit++) begin
