@@ -18,22 +18,56 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_cal", "period_ns": 0.8888, "target_ns": 0.8888}
+    {
+      "port": "clk_cal",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
   ],
-  "reset": {"port": "rst_cal_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_cal_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tcal_slice_tb",
-    "files": ["tb/tcal_slice_tb.sv"],
+    "files": [
+      "tb/tcal_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ordering +seed=2",
+      "+test=saturation +seed=3",
+      "+test=density +seed=4",
+      "+test=reset +seed=5 +verilator+rand+reset+2",
+      "+test=reset +seed=6",
+      "+test=stress +seed=11",
+      "+test=stress +seed=12",
+      "+test=stress +seed=13"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tcal_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/tcal_slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/tcal_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
