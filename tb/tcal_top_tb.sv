@@ -168,7 +168,7 @@ module tcal_top_tb;
       test = "calibration";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    max_errors = 10;
+    max_errors = 5;
     void'($value$plusargs("max_errors=%d", max_errors));
     bench_init(seed);
 
@@ -228,7 +228,7 @@ module tcal_top_tb;
 
   initial begin : watchdog
     real limit_us;
-    limit_us = 2000.0;
+    limit_us = 150.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1.0us);
     fail($sformatf("watchdog: run still going after %0.0f us", limit_us));

@@ -6,7 +6,7 @@
   // Waiting
   // ----------------------------------------------------------------------------
 
-  localparam longint WAIT_LIMIT = 400000;
+  localparam longint WAIT_LIMIT = 60000;
 
   task automatic wait_cycles(int unsigned cycles);
     repeat (cycles) @(posedge clk_cal);
@@ -239,11 +239,12 @@
     stall_profile = 1;
     ev_gap_pct    = 0;
     rd_valid_pct  = 90;
-    // M0_MIN above any pixel's count keeps the records short, so the run
-    // ends soon after READY, while the sweep and code density are checked.
+    // LAST_PIXEL = 7 keeps most records short, so the run ends soon after
+    // READY, while pixels 0 to 7 check the counts in all four fine banks.
     writes.push_back({REG_ITER_LIMIT, 16'd2});
     writes.push_back({REG_OFFSET_INIT, 16'd0});
-    writes.push_back({REG_M0_MIN, 16'hFFFF});
+    writes.push_back({REG_M0_MIN, 16'd1});
+    writes.push_back({REG_LAST_PIXEL, 16'd7});
     writes.push_back({REG_N_MIN, 16'd32});
     write_registers(writes);
     send_packet(OP_PASS_START, 8'd0, 8'd0);
