@@ -605,8 +605,8 @@ module tcal_slice_tb;
   endfunction
 
   task automatic finish_run();
-    $display("SUMMARY %s seed %0d: %0d flashes, %0d read-backs, %0d mom_ words and %0d tbl_ words checked, %0d errors",
-             test_name, seed, flashes_checked, readbacks_checked, mom_words_checked, tbl_words_checked,
+    $display("SUMMARY %s seed %0d: %0d cycles, %0d flashes, %0d read-backs, %0d mom_ words and %0d tbl_ words checked, %0d errors",
+             test_name, seed, cycle, flashes_checked, readbacks_checked, mom_words_checked, tbl_words_checked,
              error_count);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1067,10 +1067,12 @@ module tcal_slice_tb;
     localparam int LOAD_RANDOM_RETURN   = 4;
     localparam int LOAD_SAME_BIN        = 5;
     localparam int LOAD_SAME_WORD       = 6;
+    localparam int LOAD_SAME_CODE_WORD  = 7;
 
     int load_step;
     int hot_pixel;
     int hot_bin;
+    int hot_fine;
 
     task push_load_beat(int load);
       int p0;
@@ -1109,6 +1111,14 @@ module tcal_slice_tb;
         LOAD_SAME_BIN : begin
           push_beat(2'b11, model.return_hit(hot_pixel, hot_bin), model.return_hit(hot_pixel, hot_bin));
         end
+        LOAD_SAME_CODE_WORD : begin
+          // one ambient hit a beat, lanes in turn, every hit in one word
+          p0 = (hot_fine & ~3) + int'(rng.below(RNG_MAIN, 4));
+          if (load_step % 2 == 0)
+            push_beat(2'b01, model.ambient_hit(hot_pixel, p0), LANE_EMPTY);
+          else
+            push_beat(2'b10, LANE_EMPTY, model.ambient_hit(hot_pixel, p0));
+        end
         default : begin
           // both lanes and every beat in one word, bins in turn within it
           push_beat(2'b11, model.return_hit(hot_pixel, (hot_bin & ~3) + (load_step % 4)),
@@ -1118,16 +1128,15 @@ module tcal_slice_tb;
       load_step++;
     endtask
 
-    // Offers a load without pause, measures accepted increments a cycle over a
-    // window after the warm-up, then ends the flash and checks the records.
-    task measure_load(int load, string figure, output real ipc);
+    // Offers a load without pause and measures accepted increments a cycle
+    // over a window after the warm-up
+    task offer_load(int load, string figure, output real ipc, input int window = WINDOW);
       longint first_cycle;
       longint first_hits;
       longint first_beats;
       logic   starved;
       load_step = 0;
       starved   = 1'b0;
-      arm();
       first_beats = beats_sent;
       while (beats_sent - first_beats < WARM_UP) begin
         while (hit_queue.size() < 32)
@@ -1136,7 +1145,7 @@ module tcal_slice_tb;
       end
       first_cycle = cycle;
       first_hits  = hits_sent;
-      repeat (WINDOW) begin
+      repeat (window) begin
         while (hit_queue.size() < 32)
           push_load_beat(load);
         cycles(1);
@@ -1146,6 +1155,12 @@ module tcal_slice_tb;
       ipc = real'(hits_sent - first_hits) / real'(cycle - first_cycle);
       if (starved)
         fail($sformatf("bench: the %s load ran dry inside its window", figure));
+    endtask
+
+    // One load in a flash of its own, then the records
+    task measure_load(int load, string figure, output real ipc);
+      arm();
+      offer_load(load, figure, ipc);
       $display("FIGURE %s %.3f", figure, ipc);
       end_flash($sformatf("records after the %s load", figure));
     endtask
@@ -1830,6 +1845,233 @@ module tcal_slice_tb;
       readback();
     endtask
 
+    // --------------------------------------------------------------------------
+    // Lane and merge run
+    // --------------------------------------------------------------------------
+
+    // F0 to F3 hold the pixels with p[1:0] = bank, C0 and C1 those with p[0]
+    function int bank_pixel(int bank);
+      if (bank < 4)
+        return 4 * int'(rng.below(RNG_MAIN, PIXELS / 4)) + bank;
+      return 2 * int'(rng.below(RNG_MAIN, PIXELS / 2)) + bank - 4;
+    endfunction
+
+    // A word of a fine bank holds bins 4g to 4g + 3 of its pixel, and a word of
+    // a code-density bank holds fine codes 4g to 4g + 3
+    function logic [23:0] lane_hit(int bank, int p, int group, int lane, logic mark);
+      if (bank < 4)
+        return model.return_hit(p, 4 * group + lane, mark);
+      return model.ambient_hit(p, 4 * group + lane, mark);
+    endfunction
+
+    function int word_groups(int bank);
+      return (bank < 4) ? 16 : 8;
+    endfunction
+
+    task wait_queue(int depth, string what, int limit = 20000);
+      int waited;
+      waited = 0;
+      while (hit_queue.size() > depth) begin
+        cycles(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("timeout after %0d cycles sending %s (%0d beats left, hit_ready %b)",
+                         waited, what, hit_queue.size(), hit_ready));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Every lane of one word in each of the six banks counts past 2048, in
+    // runs of same-word beats that lean on one lane. Most words are marked, so
+    // each bank applies thousands of marked words in the flash.
+    task lanes_flash();
+      int   pixel [6];
+      int   group [6];
+      int   left  [6][4];
+      int   total;
+      int   bank;
+      int   favourite;
+      int   lane;
+      int   run;
+      int   sent;
+      logic [23:0] words [2];
+
+      total = 0;
+      for (int b = 0; b < 6; b++) begin
+        pixel[b] = bank_pixel(b);
+        group[b] = rng.below(RNG_MAIN, word_groups(b));
+        for (int l = 0; l < 4; l++) begin
+          left[b][l] = rng.between(RNG_MAIN, 2100, 4200);
+          total += left[b][l];
+        end
+      end
+
+      arm();
+      while (total > 0) begin
+        bank = rng.below(RNG_MAIN, 6);
+        while (left[bank][0] + left[bank][1] + left[bank][2] + left[bank][3] == 0)
+          bank = (bank + 1) % 6;
+        favourite = rng.below(RNG_MAIN, 4);
+        run       = rng.between(RNG_MAIN, 1, 48);
+        for (int k = 0; k < run && total > 0; k++) begin
+          sent = 0;
+          for (int h = 0; h < 2; h++) begin
+            lane = rng.chance(RNG_MAIN, 60) ? favourite : int'(rng.below(RNG_MAIN, 4));
+            for (int step = 0; step < 4 && left[bank][lane] == 0; step++)
+              lane = (lane + 1) % 4;
+            if (left[bank][lane] != 0) begin
+              words[h] = lane_hit(bank, pixel[bank], group[bank], lane, rng.chance(RNG_MAIN, 70));
+              left[bank][lane]--;
+              total--;
+              sent++;
+            end
+          end
+          if (sent == 2)
+            push_beat(2'b11, words[0], words[1]);
+          else if (sent == 1)
+            push_beat(2'b01, words[0], LANE_EMPTY);
+        end
+        wait_queue(256, "lane hits");
+      end
+      end_flash("records with every lane of every bank past 2048");
+    endtask
+
+    // Both lanes draw from two words of a bank, or lane 1 from another bank,
+    // with marks at random, so either lane's word meets the youngest queued
+    // word of its bank with and without a mark.
+    task merge_pair_run();
+      int   bank   [2];
+      int   pixel  [2][2];
+      int   group  [2][2];
+      int   length;
+      int   pick;
+      logic [1:0]  valid;
+      logic [23:0] words [2];
+
+      bank[0] = rng.below(RNG_MAIN, 6);
+      bank[1] = rng.chance(RNG_MAIN, 25) ? int'(rng.below(RNG_MAIN, 6)) : bank[0];
+      for (int h = 0; h < 2; h++) begin
+        for (int w = 0; w < 2; w++) begin
+          pixel[h][w] = (w == 0 || rng.chance(RNG_MAIN, 50)) ? bank_pixel(bank[h]) : pixel[h][0];
+          group[h][w] = rng.below(RNG_MAIN, word_groups(bank[h]));
+        end
+      end
+      length = rng.between(RNG_MAIN, 4, 40);
+      for (int k = 0; k < length; k++) begin
+        for (int h = 0; h < 2; h++) begin
+          pick     = rng.below(RNG_MAIN, 2);
+          words[h] = lane_hit(bank[h], pixel[h][pick], group[h][pick], rng.below(RNG_MAIN, 4),
+                              rng.chance(RNG_MAIN, 50));
+        end
+        valid = rng.chance(RNG_MAIN, 80) ? 2'b11 : 2'(rng.between(RNG_MAIN, 1, 2));
+        push_beat(valid, valid[0] ? words[0] : LANE_EMPTY, valid[1] ? words[1] : LANE_EMPTY);
+      end
+    endtask
+
+    function logic [23:0] scattered_hit(int bank);
+      return lane_hit(bank, bank_pixel(bank), rng.below(RNG_MAIN, word_groups(bank)), rng.below(RNG_MAIN, 4),
+                      rng.chance(RNG_MAIN, 50));
+    endfunction
+
+    // Beats to scattered words of one bank fill its queue, and a stream that
+    // leans on one lane of one word then piles onto the youngest entry.
+    task merge_backlog_run();
+      int bank;
+      int pixel;
+      int group;
+      int favourite;
+      int length;
+      int lanes [2];
+
+      bank   = rng.below(RNG_MAIN, 6);
+      length = rng.between(RNG_MAIN, 2, 8);
+      for (int k = 0; k < length; k++)
+        push_beat(2'b11, scattered_hit(bank), scattered_hit(bank));
+
+      pixel     = bank_pixel(bank);
+      group     = rng.below(RNG_MAIN, word_groups(bank));
+      favourite = rng.below(RNG_MAIN, 4);
+      length    = rng.between(RNG_MAIN, 4, 32);
+      for (int k = 0; k < length; k++) begin
+        for (int h = 0; h < 2; h++)
+          lanes[h] = rng.chance(RNG_MAIN, 85) ? favourite : int'(rng.below(RNG_MAIN, 4));
+        push_beat(2'b11, lane_hit(bank, pixel, group, lanes[0], rng.chance(RNG_MAIN, 50)),
+                  lane_hit(bank, pixel, group, lanes[1], rng.chance(RNG_MAIN, 50)));
+      end
+    endtask
+
+    task merge_flash(int runs);
+      arm();
+      for (int run = 0; run < runs; run++) begin
+        if (rng.chance(RNG_MAIN, 50))
+          merge_pair_run();
+        else
+          merge_backlog_run();
+        wait_queue(128, "merge hits");
+      end
+      end_flash("records of merged and backed-up words");
+    endtask
+
+    task run_lanes();
+      real ipc;
+
+      setup_slice(7'd0, 15'(rng.between(RNG_MAIN, 0, 15'h7F00)));
+      set_receivers(1);
+      round_trip      = rng.between(RNG_MAIN, 1, 16);
+      hit_gap_percent = 0;
+      $display("NOTE round trip %0d cycles", round_trip);
+
+      lanes_flash();
+      merge_flash(150);
+
+      // Same-bin and same-word streams on each bank in turn, none of which may
+      // stall. An ambient stream is held to one hit a cycle.
+      round_trip = 16;
+      set_receivers(0);
+      arm();
+      for (int bank = 0; bank < 6; bank++) begin
+        hot_pixel = bank_pixel(bank);
+        if (bank < 4) begin
+          hot_bin = rng.below(RNG_MAIN, 64);
+          offer_load(LOAD_SAME_BIN, $sformatf("same-bin load on bank %0d", bank), ipc, 512);
+          $display("NOTE same-bin rate on bank %0d %.3f", bank, ipc);
+          if (ipc < 2.0)
+            fail($sformatf("back-to-back hits to one bin of bank %0d stalled: %.3f a cycle", bank, ipc));
+          offer_load(LOAD_SAME_WORD, $sformatf("same-word load on bank %0d", bank), ipc, 512);
+          $display("NOTE same-word rate on bank %0d %.3f", bank, ipc);
+          if (ipc < 2.0)
+            fail($sformatf("back-to-back hits to one word of bank %0d stalled: %.3f a cycle", bank, ipc));
+        end
+        else begin
+          hot_fine = rng.below(RNG_MAIN, 32);
+          offer_load(LOAD_SAME_CODE_WORD, $sformatf("same-word ambient load on bank %0d", bank), ipc, 512);
+          $display("NOTE same-word ambient rate on bank %0d %.3f", bank, ipc);
+          if (ipc < 1.0)
+            fail($sformatf("back-to-back ambient hits to one word of bank %0d stalled: %.3f a cycle", bank, ipc));
+        end
+      end
+      end_flash("records after the same-bin and same-word loads");
+
+      // CLEAR in the cycle after the trailer, with the receiver slow to take
+      // the records, then a flash whose mark follows ARM at once
+      set_receivers(2);
+      round_trip = rng.between(RNG_MAIN, 1, 16);
+      arm();
+      push_random_beats(300, 50, 10, 30);
+      end_flash("records before the CLEAR behind the trailer");
+      clear_banks();
+      arm();
+      push_mark();
+      wait_idle("records of a flash with no hits after CLEAR");
+      clear_banks();
+      command(CMD_ARM);
+      push_random_beats(2, 100, 0, 50);
+      push_mark();
+      wait_idle("records of a two-beat flash after CLEAR");
+      readback();
+    endtask
+
   endclass
 
   slice_tests tests;
@@ -1928,6 +2170,7 @@ module tcal_slice_tb;
       "density"    : tests.run_density();
       "reset"      : tests.run_reset();
       "stress"     : tests.run_stress();
+      "lanes"      : tests.run_lanes();
       default      : fail($sformatf("unknown test %s", test_name));
     endcase
     tests.cycles(20);
