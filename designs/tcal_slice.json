@@ -46,7 +46,8 @@
       "+test=reset +seed=6",
       "+test=stress +seed=11",
       "+test=stress +seed=12",
-      "+test=stress +seed=13"
+      "+test=stress +seed=13",
+      "+test=lanes +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
