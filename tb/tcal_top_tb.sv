@@ -59,15 +59,15 @@ module tcal_top_tb;
     .scan_out     (scan_out)
   );
 
-  `include "top_model.svh"
-  `include "top_scene.svh"
+  `include "tb/top_model.svh"
+  `include "tb/top_scene.svh"
 
   top_model    model;
   bench_random rng;
   top_scene    scene;
 
-  `include "top_link.svh"
-  `include "top_tests.svh"
+  `include "tb/top_link.svh"
+  `include "tb/top_tests.svh"
 
   // ----------------------------------------------------------------------------
   // Start-up state of the bench

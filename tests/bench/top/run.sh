@@ -38,7 +38,7 @@ fi
 obj=$build/verilator
 if [ $four_state -eq 0 ]; then
   if ! verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
-       -Wno-TIMESCALEMOD -Itb --top-module tcal_top_tb -Mdir "$obj" -o tcal_top_tb \
+       -Wno-TIMESCALEMOD --top-module tcal_top_tb -Mdir "$obj" -o tcal_top_tb \
        -f "$build/files.f" > "$build/verilator_build.log" 2>&1; then
     tail -30 "$build/verilator_build.log"
     echo "BUILD FAILED (see $build/verilator_build.log)"
@@ -67,7 +67,7 @@ run_one() {
 TOOL_THREADS := 1
 include tools/tools.mk
 run:
-	\$(call simulate,tcal_top_tb,-Itb $(tr '\n' ' ' < "$build/files.f"),$run +period_ns=$period_ns,1,$log)
+	\$(call simulate,tcal_top_tb,$(tr '\n' ' ' < "$build/files.f"),$run +period_ns=$period_ns,1,$log)
 EOF
   else
     # shellcheck disable=SC2086
