@@ -226,3 +226,46 @@ proc report_clocks {name clock} {
   report_clock_skew -digits 1 >> $report
   report_clock_skew -hold -digits 1 >> $report
 }
+
+# The insertion delay that a hardened block's own flow measured from its clock
+# pin at a corner (reports/insertion_CORNER.txt), in ps.
+proc read_insertion {dir corner} {
+  set in [open $dir/insertion_[dict get $::corner_tags $corner].txt]
+  set insertion [lindex [read $in] 1]
+  close $in
+  return $insertion
+}
+
+# Arrival of a clock at an instance pin, midway between early and late, in ps.
+proc pin_arrival {inst pin corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 \
+    [get_pins [$inst getName]/$pin]]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "pin_arrival: no rising clock at [$inst getName]/$pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Latency of each hardened block's registers (the arrival at its clock pin and
+# its own insertion delay) against the mean latency of the level's registers.
+proc report_block_clocks {name clock insertion_dir} {
+  set report $::build/reports/${name}_blocks.rpt
+  set out [open $report w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set insertion [read_insertion $insertion_dir $corner]
+    set own [mean_clock_arrival $clock $corner]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK" || [$inst findITerm $clock] eq "NULL"} {
+        continue
+      }
+      set pin [pin_arrival $inst $clock $corner]
+      set latency [expr {$pin + $insertion}]
+      set line [format "%-6s %-12s pin %6.1f ps  registers %6.1f ps  own mean %6.1f ps  apart %6.1f ps" \
+        $corner [$inst getName] $pin $latency $own [expr {$latency - $own}]]
+      puts $out $line
+      puts "$name: $line"
+    }
+  }
+  close $out
+}

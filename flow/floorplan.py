@@ -262,6 +262,11 @@ def plan_top(settings, masters, cells, ports):
         row_index, east = divmod(index, 2)
         x = outline["edge_x"] + (block["width"] + spine if east else 0.0)
         y = outline["edge_y"] + row_index * (block["height"] + outline["channel"])
+
+        # The slice's pins lie on its own M4 and M6 tracks. They stay on the
+        # top's tracks only where the slice stands on a whole step of both
+        # pitches, the same for the mirrored copies.
+        y = snap(y, slices["track_step"])
         places[f"slice{index}"] = {
             "instance": name,
             "master": slices["master"],

@@ -161,6 +161,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
           BLOCK_LIBS_SS="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_SS.lib)" \
           BLOCK_LIBS_FF="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_FF.lib)" \
           BLOCK_LIBS_TT="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_TT.lib)" \
+          SLICE_REPORTS=$(abspath $(SLICE_BUILD))/reports \
           DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_DENSITY)
 
 TOP_COMMON := flow/common.tcl $(TOP_SDC) $(SLICE_LEF)
@@ -190,20 +191,40 @@ $(TOP_BUILD)/4_place.odb: flow/top/place.tcl $(TOP_COMMON) $(TOP_BUILD)/3_swap.o
 $(TOP_BUILD)/5_stitch.odb: flow/top/stitch.tcl flow/scan.tcl $(TOP_COMMON) $(TOP_BUILD)/4_place.odb
 	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/5_stitch.log 2>&1
 
-$(TOP_BUILD)/6_groute.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/5_stitch.odb
-	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/6_groute.log 2>&1
+$(TOP_BUILD)/6_cts.odb: flow/top/cts.tcl $(TOP_COMMON) $(TOP_BUILD)/5_stitch.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/6_cts.log 2>&1
+
+$(TOP_BUILD)/7_groute.odb: flow/top/groute.tcl $(TOP_COMMON) $(TOP_BUILD)/6_cts.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/7_groute.log 2>&1
+
+$(TOP_BUILD)/8_route.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/7_groute.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/8_route.log 2>&1
+
+$(TOP_BUILD)/final.odb: flow/top/final.tcl $(TOP_COMMON) $(TOP_BUILD)/8_route.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/9_final.log 2>&1
+
+# The slice's GDS comes in as a cell of its own, under the top's instances.
+$(TOP_BUILD)/final.gds: flow/gds.py $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds
+	$(call merge_gds,$(TOP_BUILD)/final.def,tcal_top,$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF),$(CELL_GDS) $(SLICE_BUILD)/final.gds,$@) \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 5 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	tail -n 1 $(TOP_BUILD)/logs/gds.log
 
 $(TOP_BUILD)/placed.png: flow/picture.tcl $(TOP_BUILD)/5_stitch.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/5_stitch.def) \
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
 
-.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-groute top-picture top-check
+.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-cts top-groute top-route top-final top-gds
+.PHONY: top-picture top-check
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid:      $(TOP_BUILD)/2_grid.odb
 top-swap:      $(TOP_BUILD)/3_swap.odb
 top-place:     $(TOP_BUILD)/4_place.odb
 top-stitch:    $(TOP_BUILD)/5_stitch.odb
-top-groute:    $(TOP_BUILD)/6_groute.odb
+top-cts:       $(TOP_BUILD)/6_cts.odb
+top-groute:    $(TOP_BUILD)/7_groute.odb
+top-route:     $(TOP_BUILD)/8_route.odb
+top-final:     $(TOP_BUILD)/final.odb
+top-gds:       $(TOP_BUILD)/final.gds
 top-picture:   $(TOP_BUILD)/placed.png
 
 top-check: $(TOP_BUILD)/5_stitch.odb

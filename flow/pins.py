@@ -147,7 +147,7 @@ def edge_groups(edge, ports):
     return sequence, len(west) + 1, taken
 
 
-def lay_out_edge(settings, edge, ports):
+def lay_out_edge(settings, edge, ports, blocked=None):
     """Positions along the edge from 0, and the centre of the middle group."""
     pins = settings["pins"]
     sequence, middle_index, taken = edge_groups(edge, ports)
@@ -165,7 +165,7 @@ def lay_out_edge(settings, edge, ports):
             least = pins["tracks"][layer] * TRACKS[layer][1]
             x = max(cursor, last.get(layer, -1e9) + least)
             x = on_track(x, layer)
-            while layer in last and x < last[layer] + least - 1e-6:
+            while (layer in last and x < last[layer] + least - 1e-6) or (blocked and blocked(x, layer)):
                 x = round(x + TRACKS[layer][1], 4)
             places.append((port, layer, x))
             last[layer] = x
@@ -189,10 +189,20 @@ def place_edges(settings, plan, ports):
     spine_centre = (plan["spine"][0] + plan["spine"][2]) / 2
     placed = []
     taken_all = set()
+    core_x = plan["core"][0]
+    clear = settings["pins"].get("clear_straps", [])
     for side in ("south", "north"):
         places, middle, taken = lay_out_edge(settings, settings["pins"][side], ports)
         taken_all |= taken
         shift = spine_centre - (middle[0] + middle[1]) / 2
+
+        # Vertical supply straps stop short of the edge, and a pin right above
+        # one has no way down on its own layer: the router left spacing faults
+        # there. Such a pin moves along to the next track clear of the straps.
+        def blocked(x, layer):
+            return layer in clear and under_strap(on_track(x + shift, layer) - core_x, layer, plan["grid"])
+
+        places, middle, taken = lay_out_edge(settings, settings["pins"][side], ports, blocked)
         y = y_low if side == "south" else y_high
         for port, layer, x in places:
             placed.append((port, layer, on_track(x + shift, layer), y))

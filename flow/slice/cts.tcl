@@ -17,6 +17,14 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every switching port and its logic.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ------------------------------------------------------------------------------
 
@@ -76,7 +84,7 @@ set_propagated_clock [all_clocks]
 clock_wires
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -case_ports
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5

@@ -27,3 +27,11 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 write_timing_model -library_name tcal_slice_$corner $::env(VIEW_DIR)/tcal_slice_$corner.lib
+
+# The insertion delay from the clock pin, which the top's tree must meet.
+set insertion [mean_clock_arrival clk_cal $corners]
+set out [open $build/reports/insertion_$corner.txt w]
+puts $out [format "%s %.1f" $corner $insertion]
+close $out
+puts [format "insertion at %s: %.1f ps" $corner $insertion]
+

@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------------------
+# cts.tcl                Top clock trees, then setup and hold repair
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+source $build/floorplan_plan.tcl
+load_stage 5_stitch
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+clock_wires
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every switching port and its logic.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Trees of clk_cal and clk_rd
+# ------------------------------------------------------------------------------
+
+# The slices count as sinks with the insertion delay of their timing views, so
+# that their registers are clocked with the top's own.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -no_inverters \
+  -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+  -apply_ndr root_only
+report_cts -out_file $build/reports/6_cts_tree.rpt
+
+# ------------------------------------------------------------------------------
+# Port budgets from the built trees, then repair at SS and FF
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+timing_setup
+set_propagated_clock [all_clocks]
+clock_wires
+
+# ------------------------------------------------------------------------------
+# Slice clock pins brought to the top's latency
+# ------------------------------------------------------------------------------
+
+# The tree balances each slice by the latest register of its view, which left
+# the slices' mean latency 28 to 47 ps ahead of the top's registers at SS and
+# up to 22 ps at FF. Buffers in front of each slice's clock pin, fixed beside
+# it in the spine, bring it within the 15 ps that the two levels may differ
+# by. Each buffer takes the cell, of those listed, that leaves the larger of
+# the two corners' gaps least.
+estimate_parasitics -placement
+set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set insertion {}
+set own {}
+foreach corner {slow fast} {
+  dict set insertion $corner [read_insertion $::env(SLICE_REPORTS) $corner]
+  dict set own $corner [mean_clock_arrival clk_cal $corner]
+}
+
+proc slice_gap {inst} {
+  set gap 0
+  foreach corner {slow fast} {
+    set apart [expr {[pin_arrival $inst clk_cal $corner] + [dict get $::insertion $corner] \
+      - [dict get $::own $corner]}]
+    if {abs($apart) > abs($gap)} {
+      set gap $apart
+    }
+  }
+  return $gap
+}
+
+set slice_buffers {}
+set spine_middle [ord::microns_to_dbu [expr {([lindex $spine 0] + [lindex $spine 2]) / 2}]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set term [$inst findITerm clk_cal]
+  lassign [$term getAvgXY] found x y
+  set step [expr {$x < $spine_middle ? 1 : -1}]
+  set gap [slice_gap $inst]
+  for {set count 0} {$count < 3 && $gap < -10} {incr count} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$inst getName]/clk_cal] \
+      -buffer_name clkbuf_slice -net_name clknet_slice]
+    place_in_row $buffer [expr {$x + $step * [ord::microns_to_dbu [expr {2.0 + $count}]]}] $y
+    $buffer setPlacementStatus FIRM
+    lappend slice_buffers $buffer
+    set best {}
+    foreach cell $delay_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set gap [slice_gap $inst]
+      if {$best eq {} || abs($gap) < abs([lindex $best 1])} {
+        set best [list $cell $gap]
+      }
+    }
+    lassign $best cell gap
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    puts [format "slice clock: %s buffer %d %s, %.1f ps from the top's registers" \
+      [$inst getName] $count $cell $gap]
+  }
+}
+foreach buffer $slice_buffers {
+  set_dont_touch [[$buffer findITerm Y] getNet]
+}
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -case_ports
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 6_cts
+report_clocks 6_cts clk_cal
+report_clocks 6_cts_rd clk_rd
+report_block_clocks 6_cts clk_cal $::env(SLICE_REPORTS)
+
+save_stage 6_cts
