@@ -109,9 +109,7 @@ module tcal_top_tb;
     ev_gap_pct             = 0;
     ev_beats               = 0;
     ev_hit_words           = 0;
-    ev_last_packet_edge    = 0;
     ev_await_first         = 1'b0;
-    ev_first_after_reset   = 0;
     ev_ready_slow_reported = 1'b0;
     writeback_seen         = 1'b0;
     process_start          = 0;
@@ -135,7 +133,6 @@ module tcal_top_tb;
     res_words              = 0;
     readies_seen           = 0;
     last_ready_word        = '0;
-    last_pass_done_word    = '0;
     rd_expect.delete();
     rd_edge                = 0;
     rd_port_high           = 1'b1;
@@ -215,6 +212,7 @@ module tcal_top_tb;
       fail("words still expected at the end");
     $display("INFO %0d beats, %0d hit words, %0d wb_ words, %0d res_ words, %0d passes, %0d flashes",
              ev_beats, ev_hit_words, wb_words, res_words, model.passes_done, model.flashes_done);
+    $display("INFO %0d READY records", readies_seen);
     $display("INFO %0d clk_cal resets, %0d clk_rd resets, %0d through-bus words, latency %0d to %0d",
              cal_resets_done, rd_resets_done, rd_words_out, rd_latency_min, rd_latency_max);
     if (rd_words_out == 0)

@@ -155,9 +155,7 @@
   int unsigned  ev_gap_pct;
   longint       ev_beats;
   longint       ev_hit_words;
-  longint       ev_last_packet_edge;
   bit           ev_await_first;
-  longint       ev_first_after_reset;
   bit           ev_ready_slow_reported;
 
   // ev_ready after a packet in IDLE or LOAD, in PROCESS and in WRITEBACK
@@ -185,7 +183,6 @@
   longint       res_words;
   int unsigned  readies_seen;
   logic [63:0]  last_ready_word;
-  logic [63:0]  last_pass_done_word;
 
   function automatic logic [383:0] probe_beat();
     logic [383:0] beat;
@@ -233,7 +230,6 @@
     end
     if (expected[63:60] == RES_PASS_DONE) begin
       model.passes_done++;
-      last_pass_done_word = expected;
       if (model.model_state == MODEL_WRITEBACK)
         model.model_state = MODEL_IDLE;
     end
@@ -359,8 +355,8 @@
         ev_beats++;
         ev_hit_words += hit_words_of(ev_data);
         if (ev_await_first) begin
-          ev_await_first       = 1'b0;
-          ev_first_after_reset = cal_edge;
+          ev_await_first = 1'b0;
+          $display("INFO first ev_ transfer after the clk_cal reset at edge R+%0d", cal_edge - cal_reset_r);
         end
         if (ev_beats == measure_begin_beat) begin
           measure_begin_edge = cal_edge;
@@ -371,7 +367,6 @@
           measure_end_hits = ev_hit_words;
         end
         if (ev_data[23:0] == LANE_PACKET) begin
-          ev_last_packet_edge = cal_edge;
           if ((model.model_state == MODEL_IDLE || model.model_state == MODEL_LOAD) &&
               ev_data[47:40] inside {OP_REG_WRITE, OP_OFFSET_LOAD, OP_WIDTH_LOAD}) begin
             expansion_watch = 1'b1;

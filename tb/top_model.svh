@@ -74,7 +74,6 @@
     int unsigned last_n        [SLICES][PIXELS];
     int unsigned last_tested   [SLICES];
     bit          last_was_live [SLICES];
-    bit          pass_ended;
     int unsigned passes_done;
     int unsigned flashes_done;
     int unsigned width_updates;
@@ -147,7 +146,6 @@
       model_base      = 7'd0;
       dropped_beats   = 0;
       dropped_packets = 0;
-      pass_ended      = 1'b0;
       wb_expect.delete();
       res_expect.delete();
       for (int s = 0; s < SLICES; s++) begin
@@ -164,7 +162,6 @@
       model_group     = group;
       model_base      = 7'(group * PIXELS);
       model_iteration = 0;
-      pass_ended      = 1'b0;
       for (int s = 0; s < SLICES; s++) begin
         model_frozen[s]    = 1'b0;
         pass_marked[s]     = 0;
@@ -469,7 +466,6 @@
       push_res(word, res_set, -1);
       for (int s = 0; s < SLICES; s++)
         last_converged[s] = model_frozen[s];
-      pass_ended      = 1'b1;
       model_state     = MODEL_WRITEBACK;
     endfunction
 
