@@ -1937,6 +1937,26 @@ module tcal_slice_tb;
       end_flash("records with every lane of every bank past 2048");
     endtask
 
+    // The word whose bank address differs from that of pixel p, group g in one
+    // bit. Fine banks take the address {p[5:2], g[3:0]}, code-density banks
+    // {p[5:1], g[2:0]}.
+    task neighbour_word(int bank, int p, int group, int bit_index, output int other_p, output int other_group);
+      other_p     = p;
+      other_group = group;
+      if (bank < 4) begin
+        if (bit_index < 4)
+          other_group = group ^ (1 << bit_index);
+        else
+          other_p = p ^ (1 << (bit_index - 2));
+      end
+      else begin
+        if (bit_index < 3)
+          other_group = group ^ (1 << bit_index);
+        else
+          other_p = p ^ (1 << (bit_index - 2));
+      end
+    endtask
+
     // Both lanes draw from two words of a bank, or lane 1 from another bank,
     // with marks at random, so either lane's word meets the youngest queued
     // word of its bank with and without a mark.
@@ -1952,10 +1972,20 @@ module tcal_slice_tb;
       bank[0] = rng.below(RNG_MAIN, 6);
       bank[1] = rng.chance(RNG_MAIN, 25) ? int'(rng.below(RNG_MAIN, 6)) : bank[0];
       for (int h = 0; h < 2; h++) begin
-        for (int w = 0; w < 2; w++) begin
-          pixel[h][w] = (w == 0 || rng.chance(RNG_MAIN, 50)) ? bank_pixel(bank[h]) : pixel[h][0];
-          group[h][w] = rng.below(RNG_MAIN, word_groups(bank[h]));
+        pixel[h][0] = bank_pixel(bank[h]);
+        group[h][0] = rng.below(RNG_MAIN, word_groups(bank[h]));
+        pick        = rng.below(RNG_MAIN, 4);
+        if (pick < 2) begin
+          neighbour_word(bank[h], pixel[h][0], group[h][0], rng.below(RNG_MAIN, 8), pixel[h][1], group[h][1]);
         end
+        else begin
+          pixel[h][1] = (pick == 2) ? pixel[h][0] : bank_pixel(bank[h]);
+          group[h][1] = rng.below(RNG_MAIN, word_groups(bank[h]));
+        end
+      end
+      if (bank[1] == bank[0] && rng.chance(RNG_MAIN, 50)) begin
+        pixel[1] = pixel[0];
+        group[1] = group[0];
       end
       length = rng.between(RNG_MAIN, 4, 40);
       for (int k = 0; k < length; k++) begin
@@ -2001,6 +2031,40 @@ module tcal_slice_tb;
       end
     endtask
 
+    // Both lanes on two words of one bank whose addresses differ in one bit,
+    // for every bit of every bank, so that a merge never joins the two
+    task alias_flash();
+      int         pixel [2];
+      int         group [2];
+      int         pick  [2];
+      logic [1:0] valid;
+
+      arm();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int bank = 0; bank < 6; bank++) begin
+          for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            pixel[0] = bank_pixel(bank);
+            group[0] = rng.below(RNG_MAIN, word_groups(bank));
+            neighbour_word(bank, pixel[0], group[0], bit_index, pixel[1], group[1]);
+            for (int k = 0; k < 64; k++) begin
+              pick[0] = rng.below(RNG_MAIN, 2);
+              pick[1] = rng.below(RNG_MAIN, 2);
+              valid   = rng.chance(RNG_MAIN, 80) ? 2'b11 : 2'(rng.between(RNG_MAIN, 1, 2));
+              push_beat(valid,
+                        valid[0] ? lane_hit(bank, pixel[pick[0]], group[pick[0]], rng.below(RNG_MAIN, 4),
+                                            rng.chance(RNG_MAIN, 50))
+                                 : LANE_EMPTY,
+                        valid[1] ? lane_hit(bank, pixel[pick[1]], group[pick[1]], rng.below(RNG_MAIN, 4),
+                                            rng.chance(RNG_MAIN, 50))
+                                 : LANE_EMPTY);
+            end
+            wait_queue(64, "hits to neighbouring words");
+          end
+        end
+      end
+      end_flash("records of hits to words one address bit apart");
+    endtask
+
     task merge_flash(int runs);
       arm();
       for (int run = 0; run < runs; run++) begin
@@ -2024,6 +2088,7 @@ module tcal_slice_tb;
 
       lanes_flash();
       merge_flash(150);
+      alias_flash();
 
       // Same-bin and same-word streams on each bank in turn, none of which may
       // stall. An ambient stream is held to one hit a cycle.
