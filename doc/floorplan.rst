@@ -32,11 +32,10 @@ The cell area counts every flop at the size of its scan twin (SDFHx1 is
 after the floorplan. The macro area is 6 x 16.72 x 42.0 um plus
 33.25 x 46.8 um, which is 5,770 um2. The planned 25,000 cells of about
 0.16 um2 gave some 4,000 um2, and so a width near 206 um. The synthesized slice
-has 28,302 cells of 4,945 um2 (7,555 flops, counted as scan flops), which sets
-the core to 225.936 um. The width is rounded up to a multiple of 0.216 um (four
-sites). The die adds 0.108 um on each side
-of the core, because the grid's outer straps and vias reach about 23 nm past
-the last rails.
+has 28,509 cells of 4,976 um2 (7,632 flops, counted as scan flops), which sets
+the core to 226.584 um. The width is rounded up to a multiple of 0.216 um (four
+sites). The die adds 0.108 um on each side of the core, because the grid's
+outer straps and vias reach about 23 nm past the last rails.
 
 The slice's outline figures are listed below.
 
@@ -45,9 +44,9 @@ Figure                      Value            Source
 ==========================  ===============  ==========================================
 core height                 103.14 um        2 x 42.0 um + street, in whole rows
 utilization target          46% +- 2%        macros and cells over the core
-core width                  225.936 um       area over 0.46 x height, in steps of 0.216 um
+core width                  226.584 um       area over 0.46 x height, in steps of 0.216 um
 core margin                 0.108 um         grid vias at the outer rails
-die                         226.152 x        core and margins
+die                         226.800 x        core and margins
                             103.356 um
 routing layers              M1 to M6         signals and supplies
 ==========================  ===============  ==========================================
@@ -81,6 +80,13 @@ fine_high     F3 / F2         88.074 um   16.72 um    14.0 um     the two bank p
 fine_low      F1 / F0         118.800 um  16.72 um    east part   F0 and F1 pipelines, then the hit path, window,
                                                                   steering, sweep and control (90.5 um)
 ============  ==============  ==========  ==========  ==========  =====================================================
+
+The router reaches a macro pin only on a track of the pin's layer. The banks'
+pins are on M4, whose tracks lie at 0.012 um plus multiples of 0.048 um. In a
+north macro (MY) they fall on these tracks, but a bank turned by 180 degrees
+at the south core edge would put them 12 nm off, and the router found no way
+into 417 pins. Each macro therefore moves towards the street by the least step
+that puts its pins on the tracks, which is 12 nm for the south banks.
 
 The unit that owns a macro is the instance two levels above it (the unit, then
 its SRAM wrapper). Before global placement each column's owners are put in an
@@ -174,6 +180,51 @@ carry the 5% derate and the 27 ps setup uncertainty. The runs repeat exactly,
 whatever the thread count. The placed timing of each netlist is given in the
 Slice Placement run record.
 
+1.8 Clock tree
+--------------
+
+The tree of ``clk_cal`` is built after placement, with buffers alone
+(BUFx4 to BUFx12 in LVT, a BUFx16f at the root), a skew bound of 30 ps and
+leaf clusters of at most 24 flops within 20 um. Clock wires are estimated on
+M5. The clock gates' branches are balanced with the rest of the tree.
+
+The seven SRAM clock pins are taken off ``clk_cal`` while the tree is built,
+because the tree builder would otherwise give them a macro tree of their own,
+clocked well before the flops. Afterwards each SRAM gets a BUFx8 of its own,
+fixed in the row at its clock pin and fed from the net that feeds the nearest
+leaf buffer, so that it sees about a leaf's latency. Hung directly on a leaf,
+the pin's 25 fF slowed that leaf's edges to 236 ps.
+
+The unit regions are removed before the tree is built. They have done their
+work in global placement, and kept, they barred every new cell from the
+channels: leaf buffers stood up to 40 um from their flops, with edges of
+155 ps at TT, and hold buffers could not reach the hold band.
+
+Before the tree, every switching port gets a buffer, which sign-off asks
+for. Buffer repair keeps 10% of each slew limit in hand and also gives
+``scan_en`` its tree, although case analysis holds it in mission mode.
+
+Once the tree stands, the constraints are read again with the clock tree
+marked as built, so that the port budgets count from the mean register
+arrival. Setup and hold are then repaired with both the SS and the FF
+libraries loaded, with 5 ps of margin on each. The fakeram inputs need 50 ps
+of hold, so most of the hold buffers stand in front of the SRAM pins and on
+the scan chains.
+
+1.9 Routing
+-----------
+
+Global routing uses M2 to M6, and clocks M4 to M6. Setup and hold are
+repaired again on the global routes, and the router then routes in detail.
+Every row is filled (FILLER and FILLERxp5 of each threshold flavour), the
+taps are kept, and the layout is streamed to GDS by KLayout with the
+platform's layer map, the cells kept as instances. The SRAMs have no GDS and
+stay black boxes. The slice's abstract and its timing views at SS, TT and FF
+are written from the routed database, each view in a session of its own
+corner and from constraints without the driving cells. The same sessions
+write the insertion delay from the clock pin at each corner, which the top's
+tree is held to.
+
 2. Top
 ======
 
@@ -223,8 +274,15 @@ Spine         Overflow of first routes    Rounds to clear it   Tightest area
 72.144 um     1,522 tracks, 1,041 edges   5                    104%
 ============  ==========================  ===================  ==============
 
-With the spine at 60.048 um and the slice at 226.152 x 103.356 um the die is
-522.072 x 438.966 um.
+With the spine at 60.048 um and the slice at 226.800 x 103.356 um the die is
+523.368 x 438.966 um.
+
+The slices' pins lie on the slice's own M4 and M6 tracks, and stay on the
+top's tracks only where a slice stands on a whole step of both pitches
+(0.048 and 0.064 um), so every slice's y is rounded to a multiple of
+0.192 um. The mirrored east copies keep the same y, so their pins are on the
+tracks too. The channels between rows then measure 4.36 to 4.55 um, and the
+north and south channels 6.14 and 6.33 um.
 
 2.3 Pins
 --------
@@ -244,6 +302,13 @@ south     ``scan_in``, ``scan_en``, ``test_mode``, ``rst_``, ``clk_``, half of  
 north     ``scan_out``, half of ``res_``, ``rd_out_``, the other half of         M5 and M7;
           ``res_``                                                               ``rd_out_`` M7
 ========  =====================================================================  ===============
+
+The through bus's ``rd_in_`` and ``rd_out_`` pins are on M7 at one track.
+The M7 supply straps stop short of the die edge, and a pin right above the
+end of one has no way down on M7. With such pins the router did not converge
+(5 to 7 spacing faults in the ``rd_out_`` row over ten minutes), so a pin that
+would fall over an M7 strap pair, with its spacing, moves along to the next
+free track.
 
 2.4 Power grid
 --------------
@@ -275,6 +340,41 @@ flops of the through bus, each in a strip of equal count from west to east,
 run from south to north. The two flops of each reset synchronizer stay plain
 flops and are on no chain.
 
+2.6 Clock trees
+---------------
+
+The top builds the trees of ``clk_cal`` and ``clk_rd`` with the slice's
+settings. ``clk_rd`` reaches only the top's 774 flops of the through bus and
+its three stages, and is balanced like any tree. ``clk_cal`` reaches the
+top's own flops and the slices' clock pins, which sit at the middle of the
+slices' spine edges. The tree builder counts each slice as one sink with the
+insertion delay of its view, and balances it by the view's latest register,
+which left the mean of the slices' registers 28 to 47 ps ahead of the top's
+registers at SS.
+
+The registers of the two levels must lie within 15 ps of each other. After
+the tree is built, each slice whose registers are over 10 ps early gets a
+buffer in front of its clock pin, fixed in the spine beside the pin. The
+buffer's cell is the one of seven (BUFx2 to BUFx6f in LVT and RVT) that leaves
+the larger of the gaps at SS and FF least. The slice's latency is the arrival
+at its clock pin plus the insertion delay that the slice's own flow measured
+from that pin, listed below.
+
+======  ================
+Corner  Slice insertion
+======  ================
+SS      204.7 ps
+TT      152.3 ps
+FF      123.0 ps
+======  ================
+
+2.7 Routing
+-----------
+
+Signals use M2 to M7 and clocks M4 to M7. The stages after the tree are those
+of the slice. The GDS holds the slice's GDS as a cell of its own under the
+eight slice instances.
+
 3. Stages
 =========
 
@@ -289,11 +389,17 @@ Target               Output                  Work
 ``*-swap``           ``3_swap``              scan flops
 ``*-place``          ``4_place``             timing-driven global placement
 ``*-stitch``         ``5_stitch``            chains, buffer repair, legal places, timing
-``top-groute``       ``6_groute``            global route of the top, for the spine width
+``*-cts``            ``6_cts``               port buffers, clock trees, setup and hold repair
+``*-groute``         ``7_groute``            global route, repair on its wires
+``*-route``          ``8_route``             detailed route
+``*-final``          ``final``               fill, final database, netlist, routed timing
+``*-gds``            ``final.gds``           GDS merged by KLayout
 ``slice-abstract``   ``tcal_slice.lef``      the top's view of the slice
-``slice-views``      ``tcal_slice_SS.lib``   timing views, one corner a session
+``slice-views``      ``tcal_slice_SS.lib``   timing views and insertion delays, one corner
+                     ``tcal_slice_TT.lib``   a session
                      ``tcal_slice_FF.lib``
-``slice-picture``    ``placed.png``          layout picture
+``*-picture``        ``placed.png``          layout pictures
+                     ``routed.png``
 ``slice-ir``         ``reports/ir.rpt``      static drop estimate
 ===================  ======================  ==================================================
 
@@ -311,7 +417,8 @@ Item                   Rule
 utilization            slice: cells, taps and macros over the core within 2 points of 46%
 macro roles            slice: one width table and banks 0 to 5; top: slices 0 to 7
 orientation            no macro turned by 90 degrees; top: even slices R0, odd slices MY
-macro edges            slice: every macro touches the north or the south core edge
+macro edges            slice: every macro stands within one M4 track (0.048 um) of the north or
+                       the south core edge
 pin edges              slice: every macro's pins face east, where its connected cells lie;
                        top: every slice's pins face the spine
 channels               slice: at least 90% of the cells of the units that own a column's macros

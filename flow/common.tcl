@@ -81,6 +81,16 @@ proc macro_role {inst} {
   error "macro $master [$inst getName] has no role"
 }
 
+# Buffer repair with the case analysis taken off some ports. The timer gives a
+# net under case analysis no edges, so repair left scan_en's tree with a
+# weak inverter on 16 loads, 344 ps of slew at SS at sign-off. The ports go
+# back to 0 afterwards, as the mission-mode constraints hold them.
+proc repair_design_free {ports args} {
+  unset_case_analysis [get_ports $ports]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $ports]
+}
+
 proc save_stage {name} {
   write_db  $::build/$name.odb
   write_def $::build/$name.def

@@ -94,6 +94,10 @@ $(SLICE_BUILD)/placed.png: flow/picture.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) DEF_FILE=$(abspath $(SLICE_BUILD)/5_stitch.def) IMAGE_FILE=$(abspath $@) \
 	  IMAGE_RESOLUTION=0.4 $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/picture.log 2>&1
 
+$(SLICE_BUILD)/routed.png: flow/picture_routed.tcl $(SLICE_BUILD)/final.odb
+	$(SLICE_ENV) DEF_FILE=$(abspath $(SLICE_BUILD)/final.def) IMAGE_FILE=$(abspath $@) \
+	  IMAGE_RESOLUTION=0.6 IMAGE_LAYERS="M5 M6" $(PICTURE_RUN) $< > $(SLICE_BUILD)/logs/routed_picture.log 2>&1
+
 # Abstract and timing views of the routed slice.
 $(SLICE_BUILD)/tcal_slice.lef: flow/slice/abstract.tcl $(SLICE_BUILD)/final.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/abstract.log 2>&1
@@ -129,7 +133,7 @@ slice-groute:    $(SLICE_BUILD)/7_groute.odb
 slice-route:     $(SLICE_BUILD)/8_route.odb
 slice-final:     $(SLICE_BUILD)/final.odb
 slice-gds:       $(SLICE_BUILD)/final.gds
-slice-picture:   $(SLICE_BUILD)/placed.png
+slice-picture:   $(SLICE_BUILD)/placed.png $(SLICE_BUILD)/routed.png
 slice-abstract:  $(SLICE_BUILD)/tcal_slice.lef
 slice-views:     $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tcal_slice_$(corner).lib)
 slice-ir:        $(SLICE_BUILD)/reports/ir.rpt
@@ -164,7 +168,8 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
           SLICE_REPORTS=$(abspath $(SLICE_BUILD))/reports \
           DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_DENSITY)
 
-TOP_COMMON := flow/common.tcl $(TOP_SDC) $(SLICE_LEF)
+TOP_COMMON := flow/common.tcl $(TOP_SDC) $(SLICE_LEF) \
+              $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tcal_slice_$(corner).lib)
 
 $(TOP_BUILD)/floorplan_plan.tcl: flow/floorplan.py flow/pins.py $(TOP_SETTINGS) $(TOP_NETLIST) $(SLICE_LEF)
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -214,6 +219,11 @@ $(TOP_BUILD)/placed.png: flow/picture.tcl $(TOP_BUILD)/5_stitch.odb
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
 
 .PHONY: top-floorplan top-grid top-swap top-place top-stitch top-cts top-groute top-route top-final top-gds
+$(TOP_BUILD)/routed.png: flow/picture_routed.tcl $(TOP_BUILD)/final.odb
+	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/final.def) \
+	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=1.2 IMAGE_LAYERS="M5 M6 M7" $(PICTURE_RUN) $< \
+	  > $(TOP_BUILD)/logs/routed_picture.log 2>&1
+
 .PHONY: top-picture top-check
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid:      $(TOP_BUILD)/2_grid.odb
@@ -225,7 +235,7 @@ top-groute:    $(TOP_BUILD)/7_groute.odb
 top-route:     $(TOP_BUILD)/8_route.odb
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
-top-picture:   $(TOP_BUILD)/placed.png
+top-picture:   $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
 
 top-check: $(TOP_BUILD)/5_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) \

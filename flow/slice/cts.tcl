@@ -84,7 +84,7 @@ set_propagated_clock [all_clocks]
 clock_wires
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -case_ports
+repair_design_free scan_en -slew_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5

@@ -107,7 +107,7 @@ foreach buffer $slice_buffers {
 }
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -case_ports
+repair_design_free {scan_en test_mode} -slew_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5

@@ -23,7 +23,7 @@ report_stage 7_groute_before
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -slew_margin 10 -case_ports
+repair_design_free {scan_en test_mode} -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
