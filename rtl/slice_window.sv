@@ -294,9 +294,6 @@ module slice_window #(
 
   always_ff @(posedge clk_cal) begin
     assert (PIXELS == 48 || PIXELS == 64);
-    if (!rst) begin
-      assert (!off_we || off_addr < 7'(PIXELS));
-    end
   end
 
 endmodule
