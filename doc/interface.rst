@@ -333,7 +333,7 @@ Type   Name          Fields
 For an invalid pixel, centroid, spread and passed are 0. Iteration counts from 1
 for the first flash of a pass. Counts saturate at their field's maximum.
 ``PIXEL`` records of one slice come in pixel order; the order between slices is
-free. In ``GROUP``, iterations used counts the flashes in which the group was not
+free. The ``GROUP`` records come in slice order, 0 to 7. In ``GROUP``, iterations used counts the flashes in which the group was not
 frozen beforehand, and the sums cover every flash of the pass, also those
 after the group froze. ``PASS_DONE``'s converged groups are a mask, bit s for
 slice s. Revision B counts a marked word once in the marked-word count.
