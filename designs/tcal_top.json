@@ -32,26 +32,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_cal", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "clk_rd", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_cal",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "clk_rd",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_cal_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_cal_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rd_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rd_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tcal_top_tb",
-    "files": ["tb/tcal_top_tb.sv"],
+    "files": [
+      "tb/tcal_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=calibration +seed=2",
+      "+test=link +seed=3",
+      "+test=failed +seed=4",
+      "+test=reset_cal +seed=6",
+      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_sweep +seed=9"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tcal_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "tcal_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "tcal_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/tcal_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/tcal_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
