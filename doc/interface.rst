@@ -451,6 +451,9 @@ Word  Fields
 T     31:8 marked words counted in this flash, 7:0 outside hits in this flash (saturating)
 ====  =====================================================================================
 
+Each bank counts marked words up to 65,535 in one flash and then saturates, so
+the trailer's marked count is exact while no bank receives more.
+
 An acknowledgement is one word with ``mom_last`` set: bits 3:0 hold the
 command code, the rest 0.
 
