@@ -32,7 +32,7 @@ The cell area counts every flop at the size of its scan twin (SDFHx1 is
 after the floorplan. The macro area is 6 x 16.72 x 42.0 um plus
 33.25 x 46.8 um, which is 5,770 um2. The planned 25,000 cells of about
 0.16 um2 gave some 4,000 um2, and so a width near 206 um. The synthesized slice
-has 28,509 cells of 4,976 um2 (7,632 flops, counted as scan flops), which sets
+has 28,650 cells of 4,976 um2 (7,632 flops, counted as scan flops), which sets
 the core to 226.584 um. The width is rounded up to a multiple of 0.216 um (four
 sites). The die adds 0.108 um on each side of the core, because the grid's
 outer straps and vias reach about 23 nm past the last rails.
@@ -335,9 +335,11 @@ M9 one of 0.114 um, because the default arrays break the cut spacing rules.
 The top has ten chains. The netlist runs chain k (0 to 7) from ``scan_in[k]``
 through chain k of slice 0, then of slice 1 and so on to slice 7, and on to
 ``scan_out[k]``. The stitch puts the top's own ``clk_cal`` flops, in eight
-shares of equal count, ahead of slice 0. Chains 8 and 9 hold the ``clk_rd``
-flops of the through bus, each in a strip of equal count from west to east,
-run from south to north. The two flops of each reset synchronizer stay plain
+shares of equal count, behind slice 7, so that the nets at the slices' scan
+inputs stay those of the netlist, which the equivalence check compares at the
+slices' pins. Each share is a strip of the spine from west to east, run from
+south to north to the scan outputs on the north edge. Chains 8 and 9 hold the
+``clk_rd`` flops of the through bus in the same way. The two flops of each reset synchronizer stay plain
 flops and are on no chain.
 
 2.6 Clock trees
@@ -373,7 +375,9 @@ FF      123.0 ps
 
 Signals use M2 to M7 and clocks M4 to M7. The stages after the tree are those
 of the slice. The GDS holds the slice's GDS as a cell of its own under the
-eight slice instances.
+eight slice instances. Placement blockages and regions are not streamed,
+because the slice's macro halos, 1 um past its die, moved the cell's bounding
+box, by which sign-off finds the mirrored copies.
 
 3. Stages
 =========

@@ -24,6 +24,12 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
+# Placement blockages and regions are no layout. Streamed, the macro halos
+# reached 1 um past the die and moved the cell's bounding box, by which the
+# mirrored copies are found at the top.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)

@@ -10,30 +10,34 @@ load_stage 4_place
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ------------------------------------------------------------------------------
-# clk_cal chains: the top's share, then chain k of every slice in turn
+# clk_cal chains: chain k of every slice in turn, then the top's share
 # ------------------------------------------------------------------------------
 
 # The netlist already runs chain k from scan_in[k] through chain k of slice 0
-# to slice 7 and on to scan_out[k]. The top's own clk_cal flops go in ahead of
-# slice 0, in equal shares.
+# to slice 7 and on to scan_out[k]. The top's own clk_cal flops go in behind
+# the last slice, in equal shares, each a strip of the spine run from south to north
+# to the scan outputs on the north edge. Ahead of slice 0 they changed the
+# nets at slice 0's scan inputs, which the equivalence check compares.
 set block [ord::get_db_block]
-set first_slice {}
+set last_slice {}
+set last_index -1
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master
-      && [regexp $slice_pattern [$inst getName] -> index] && $index == 0} {
-    set first_slice $inst
+      && [regexp $slice_pattern [$inst getName] -> index] && $index > $last_index} {
+    set last_slice $inst
+    set last_index $index
   }
 }
-if {$first_slice eq {}} {
-  error "stitch: no slice 0"
+if {$last_slice eq {}} {
+  error "stitch: no slice"
 }
 
 set lengths {}
 set chain 0
-foreach order [scan_bands [scan_flops $scan_cal_clock] $scan_cal_chains east] {
-  set slice_input [$first_slice findITerm "$scan_input\[$chain\]"]
-  set last [scan_link [scan_port_net "$scan_input\[$chain\]"] $order]
-  scan_drive_pin $slice_input $last
+foreach order [scan_bands [scan_flops $scan_cal_clock] $scan_cal_chains north] {
+  set slice_output [[$last_slice findITerm "$scan_output\[$chain\]"] getNet]
+  set last [scan_link $slice_output $order]
+  scan_drive_port "$scan_output\[$chain\]" $last
   lappend lengths [llength $order]
   incr chain
 }
@@ -50,7 +54,7 @@ foreach order [scan_bands [scan_flops $scan_rd_clock] $rd_chains north] {
   incr chain
 }
 
-# The clk_cal lengths count the top's own flops, ahead of the slices' chains.
+# The clk_cal lengths count the top's own flops, behind the slices' chains.
 scan_report $build/reports/scan_chains.txt $lengths
 
 # ------------------------------------------------------------------------------
