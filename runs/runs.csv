@@ -4,3 +4,9 @@ slice_place_2,2026-12-25,7921734,slice,stitch,-12.5,-39.4,-6.5,,,29805,10957,set
 top_place,2026-12-25,7921734,top,groute,43.4,0.0,-9.7,0,,22127,189967,spine 60 um; global route clear after 8 rounds; slack at placement
 synth-1,2026-12-25,fd3588f,slice,synthesis,-309,,,,,28331,10040.9,scan feedthrough misses by 309 ps; register paths +10 ps by estimate; 7 SRAMs in cells and area
 synth-1,2026-12-25,fd3588f,top,synthesis,11,,,,,14193,2200.3,estimate; eight slices as boxes (in cells at 0 area)
+slice_cts,2026-12-25,bdcc868,slice,cts,21.8,0.0,7.5,,,,11337,tree of 825 buffers; SRAM clocks on own buffers; insertion 256.1 ps SS with 44.3 ps spread
+slice_groute,2026-12-25,bdcc868,slice,groute,23.3,0.0,9.4,0,,,11413,repair on global routes; 722 more hold buffers
+slice_route,2026-12-25,bdcc868,slice,final,28.8,0.0,8.4,0,0,34611,11413,routed and filled; insertion 204.7 ps SS 123.0 ps FF from the clock pin
+top_cts,2026-12-25,72e8a4b,top,cts,42.3,0.0,8.9,,,,190811,slice clock buffers chosen per slice; clk_cal spread 33.0 ps and clk_rd 7.5 ps at SS
+top_groute,2026-12-25,72e8a4b,top,groute,38.2,0.0,10.2,0,,,190891,repair on global routes; 888 more hold buffers
+top_route,2026-12-25,72e8a4b,top,final,43.9,0.0,0.7,0,0,20855,190891,routed; slices -9.3 to +12.3 ps from the top's registers; top flops behind slice 7
