@@ -173,8 +173,12 @@ proc scan_port_net {port_name} {
 
 # A scan output that the netlist ties low, or feeds straight from a scan input,
 # is taken off that net, and a tie cell or buffer left driving nothing goes.
+# A net that keeps the port's name after the port leaves it is renamed,
+# because a written netlist would join it to the port again, with two
+# drivers on one wire.
 proc scan_drive_port {port_name net} {
-  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL"} {
     error "scan: no port $port_name"
   }
@@ -182,6 +186,10 @@ proc scan_drive_port {port_name net} {
   if {$old ne "NULL"} {
     $bterm disconnect
     scan_remove_dangling $old
+  }
+  set namesake [$block findNet $port_name]
+  if {$namesake ne "NULL" && $namesake ne $net} {
+    $namesake rename "scan_net_[$namesake getId]"
   }
   $bterm connect $net
 }
