@@ -6,6 +6,7 @@
 #   klayout -zz -rd def_file=D -rd design=N -rd tech=T.lyt -rd lefs="..." \
 #           -rd gds="..." -rd empty=REGEX -rd out=O.gds -r flow/gds.py
 
+import os
 import re
 import sys
 
@@ -15,13 +16,14 @@ import pya
 # DEF with the platform's layer map
 # ------------------------------------------------------------------------------
 
-# The LEF files are named with full paths, because the technology file gives
-# them relative to the DEF's folder, and a DEF read from elsewhere would lose
-# its vias with a warning only.
+# The LEF files are named with full paths, because a relative one counts from
+# the DEF's folder. A LEF not found leaves only a warning: the vias are lost,
+# or a block becomes a dummy of no size, and its mirrored copies land one
+# block width off their places.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 # Placement blockages and regions are no layout. Streamed, the macro halos

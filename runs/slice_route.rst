@@ -48,7 +48,8 @@ constraints give it. From the clock pin with that driver left out, as the
 timing views are written, it is 204.7 ps at SS, 152.3 ps at TT and 123.0 ps
 at FF. The routed slice has 34,611 cells besides 3,589 taps and the fillers:
 30,261 of logic and repair, 832 clock buffers and 3,518 hold buffers. The
-utilization is 49%. The tree has 825 buffers, seven of them in front of the
+utilization is 49%. The hold band in front of the width table holds 160
+cells, every one a hold buffer. The tree has 825 buffers, seven of them in front of the
 SRAM clock pins, and its largest slew at a register is 56 ps at SS.
 
 3. Decisions
@@ -181,6 +182,10 @@ power, workload                51.3 mW, 45.1 of it in the SRAMs
 wire length                    267,549 um
 utilization                    49.0%
 =============================  ======================
+
+After this run the GDS stream stopped writing placement blockages (see the
+Top Routing run record, section 3.5), which changes only the slice's GDS. A
+run of drc and lvs alone on the new GDS passed both (3 of 3 and 7 of 7 items).
 
 The first two whole runs failed the electrical items of section 3.4; the
 second also failed the mutant score of the testbench (80% against 85%),

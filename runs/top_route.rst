@@ -11,7 +11,7 @@ Top Routing Run Record
 
 ``make top-gds`` ran from the floorplan on the top netlist that synthesis made
 from commit fa09c8e with the routed slice's SS view (13,451 cells, 4,942
-flops), at flow commit 72e8a4b, with eight threads. The slice's abstract, its
+flops), at flow commit 6174b4f, with eight threads. The slice's abstract, its
 three timing views and its insertion delays came from the routed slice of the
 Slice Routing run. Slacks are at SS for setup and at FF for hold.
 
@@ -141,6 +141,21 @@ own, reaching 1 um past the die, so the cell's bounding box was
 (-0.892, -0.88) to (226.8, 104.248) um instead of the die. The stream now
 leaves placement blockages and regions out, and the slice's cell is exactly
 its die.
+
+3.6 Scan output nets
+--------------------
+
+The second whole run passed equivalence, but found two drivers on each of the
+eight ``clk_cal`` scan outputs:
+
+.. code-block:: text
+
+   fail drivers: 8 nets with drivers that can fight not listed under [[allow]]
+        what = "drivers": scan_out[0], scan_out[1], scan_out[2], ... and 3 more
+
+When the port left the net from slice 7's scan output, that net kept the
+port's name, and a written netlist joins a wire of that name to the port. The
+stitch now renames such a net. The layout and its timing are unchanged.
 
 4. Sign-off
 ===========
