@@ -208,6 +208,19 @@ ci:
 	bash .ci/run
 
 # ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# Every chain of the routed slice and top, from the netlists that the sign-off
+# writes, and the broken slice that the check must reject.
+.PHONY: scan-shift
+
+scan-shift:
+	status=0; \
+	for run in slice top --selftest; do scripts/scan_shift/run.sh $$run || status=1; done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
