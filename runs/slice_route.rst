@@ -162,7 +162,8 @@ layout (the DEF, GDS and the synthesized netlist of 28,650 cells) in
    SIGNOFF FAIL tcal_slice (not signed off): 27 passed; failed: structure
 
 Two bits of the hit word reach no logic of the slice. The item stands in
-``signoff/pending``. The main figures of the run are listed below, and are
+``signoff/pending``, and a run of the structure check alone then reads it as
+open, so the slice's verdict with the list is OPEN. The main figures of the run are listed below, and are
 kept in ``runs/signoff.csv`` for the record check.
 
 =============================  ======================

@@ -11,9 +11,10 @@ Top Routing Run Record
 
 ``make top-gds`` ran from the floorplan on the top netlist that synthesis made
 from commit fa09c8e with the routed slice's SS view (13,451 cells, 4,942
-flops), at flow commit 6174b4f, with eight threads. The slice's abstract, its
-three timing views and its insertion delays came from the routed slice of the
-Slice Routing run. Slacks are at SS for setup and at FF for hold.
+flops), at flow commit 6174b4f, with eight threads, and the GDS was merged
+again at f8dc333. The slice's abstract, its three timing views and its
+insertion delays came from the routed slice of the Slice Routing run. Slacks
+are at SS for setup and at FF for hold.
 
 2. Result
 =========
@@ -126,21 +127,27 @@ The stitch had put the top's own ``clk_cal`` flops between ``scan_in[k]`` and
 slice 0. They now go behind slice 7, on to the scan outputs, which the checks
 do not compare. The chains keep 520 or 521 of the top's flops each.
 
-3.5 Slice outline in the GDS
-----------------------------
+3.5 Mirrored slices in the GDS
+------------------------------
 
 The same run failed LVS on the mirrored slices:
 
 .. code-block:: text
 
    fail gds/cells: 8 cells differ between the GDS and the database: u_slice_1
-        (tcal_slice) is not at its place in the GDS, u_slice_3 (tcal_slice) ...
+        (tcal_slice) is not at its place in the GDS, ... only the GDS has a
+        tcal_slice at 291.708 6.144 um and 3 more
 
-The slice's GDS held its macro halos as blockage shapes on a layer of their
-own, reaching 1 um past the die, so the cell's bounding box was
-(-0.892, -0.88) to (226.8, 104.248) um instead of the die. The stream now
-leaves placement blockages and regions out, and the slice's cell is exactly
-its die.
+Two faults lay behind it. The slice's GDS held its macro halos as blockage
+shapes, 1 um past the die, so the cell's bounding box was
+(-0.892, -0.88) to (226.8, 104.248) um; the stream now leaves placement
+blockages and regions out. That alone did not cure it. The slice's abstract
+was handed to KLayout by a path relative to the project, which KLayout reads
+from the DEF's folder, so it was not found and the slice became a dummy cell
+of no size, with a warning only. Every mirrored copy was then placed with
+its origin at its lower left corner, 226.8 um west of its place. With full
+paths to the LEF files the mirrored copies stand at x = 291.708 to
+518.508 um, as in the database.
 
 3.6 Scan output nets
 --------------------
