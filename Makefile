@@ -227,3 +227,50 @@ scan-shift:
 # ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# The top with each slice's netlist and parasitics in place, from the levels'
+# sign-off outputs, one corner a session, and the slice alone for comparison.
+# Sessions are named DESIGN-CORNER-MODE and run two at a time.
+FLAT_DIR      := $(BUILD)/flat_timing
+FLAT_SIGNOFF  := $(BUILD)/signoff
+FLAT_SDC_DIR  := constraints
+FLAT_SESSIONS := tcal_top-SS-func tcal_top-FF-func tcal_top-SS-shift tcal_top-FF-shift \
+                 tcal_slice-FF-func tcal_slice-FF-shift
+FLAT_SKEW     := 15
+FLAT_LIMIT    := 900
+FLAT_BAD_DIR  := $(BUILD)/flat_timing_bad
+
+flat_field = $(word $(2),$(subst -, ,$(1)))
+
+.PHONY: flat-timing flat-timing-bad
+
+$(FLAT_DIR)/%.tsv: scripts/flat_timing/flat_timing.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(abspath $(FLAT_SIGNOFF)) THREADS=$(TOOL_THREADS) \
+	DESIGN=$(call flat_field,$*,1) CORNER=$(call flat_field,$*,2) SKEW_LIMIT=$(FLAT_SKEW) \
+	SDC_FILE=$(abspath $(FLAT_SDC_DIR)/$(call flat_field,$*,1)_$(call flat_field,$*,3).sdc) \
+	RESULT_FILE=$(abspath $@) timeout $(FLAT_LIMIT) $(PNR_RUN) $< > $(FLAT_DIR)/$*.log 2>&1
+
+flat-timing:
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	$(PYTHON) scripts/flat_timing/summary.py inputs $(FLAT_SIGNOFF) signoff/tcal_slice.toml signoff/tcal_top.toml
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 FLAT_DIR=$(FLAT_DIR) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
+	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).tsv) > $(FLAT_DIR)/sessions.log 2>&1; \
+	echo "flat timing: $$(( $$(date +%s) - start )) s for $(words $(FLAT_SESSIONS)) sessions"
+	$(PYTHON) scripts/flat_timing/summary.py table --slice-report $(FLAT_SIGNOFF)/tcal_slice/report.json \
+	  $(FLAT_DIR) $(FLAT_SESSIONS)
+
+# The check must fail on setup with clk_cal 30% faster than specified.
+flat-timing-bad:
+	rm -rf $(FLAT_BAD_DIR)
+	mkdir -p $(FLAT_BAD_DIR)/sdc
+	patch -s -o $(FLAT_BAD_DIR)/sdc/tcal_top_func.sdc constraints/tcal_top_func.sdc \
+	  tests/cases/flat_timing/fast_clock.patch
+	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/run \
+	  FLAT_SDC_DIR=$(FLAT_BAD_DIR)/sdc FLAT_SESSIONS=tcal_top-SS-func
+	grep -P "^fault\tsetup slack -" $(FLAT_BAD_DIR)/run/tcal_top-SS-func.tsv
