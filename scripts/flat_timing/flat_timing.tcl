@@ -11,6 +11,7 @@ set started    [clock seconds]
 
 set_thread_count $::env(THREADS)
 
+# Result file and faults
 set result [open $::env(RESULT_FILE) w]
 set faults 0
 
@@ -61,6 +62,7 @@ if {$design eq "tcal_top" && [llength $slices] != 8} {
   error "[llength $slices] slice instances in tcal_top, 8 expected"
 }
 
+# Parasitics of the level and of each slice copy
 read_spef $signoff/$design/parasitics/$corner.spef
 foreach slice $slices {
   read_spef -path [get_full_name $slice] $signoff/tcal_slice/parasitics/$corner.spef
@@ -111,8 +113,7 @@ if {$design eq "tcal_top"} {
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
 
-# Every endpoint is expected to be timed in both modes, so check_setup lists
-# each one that isn't and every register without a clock.
+# No endpoint is expected to be untimed in either mode.
 sta::with_output_to_variable unconstrained {
   set clean [check_setup -verbose -unconstrained_endpoints -no_clock]
 }
@@ -152,6 +153,8 @@ foreach {check side} {setup max hold min} {
   if {$end eq ""} {
     error "no $check path found"
   }
+
+  # Failing endpoints
   set failing 0
   foreach other [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
     if {[get_property $other slack] < 0} {
@@ -189,6 +192,7 @@ if {$design eq "tcal_top"} {
 # Paths inside each block
 # ------------------------------------------------------------------------------
 
+# Register to register only
 dict for {block registers} $blocks {
   foreach {check side} {setup max hold min} {
     set end [worst_end [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1]]
@@ -216,6 +220,7 @@ proc launch_clock_pin {pin} {
   get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"
 }
 
+# Worst path through the pins of each direction
 foreach slice $slices {
   set block [get_full_name $slice]
   foreach {direction pin_direction} {into input out output} {
@@ -243,7 +248,7 @@ foreach slice $slices {
       }
     }
 
-    # Skew from launch to capture, largest in size
+    # Largest skew in size
     set count 0
     set low   ""
     set high  ""
