@@ -167,7 +167,28 @@ stitch now renames such a net. The layout and its timing are unchanged.
 4. Sign-off
 ===========
 
-The whole sign-off of the final layout is recorded in section 5.
+``signoff run signoff/tcal_top.toml --record`` ran on the final layout. Every
+layout check that had finished when this record was written passed, and two
+items outside the layout failed:
+
+.. code-block:: text
+
+   FAIL  crossings    3 of 4 items passed, 84 s
+           fail reset/rst_cal_n: rst_rd_n reaches u_through.u_gate_north.u_icg.ENA,
+           which is no flip-flop, ... stage 1 of 2 (u_reset.rd_mid_rst) must feed
+           one flip-flop of its own clock and nothing else
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  routing      6 of 6 items passed, 630 s
+   PASS  clocks       16 of 16 items passed, 705 s
+   FAIL  exceptions   2 of 3 items passed, 706 s
+           fail paths: 2 of 6 exceptions match no path in any mode:
+           set_clock_groups at constraints/tcal_top_func.sdc:22, ... shift.sdc:22
+   PASS  lvs          7 of 7 items passed, 909 s
+   PASS  ir           2 of 2 items passed, 1108 s
+
+The reset crossing lies in the RTL of the reset and through-bus units, and the
+clock groups in the constraints. Both stand in ``signoff/pending``. The drc
+check, the level check and the verdict had not finished after 20 minutes.
 
 5. Not checked
 ==============
