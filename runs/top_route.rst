@@ -167,9 +167,8 @@ stitch now renames such a net. The layout and its timing are unchanged.
 4. Sign-off
 ===========
 
-``signoff run signoff/tcal_top.toml --record`` ran on the final layout. Every
-layout check that had finished when this record was written passed, and two
-items outside the layout failed:
+``signoff run signoff/tcal_top.toml --record`` ran on the final layout in
+34 minutes. Every layout check passed, and three items failed:
 
 .. code-block:: text
 
@@ -186,9 +185,32 @@ items outside the layout failed:
    PASS  lvs          7 of 7 items passed, 909 s
    PASS  ir           2 of 2 items passed, 1108 s
 
+   PASS  drc          3 of 3 items passed, 2046 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tcal_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL tcal_top (not signed off): 26 passed; failed: crossings,
+           exceptions, levels
+
 The reset crossing lies in the RTL of the reset and through-bus units, and the
-clock groups in the constraints. Both stand in ``signoff/pending``. The drc
-check, the level check and the verdict had not finished after 20 minutes.
+clock groups in the constraints. The level check fails because the slice's
+GDS was streamed again without blockage shapes after the slice's whole run,
+which judged the earlier file. All three stand in ``signoff/pending``. The
+main figures are listed below.
+
+=============================  ======================
+Figure                         Sign-off
+=============================  ======================
+setup slack, SS                +55.2 ps
+hold slack, FF                 +3.5 ps
+clock latency, SS              485.6 ps
+clock skew                     36.2 ps
+clock slew                     37.6 ps (limit 60)
+port skew                      18.9 ps
+router violations, DRC         0, 0
+static drop                    0.29%
+power of the top's own cells   11.0 mW
+wire length                    412,287 um
+=============================  ======================
 
 5. Not checked
 ==============
