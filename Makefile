@@ -269,8 +269,8 @@ flat-timing:
 flat-timing-bad:
 	rm -rf $(FLAT_BAD_DIR)
 	mkdir -p $(FLAT_BAD_DIR)/sdc
-	patch -s -o $(FLAT_BAD_DIR)/sdc/tcal_top_func.sdc constraints/tcal_top_func.sdc \
-	  tests/cases/flat_timing/fast_clock.patch
+	patch -s -o - constraints/tcal_top_func.sdc tests/cases/flat_timing/fast_clock.patch \
+	  > $(FLAT_BAD_DIR)/sdc/tcal_top_func.sdc
 	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/run \
 	  FLAT_SDC_DIR=$(FLAT_BAD_DIR)/sdc FLAT_SESSIONS=tcal_top-SS-func
 	grep -P "^fault\tsetup slack -" $(FLAT_BAD_DIR)/run/tcal_top-SS-func.tsv
