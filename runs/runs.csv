@@ -10,3 +10,4 @@ slice_route,2026-12-25,bdcc868,slice,final,28.8,0.0,8.4,0,0,34611,11413,routed a
 top_cts,2026-12-25,72e8a4b,top,cts,42.3,0.0,8.9,,,,190811,slice clock buffers chosen per slice; clk_cal spread 33.0 ps and clk_rd 7.5 ps at SS
 top_groute,2026-12-25,72e8a4b,top,groute,38.2,0.0,10.2,0,,,190891,repair on global routes; 888 more hold buffers
 top_route,2026-12-25,6174b4f,top,final,43.9,0.0,0.7,0,0,20855,190891,routed; slices -9.3 to +12.3 ps from the top's registers; top flops behind slice 7
+flat_timing,2026-12-25,92f363a,flat,signoff,34.8,0.0,3.4,,,,,top with eight slices flat; every slack positive; boundary register pairs up to 38.3 ps apart against 15
