@@ -17,9 +17,9 @@ create_clock -name clk_rd -period $rd_period [get_ports clk_rd]
 set_clock_uncertainty -setup 30 [get_clocks clk_rd]
 set_clock_uncertainty -hold  8  [get_clocks clk_rd]
 
-# The two clocks are unrelated, and no signal passes from one domain to the
-# other (the through bus is clk_rd alone, and every chain stays on one clock).
-set_clock_groups -asynchronous -group [get_clocks clk_cal] -group [get_clocks clk_rd]
+# The two clocks are unrelated, but no path runs from one domain to the other
+# (the through bus is clk_rd alone, and every chain stays on one clock), so no
+# clock group is declared. A path that appeared between them would be timed.
 
 # ------------------------------------------------------------------------------
 # Mode

@@ -60,7 +60,7 @@ Port                 Dir   Width  Clock      Function
 ``rd_out_valid``     out   1      clk_rd     through-bus word present
 ``rd_out_data``      out   256    clk_rd     through-bus word
 ``scan_en``          in    1      static     scan shift enable
-``test_mode``        in    1      static     test mode, bypasses the reset synchronizers
+``test_mode``        in    1      static     test mode, holds both synchronized resets inactive
 ``scan_in``          in    10     both       scan inputs, chains 0-7 on clk_cal, 8-9 on clk_rd
 ``scan_out``         out   10     both       scan outputs
 ===================  ====  =====  =========  ==================================================
@@ -487,7 +487,8 @@ a register write amid a pass                   takes effect at its next use
 
 Each reset port goes through its own synchronizer of two plain flops on its
 domain's clock. Both edges are synchronized, so no flop sees a reset that is
-asynchronous to its clock. In ``test_mode`` the synchronizer is bypassed.
+asynchronous to its clock. While ``test_mode`` is 1 the synchronized reset is
+held inactive, so the reset ports have no effect in test.
 
 A reset of one domain alone leaves the other running. ``rst_rd_n`` alone stops
 the through bus and drops the words in it, and ``clk_cal`` logic goes on.

@@ -111,7 +111,10 @@ the south edge and is balanced over the three through-bus stages.
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous one. Each reset port is synchronized on both edges by two plain
-flops in ``tcal_sync``, bypassed by ``test_mode``. Port valid and ready flops
+flops in ``tcal_sync``, and held inactive while ``test_mode`` is 1. The raw
+port reaches only the first flop, because a bypass mux past the flops let
+synthesis join the raw reset to the synchronized one in a single gate. Port
+valid and ready flops
 take the synchronized reset directly; every other register takes it through one
 or more pipeline registers, and the slices take it through a pipeline along the
 spine. The reset is ORed into every clock gate's enable. The minimum reset

@@ -11,14 +11,17 @@ module tcal_sync (
 
   // Both edges are resynchronized, so no register sees a reset change that is
   // asynchronous to its clock. These two flops stay off the scan chains.
+  // test_mode holds the reset inactive at the first stage rather than muxing
+  // the raw port past the flops, because a bypass mux let synthesis join the
+  // raw reset to the synchronized one in a single gate.
   logic stage1_n;
   logic stage2_n;
 
   always_ff @(posedge clk) begin
-    stage1_n <= rst_in_n;
+    stage1_n <= rst_in_n | test_mode;
     stage2_n <= stage1_n;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  assign rst_out_n = stage2_n;
 
 endmodule

@@ -71,3 +71,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["hit_word[22]", "hit_word[46]"]
+reason = "bit 22 of each hit word is spare and ignored (Interface Specification, section 3.2)"

@@ -58,7 +58,7 @@ reason = "each reset port passes two flops of its own tcal_sync on its domain's 
 scheme = "other"
 from   = ["rst_cal_n", "rst_rd_n"]
 modes  = ["shift"]
-reason = "test_mode takes the synchronizers out of the reset path, and the reset is held while the chains shift"
+reason = "test_mode holds each synchronizer's first stage at the inactive level, so the reset ports reach no register while the chains shift"
 
 # ------------------------------------------------------------------------------
 # Scan
