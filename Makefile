@@ -188,11 +188,23 @@ eqcheck-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
 
 .PHONY: signoff-slice signoff-top signoff-quick early-slice early-top ci
 
-signoff-slice:
+signoff-slice: slice-gds slice-abstract slice-views
 	signoff run signoff/tcal_slice.toml
 
-signoff-top:
+signoff-top: top-gds
 	signoff run signoff/tcal_top.toml
+
+# Every level from the RTL to GDS, the sign-off command on each, then the
+# project's own checks of the final layouts. The slice goes first, because the
+# top's run needs the slice's verdict on the same GDS.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	scripts/xcheck/run.sh slice
+	scripts/xcheck/run.sh top
+	$(MAKE) scan-shift
+	$(MAKE) flat-timing
 
 signoff-quick:
 	signoff run signoff/tcal_slice.toml --only lock,design,bench
@@ -224,9 +236,41 @@ scan-shift:
 # Hand-off
 # ------------------------------------------------------------------------------
 
+# The views of both levels for chip integration. The netlists and parasitics
+# are those that the sign-off run of each level wrote, so a level must have
+# been signed off on its final layout first.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp build/slice/final.gds $(HANDOFF)/gds/tcal_slice.gds
+	cp build/top/final.gds $(HANDOFF)/gds/tcal_top.gds
+	cp build/slice/tcal_slice.lef build/top/tcal_top.lef $(HANDOFF)/lef/
+	cp build/views/tcal_slice/*.lib build/views/tcal_top/*.lib $(HANDOFF)/lib/
+	for level in tcal_slice tcal_top; do \
+	  test -s build/signoff/$$level/layout/final.v || { echo "no signed-off netlist of $$level"; exit 1; }; \
+	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v; \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef; \
+	  done; \
+	done
+	cp constraints/tcal_slice_*.sdc constraints/tcal_top_*.sdc $(HANDOFF)/sdc/
+	ls -R $(HANDOFF)
+
 # ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
+
+# The reference model's tests, and the Murphi models of the bank pipeline and
+# of the calibration protocol. Each model script also runs its deliberately
+# broken variants and fails unless every one of them is caught.
+.PHONY: model
+model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+	bash tests/unit/slice_count/run_model.sh
+	bash tests/model/run_protocol.sh
 
 # ------------------------------------------------------------------------------
 # Flat timing

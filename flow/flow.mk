@@ -240,3 +240,19 @@ top-picture:   $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
 top-check: $(TOP_BUILD)/5_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) \
 	  --def $(TOP_BUILD)/5_stitch.def --lef $(CELL_LEFS) $(SLICE_LEF)
+
+# Abstract and timing views of the routed top, for chip integration.
+TOP_VIEWS ?= build/views/tcal_top
+
+.PHONY: top-abstract top-views
+top-abstract: $(TOP_BUILD)/tcal_top.lef
+top-views:    $(foreach corner,SS TT FF,$(TOP_VIEWS)/tcal_top_$(corner).lib)
+
+$(TOP_BUILD)/tcal_top.lef: flow/top/abstract.tcl $(TOP_BUILD)/final.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/abstract.log 2>&1
+
+$(TOP_VIEWS)/tcal_top_%.lib: flow/top/views.tcl $(TOP_BUILD)/final.odb
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_ENV) VIEW_DIR=$(abspath $(TOP_VIEWS)) \
+	  CORNERS=$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) \
+	  $(PNR_RUN) $< > $(TOP_BUILD)/logs/views_$*.log 2>&1
