@@ -203,6 +203,7 @@ signoff:
 	$(MAKE) signoff-top
 	scripts/xcheck/run.sh slice
 	scripts/xcheck/run.sh top
+	$(MAKE) vt-check
 	$(MAKE) scan-shift
 	$(MAKE) flat-timing
 
@@ -231,6 +232,22 @@ scan-shift:
 	status=0; \
 	for run in slice top --selftest; do scripts/scan_shift/run.sh $$run || status=1; done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Cell flavours
+# ------------------------------------------------------------------------------
+
+# SLVT cells are at most 35% of each level's standard cells. VT_DEFS names the
+# layouts to judge; CI gives the placed slice.
+VT_DEFS ?= build/slice/final.def build/top/final.def
+
+.PHONY: vt-check vt-check-bad
+vt-check:
+	for def in $(VT_DEFS); do echo "== $$def"; $(PYTHON) scripts/check_vt.py --def $$def || exit 1; done
+
+# The check must reject a layout whose cells are 40% SLVT.
+vt-check-bad:
+	! $(PYTHON) scripts/check_vt.py --def tests/cases/vt_share/placed.def
 
 # ------------------------------------------------------------------------------
 # Hand-off
