@@ -11,3 +11,6 @@ top_cts,2026-12-25,72e8a4b,top,cts,42.3,0.0,8.9,,,,190811,slice clock buffers ch
 top_groute,2026-12-25,72e8a4b,top,groute,38.2,0.0,10.2,0,,,190891,repair on global routes; 888 more hold buffers
 top_route,2026-12-25,6174b4f,top,final,43.9,0.0,0.7,0,0,20855,190891,routed; slices -9.3 to +12.3 ps from the top's registers; top flops behind slice 7
 flat_timing,2026-12-25,92f363a,flat,signoff,34.8,0.0,3.4,,,,,top with eight slices flat; every slack positive; boundary register pairs up to 38.3 ps apart against 15
+signoff-1,2026-12-25,31ae9fa,slice,signoff,34.9,0.0,6.3,0,0,34611,23441,SIGNOFF PASS; drop 0.23%; 51.3 mW
+signoff-1,2026-12-25,31ae9fa,top,signoff,122.0,0.0,10.1,0,0,20753,229741,SIGNOFF FAIL: drop 3.74% against 1.5%; crossing entry and pending row removed after the run; record figures moved
+flat-2,2026-12-26,31ae9fa,top,flat,34.8,0.0,7.5,,,,,boundary window -24.9 to +23.9 ps SS and -36.8 to +31.5 ps FF against 15 ps

@@ -48,17 +48,13 @@ model = ["tb/models/fakeram7_64x256.v"]
 # Reset ports
 # ------------------------------------------------------------------------------
 
+# In shift, test_mode holds each synchronizer's first stage inactive, so the
+# reset ports reach no register there and need no entry.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_cal_n", "rst_rd_n"]
 modes  = ["func"]
 reason = "each reset port passes two flops of its own tcal_sync on its domain's clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_cal_n", "rst_rd_n"]
-modes  = ["shift"]
-reason = "test_mode holds each synchronizer's first stage at the inactive level, so the reset ports reach no register while the chains shift"
 
 # ------------------------------------------------------------------------------
 # Scan
