@@ -119,7 +119,8 @@ The four failures and what follows them:
 
 * ``crossings``: the shift-mode entry for the reset ports matched nothing once
   ``test_mode`` held the synchronizers' first stages, and it was removed from the
-  configuration after this run.
+  configuration after this run. ``signoff run signoff/tcal_top.toml --only
+  crossings`` then passed on the same layout.
 * ``levels``: the pending row for the slice's verdict outlived its cause, since
   the slice now passes on its own, and it was removed.
 * ``record``: power, setup slack and the exception count moved with the rebuilt
