@@ -169,7 +169,21 @@ the lower half of band i and back east along the upper half, and ends at
 differ by at most one. The ties that the netlist puts on ``scan_out`` are
 removed. Buffer repair then gives ``scan_en`` its buffer tree.
 
-1.7 Placement
+1.7 Spare gates
+---------------
+
+Thirteen clusters of spare gates stand among the banks' logic, where the
+merged-hit increment of revision B lands, 169 cells or about 0.5% of the
+placed slice. Each cluster holds one each of INVx2, BUFx2, NAND2x1, NOR2x1,
+AND2x2, OR2x2, XOR2x1, XNOR2x1, AO21x1, OAI21x1, AOI22x1 and MAJx2 in RVT, and a
+TIELOx1 that holds all their inputs low. The outputs are open. The clusters are
+created after the chains are stitched, at every 1/13th of the banks' cells
+taken in name order, so that they follow the banks' own density, and are then
+legalized with the rest. They are dont_touch, so that repair leaves them. The
+clusters hold no flops, because an ECO flop must be a scan flop on an existing
+clock leaf and chain, and is added as a new cell.
+
+1.8 Placement
 -------------
 
 Global placement is timing-driven at a target density of 0.6, with one cell
@@ -180,7 +194,7 @@ carry the 5% derate and the 27 ps setup uncertainty. The runs repeat exactly,
 whatever the thread count. The placed timing of each netlist is given in the
 Slice Placement run record.
 
-1.8 Clock tree
+1.9 Clock tree
 --------------
 
 The tree of ``clk_cal`` is built after placement, with buffers alone
@@ -211,8 +225,8 @@ libraries loaded, with 5 ps of margin on each. The fakeram inputs need 50 ps
 of hold, so most of the hold buffers stand in front of the SRAM pins and on
 the scan chains.
 
-1.9 Routing
------------
+1.10 Routing
+------------
 
 Global routing uses M2 to M6, and clocks M4 to M6. Setup and hold are
 repaired again on the global routes, and the router then routes in detail.
@@ -314,17 +328,32 @@ free track.
 --------------
 
 The spine has the slice's rails and M5 and M6 straps. M7, M8 and M9 straps run
-out to the die edge over the slices. The M7 straps land on the slices' M6
-supply pins, and M9 carries the top's supply pins. The upper grid is listed
+out to the die edge, and M9 carries the top's supply pins. Over each slice a
+grid of its own puts M7 straps four times as dense as in the spine, joined to
+the slice's M6 supply pins below and to M8 above. The upper grid is listed
 below.
 
-=========  =======  ==========  ==========  ==========
-Layer      Dir      Width       Spacing     Pitch
-=========  =======  ==========  ==========  ==========
-M7         v        0.544 um    0.096 um    10.8 um
-M8         h        1.600 um    1.000 um    21.6 um
-M9         v        1.600 um    1.000 um    21.6 um
-=========  =======  ==========  ==========  ==========
+=============  =======  ==========  ==========  ==========
+Layer          Dir      Width       Spacing     Pitch
+=============  =======  ==========  ==========  ==========
+M7, spine      v        0.544 um    0.096 um    10.8 um
+M7, slices     v        0.544 um    0.536 um    2.16 um
+M8             h        1.600 um    1.100 um    5.4 um
+M9             v        1.600 um    1.000 um    10.8 um
+=============  =======  ==========  ==========  ==========
+
+Each slice draws about 73 mA (51.4 mW at 0.7 V) through 19 M6 straps a net,
+which are 0.288 um wide, so 1.3 ohm/um. Sign-off's drop analysis feeds each
+strap's share of a slice's current at the strap's middle, so the grid must
+carry about 3.9 mA from one point of every strap. With M7 straps every
+10.8 um, a point could lie 5.4 um from the nearest via, and the first grid
+(M8 and M9 at 21.6 um) dropped 3.60% on VDD and 3.74% on VSS against the
+top's 1.5%, nearly all of it on the slices' M6 pins and the M8 straps next to
+them (First Sign-off run record). The denser M7 straps put every point of a pin
+within 1.1 um of a via, and M8 at 5.4 um and M9 at 10.8 um each add about
+1 mV. The drop is now 0.88% on VDD and 0.79% on VSS (Top Power Grid run
+record), and with the slice's own 0.23% stays under the 2% of the
+specification.
 
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to
 M9 one of 0.114 um, because the default arrays break the cut spacing rules.
@@ -342,7 +371,15 @@ south to north to the scan outputs on the north edge. Chains 8 and 9 hold the
 ``clk_rd`` flops of the through bus in the same way. The two flops of each reset synchronizer stay plain
 flops and are on no chain.
 
-2.6 Clock trees
+2.6 Spare gates
+---------------
+
+Eight clusters of the slice's spare kit, 104 cells or about 0.5% of the top's
+placed cells, stand among the convergence unit's logic in the spine, where
+the two-iteration rule of revision B lands. They are placed and held as in the
+slice.
+
+2.7 Clock trees
 ---------------
 
 The top builds the trees of ``clk_cal`` and ``clk_rd`` with the slice's
@@ -370,7 +407,7 @@ TT      152.3 ps
 FF      123.0 ps
 ======  ================
 
-2.7 Routing
+2.8 Routing
 -----------
 
 Signals use M2 to M7 and clocks M4 to M7. The stages after the tree are those

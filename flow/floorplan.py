@@ -211,7 +211,7 @@ def plan_slice(settings, masters, cells):
         "halo": macros["halo"],
         "hold_band": [round(v, 4) for v in band_box],
         "grid": settings["grid"],
-        "settings": {key: settings[key] for key in ("macros", "scan", "pins", "outline", "power")},
+        "settings": {key: settings[key] for key in ("macros", "scan", "pins", "outline", "power", "spares") if key in settings},
     }
 
 
@@ -292,7 +292,7 @@ def plan_top(settings, masters, cells, ports):
         "halo": slices["halo"],
         "hold_band": None,
         "grid": settings["grid"],
-        "settings": {key: settings[key] for key in ("slices", "scan", "pins", "outline")},
+        "settings": {key: settings[key] for key in ("slices", "scan", "pins", "outline", "spares") if key in settings},
     }
 
 
@@ -313,10 +313,9 @@ def write_tcl(plan, path):
     grid = plan["grid"]
     lines.append(f"set rail_width  {grid['rail_width']}")
     lines.append(f"set rail_pitch  {grid['rail_pitch']}")
-    for layer in ("M5", "M6", "M7", "M8", "M9"):
-        if layer not in grid:
+    for layer, strap in grid.items():
+        if not isinstance(strap, dict):
             continue
-        strap = grid[layer]
         lines.append(f"set strap_{layer}  {{{strap['width']} {strap['spacing']} {strap['pitch']} {strap['offset']}}}")
     scan = plan["settings"]["scan"]
     if "macros" in plan["settings"]:
@@ -341,6 +340,14 @@ def write_tcl(plan, path):
         lines.append(f"set power_activity {power['activity']}")
         lines.append(f"set power_supply   {power['supply']}")
         lines.append(f"set power_limit    {power['limit_pct']}")
+    spares = plan["settings"].get("spares")
+    if spares:
+        suffix = f"_ASAP7_75t_{spares['flavour']}"
+        lines.append(f"set spare_prefix   {spares['prefix']}")
+        lines.append(f"set spare_pattern  {{{spares['pattern']}}}")
+        lines.append(f"set spare_clusters {spares['clusters']}")
+        lines.append(f"set spare_tie      {spares['tie']}{suffix}")
+        lines.append(f"set spare_kit      {{{' '.join(cell + suffix for cell in spares['kit'])}}}")
     if plan.get("regions"):
         lines.append("set unit_regions {")
         for name, region in plan["regions"].items():

@@ -44,11 +44,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
-# Slices: their M6 supply pins meet the M7 straps
+# Slices: dense M7 straps over their M6 supply pins
 # ------------------------------------------------------------------------------
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo $macro_halo
+lassign $strap_M7_slices width spacing pitch offset
+add_pdn_stripe -grid slices -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

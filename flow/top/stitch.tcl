@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 source $build/floorplan_plan.tcl
 load_stage 4_place
 
@@ -56,6 +57,12 @@ foreach order [scan_bands [scan_flops $scan_rd_clock] $rd_chains north] {
 
 # The clk_cal lengths count the top's own flops, behind the slices' chains.
 scan_report $build/reports/scan_chains.txt $lengths
+
+# ------------------------------------------------------------------------------
+# Spare gates beside the convergence unit
+# ------------------------------------------------------------------------------
+
+place_spares $spare_prefix $spare_pattern $spare_clusters $spare_kit $spare_tie
 
 # ------------------------------------------------------------------------------
 # Buffer trees and legal places
