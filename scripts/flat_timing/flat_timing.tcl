@@ -15,6 +15,9 @@ set_thread_count $::env(THREADS)
 set result [open $::env(RESULT_FILE) w]
 set faults 0
 
+# Every register pair across a slice boundary, with both latencies, beside it
+set pair_file [open [file rootname $::env(RESULT_FILE)].pairs w]
+
 proc record {args} {
   puts $::result [join $args \t]
 }
@@ -243,7 +246,8 @@ foreach slice $slices {
         set launch  [launch_clock_pin [get_property $end startpoint]]
         set capture [get_property $end endpoint_clock_pin]
         if {[llength $launch] == 1 && $capture ne "" && [get_property $capture is_register_clock]} {
-          dict set pairs [get_full_name $launch] [get_full_name $capture] [expr {[latency $capture] - [latency $launch]}]
+          dict set pairs [get_full_name $launch] [get_full_name $capture] \
+            [list [expr {[latency $capture] - [latency $launch]}] [latency $launch] [latency $capture]]
         }
       }
     }
@@ -254,7 +258,10 @@ foreach slice $slices {
     set high  ""
     set worst ""
     dict for {launch captures} $pairs {
-      dict for {capture skew} $captures {
+      dict for {capture figures} $captures {
+        lassign $figures skew launch_latency capture_latency
+        puts $::pair_file [join [list $block $direction $launch $capture [ps $skew] \
+          [ps $launch_latency] [ps $capture_latency]] \t]
         incr count
         if {$low eq "" || $skew < $low} {
           set low $skew
@@ -313,5 +320,6 @@ if {$design eq "tcal_top"} {
 record seconds [expr {[clock seconds] - $started}]
 record verdict [expr {$faults ? "FAIL" : "PASS"}]
 close $result
+close $pair_file
 puts "flat timing $design $corner: [expr {$faults ? "FAIL, $faults faults" : "PASS"}]"
 exit [expr {$faults ? 1 : 0}]
