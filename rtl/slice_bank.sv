@@ -266,8 +266,7 @@ module slice_bank (
   // Count update
   // ----------------------------------------------------------------------------
 
-  // Revision A adds the hit count only. Revision B adds the marked count to
-  // the increment here, and nowhere else.
+  // Revision A adds the hit count only, so a marked word counts once.
   logic [63:0] old_word;
   logic [3:0]  increment [LANES];
   logic [16:0] lane_sum  [LANES];
