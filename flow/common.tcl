@@ -238,12 +238,65 @@ proc report_clocks {name clock} {
 }
 
 # The insertion delay that a hardened block's own flow measured from its clock
-# pin at a corner (reports/insertion_CORNER.txt), in ps.
-proc read_insertion {dir corner} {
+# pin at a corner (reports/insertion_CORNER.txt), in ps: the mean over all its
+# registers, or over those at its ports (boundary), for an edge at the pin
+# between those listed, by linear interpolation. Each line holds the corner,
+# both means and the edge.
+proc read_insertion {dir corner {which all} {edge 0}} {
   set in [open $dir/insertion_[dict get $::corner_tags $corner].txt]
-  set insertion [lindex [read $in] 1]
+  set points {}
+  foreach line [split [string trim [read $in]] \n] {
+    lassign $line tag all boundary at
+    lappend points [list $at [expr {$which eq "boundary" ? $boundary : $all}]]
+  }
   close $in
-  return $insertion
+  set points [lsort -real -index 0 $points]
+  set edge [expr {min(max($edge, [lindex $points 0 0]), [lindex $points end 0])}]
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low low_edge low_value
+    lassign $high high_edge high_value
+    if {$edge <= $high_edge} {
+      return [expr {$low_value + ($high_value - $low_value) * ($edge - $low_edge) / ($high_edge - $low_edge)}]
+    }
+  }
+  return [lindex $points end 1]
+}
+
+# Clock pins of the registers that capture from the given input pins or
+# ports through logic alone, or launch into the given output pins or ports.
+proc facing_registers {inputs outputs} {
+  set pins {}
+  if {[llength $inputs]} {
+    set pins [get_fanout -from $inputs -endpoints_only]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only]
+  }
+  set clock_pins {}
+  foreach pin $pins {
+    set inst [get_property $pin instance]
+    if {$inst eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      dict set clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+  return [dict keys $clock_pins]
+}
+
+# Mean clock arrival at register clock pins given by name, in ps.
+proc mean_pin_arrival {names corner} {
+  set sum 0.0
+  foreach name $names {
+    sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $name]]
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      error "mean_pin_arrival: no rising clock at $name"
+    }
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  return [expr {$sum / [llength $names]}]
 }
 
 # Arrival of a clock at an instance pin, midway between early and late, in ps.
@@ -254,6 +307,15 @@ proc pin_arrival {inst pin corner} {
     error "pin_arrival: no rising clock at [$inst getName]/$pin"
   }
   return [expr {($early + $late) / 2}]
+}
+
+# The rising edge (slew) of a clock at an instance pin, the late one, in ps.
+proc pin_edge {inst pin corner} {
+  sta::with_output_to_variable text [list report_slews -scene $corner [get_pins [$inst getName]/$pin]]
+  if {![regexp {\^ ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "pin_edge: no rising edge at [$inst getName]/$pin"
+  }
+  return $late
 }
 
 # Latency of each hardened block's registers (the arrival at its clock pin and

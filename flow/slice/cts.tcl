@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # the clock gates gave edges of 155 ps at TT, where 60 ps is the limit.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -no_inverters \
-  -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
+  -max_skew 15 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
   -apply_ndr root_only
 report_cts -out_file $build/reports/6_cts_tree.rpt
 

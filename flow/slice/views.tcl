@@ -28,10 +28,33 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 write_timing_model -library_name tcal_slice_$corner $::env(VIEW_DIR)/tcal_slice_$corner.lib
 
-# The insertion delay from the clock pin, which the top's tree must meet.
-set insertion [mean_clock_arrival clk_cal $corners]
-set out [open $build/reports/insertion_$corner.txt w]
-puts $out [format "%s %.1f" $corner $insertion]
-close $out
-puts [format "insertion at %s: %.1f ps" $corner $insertion]
+# The insertion delay from the clock pin, over all registers and over those
+# at the data ports, which face the top's registers. The top's tree is held
+# to the second.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk_cal test_mode scan_en} && ![string match scan_in* [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set boundary [facing_registers $data_inputs $data_outputs]
 
+# The latency grows with the edge at the clock pin, by some 10 ps at SS for
+# a 100 ps edge, so it is written for edges of 0 to 100 ps and the top reads
+# it at the edge that its own buffer gives.
+set out [open $build/reports/insertion_$corner.txt w]
+foreach edge {0 20 40 60 80 100} {
+  set_input_transition $edge [get_ports clk_cal]
+  set insertion [mean_clock_arrival clk_cal $corners]
+  set boundary_insertion [mean_pin_arrival $boundary $corners]
+  puts $out [format "%s %.1f %.1f %d" $corner $insertion $boundary_insertion $edge]
+  puts [format "insertion at %s with a %d ps edge: %.1f ps, %.1f ps at the %d port registers" \
+    $corner $edge $insertion $boundary_insertion [llength $boundary]]
+}
+close $out

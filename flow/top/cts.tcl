@@ -45,24 +45,52 @@ clock_wires
 # The tree balances each slice by the latest register of its view, which left
 # the slices' mean latency 28 to 47 ps ahead of the top's registers at SS and
 # up to 22 ps at FF. Buffers in front of each slice's clock pin, fixed beside
-# it in the spine, bring it within the 15 ps that the two levels may differ
-# by. Each buffer takes the cell, of those listed, that leaves the larger of
-# the two corners' gaps least.
+# it in the spine, bring the slice's port registers within the 15 ps that the
+# two levels may differ by, against the top's registers that face the slices.
+# The port registers are a slice's earliest, near its clock pin, so the
+# slice's mean would leave them some 10 ps early. Each buffer takes the cell,
+# of those listed, that leaves the larger of the two corners' gaps least.
 estimate_parasitics -placement
-set delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set insertion {}
+set delay_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                 BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+
+set slice_inputs {}
+set slice_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isInputSignal] && $pin ni {clk_cal scan_en test_mode} && ![string match scan_in* $pin]} {
+      lappend slice_inputs [get_pins [$inst getName]/$pin]
+    } elseif {[$term isOutputSignal] && ![string match scan_out* $pin]} {
+      lappend slice_outputs [get_pins [$inst getName]/$pin]
+    }
+  }
+}
+# The top's registers capture from the slices' outputs and launch into their
+# inputs.
+set facing {}
+foreach name [facing_registers $slice_outputs $slice_inputs] {
+  if {[string first / $name] == [string last / $name]} {
+    lappend facing $name
+  }
+}
+puts "slice clock: [llength $facing] top registers face the slices"
+
 set own {}
 foreach corner {slow fast} {
-  dict set insertion $corner [read_insertion $::env(SLICE_REPORTS) $corner]
-  dict set own $corner [mean_clock_arrival clk_cal $corner]
+  dict set own $corner [mean_pin_arrival $facing $corner]
 }
 
+# A slice's port registers at a corner: the arrival at its clock pin and the
+# slice's insertion delay for the edge there.
 proc slice_gap {inst} {
   set gap 0
   foreach corner {slow fast} {
-    set apart [expr {[pin_arrival $inst clk_cal $corner] + [dict get $::insertion $corner] \
-      - [dict get $::own $corner]}]
+    set insertion [read_insertion $::env(SLICE_REPORTS) $corner boundary [pin_edge $inst clk_cal $corner]]
+    set apart [expr {[pin_arrival $inst clk_cal $corner] + $insertion - [dict get $::own $corner]}]
     if {abs($apart) > abs($gap)} {
       set gap $apart
     }
@@ -80,6 +108,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   lassign [$term getAvgXY] found x y
   set step [expr {$x < $spine_middle ? 1 : -1}]
   set gap [slice_gap $inst]
+  puts [format "slice clock: %s %.1f ps from the top's registers at first" [$inst getName] $gap]
   for {set count 0} {$count < 3 && $gap < -10} {incr count} {
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$inst getName]/clk_cal] \
       -buffer_name clkbuf_slice -net_name clknet_slice]
