@@ -198,8 +198,12 @@ Slice Placement run record.
 --------------
 
 The tree of ``clk_cal`` is built after placement, with buffers alone
-(BUFx4 to BUFx12 in LVT, a BUFx16f at the root), a skew bound of 30 ps and
-leaf clusters of at most 24 flops within 20 um. Clock wires are estimated on
+(BUFx4 to BUFx12 in LVT, a BUFx16f at the root), a skew bound of 15 ps and
+leaf clusters of at most 24 flops within 20 um. With a bound of 30 ps the
+registers at the slice's ports, which stand near the clock pin, came 11.5 ps
+ahead of the slice's mean at SS and spread over 32 ps. With 15 ps they are
+5.6 ps ahead and spread over 17 ps, and setup at SS gained 19 ps (a bound of
+10 ps built the same tree). Clock wires are estimated on
 M5. The clock gates' branches are balanced with the rest of the tree.
 
 The seven SRAM clock pins are taken off ``clk_cal`` while the tree is built,
@@ -391,21 +395,30 @@ insertion delay of its view, and balances it by the view's latest register,
 which left the mean of the slices' registers 28 to 47 ps ahead of the top's
 registers at SS.
 
-The registers of the two levels must lie within 15 ps of each other. After
-the tree is built, each slice whose registers are over 10 ps early gets a
-buffer in front of its clock pin, fixed in the spine beside the pin. The
-buffer's cell is the one of seven (BUFx2 to BUFx6f in LVT and RVT) that leaves
-the larger of the gaps at SS and FF least. The slice's latency is the arrival
-at its clock pin plus the insertion delay that the slice's own flow measured
-from that pin, listed below.
+The registers on the two sides of a slice boundary must see the same edge
+within 15 ps. These are the slice's 177 port registers, whose inputs come
+from its data ports or whose outputs drive them, and the 1,297 registers of
+the top that launch into a slice or capture from one. After the tree is built,
+each slice whose port registers are over 10 ps ahead of the mean of the
+top's facing registers gets a buffer in front of its clock pin, fixed in the
+spine beside the pin. The buffer's cell is the one of six (BUFx4, BUFx6f and
+BUFx8 in LVT and RVT) that leaves the larger of the gaps at SS and FF least.
+A weaker BUFx2 gave the pin a 119 ps edge at SS, which the slice's view does
+not see.
 
-======  ================
-Corner  Slice insertion
-======  ================
-SS      204.7 ps
-TT      152.3 ps
-FF      123.0 ps
-======  ================
+A slice's port registers are taken at the arrival at its clock pin plus the
+insertion delay that the slice's own flow measured from that pin to them.
+That delay grows with the edge at the pin, so the slice's flow writes it for
+edges of 0 to 100 ps and the top reads it at the edge that its buffer gives.
+The figures are listed below (Slice Routing and Clock Balance run records).
+
+======  =======================  ======================  ======================
+Corner  All registers, 0 ps      Port registers, 0 ps    Port registers, 100 ps
+======  =======================  ======================  ======================
+SS      236.0 ps                 229.5 ps                245.4 ps
+TT      175.9 ps                 173.1 ps                184.3 ps
+FF      141.5 ps                 140.8 ps                148.6 ps
+======  =======================  ======================  ======================
 
 2.8 Routing
 -----------

@@ -216,5 +216,6 @@ ECO 2       top      a group converges after two passing iterations in a row, no
 Revision A already carries the merge mark with every increment to the bank
 queues and counts marked words, so ECO 1 changes only the increment and
 forwarding sums of the six banks. ECO 2 adds one flop and a few gates per
-pixel group. Each level places spare cells (about 0.5% of its cells) near the
-hit FIFO, the bank channels and the convergence unit.
+pixel group. Each level places spare gates, about 0.5% of its placed cells,
+among the logic that its change touches: 169 among the slice's banks and 104
+among the top's convergence unit (Floorplan, sections 1.7 and 2.6).

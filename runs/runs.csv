@@ -14,3 +14,8 @@ flat_timing,2026-12-25,92f363a,flat,signoff,34.8,0.0,3.4,,,,,top with eight slic
 signoff-1,2026-12-25,31ae9fa,slice,signoff,34.9,0.0,6.3,0,0,34611,23441,SIGNOFF PASS; drop 0.23%; 51.3 mW
 signoff-1,2026-12-25,31ae9fa,top,signoff,122.0,0.0,10.1,0,0,20753,229741,SIGNOFF FAIL: drop 3.74% against 1.5%; crossing entry and pending row removed after the run; record figures moved
 flat-2,2026-12-26,31ae9fa,top,flat,34.8,0.0,7.5,,,,,boundary window -24.9 to +23.9 ps SS and -36.8 to +31.5 ps FF against 15 ps
+slice_route_2,2026-12-26,804a146,slice,final,19.4,0.0,7.5,0,0,,11450,169 spare gates among the banks; signed off (setup +26.1 ps SS; hold +6.7 ps FF)
+top_grid,2026-12-26,804a146,top,signoff,,,,0,0,,,M7 over the slices at 2.16 um; M8 5.4 um; M9 10.8 um; drop 3.74% to 0.88% (Top Power Grid record)
+slice_route_3,2026-12-26,9dc8fb2,slice,final,38.6,0.0,7.8,0,0,,11450,tree at a 15 ps skew bound; port registers 5.6 ps ahead of the mean at SS
+top_route_3,2026-12-26,9dc8fb2,top,final,86.5,0.0,5.6,0,0,,190952,slices balanced by their port registers at the pin's edge (Clock Balance record)
+flat-3,2026-12-26,9dc8fb2,top,flat,,,,,,,,boundary window -22.4 to +18.1 ps SS and -21.2 to +14.0 ps FF against 15 ps

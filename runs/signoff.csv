@@ -6,18 +6,18 @@ tcal_slice,bench_random_return_ipc,1.559
 tcal_slice,bench_return_ipc,2
 tcal_slice,bench_same_bin_ipc,2
 tcal_slice,bench_same_word_ipc,2
-tcal_slice,cell_area_um2,5538.61
+tcal_slice,cell_area_um2,5576.12
 tcal_slice,core_area_um2,23308.7
 tcal_slice,die_area_um2,23441.1
 tcal_slice,excepted_endpoints,0
 tcal_slice,exceptions,2
-tcal_slice,hold_slack_ns,0.006314
+tcal_slice,hold_slack_ns,0.007835
 tcal_slice,period_ns,0.8888
-tcal_slice,power_mw,51.3469
-tcal_slice,setup_slack_ns,0.034874
+tcal_slice,power_mw,51.4898
+tcal_slice,setup_slack_ns,0.042891
 tcal_slice,synth_cells,28650
 tcal_slice,timed_endpoints,32390
-tcal_slice,wire_length_um,267549
+tcal_slice,wire_length_um,269475
 tcal_top,bench_ambient_ipc,8
 tcal_top,bench_ambient_random_ipc,6.958
 tcal_top,bench_return_ipc,16
