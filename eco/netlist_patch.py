@@ -1,0 +1,644 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# netlist_patch.py       Functional patch of a routed netlist from new RTL
+# ------------------------------------------------------------------------------
+
+"""Patch revision A's layout netlist to compute what revision B's synthesized
+netlist computes."""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+# ------------------------------------------------------------------------------
+# Liberty functions
+# ------------------------------------------------------------------------------
+
+CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", re.M)
+PIN = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", re.M)
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [(m.start(), m.group(1)) for m in CELL.finditer(text)] + [(len(text), None)]
+        for (start, name), (end, _) in zip(starts, starts[1:]):
+            body = text[start:end]
+            pins = {}
+            pin_starts = [(m.start(), m.group(1)) for m in PIN.finditer(body)] + [(len(body), None)]
+            for (pin_start, pin), (pin_end, _) in zip(pin_starts, pin_starts[1:]):
+                block = body[pin_start:pin_end]
+                direction = re.search(r"direction\s*:\s*(\w+)", block)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", block)
+                pins[pin] = (direction.group(1) if direction else "internal",
+                             function.group(1) if function else None)
+            state = re.search(r"\bff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)", body)
+            cells[name] = {
+                "inputs": [p for p, (d, _) in pins.items() if d == "input"],
+                "outputs": {p: f for p, (d, f) in pins.items() if d == "output"},
+                "sequential": bool(state) or "clock_gating_integrated_cell" in body
+                              or bool(re.search(r"\blatch\s*\(", body)),
+                "state": (state.group(1), state.group(2)) if state else None,
+            }
+    return cells
+
+
+def compile_function(text):
+    """A Liberty function as a Python expression over integers of one mask."""
+    expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ").replace("^", " ^ ")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    return compile(expression.strip(), text, "eval")
+
+
+# ------------------------------------------------------------------------------
+# Flat Verilog netlists
+# ------------------------------------------------------------------------------
+
+NAME = r"(\\\S+|[A-Za-z_][\w$]*)"
+INSTANCE = re.compile(r"^\s*" + NAME + r"\s+" + NAME + r"\s*\((.*?)\)\s*;", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+
+
+def clean(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as handle:
+            text = handle.read()
+        start = re.search(r"^\s*module\s+" + re.escape(top) + r"\b", text, re.M)
+        if not start:
+            raise SystemExit(f"netlist_patch: no module {top} in {path}")
+        end = text.index("endmodule", start.end())
+        body = text[start.end():end]
+        header_end = body.index(";")
+        self.header = text[start.start():start.end() + header_end + 1]
+        body = body[header_end + 1:]
+        self.inputs, self.outputs = [], []
+        self.declarations = []
+        for match in DECLARATION.finditer(body):
+            kind, _, msb, lsb, names = match.groups()
+            self.declarations.append(match.group(0).strip())
+            for name in [n.strip() for n in names.split(",")]:
+                bits = [f"{name}[{i}]" for i in range(int(lsb), int(msb) + 1)] if msb else [name]
+                (self.inputs if kind == "input" else self.outputs).extend(bits)
+        if re.search(r"^\s*assign\b", body, re.M):
+            raise SystemExit(f"netlist_patch: {path} has assign statements, which are not read")
+        self.cells = {}
+        for match in INSTANCE.finditer(body):
+            master, name, connections = match.groups()
+            if master in KEYWORDS:
+                continue
+            pins = {pin: clean(net) for pin, net in CONNECTION.findall(connections) if net.strip()}
+            self.cells[clean(name)] = [master, pins]
+
+    def drivers(self, library):
+        result = {}
+        for name, (master, pins) in self.cells.items():
+            outputs = library[master]["outputs"] if master in library else {}
+            for pin, net in pins.items():
+                if pin in outputs:
+                    result[net] = (name, pin)
+        return result
+
+    def loads(self, library):
+        result = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            inputs = library[master]["inputs"] if master in library else []
+            for pin, net in pins.items():
+                if pin in inputs:
+                    result[net].append((name, pin))
+        return result
+
+
+# ------------------------------------------------------------------------------
+# Simulation by signatures
+# ------------------------------------------------------------------------------
+
+class Signatures:
+    """Values of every net over WIDTH random patterns, as one integer each."""
+
+    def __init__(self, netlist, library, width, seed, constants):
+        self.netlist = netlist
+        self.library = library
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.seed = seed
+        self.constants = constants
+        self.drivers = netlist.drivers(library)
+        self.values = {}
+        self.compiled = {}
+
+    def random(self, key):
+        return random.Random(f"{self.seed}:{key}").getrandbits(self.width)
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.source(current)
+            if source is not None:
+                self.values[current] = source
+                stack.pop()
+                continue
+            name, pin = self.drivers[current]
+            master, pins = self.netlist.cells[name]
+            missing = [pins[p] for p in self.library[master]["inputs"]
+                       if p in pins and pins[p] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.values[current] = self.evaluate(name, pin)
+            stack.pop()
+        return self.values[net]
+
+    def source(self, net):
+        if net in ("1'b0", "1'h0"):
+            return 0
+        if net in ("1'b1", "1'h1"):
+            return self.mask
+        if net in self.constants:
+            return self.mask if self.constants[net] else 0
+        if net in self.netlist.inputs:
+            return self.random("port:" + net)
+        if net not in self.drivers:
+            return self.random("open:" + net)
+        name, pin = self.drivers[net]
+        master = self.netlist.cells[name][0]
+        cell = self.library.get(master)
+        if cell is None:
+            return self.random(f"macro:{name}/{pin}")
+        if cell["sequential"]:
+            # A register's state is keyed by its name, so that both netlists
+            # start alike; QN is then the complement of the state's true side.
+            state = self.random("state:" + name)
+            function = cell["outputs"].get(pin)
+            if cell["state"] and function in cell["state"]:
+                return state if function == cell["state"][0] else state ^ self.mask
+            return self.random(f"clock:{name}/{pin}")
+        if not cell["outputs"].get(pin):
+            return self.random(f"open:{name}/{pin}")
+        return None
+
+    def evaluate(self, name, pin):
+        master, pins = self.netlist.cells[name]
+        cell = self.library[master]
+        key = (master, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile_function(cell["outputs"][pin])
+        inputs = {p: self.values[pins[p]] if p in pins else 0 for p in cell["inputs"]}
+        return eval(self.compiled[key], {}, {"v": inputs}) & self.mask
+
+
+# ------------------------------------------------------------------------------
+# Endpoints
+# ------------------------------------------------------------------------------
+
+def endpoints(netlist, library, ignore):
+    """Pins whose value is used by state or outside: (cell, pin) or ('', port).
+    These are the inputs of registers, clock gates and boxes (macros and
+    hardened blocks, whose outputs have no function) and the output ports.
+    Scan and clock pins, given by pattern, are left out."""
+    result = []
+    for name, (master, pins) in netlist.cells.items():
+        cell = library.get(master)
+        if cell is None:
+            raise SystemExit(f"netlist_patch: no Liberty view of {master} ({name})")
+        box = not any(cell["outputs"].values())
+        if not (cell["sequential"] or box):
+            continue
+        for pin in pins:
+            if pin in cell["inputs"] and not any(re.fullmatch(pattern, pin) for pattern in ignore):
+                result.append((name, pin))
+    result.extend(("", port) for port in netlist.outputs
+                  if not any(re.fullmatch(pattern, port) for pattern in ignore))
+    return result
+
+
+def endpoint_net(netlist, endpoint):
+    name, pin = endpoint
+    if not name:
+        return pin
+    return netlist.cells[name][1].get(pin)
+
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+class Patch:
+    def __init__(self, old, new, library, old_values, new_values, prefix, inverter):
+        self.old, self.new, self.library = old, new, library
+        self.old_values, self.new_values = old_values, new_values
+        self.prefix, self.inverter = prefix, inverter
+        self.by_value = {}
+        self.by_complement = {}
+        for net, value in old_values.values.items():
+            if net in old.inputs or net.startswith("1'"):
+                continue
+            self.by_value.setdefault(value, net)
+        mask = old_values.mask
+        for value, net in list(self.by_value.items()):
+            self.by_complement.setdefault(value ^ mask, net)
+        self.built = {}
+        self.added = {}
+        self.new_registers = []
+        self.count = 0
+
+    def fresh(self, kind):
+        self.count += 1
+        return f"{self.prefix}_{kind}_{self.count}"
+
+    def build(self, net):
+        """A net of the patched netlist with the value of a revision B net."""
+        if net in self.built:
+            return self.built[net]
+        value = self.new_values.value(net)
+        result = None
+        if net in self.old.inputs or net.startswith("1'"):
+            result = net
+        elif value in self.by_value:
+            result = self.by_value[value]
+        elif value in self.by_complement:
+            result = self.fresh("net")
+            self.added[self.fresh("inv")] = [self.inverter, {"A": self.by_complement[value], "Y": result}]
+        else:
+            name, pin = self.new_values.drivers[net]
+            master, pins = self.new.cells[name]
+            if self.library[master]["sequential"]:
+                if name in self.old.cells:
+                    raise SystemExit(f"netlist_patch: register {name} has no matching output {pin}")
+                result = self.fresh("net")
+                self.built[net] = result
+                self.new_registers.append(name)
+                self.added[name] = [master, {}]
+                connections = {}
+                for p, n in pins.items():
+                    connections[p] = result if n == net else (n if p == "CLK" else None)
+                self.added[name][1] = connections
+                for p, n in pins.items():
+                    if p in self.library[master]["inputs"] and p != "CLK":
+                        connections[p] = self.build(n)
+                return result
+            result = self.fresh("net")
+            self.built[net] = result
+            connections = {}
+            for p, n in pins.items():
+                if p == pin:
+                    connections[p] = result
+                elif p in self.library[master]["inputs"]:
+                    connections[p] = self.build(n)
+            self.added[self.fresh("gate")] = [master, connections]
+        self.built[net] = result
+        return result
+
+
+def dead_cells(netlist, library):
+    used = set(netlist.outputs)
+    for name, (master, pins) in netlist.cells.items():
+        inputs = library[master]["inputs"]
+        used.update(net for pin, net in pins.items() if pin in inputs)
+    dead = set()
+    for name, (master, pins) in netlist.cells.items():
+        cell = library[master]
+        if cell["sequential"] or not any(cell["outputs"].values()):
+            continue
+        outputs = [net for pin, net in pins.items() if pin in cell["outputs"]]
+        if not any(net in used for net in outputs):
+            dead.add(name)
+    return dead
+
+
+def cone(values, net, depth):
+    """Nets in the fan-in of a net, nearest first, up to a depth of cells."""
+    order, frontier, seen = [], [net], {net}
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if values.source(current) is not None:
+                continue
+            name, pin = values.drivers[current]
+            master, pins = values.netlist.cells[name]
+            for input_pin in values.library[master]["inputs"]:
+                source = pins.get(input_pin)
+                if source is not None and source not in seen:
+                    seen.add(source)
+                    order.append(source)
+                    following.append(source)
+        frontier = following
+    return order
+
+
+def value_with(values, net, override, memo):
+    """A net's value in a netlist with some nets' values replaced."""
+    if net in override:
+        return override[net]
+    if net in memo:
+        return memo[net]
+    if values.source(net) is not None:
+        result = values.value(net)
+    else:
+        name, pin = values.drivers[net]
+        master, pins = values.netlist.cells[name]
+        cell = values.library[master]
+        inputs = {p: value_with(values, pins[p], override, memo) if p in pins else 0 for p in cell["inputs"]}
+        key = (master, pin)
+        if key not in values.compiled:
+            values.compiled[key] = compile_function(cell["outputs"][pin])
+        result = eval(values.compiled[key], {}, {"v": inputs}) & values.mask
+    memo[net] = result
+    return result
+
+
+OPERATIONS = ("replace", "and", "and_not", "or", "or_not")
+
+
+def combine(operation, old, new, mask):
+    if operation == "replace":
+        return new
+    if operation == "and":
+        return old & new
+    if operation == "and_not":
+        return old & (new ^ mask)
+    if operation == "or":
+        return old | new
+    return old | (new ^ mask)
+
+
+def rectify(old_values, new_values, changed, depth):
+    """Nets of revision A whose replacement by a net of revision B, or by
+    their AND or OR with one, mends changed endpoints: a list of (old net,
+    operation, new net, endpoints mended)."""
+    old_index = set(old_values.values.values())
+    mask = old_values.mask
+    replacements = []
+    mended = set()
+    for endpoint, new_net in changed:
+        if endpoint in mended:
+            continue
+        old_net = endpoint_net(old_values.netlist, endpoint)
+        target = new_values.value(new_net)
+        fresh = [n for n in cone(new_values, new_net, depth)
+                 if new_values.value(n) not in old_index and (new_values.value(n) ^ mask) not in old_index]
+        found = None
+        for candidate in reversed([old_net] + cone(old_values, old_net, depth)):
+            base = old_values.value(candidate)
+            for replacement in fresh:
+                for operation in OPERATIONS:
+                    value = combine(operation, base, new_values.value(replacement), mask)
+                    if value_with(old_values, old_net, {candidate: value}, {}) == target:
+                        found = (candidate, operation, replacement, value)
+                        break
+                if found:
+                    break
+            if found:
+                break
+        if not found:
+            continue
+        candidate, operation, replacement, value = found
+        fixes = [other for other, other_new in changed
+                 if value_with(old_values, endpoint_net(old_values.netlist, other), {candidate: value}, {})
+                 == new_values.value(other_new)]
+        replacements.append((candidate, operation, replacement, fixes))
+        mended.update(fixes)
+    return replacements
+
+
+def sweep(netlist, library, keep):
+    """Gates and buffers that the patch leaves driving nothing are removed,
+    repeatedly. Cells that drove nothing before it, such as spare gates,
+    are in keep."""
+    removed = []
+    while True:
+        used = set(netlist.outputs)
+        for name, (master, pins) in netlist.cells.items():
+            inputs = library[master]["inputs"] if master in library else list(pins)
+            used.update(net for pin, net in pins.items() if pin in inputs)
+        dead = []
+        for name, (master, pins) in netlist.cells.items():
+            cell = library.get(master)
+            if cell is None or cell["sequential"] or name in keep or not cell["outputs"]:
+                continue
+            outputs = [net for pin, net in pins.items() if pin in cell["outputs"]]
+            if outputs and not any(net in used for net in outputs):
+                dead.append(name)
+        if not dead:
+            return removed
+        for name in dead:
+            del netlist.cells[name]
+        removed.extend(dead)
+
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+def escape(name, ports):
+    if re.fullmatch(r"[A-Za-z_]\w*", name) or name in ports or name.startswith("1'"):
+        return name
+    return "\\" + name + " "
+
+
+def write_verilog(netlist, path, library):
+    nets = set()
+    for master, pins in netlist.cells.values():
+        nets.update(pins.values())
+    ports = set(netlist.inputs) | set(netlist.outputs)
+    with open(path, "w") as out:
+        out.write(netlist.header + "\n")
+        for declaration in netlist.declarations:
+            out.write(" " + declaration + "\n")
+        for net in sorted(nets - ports):
+            if not net.startswith("1'"):
+                out.write(f" wire {escape(net, ports)};\n")
+        for name, (master, pins) in netlist.cells.items():
+            connections = ", ".join(f".{pin}({escape(net, ports)})" for pin, net in pins.items() if net is not None)
+            out.write(f" {master} {escape(name, ports)} ({connections});\n")
+        out.write("endmodule\n")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--old", required=True, help="revision A layout netlist")
+    parser.add_argument("--new", required=True, help="revision B synthesized netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--width", type=int, default=65536)
+    parser.add_argument("--seed", default="1")
+    parser.add_argument("--depth", type=int, default=4, help="cells searched back from an endpoint")
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in both netlists")
+    parser.add_argument("--ignore", nargs="*", default=["CLK", "SI", "SE", "clk.*", "scan_.*", "test_mode"],
+                        help="pins and ports, by pattern, that are not compared")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
+    parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
+    arguments = parser.parse_args()
+
+    # Registers pair by name. Both netlists are simulated from the same random
+    # register states, input ports and macro outputs, so that every net gets a
+    # signature of its values. An endpoint whose signature differs is mended
+    # by replacing one shared net of revision A where that is enough, and
+    # otherwise rebuilt from revision B's cone, gate by gate, down to nets
+    # whose signatures revision A already has. Equal signatures only point at
+    # equal nets, so the result must be proved against revision B's RTL.
+    library = read_liberty(arguments.liberty)
+    old = Netlist(arguments.old, arguments.top)
+    new = Netlist(arguments.new, arguments.top)
+    constants = {h.split("=")[0]: int(h.split("=")[1]) for h in arguments.hold}
+    old_values = Signatures(old, library, arguments.width, arguments.seed, constants)
+    new_values = Signatures(new, library, arguments.width, arguments.seed, constants)
+
+    # Every net of revision A gets its signature first, so that any can be reused.
+    for net in list(old_values.drivers):
+        old_values.value(net)
+
+    changed = []
+    for endpoint in endpoints(new, library, arguments.ignore):
+        name, pin = endpoint
+        new_net = endpoint_net(new, endpoint)
+        if new_net is None:
+            continue
+        if name and name not in old.cells:
+            continue
+        old_net = endpoint_net(old, endpoint)
+        if old_net is None or old_values.value(old_net) != new_values.value(new_net):
+            changed.append((endpoint, new_net))
+
+    idle = dead_cells(old, library)
+    patch = Patch(old, new, library, old_values, new_values, arguments.prefix, arguments.inverter)
+    rewired = []
+
+    # A net of revision A that feeds several changed endpoints is replaced
+    # once, where that mends them all and breaks no other endpoint.
+    loads = old.loads(library)
+    mended = set()
+    gates = {"and": (arguments.and_gate, False), "and_not": (arguments.and_gate, True),
+             "or": (arguments.or_gate, False), "or_not": (arguments.or_gate, True)}
+    for candidate, operation, replacement, fixes in rectify(old_values, new_values, changed, arguments.depth):
+        fixes = [f for f in fixes if f not in mended]
+        if not fixes:
+            continue
+        net = patch.build(replacement)
+        if operation != "replace":
+            master, invert = gates[operation]
+            if invert:
+                inverted = patch.fresh("net")
+                patch.added[patch.fresh("inv")] = [arguments.inverter, {"A": net, "Y": inverted}]
+                net = inverted
+            joined = patch.fresh("net")
+            patch.added[patch.fresh("gate")] = [master, {"A": candidate, "B": net, "Y": joined}]
+            net = joined
+        moved = 0
+        for name, pin in loads.get(candidate, []):
+            if name in patch.added or old.cells[name][1].get(pin) != candidate:
+                continue
+            old.cells[name][1][pin] = net
+            moved += 1
+        mended.update(fixes)
+        rewired.append(f"net {candidate}: {operation} with {replacement}, {moved} loads moved, "
+                       f"{len(fixes)} endpoints mended")
+
+    # Every endpoint is judged again on the patched netlist; those still wrong
+    # get their cone from revision B.
+    check = Signatures(old, library, arguments.width, arguments.seed, constants)
+    for endpoint, new_net in changed:
+        name, pin = endpoint
+        if check.value(endpoint_net(old, endpoint)) == new_values.value(new_net):
+            continue
+        net = patch.build(new_net)
+        if name:
+            old.cells[name][1][pin] = net
+        else:
+            raise SystemExit(f"netlist_patch: output port {pin} changes, which is not handled")
+        rewired.append(f"{name}/{pin}")
+    check = Signatures(old, library, arguments.width, arguments.seed, constants)
+    broken = [e for e in endpoints(new, library, arguments.ignore)
+              if (not e[0] or e[0] in old.cells) and endpoint_net(new, e) is not None
+              and check.value(endpoint_net(old, e)) != new_values.value(endpoint_net(new, e))]
+    if broken:
+        raise SystemExit(f"netlist_patch: {len(broken)} endpoints still differ, such as {broken[0]}")
+
+    # New registers: the clock of a revision A register on the same revision B
+    # clock net, and the scan chain after it.
+    scan_links = []
+    loads_si = {}
+    for cell_name, (master, pins) in old.cells.items():
+        if "SI" in pins:
+            loads_si[pins["SI"]] = cell_name
+    for register in patch.new_registers:
+        master, connections = patch.added[register]
+        new_clock = new.cells[register][1]["CLK"]
+        unit = register.split(".")[0]
+        index = re.search(r"(\[\d+\])[^\[]*$", register)
+        candidates = [n for n, (m, p) in new.cells.items()
+                      if n in old.cells and p.get("CLK") == new_clock and "SI" in old.cells[n][1]]
+        ranked = sorted(candidates, key=lambda n: (n.split(".")[0] != unit,
+                                                   not (index and index.group(1) in n), n))
+        partner = ranked[0] if ranked else None
+        if partner is None:
+            raise SystemExit(f"netlist_patch: no register of revision A shares the clock of {register}")
+        partner_pins = old.cells[partner][1]
+        connections["CLK"] = partner_pins["CLK"]
+        output = next(p for p in library[old.cells[partner][0]]["outputs"])
+        successor = loads_si.get(partner_pins[output])
+        if successor is None:
+            raise SystemExit(f"netlist_patch: {partner} drives no scan input directly")
+        connections["SE"] = partner_pins["SE"]
+        connections["SI"] = partner_pins[output]
+        old.cells[successor][1]["SI"] = connections["QN"]
+        loads_si[connections["QN"]] = successor
+        loads_si[partner_pins[output]] = register
+        patch.added[register] = [arguments.scan_flop, connections]
+        scan_links.append(f"{register}: clock of {partner}, chain between {partner} and {successor}")
+
+    for name, cell in patch.added.items():
+        if name in old.cells:
+            raise SystemExit(f"netlist_patch: {name} exists already")
+        old.cells[name] = cell
+    removed = sweep(old, library, keep=set(patch.added) | idle)
+
+    write_verilog(old, arguments.out, library)
+    with open(arguments.report, "w") as out:
+        out.write(f"patterns {arguments.width}\n")
+        out.write(f"changed endpoints {len(changed)}\n")
+        for item in rewired:
+            out.write(f"  rewired {item}\n")
+        out.write(f"added cells {len(patch.added)}\n")
+        for name, (master, _) in sorted(patch.added.items()):
+            out.write(f"  added {master} {name}\n")
+        out.write(f"new registers {len(patch.new_registers)}\n")
+        for line in scan_links:
+            out.write(f"  {line}\n")
+        out.write(f"removed cells {len(removed)}\n")
+        for name in sorted(removed):
+            out.write(f"  removed {name}\n")
+    print(f"netlist_patch: {len(changed)} endpoints changed, {len(patch.added)} cells added, "
+          f"{len(patch.new_registers)} of them registers, {len(removed)} removed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
