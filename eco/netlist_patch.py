@@ -18,7 +18,7 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 
 CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", re.M)
-PIN = re.compile(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", re.M)
+PIN = re.compile(r"^\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", re.M)
 
 
 def read_liberty(paths):
@@ -96,13 +96,28 @@ class Netlist:
                 (self.inputs if kind == "input" else self.outputs).extend(bits)
         if re.search(r"^\s*assign\b", body, re.M):
             raise SystemExit(f"netlist_patch: {path} has assign statements, which are not read")
+        # A bus pin is kept bit by bit (pin[i]), from the concatenation that
+        # connects it, most significant bit first.
         self.cells = {}
+        self.buses = {}
         for match in INSTANCE.finditer(body):
             master, name, connections = match.groups()
             if master in KEYWORDS:
                 continue
-            pins = {pin: clean(net) for pin, net in CONNECTION.findall(connections) if net.strip()}
-            self.cells[clean(name)] = [master, pins]
+            name = clean(name)
+            pins = {}
+            for pin, net in CONNECTION.findall(connections):
+                net = net.strip()
+                if not net:
+                    continue
+                if net.startswith("{"):
+                    items = [clean(item) for item in net.strip("{}").split(",")]
+                    for position, item in enumerate(items):
+                        pins[f"{pin}[{len(items) - 1 - position}]"] = item
+                    self.buses.setdefault(name, {})[pin] = len(items)
+                else:
+                    pins[pin] = clean(net)
+            self.cells[name] = [master, pins]
 
     def drivers(self, library):
         result = {}
@@ -246,19 +261,35 @@ class Patch:
         self.old, self.new, self.library = old, new, library
         self.old_values, self.new_values = old_values, new_values
         self.prefix, self.inverter = prefix, inverter
+        self.index(old_values)
+        self.built = {}
+        self.added = {}
+        self.new_registers = []
+        self.count = 0
+
+    def index(self, old_values):
+        """Nets of the patched netlist by signature, from a simulation of it."""
+        self.old_values = old_values
         self.by_value = {}
         self.by_complement = {}
+        for net in list(old_values.drivers):
+            old_values.value(net)
         for net, value in old_values.values.items():
-            if net in old.inputs or net.startswith("1'"):
+            if net in self.old.inputs or net.startswith("1'"):
                 continue
             self.by_value.setdefault(value, net)
         mask = old_values.mask
         for value, net in list(self.by_value.items()):
             self.by_complement.setdefault(value ^ mask, net)
         self.built = {}
-        self.added = {}
-        self.new_registers = []
-        self.count = 0
+
+    def add(self, name, master, connections):
+        if name in self.old.cells:
+            raise SystemExit(f"netlist_patch: {name} exists already")
+        cell = [master, connections]
+        self.added[name] = cell
+        self.old.cells[name] = cell
+        return cell
 
     def fresh(self, kind):
         self.count += 1
@@ -276,7 +307,7 @@ class Patch:
             result = self.by_value[value]
         elif value in self.by_complement:
             result = self.fresh("net")
-            self.added[self.fresh("inv")] = [self.inverter, {"A": self.by_complement[value], "Y": result}]
+            self.add(self.fresh("inv"), self.inverter, {"A": self.by_complement[value], "Y": result})
         else:
             name, pin = self.new_values.drivers[net]
             master, pins = self.new.cells[name]
@@ -286,11 +317,10 @@ class Patch:
                 result = self.fresh("net")
                 self.built[net] = result
                 self.new_registers.append(name)
-                self.added[name] = [master, {}]
                 connections = {}
                 for p, n in pins.items():
                     connections[p] = result if n == net else (n if p == "CLK" else None)
-                self.added[name][1] = connections
+                self.add(name, master, connections)
                 for p, n in pins.items():
                     if p in self.library[master]["inputs"] and p != "CLK":
                         connections[p] = self.build(n)
@@ -303,7 +333,7 @@ class Patch:
                     connections[p] = result
                 elif p in self.library[master]["inputs"]:
                     connections[p] = self.build(n)
-            self.added[self.fresh("gate")] = [master, connections]
+            self.add(self.fresh("gate"), master, connections)
         self.built[net] = result
         return result
 
@@ -396,13 +426,18 @@ def rectify(old_values, new_values, changed, depth):
         fresh = [n for n in cone(new_values, new_net, depth)
                  if new_values.value(n) not in old_index and (new_values.value(n) ^ mask) not in old_index]
         found = None
-        for candidate in reversed([old_net] + cone(old_values, old_net, depth)):
+        nets = [old_net] + cone(old_values, old_net, depth)
+        for candidate in reversed(nets):
             base = old_values.value(candidate)
+            # A net's complement in the same cone is replaced alike.
+            partners = [n for n in nets if old_values.value(n) == base ^ mask]
             for replacement in fresh:
                 for operation in OPERATIONS:
                     value = combine(operation, base, new_values.value(replacement), mask)
-                    if value_with(old_values, old_net, {candidate: value}, {}) == target:
-                        found = (candidate, operation, replacement, value)
+                    override = {candidate: value}
+                    override.update({n: value ^ mask for n in partners})
+                    if value_with(old_values, old_net, override, {}) == target:
+                        found = (candidate, partners, operation, replacement, override)
                         break
                 if found:
                     break
@@ -410,11 +445,11 @@ def rectify(old_values, new_values, changed, depth):
                 break
         if not found:
             continue
-        candidate, operation, replacement, value = found
+        candidate, partners, operation, replacement, override = found
         fixes = [other for other, other_new in changed
-                 if value_with(old_values, endpoint_net(old_values.netlist, other), {candidate: value}, {})
+                 if value_with(old_values, endpoint_net(old_values.netlist, other), override, {})
                  == new_values.value(other_new)]
-        replacements.append((candidate, operation, replacement, fixes))
+        replacements.append((candidate, partners, operation, replacement, fixes))
         mended.update(fixes)
     return replacements
 
@@ -467,8 +502,19 @@ def write_verilog(netlist, path, library):
             if not net.startswith("1'"):
                 out.write(f" wire {escape(net, ports)};\n")
         for name, (master, pins) in netlist.cells.items():
-            connections = ", ".join(f".{pin}({escape(net, ports)})" for pin, net in pins.items() if net is not None)
-            out.write(f" {master} {escape(name, ports)} ({connections});\n")
+            buses = netlist.buses.get(name, {})
+            parts = []
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                base = pin.split("[")[0]
+                if base in buses:
+                    continue
+                parts.append(f".{pin}({escape(net, ports)})")
+            for base, width in buses.items():
+                bits = [escape(pins.get(f"{base}[{i}]", "1'b0"), ports) for i in reversed(range(width))]
+                parts.append(f".{base}({{ {', '.join(bits)} }})")
+            out.write(f" {master} {escape(name, ports)} ({', '.join(parts)});\n")
         out.write("endmodule\n")
 
 
@@ -537,7 +583,8 @@ def main():
     mended = set()
     gates = {"and": (arguments.and_gate, False), "and_not": (arguments.and_gate, True),
              "or": (arguments.or_gate, False), "or_not": (arguments.or_gate, True)}
-    for candidate, operation, replacement, fixes in rectify(old_values, new_values, changed, arguments.depth):
+    for candidate, partners, operation, replacement, fixes in rectify(old_values, new_values, changed,
+                                                                       arguments.depth):
         fixes = [f for f in fixes if f not in mended]
         if not fixes:
             continue
@@ -546,10 +593,10 @@ def main():
             master, invert = gates[operation]
             if invert:
                 inverted = patch.fresh("net")
-                patch.added[patch.fresh("inv")] = [arguments.inverter, {"A": net, "Y": inverted}]
+                patch.add(patch.fresh("inv"), arguments.inverter, {"A": net, "Y": inverted})
                 net = inverted
             joined = patch.fresh("net")
-            patch.added[patch.fresh("gate")] = [master, {"A": candidate, "B": net, "Y": joined}]
+            patch.add(patch.fresh("gate"), master, {"A": candidate, "B": net, "Y": joined})
             net = joined
         moved = 0
         for name, pin in loads.get(candidate, []):
@@ -557,28 +604,38 @@ def main():
                 continue
             old.cells[name][1][pin] = net
             moved += 1
+        if partners:
+            inverted = patch.fresh("net")
+            patch.add(patch.fresh("inv"), arguments.inverter, {"A": net, "Y": inverted})
+            for partner in partners:
+                for name, pin in loads.get(partner, []):
+                    if name in patch.added or old.cells[name][1].get(pin) != partner:
+                        continue
+                    old.cells[name][1][pin] = inverted
+                    moved += 1
         mended.update(fixes)
         rewired.append(f"net {candidate}: {operation} with {replacement}, {moved} loads moved, "
                        f"{len(fixes)} endpoints mended")
 
     # Every endpoint is judged again on the patched netlist; those still wrong
-    # get their cone from revision B.
-    check = Signatures(old, library, arguments.width, arguments.seed, constants)
-    for endpoint, new_net in changed:
-        name, pin = endpoint
-        if check.value(endpoint_net(old, endpoint)) == new_values.value(new_net):
-            continue
-        net = patch.build(new_net)
-        if name:
-            old.cells[name][1][pin] = net
-        else:
-            raise SystemExit(f"netlist_patch: output port {pin} changes, which is not handled")
-        rewired.append(f"{name}/{pin}")
-    check = Signatures(old, library, arguments.width, arguments.seed, constants)
-    broken = [e for e in endpoints(new, library, arguments.ignore)
-              if (not e[0] or e[0] in old.cells) and endpoint_net(new, e) is not None
-              and check.value(endpoint_net(old, e)) != new_values.value(endpoint_net(new, e))]
-    if broken:
+    # get their cone from revision B, built on the patched netlist's nets.
+    # New registers are judged with the rest, until nothing differs.
+    for _ in range(4):
+        check = Signatures(old, library, arguments.width, arguments.seed, constants)
+        broken = [e for e in endpoints(new, library, arguments.ignore)
+                  if e[0] in old.cells or not e[0]
+                  if endpoint_net(new, e) is not None
+                  and check.value(endpoint_net(old, e)) != new_values.value(endpoint_net(new, e))]
+        if not broken:
+            break
+        patch.index(check)
+        for endpoint in broken:
+            name, pin = endpoint
+            if not name:
+                raise SystemExit(f"netlist_patch: output port {pin} changes, which is not handled")
+            old.cells[name][1][pin] = patch.build(endpoint_net(new, endpoint))
+            rewired.append(f"{name}/{pin}")
+    else:
         raise SystemExit(f"netlist_patch: {len(broken)} endpoints still differ, such as {broken[0]}")
 
     # New registers: the clock of a revision A register on the same revision B
@@ -611,14 +668,13 @@ def main():
         old.cells[successor][1]["SI"] = connections["QN"]
         loads_si[connections["QN"]] = successor
         loads_si[partner_pins[output]] = register
-        patch.added[register] = [arguments.scan_flop, connections]
+        patch.added[register][0] = arguments.scan_flop
         scan_links.append(f"{register}: clock of {partner}, chain between {partner} and {successor}")
 
-    for name, cell in patch.added.items():
-        if name in old.cells:
-            raise SystemExit(f"netlist_patch: {name} exists already")
-        old.cells[name] = cell
-    removed = sweep(old, library, keep=set(patch.added) | idle)
+    removed = sweep(old, library, keep=idle)
+    for name in [n for n in removed if n in patch.added]:
+        del patch.added[name]
+        removed.remove(name)
 
     write_verilog(old, arguments.out, library)
     with open(arguments.report, "w") as out:

@@ -27,11 +27,13 @@ Figure                             Value
 endpoints whose function changes   76: the state register (4 bits), the
                                    frozen flags of the 8 groups and the 64
                                    bits of the groups' iteration counts
-cells added                        150, of which 8 scan flops
-                                   (``passed_before``), 26 inverters and
-                                   59 AO32x1
-cells that drive nothing after     128, removed
-it
+nets replaced                      1: ``u_converge._2100_``, which feeds
+                                   all 76 through 21 loads, now takes its
+                                   OR with the complement of revision B's
+                                   ``passed_before`` of the staged group
+cells added                        46, of which 8 scan flops
+                                   (``passed_before``) and 15 inverters
+cells removed                      2, which drove nothing afterwards
 limit                              1% of the top's instances
 =================================  =====================================
 
@@ -39,15 +41,22 @@ Each new flop takes the clock leaf and the scan chain place of a register of
 the same unit (``acks[k]`` or ``all_pass[k]``), so no new clock net and no
 new chain is needed.
 
+The first version of the generator rebuilt each changed endpoint's last gate
+from revision B and added 150 cells, 64 of them one gate for each bit of the
+iteration counts. It now first looks, within four cells of an endpoint, for
+one net of revision A whose replacement by a net of revision B, or by its AND
+or OR with one, mends the endpoint, with the net's complement replaced
+alike, and keeps the replacement where it mends endpoints and breaks none.
+Every endpoint is then simulated again on the patched netlist, and those
+still wrong get their cone from revision B.
+
 3. What is open
 ===============
 
-The search for one shared net to replace, which would mend several
-endpoints at once, found none: the enable of each group's iteration count
-appears in several nets of revision A, so every count bit gets a gate of its
-own, and 64 of the 150 cells are these. A replacement by the AND of two nets
-would cut that to a few cells a group. The patched netlist has still to be
-proved against the RTL of revision B, laid out on the routed database as a
-scripted stage, and signed off with a ``[frozen]`` table. The testbench of
-revision B needs the two-iteration rule, which the reference model already
-has.
+An equivalence run of the patched netlist against revision B's RTL, with
+the slices as boxes and ``scan_en`` and ``test_mode`` held at 0, ended
+without an answer after 8 minutes, because it found no relation between
+the registers without a named reset. The patched netlist has still to be
+proved, laid out on the routed database as a scripted stage, and signed off
+with a ``[frozen]`` table. The testbench of revision B needs the
+two-iteration rule, which the reference model already has.
