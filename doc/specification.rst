@@ -219,3 +219,13 @@ forwarding sums of the six banks. ECO 2 adds one flop and a few gates per
 pixel group. Each level places spare gates, about 0.5% of its placed cells,
 among the logic that its change touches: 169 among the slice's banks and 104
 among the top's convergence unit (Floorplan, sections 1.7 and 2.6).
+
+Each change is a patch of the frozen RTL in ``eco/``, applied to a copy. The
+copy is synthesized, and ``eco/netlist_patch.py`` finds what the routed
+netlist of revision A must gain to compute the same: it pairs registers by
+name, simulates both netlists over random states, replaces one shared net
+where that mends every changed register, and otherwise copies the changed
+cones from the new netlist, reusing every net that revision A already has.
+New flops take the clock leaf and the scan chain place of a register of the
+same unit. For ECO 2 this gives 46 new cells, 8 of them flops (ECO 2 Netlist
+Patch run record).

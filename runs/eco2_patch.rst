@@ -53,10 +53,13 @@ still wrong get their cone from revision B.
 3. What is open
 ===============
 
-An equivalence run of the patched netlist against revision B's RTL, with
+Two equivalence runs of the patched netlist against revision B's RTL, with
 the slices as boxes and ``scan_en`` and ``test_mode`` held at 0, ended
-without an answer after 8 minutes, because it found no relation between
-the registers without a named reset. The patched netlist has still to be
+without an answer: the first after 8 minutes, finding no relation between
+the registers without a named reset, and the second, with both resets named
+and held for 4 cycles, when its search ran out of its share of a 20-minute
+budget. Neither is a pass. Revision A's own top has not been run through
+this check either; its sign-off compares it register by register instead. The patched netlist has still to be
 proved, laid out on the routed database as a scripted stage, and signed off
 with a ``[frozen]`` table. The testbench of revision B needs the
 two-iteration rule, which the reference model already has.

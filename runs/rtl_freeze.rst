@@ -21,7 +21,7 @@ The freeze stands on these runs of the frozen RTL:
 Run                                         Result
 ==========================================  ===============================================
 slice sign-off, whole                       SIGNOFF PASS (Second Sign-off run record)
-top sign-off, whole                         see the Second Sign-off run record
+top sign-off, whole                         SIGNOFF PASS (Second Sign-off run record)
 benches, coverage and mutants of both       pass in the sign-off runs; slice coverage
 levels                                      99.4% of lines, 98.1% of branches
 reference model tests                       177 pass (CI)

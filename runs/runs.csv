@@ -19,3 +19,6 @@ top_grid,2026-12-26,804a146,top,signoff,,,,0,0,,,M7 over the slices at 2.16 um; 
 slice_route_3,2026-12-26,9dc8fb2,slice,final,38.6,0.0,7.8,0,0,,11450,tree at a 15 ps skew bound; port registers 5.6 ps ahead of the mean at SS
 top_route_3,2026-12-26,9dc8fb2,top,final,86.5,0.0,5.6,0,0,,190952,slices balanced by their port registers at the pin's edge (Clock Balance record)
 flat-3,2026-12-26,9dc8fb2,top,flat,,,,,,,,boundary window -22.4 to +18.1 ps SS and -21.2 to +14.0 ps FF against 15 ps
+signoff-2,2026-12-26,38afa6c,slice,signoff,42.9,0.0,7.8,0,0,34845,23441,SIGNOFF PASS; drop 0.23%; 51.49 mW; layout of flow 9dc8fb2
+signoff-2,2026-12-26,38afa6c,top,signoff,94.8,0.0,7.0,0,0,21497,229741,SIGNOFF PASS at the second run (the first failed only on a stale pending row); drop 0.88%; 423.1 mW
+flat-4,2026-12-26,38afa6c,top,flat,43.5,0.0,2.8,,,,,boundary window -22.4 to +18.1 ps SS and -21.2 to +14.0 ps FF against 15 ps; on the sign-off outputs

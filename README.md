@@ -6,7 +6,7 @@ slices histogram the returns and the ambient code density of 64 pixels each,
 and the top decodes the 384-bit event link, divides the moments into centroid
 and spread, runs the convergence loop and writes offset and width tables to
 the front end's correction RAM. A 256-bit through bus crosses the block on its
-own clock. The block holds about 298,000 placed cells (243,000 from synthesis)
+own clock. The block holds about 300,000 placed cells (243,000 from synthesis)
 and 56 SRAMs.
 
 ![Routed slice](doc/img/slice_routed.png)
@@ -16,50 +16,55 @@ code-density and fine banks in columns, and the hit path at the spine edge.
 
 ## Targets and results
 
-Every figure below names its run. The sign-off figures come from the runs of commit `31ae9fa` (First Sign-off run
-record): the slice's layout from flow commit `bdcc868` on the netlist of
-`fa09c8e`, and the top's layout and netlist from commit `5d72a3e`.
+Every figure below names its run. The sign-off figures come from the whole
+runs of the layouts of flow commit `9dc8fb2` on the RTL frozen at `a7721d2`,
+recorded at commit `38afa6c` (Second Sign-off run record).
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| clk_cal setup at SS, 5% OCV, 27 ps | WNS >= 0 | +34.9 ps | +122.0 ps | sign-off, slack |
-| hold at FF, 8 ps | WNS >= 0 | +6.3 ps | +10.1 ps | sign-off, slack |
+| clk_cal setup at SS, 5% OCV, 27 ps | WNS >= 0 | +42.9 ps | +94.8 ps | sign-off, slack |
+| hold at FF, 8 ps | WNS >= 0 | +7.8 ps | +7.0 ps | sign-off, slack |
 | clk_rd at 1.0 GHz | WNS >= 0 | | in the top's slack | sign-off, slack |
 | return increments per cycle | >= 2.0 / 16.0 | 2.000 | 16.000 | bench workload run |
 | ambient increments per cycle | >= 1.0 / 8.0 | 1.000 | 8.000 | bench workload run |
 | through-bus latency | <= 3 clk_rd cycles | | 3 | bench workload run |
-| SLVT share of cells | <= 35% | 5.0% | 4.7% | layout, `make vt-check` |
-| static IR drop | 0.5% slice, 1.5% top | 0.23% | 3.74% (fails) | sign-off, ir |
-| slice utilization | 46% | 46.0% planned, 49% routed | | Slice Routing record |
-| channels between slices | <= 12 um | | 4.32 to 6.21 um | Top Placement record |
-| clock window at slice boundaries | <= 15 ps | | 24.9 ps SS, 36.8 ps FF (fails) | flat timing, First Sign-off record |
-| cells | 25,000 / 15,000 est. | 28,650 synth, 34,611 placed | 13,528 synth, 20,753 placed; 242,653 over both levels | sign-off, size and placement |
+| SLVT share of cells | <= 35% | 4.5% | 1.9% | layout, `make vt-check` |
+| static IR drop | 0.5% slice, 1.5% top | 0.23% | 0.88% | sign-off, ir |
+| power, workload at TT | | 51.5 mW | 423.1 mW with the slices | sign-off, power |
+| slice utilization | 46% | 46.0% planned, 49.1% routed | | sign-off, placement |
+| channels between slices | <= 12 um | | 4.36 to 6.33 um | `make top-check` |
+| clock window at slice boundaries | <= 15 ps | | 22.4 ps SS, 21.2 ps FF (fails) | flat timing, Clock Balance record |
+| cells | 25,000 / 15,000 est. | 28,650 synth, 34,845 placed | 13,489 synth, 21,497 placed; 242,614 over both levels | sign-off, size and placement |
 | DRC, LVS | no class beyond a stock block's | pass | pass | sign-off, drc and lvs |
 
 ## Status
 
-The slice is signed off: `signoff run signoff/tcal_slice.toml` gave SIGNOFF PASS
-on every check. The top is not signed off. Its last whole run failed on the
-static drop (3.74% against 1.5%), on a reset crossing entry and a pending row
-that were removed after that run, and on recorded figures that moved. The
-block as a whole is therefore not signed off, and revision B is not built.
+Both levels give SIGNOFF PASS: `signoff run signoff/tcal_slice.toml` and
+then `signoff run signoff/tcal_top.toml` passed every check, in both modes
+and at SS, TT and FF, on the layouts of flow commit `9dc8fb2` (Second
+Sign-off run record). The project's own flat timing check still fails on the
+clock window across the slice boundaries, so the block is not signed off as
+a whole. Its scan shift, four-state reset, SLVT and floorplan checks pass.
 
-The interface specification, reference model, Murphi models, RTL of both
-levels, both testbenches, constraints, synthesis, floorplans, scan, clock
-trees, routing, GDS and the project's own checks (reset four-state, scan
-shift, flat timing, SLVT share, floorplan) are in place. CI (`.ci/run`) passed
-15 of 15 steps in 20 minutes on commit `31ae9fa`.
+The RTL is frozen at commit `a7721d2` (RTL Freeze record). The interface
+specification, reference model, Murphi models, RTL of both levels, both
+testbenches, constraints, synthesis, floorplans, power grids, scan, spare
+gates, clock trees, routing, GDS, hand-off views and the project's own checks
+(reset four-state, scan shift, flat timing, SLVT share, floorplan) are in
+place. CI (`.ci/run`) passed 15 of 15 steps in 23 minutes on commit
+`38afa6c`; the later commits change only `eco/`, `runs/` and documents.
 
-Open items stand in `signoff/pending`, each with its figure. The main ones are:
+Open items stand in `signoff/pending`, each with its figure:
 
-- The top's static drop is 3.60% on VDD and 3.74% on VSS against 1.5%, with
-  the slices drawing 410 mW. The top's grid needs denser M8 and M9 straps and
-  joins to the slices' M6 pins.
-- The clock window across the slice boundaries is up to 24.9 ps at SS and
-  36.8 ps at FF against 15 ps (design review R9). The top's tree was balanced
-  to the slice's timing view rather than to its flat latency.
-- The two post-freeze changes of revision B are not built yet, and the RTL is
-  not frozen. Spare cells for them are not placed yet.
+- The clock window across the slice boundaries is up to 22.4 ps at SS and
+  21.2 ps at FF against 15 ps (design review R9), with every setup and hold
+  slack positive flat. Three attempts have narrowed it from 36.8 ps (Clock
+  Balance record). What is left comes from scan links between the end of a
+  chain in one slice and the start of the next, and from the spread of the
+  top's hit distribution registers.
+- Revision B (the merged-hit increment in the slice and the two-iteration
+  rule in the top) is not built yet. Spare gates for it stand among the
+  slice's banks (169) and the top's convergence unit (104).
 - Top-level mutants leave three survivors in the bank logic that the slice's
   own bench catches (reported, not yet answered by the top bench).
 
