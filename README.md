@@ -51,8 +51,8 @@ specification, reference model, Murphi models, RTL of both levels, both
 testbenches, constraints, synthesis, floorplans, power grids, scan, spare
 gates, clock trees, routing, GDS, hand-off views and the project's own checks
 (reset four-state, scan shift, flat timing, SLVT share, floorplan) are in
-place. CI (`.ci/run`) passed 15 of 15 steps in 23 minutes on commit
-`38afa6c`; the later commits change only `eco/`, `runs/` and documents.
+place. CI (`.ci/run`) passed 15 of 15 steps in 21 minutes on commit
+`05f1b30`.
 
 Open items stand in `signoff/pending`, each with its figure:
 
