@@ -67,3 +67,11 @@ min    = 2.0
 [[goal]]
 figure = "bench_ambient_ipc"
 min    = 1.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: cells and macros at 46% of the core
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 23450

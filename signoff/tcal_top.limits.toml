@@ -131,3 +131,11 @@ min    = 8.0
 [[goal]]
 figure = "bench_through_latency_cycles"
 max    = 3.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: two columns of four slices around the spine
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 229800
