@@ -20,15 +20,36 @@ corrections to the front end's correction RAM.
 The block is built in the ASAP7 kit at 1.125 GHz and has two levels, listed
 below.
 
-=========  ==============  ======  ====================  ==========================================  ===========
-Level      Module          Copies  Planned cells         SRAMs                                       Layers
-=========  ==============  ======  ====================  ==========================================  ===========
-slice      ``tcal_slice``  8       25,000                6 x fakeram_256x64, 1 x fakeram7_64x256     M1 to M6
-top        ``tcal_top``    1       15,000 of its own     none of its own                             M1 to M7
-=========  ==============  ======  ====================  ==========================================  ===========
+=========  ==============  ======  ==========================================  ===========
+Level      Module          Copies  SRAMs                                       Layers
+=========  ==============  ======  ==========================================  ===========
+slice      ``tcal_slice``  8       6 x fakeram_256x64, 1 x fakeram7_64x256     M1 to M6
+top        ``tcal_top``    1       none of its own                             M1 to M7
+=========  ==============  ======  ==========================================  ===========
 
 The east four slices are the same layout as the west four, placed mirrored.
 The top supplies the slices over M8 and M9 straps.
+
+The requirements estimated about 25,000 cells for a slice and 15,000 for the
+top's own logic. The measured counts are listed below, each with the run that
+made it. The top's counts are its own cells, without the slices.
+
+====================  ==========  ========  ==================================================
+Level                 Stage       Cells     Run
+====================  ==========  ========  ==================================================
+slice                 synthesis   28,650    ``make synth-slice`` at the RTL freeze, commit
+                                            a7721d2 (``build/synth/tcal_slice/counts.txt``)
+slice                 placed      34,845    Second Sign-off run record, section 2
+top                   synthesis   13,489    ``make synth-top`` (Second Sign-off run record,
+                                            section 3)
+top                   placed      21,497    Second Sign-off run record, section 3
+eight slices and top  synthesis   242,614   Second Sign-off run record, section 3, counted
+                                            without buffers and tie cells
+====================  ==========  ========  ==================================================
+
+The slice is some 15% over its estimate at synthesis and 39% after placement.
+The top is 10% under its estimate at synthesis and 43% over after placement.
+The design is neither padded nor cut to meet an estimate.
 
 The ports, packets, registers, records, ordering rules and reset timing are
 given in the Interface Specification. The slice's unit boundaries are given in
@@ -39,10 +60,31 @@ document.
 ===================
 
 The parameter ``PIXELS`` (P) sets how many pixels a slice calibrates in one
-pass. It is 64. A bank holds 4P words, so P = 48 and P = 64 keep seven SRAMs
-per slice and 56 in all. P = 80 and P = 96 would need two macros for each bank
-and are not implemented. A pass covers ceil(128 / P) pixel groups of a column
-group, two at P = 64.
+pass, and is 64. The requirements allow 48 to 96 after trial synthesis. A bank
+holds 4P words and the width table P rows, so P = 48 and P = 64 keep seven
+SRAMs per slice and 56 in all, with the same address widths. P = 80 and P = 96
+would need two macros for each bank and are not implemented.
+
+A column group has 128 pixels and a pass calibrates P of them, so a column
+group takes ceil(128 / P) passes. The slice was synthesized at both sizes that
+fit the SRAMs, with the results below (Pixel Group run record).
+
+=======================  ==========  ==========
+Figure                   P = 48      P = 64
+=======================  ==========  ==========
+cells per slice          27,862      28,650
+cell area per slice      4,270 um2   4,420 um2
+SRAMs per slice          7           7
+passes per column group  3           2
+=======================  ==========  ==========
+
+P = 48 comes nearer the requirements' estimate of a slice (section 1), but by
+only 788 cells (2.8%), all of them in the window's offsets and selects, and it
+is still 11% over. The SRAMs, more than half of the slice's area, stay the
+same, and a quarter of their words would lie unused. The cost is a third pass
+per column group, whose 48 places hold only pixels 96 to 127. At the default
+``ITER_LIMIT`` of 16 a calibration then runs at most 48 flashes instead of 32,
+so it takes up to half as long again. P therefore stays at 64.
 
 3. Data flow
 ============
