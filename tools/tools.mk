@@ -84,6 +84,16 @@ define simulate
 	tail -n 3 $(5)
 endef
 
+# A bench given by a file list, with a time unit for sources that set none.
+# The compiled model is kept in CACHE, and the log and exit code are left to
+# the caller.
+# $(call simulate_list,BENCH_TOP,FILE_LIST,MORE_FILES,TIMESCALE,SEED,LOG,CACHE)
+define simulate_list
+	mkdir -p $(dir $(6))
+	$(POPPY) sim -f $(2) $(3) --timescale $(4) --top $(1) --seed $(5) \
+	  --threads $(TOOL_THREADS) --cache $(7) > $(6) 2>&1
+endef
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -92,3 +102,29 @@ endef
 # with the open OpenROAD, because laypnr draws none.
 PNR_RUN     := $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+
+# ------------------------------------------------------------------------------
+# Tool check
+# ------------------------------------------------------------------------------
+
+# The command of each role. The Makefile adds the roles of its open tools, and
+# TOOL_ROLES on the command line narrows the check.
+TOOL_synthesis   := $(GATESYN)
+TOOL_layout      := $(LAYPNR)
+TOOL_simulation  := $(POPPY)
+TOOL_equivalence := $(EQCHECK)
+TOOL_pictures    := openroad
+
+TOOL_ROLES ?= synthesis layout simulation equivalence pictures
+
+.PHONY: tools-check
+
+tools-check:
+	@status=0; \
+	$(foreach role,$(TOOL_ROLES), \
+	  if path=$$(command -v '$(TOOL_$(role))'); then \
+	    printf '%-12s %s\n' $(role) "$$path"; \
+	  else \
+	    echo "tools-check: $(TOOL_$(role)), the $(role) tool, is not on PATH"; status=1; \
+	  fi;) \
+	exit $$status
