@@ -20,6 +20,11 @@ SYNTH_THREADS := 8
 
 include tools/tools.mk
 
+# Open tools for tools-check
+TOOL_lint    := verilator
+TOOL_signoff := signoff
+TOOL_ROLES   += lint signoff
+
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
@@ -103,7 +108,7 @@ TOP_NETLIST   := $(TOP_SYNTH)/tcal_top.v
 SLICE_VIEWS := $(BUILD)/views/tcal_slice
 BLOCK_LIBS  := $(wildcard $(SLICE_VIEWS)/tcal_slice_SS.lib)
 
-.PHONY: synth synth-slice synth-top eqcheck-slice
+.PHONY: synth synth-slice synth-top equivalence-slice
 
 synth: synth-slice synth-top
 
@@ -123,8 +128,8 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/t
 EQ_LIBS   := $(KIT_LIBS) $(SRAM_LIBS)
 EQ_BUDGET := 1800
 
-eqcheck-slice: $(SLICE_NETLIST)
-	$(call check_equivalence,tcal_slice,$(BUILD)/eqcheck/tcal_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_RTL),clk_cal,)
+equivalence-slice: $(SLICE_NETLIST)
+	$(call check_equivalence,tcal_slice,$(BUILD)/equivalence/tcal_slice,$(SLICE_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_RTL),clk_cal,)
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -168,9 +173,9 @@ ci-layout-check:
 
 # Equivalence of the placed and stitched slice with its RTL. The scan outputs
 # are taken off both sides and scan_en is held at 0.
-SLICE_PLACED_NETLIST := $(BUILD)/eqcheck/placed/tcal_slice.v
+SLICE_PLACED_NETLIST := $(BUILD)/equivalence/placed/tcal_slice.v
 
-.PHONY: eqcheck-placed
+.PHONY: equivalence-placed
 
 $(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF) .ci/placed_netlist.tcl
 	mkdir -p $(dir $@)
@@ -179,8 +184,8 @@ $(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DEF) .ci/placed_netlist.tcl
 	  $(PNR_RUN) .ci/placed_netlist.tcl > $(dir $@)/netlist.log 2>&1 \
 	  || { tail -n 20 $(dir $@)/netlist.log; exit 1; }
 
-eqcheck-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
-	$(call check_equivalence,tcal_slice,$(BUILD)/eqcheck/tcal_slice_placed,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_RTL),clk_cal,scan_out,)
+equivalence-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
+	$(call check_equivalence,tcal_slice,$(BUILD)/equivalence/tcal_slice_placed,$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH)/stages,$(SLICE_RTL),clk_cal,scan_out,)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -19,12 +19,16 @@ failed=0
 cd "$root" || exit 1
 mkdir -p "$build"
 
-for tool in verilator poppy timeout; do
+for tool in verilator make timeout; do
   if ! command -v $tool > /dev/null; then
     echo "FAIL $tool not found"
     exit 1
   fi
 done
+if ! missing=$(make --no-print-directory -s -f tools/tools.mk tools-check TOOL_ROLES=simulation 2>&1); then
+  echo "FAIL ${missing%%$'\n'*}"
+  exit 1
+fi
 if [ ! -f "$cells" ]; then
   echo "FAIL cell models not found: $cells"
   exit 1
@@ -117,15 +121,20 @@ bench tb_slice_count tb_slice_count_48 -GPIXELS=48
 
 four_state() {
   local top=$1
-  local dir=$build/poppy_$top
+  local dir=$build/four_state_$top
   mkdir -p "$dir"
-  timeout 300 poppy sim -f "$here/$top.f" "$cells" --timescale 1ns/1ps --top "$top" --seed 1 \
-    --threads $threads --cache "$dir/cache" > "$dir/run.log" 2>&1
+  timeout 300 make --no-print-directory -s -f - run > "$dir/make.log" 2>&1 <<EOF
+TOOL_THREADS := $threads
+include tools/tools.mk
+run:
+	\$(call simulate_list,$top,$here/$top.f,$cells,1ns/1ps,1,$dir/run.log,$dir/cache)
+EOF
   local status=$?
   if [ $status -eq 0 ] && grep -q "^PASS $top" "$dir/run.log"; then
     report PASS "$top (four states)"
   else
-    grep -E "FAIL|rror" "$dir/run.log" | head -20
+    grep -E "FAIL|rror" "$dir/run.log" 2> /dev/null | head -20
+    [ -s "$dir/run.log" ] || tail -n 5 "$dir/make.log"
     report FAIL "$top (four states, status $status), see $dir/run.log"
   fi
 }
