@@ -202,6 +202,7 @@ module tcal_top_tb;
       "reset_cal":   test_reset_cal();
       "reset_both":  test_reset_both();
       "reset_sweep": test_reset_sweep();
+      "hot_codes":   test_hot_codes();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 

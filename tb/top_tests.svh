@@ -714,3 +714,77 @@
     end
     mini_pass(1, 1);
   endtask
+
+  // ----------------------------------------------------------------------------
+  // Test: hot codes
+  // ----------------------------------------------------------------------------
+
+  localparam int HOT_BEATS      = 32768;
+  localparam int HOT_PIXEL_C1   = 13;
+  localparam int HOT_PIXEL_C0   = 22;
+  localparam int HOT_CODE_C1    = 5 * 32;
+  localparam int HOT_CODE_LOW   = 7 * 32;
+  localparam int HOT_CODE_HIGH  = 7 * 32 + 4;
+
+  // Two hot codes of one slice 1 pixel, in two words of C0, come as pairs on
+  // one word and as pairs split over both. C0 keeps up with this load only
+  // by merging into a youngest entry that waits alone in the queue. Without
+  // that merge the link loses one cycle in every five beats.
+  function automatic logic [47:0] hot_pair(int beat);
+    logic [23:0] low;
+    logic [23:0] high;
+    low  = hit_word(1'b0, 1'b0, HOT_PIXEL_C0, HOT_CODE_LOW);
+    high = hit_word(1'b0, 1'b0, HOT_PIXEL_C0, HOT_CODE_HIGH);
+    case (beat % 5)
+      2:       return {high, high};
+      3:       return {high, low};
+      default: return {low, low};
+    endcase
+  endfunction
+
+  // One code of slice 7 takes both lanes of every beat, 65,536 hits in all,
+  // so its count in C1 saturates on the last write of the flash. N_MIN is
+  // set to 65,535, so n_ok of that pixel depends on the saturated value.
+  task automatic test_hot_codes();
+    logic [23:0]  writes [$];
+    logic [383:0] beat;
+    logic [23:0]  hot;
+    longint       first;
+    longint       beats;
+    longint       cycles;
+    stall_profile = 1;
+    ev_gap_pct    = 0;
+    rd_valid_pct  = 50;
+    writes.push_back({REG_ITER_LIMIT, 16'd2});
+    writes.push_back({REG_OFFSET_INIT, 16'd0});
+    writes.push_back({REG_N_MIN, 16'hFFFF});
+    write_registers(writes);
+    send_packet(OP_PASS_START, 8'd0, 8'd0);
+    send_packet(OP_FLASH_START, 8'd0, 8'd0);
+    wait_link_idle("flash start");
+
+    // Slice 1 in lanes 2 and 3, slice 7 in lanes 14 and 15, one beat a cycle
+    hot                = hit_word(1'b0, 1'b0, HOT_PIXEL_C1, HOT_CODE_C1);
+    first              = ev_beats + 1;
+    measure_begin_beat = first + 100;
+    measure_end_beat   = first + HOT_BEATS - 1;
+    for (int i = 0; i < HOT_BEATS; i++) begin
+      beat              = {16{LANE_EMPTY}};
+      beat[2*24 +: 48]  = hot_pair(i);
+      beat[14*24 +: 48] = {hot, hot};
+      send_beat(beat);
+    end
+    send_packet(OP_END_OF_FLASH, 8'd0, 8'd0);
+    wait_flash_result();
+    wait_outputs_drained();
+
+    beats  = measure_end_beat - measure_begin_beat;
+    cycles = measure_end_edge - measure_begin_edge;
+    $display("INFO hot codes: %0d beats in %0d cycles", beats, cycles);
+    if (cycles != beats)
+      fail($sformatf("hot codes stalled the event link: %0d beats took %0d cycles", beats, cycles));
+    if (model.last_n[7][HOT_PIXEL_C1] != 65535 || !model.last_n_ok[7][HOT_PIXEL_C1])
+      fail("scene: the hot code of slice 7 did not saturate");
+    if (model.model_state != MODEL_LOAD)
+      fail("scene: the hot-code flash ended the pass");
+  endtask
