@@ -243,31 +243,243 @@ and 5 mW for each 64x256.
 9. Revision B
 =============
 
-Two functional changes follow the netlist freeze and ship as revision B beside
-the base. Each may add or move at most 1% of a level's instances (250 in a
-slice, 150 in the top), and macros, pins, the clock tree and layers stay
-frozen.
+Revision B adds two functional changes to revision A, whose RTL is frozen and
+signed off. Both are made in revision A's routed layouts and ship beside the
+base. They are listed below.
 
 ==========  =======  ========================================================================
 Change      Level    Function
 ==========  =======  ========================================================================
-ECO 1       slice    a hit word with the merge mark set counts twice, on the forwarded path too
+ECO 1       slice    a hit word with the merge mark set counts as two hits, on the forwarded path too
 ECO 2       top      a group converges after two passing iterations in a row, not one
 ==========  =======  ========================================================================
 
-Revision A already carries the merge mark with every increment to the bank
-queues and counts marked words, so ECO 1 changes only the increment and
-forwarding sums of the six banks. ECO 2 adds one flop and a few gates per
-pixel group. Each level places spare gates, about 0.5% of its placed cells,
-among the logic that its change touches: 169 among the slice's banks and 104
-among the top's convergence unit (Floorplan, sections 1.7 and 2.6).
+Macros, pins, the clock tree and the layers stay frozen. Each change may add
+or move at most 1% of its level's placed instances at the last sign-off. A
+spare gate put to use is reconnected, not added. The instances that a change
+touches are reported per level as added, removed, reconnected and moved. New
+flops join existing clock leaves and scan chains. The limits and the spare
+gates of each level are listed below. A spare cluster holds 12 gates and a tie
+cell (Floorplan, sections 1.7 and 2.6).
+
+=====  =========  ==========  ===========  =====  =====================================
+Level  Instances  Limit (1%)  Spare cells  Gates  Placed among
+=====  =========  ==========  ===========  =====  =====================================
+slice  34,845     348         169          156    the banks' logic, 13 clusters
+top    21,497     214         104          96     the convergence unit, 8 clusters
+=====  =========  ==========  ===========  =====  =====================================
+
+9.1 ECO 1, merged hits
+----------------------
+
+The front end's next stepping merges two hits of one pixel with the same code
+into one hit word and sets the word's merge mark (bit 23). Revision B counts
+such a word as the two hits that it stands for. A word is counted when it
+arrives in a hit lane in COUNT, before the end-of-flash mark, and its pixel
+lies in the pass group. The rules below hold for every counted word, where
+mark is its bit 23.
+
+====  ==========================================================================
+Rule  Statement
+====  ==========================================================================
+1a    the word's fine bin (return hit) or code-density count (ambient hit)
+      grows by 1 + mark
+1b    a count saturates at 65,535 and never wraps, whatever the merging,
+      forwarding or order of its increments
+1c    the bank's marked-word count grows by one for a marked word, as in
+      revision A
+1d    a word that is not counted (outside hit, hit outside COUNT or after the
+      end-of-flash mark, any lane of a packet) changes no count and no
+      marked-word count, and an outside hit counts once as an outside hit
+      whatever its mark
+1e    bit 22 is ignored
+====  ==========================================================================
+
+At the end of a flash each count is therefore min(65,535, u + 2m), where u and
+m are the unmarked and marked words counted for it. M0, M1, M2, the peak, N,
+the measured widths and the ``m0_ok`` and ``n_ok`` tests are formed from these
+counts, so ``M0_MIN`` and ``N_MIN`` are compared with hits, not words.
+
+Revision A already captures bit 23 at the pin register and carries the marked
+words of each lane with every queue entry (``marks``, beside ``hits``, each up
+to 7). ECO 1 changes one signal in stage 2 of each of the six banks (Bank
+Pipeline, section 2.5), listed below.
+
+==================  ====  ===================================  =====================================
+Signal              Bits  Revision A                           Revision B
+==================  ====  ===================================  =====================================
+``increment[j]``    4     ``stage2_hits[j]``, 0 to 7           ``stage2_hits[j] + stage2_marks[j]``,
+                                                               0 to 14
+==================  ====  ===================================  =====================================
+
+The lane sum stays 17 bits wide, and 65,535 + 14 cannot carry out of it, so
+the saturation logic is kept. The steer, the queue fields and their merge
+limit, the room check, the forwarding flag and multiplexer, the access
+register and ``marked_count`` keep revision A's logic. A forwarded entry takes
+the access register's write, which already holds the earlier entry's
+increment, so a marked word forwarded back to back counts twice with no change
+to that path. The queues still carry words, so the bank rates of the Bank
+Pipeline document, section 2.1, hold.
+
+The increment is formed from stage 2's own registers and settles well before
+the macro's output, which arrives 240 ps after the edge. On the path from the
+macro only bit 3 of the lane adder changes, from a half adder to a full adder.
+
+Each of the 24 lanes (4 lanes in each of 6 banks) gains a 3-bit adder of
+``hits`` and ``marks`` and the full adder at bit 3. The adder alone maps to 8
+cells, and a lane synthesized whole grows by 2 cells more, so the change takes
+about 10 cells per lane, 40 per bank and 240 per slice, with no flop. In the
+spare kit's cells a lane needs 7 XOR2 or XNOR2 and 3 MAJx2. A cluster holds
+one XOR2, one XNOR2 and one MAJx2 and no full adder, so the spares cover about
+three lanes. About 200 new cells remain, placed in free sites of the banks'
+channels without moving other cells, against the limit of 348. The lane
+adders' cells that read ``hits`` are reconnected to the increment, about three
+for each lane, so the change touches about 310 instances of the slice. A copy of each new lane adder with its saturation would take
+about 50 cells a lane, over 1,100 in all, so the netlist patch must build the
+increment in front of the existing lane adder.
+
+9.2 ECO 2, two passing iterations
+---------------------------------
+
+An iteration passes for a group when the group tested at least ``MIN_TESTED``
+pixels (1 when it is 0) and every tested pixel passed (Interface
+Specification, section 4.3). Each group has a pass flag, and the rules below
+decide its freeze.
+
+====  ==========================================================================
+Rule  Statement
+====  ==========================================================================
+2a    after each flash in which a group was not frozen beforehand, the group
+      freezes when its iteration passes and its flag is set, and otherwise
+      the flag takes the iteration's result
+2b    a failing iteration, also one with fewer than ``MIN_TESTED`` pixels
+      tested, clears the flag
+2c    ``PASS_START`` and ``rst_cal_n`` clear every flag, so a passing
+      iteration never counts toward another pass
+2d    a frozen group stays frozen until the next ``PASS_START`` or
+      ``rst_cal_n``, whatever later flashes measure
+2e    the pass ends when every group is frozen or after ``ITER_LIMIT``
+      flashes, as in revision A
+====  ==========================================================================
+
+A group freezes at flash 2 at the earliest. A group that passes in flash
+``ITER_LIMIT`` without a passing flash just before it is reported as not
+converged, because the second passing iteration that the rule asks for was
+never measured. With ``ITER_LIMIT`` at 0 or 1 no group converges, because a
+pass then holds a single iteration. In the first passing iteration no offset
+of a passing pixel moves, because a pixel passes only with abs(residual) <=
+``THRESH_C``, and the slice still updates the group's width rows, as in every
+flash of a group that is not frozen.
+
+The changes in ``top_converge`` are listed below.
+
+===================  =====  ======================================================================
+Signal               Bits   Revision B
+===================  =====  ======================================================================
+``passed_before``    8      new register, one flag per group, cleared by reset and
+                            ``PASS_START``, loaded with ``group_pass`` of the staged group when
+                            its trailer is decided
+``group_freeze``     1      ``group_pass`` and ``passed_before`` of the staged group
+                            (``group_pass`` alone in revision A)
+===================  =====  ======================================================================
+
+The freeze write to the slice, the iteration count kept at the freeze and the
+step to the freeze state follow ``group_freeze`` as before. The change takes
+one flop and about five gates per group, 8 flops and about 40 gates in all.
+The netlist patch of this change adds 46 cells (8 scan flops and 38 gates, 15
+of them inverters), removes 2 and reconnects the 21 loads of one net (ECO 2
+Netlist Patch run record). That is 46 added instances against the limit of
+214, and 69 touched. Gates of the kit's types can take the convergence unit's
+spare cells instead, which lowers the added count. Each new flop takes the
+clock leaf of a register of the same unit whose leaf has fewer than 24 sinks,
+and its place in that register's scan chain, so the chain grows by one flop.
+
+9.3 Ports, records and calibration time
+---------------------------------------
+
+No port, packet, register, address or record layout changes, and the revision
+cannot be read from the block. The outputs that change in meaning are listed
+below.
+
+================================  ==================================================================
+Output                            Revision B
+================================  ==================================================================
+M0, M1, M2, N and peak            a marked word counts as two hits (rules 1a and 1b)
+trailer, marked words (31:8)      marked words counted in the flash, each once, as in revision A
+``GROUP``, marked words (47:24)   the trailers' sum over every flash of the pass, also those after the
+                                  group froze, saturating at 16,777,215
+``GROUP``, converged              the group froze under rules 2a to 2d
+``GROUP``, iterations used        the flash in which the group froze, else the pass's flash count
+``READY`` and ``PASS_DONE``       frozen and converged masks follow rules 2a to 2d
+================================  ==================================================================
+
+The marked-word counts stay counts of words, so that the controller can tell
+how many merged words a flash held (the hits then number the words plus the
+marked words). Each bank's marked-word count still saturates at 65,535 in one
+flash.
+
+ECO 1 adds no cycle to a flash or to its sweep. Under ECO 2 a group whose
+iterations pass from flash k on freezes at flash k + 1 instead of k, so a pass
+that converges takes at least one flash more than in revision A, with its
+processing and ``READY``, and at least two flashes. A pass that runs to
+``ITER_LIMIT`` takes as long as before.
+
+9.4 Cases
+---------
+
+The cases below must be checked by the testbenches of revision B, each with
+the rule that decides it.
+
+====================================================  ========  ==================================================
+Case                                                  Rule      Expected result
+====================================================  ========  ==================================================
+two marked words to one bin, issued back to back      1a, 1b    the second is forwarded, and the bin grows by 4
+                                                                (by 3 with one of them marked) and the marked-word
+                                                                count by 2
+both lanes of a beat on one bin, one marked           1a        the bin grows by 3, the marked-word count by 1
+both lanes of a beat on one bin, both marked          1a        the bin grows by 4, the marked-word count by 2
+both lanes on one word, two bins, both marked         1a        each bin grows by 2, in one queue entry
+marked hit to a bin at 65,534                         1b        the bin reads 65,535
+marked hit to a bin at 65,535                         1b, 1c    the bin stays 65,535, the marked-word count grows
+                                                                by 1
+both lanes marked on a bin at 65,533                  1b        the bin reads 65,535
+marked ambient hit                                    1a        the code-density count of its fine code and N grow
+                                                                by 2, and no fine bin changes
+marked hit of a pixel outside the group               1d        the outside count grows by 1, and no count and no
+                                                                marked-word count changes
+configuration beat amid hit beats in COUNT            1d        no lane of it counts as a hit or a marked word,
+                                                                whatever bit 23 of its lanes (lane 0 is
+                                                                ``24'hFFFFFF``), and the hits before and after it
+                                                                count
+marked words of a flash and of a pass                 1c        trailer bits 31:8 give the marked words counted in
+                                                                the flash, and ``GROUP`` bits 47:24 their sum over
+                                                                every flash of the pass
+a pass, then fewer than ``MIN_TESTED`` pixels tested  2a, 2b    no freeze, the flag is cleared, and the group
+                                                                freezes two flashes after the failed one at the
+                                                                earliest
+a group first passes in flash ``ITER_LIMIT``          2a, 2e    not converged, with ``GROUP`` converged at 0,
+                                                                iterations used at ``ITER_LIMIT`` and its
+                                                                ``PASS_DONE`` bit at 0
+``ITER_LIMIT`` of 1 (or 0)                            2a, 2e    no group converges
+a passing last flash, then ``PASS_START``             2c        the new pass's first passing flash does not freeze
+                                                                the group
+a passing flash, then ``rst_cal_n``                   2c        every flag and frozen group is cleared with the
+                                                                rest of the calibration state
+a frozen group whose later flash would fail           2d        stays frozen, with no ``PIXEL`` records, offsets
+                                                                and rows kept, loads ignored and its ``READY`` bit
+                                                                at 1
+====================================================  ========  ==================================================
+
+9.5 Netlist patch
+-----------------
 
 Each change is a patch of the frozen RTL in ``eco/``, applied to a copy. The
 copy is synthesized, and ``eco/netlist_patch.py`` finds what the routed
 netlist of revision A must gain to compute the same: it pairs registers by
 name, simulates both netlists over random states, replaces one shared net
 where that mends every changed register, and otherwise copies the changed
-cones from the new netlist, reusing every net that revision A already has.
-New flops take the clock leaf and the scan chain place of a register of the
-same unit. For ECO 2 this gives 46 new cells, 8 of them flops (ECO 2 Netlist
-Patch run record).
+cones from the new netlist, reusing every net that revision A already has. New
+flops take the clock leaf and the scan chain place of a register of the same
+unit. The patched netlist must then be proved equal to revision B's RTL,
+placed and routed on revision A's database, timed, and signed off with its
+touched instances counted against the limits above.
