@@ -103,8 +103,9 @@ SLICE_NETLIST := $(SLICE_SYNTH)/tcal_slice.v
 TOP_NETLIST   := $(TOP_SYNTH)/tcal_top.v
 
 # The top's synthesis reads the slice's timing views where the layout has
-# written them, and otherwise takes the slice as a box. The views are no
-# prerequisite, so that synthesis of the top never starts the slice layout.
+# written them, and otherwise takes the slice as a box. Views that exist are a
+# prerequisite, so that a new slice layout synthesizes the top again, but
+# synthesis of the top never starts the slice layout.
 SLICE_VIEWS := $(BUILD)/views/tcal_slice
 BLOCK_LIBS  := $(wildcard $(SLICE_VIEWS)/tcal_slice_SS.lib)
 
@@ -121,7 +122,7 @@ $(SLICE_NETLIST): $(SLICE_RTL) constraints/tcal_slice_func.sdc tools/synth.tcl t
 	$(call count_cells,$@,tcal_slice,$(SLICE_SYNTH)/counts.txt)
 
 $(TOP_NETLIST): SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
-$(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk
+$(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk $(BLOCK_LIBS)
 	$(call synthesize,tcal_top,$(TOP_SYNTH),constraints/tcal_top_func.sdc,$(TOP_RTL),$(TOP_UNITS),tcal_slice)
 
 # Equivalence of the synthesized slice with its RTL, scan held off.

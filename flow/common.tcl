@@ -239,15 +239,19 @@ proc report_clocks {name clock} {
 
 # The insertion delay that a hardened block's own flow measured from its clock
 # pin at a corner (reports/insertion_CORNER.txt), in ps: the mean over all its
-# registers, or over those at its ports (boundary), for an edge at the pin
-# between those listed, by linear interpolation. Each line holds the corner,
-# both means and the edge.
+# registers (all), or the mean, earliest or latest of those at its ports
+# (boundary, earliest, latest), for an edge at the pin between those listed,
+# by linear interpolation. Each line holds the corner, both means, the edge,
+# and the earliest and latest port register.
 proc read_insertion {dir corner {which all} {edge 0}} {
+  set column [dict get {all 1 boundary 2 earliest 4 latest 5} $which]
   set in [open $dir/insertion_[dict get $::corner_tags $corner].txt]
   set points {}
   foreach line [split [string trim [read $in]] \n] {
-    lassign $line tag all boundary at
-    lappend points [list $at [expr {$which eq "boundary" ? $boundary : $all}]]
+    if {[llength $line] <= $column} {
+      error "read_insertion: no $which figure in '$line'"
+    }
+    lappend points [list [lindex $line 3] [lindex $line $column]]
   }
   close $in
   set points [lsort -real -index 0 $points]
@@ -286,17 +290,42 @@ proc facing_registers {inputs outputs} {
   return [dict keys $clock_pins]
 }
 
-# Mean clock arrival at register clock pins given by name, in ps.
-proc mean_pin_arrival {names corner} {
-  set sum 0.0
+# Clock arrival at register clock pins given by name, midway between early
+# and late, in ps.
+proc pin_arrivals {names corner} {
+  set arrivals {}
   foreach name $names {
     sta::with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $name]]
     if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-      error "mean_pin_arrival: no rising clock at $name"
+      error "pin_arrivals: no rising clock at $name"
     }
-    set sum [expr {$sum + ($early + $late) / 2}]
+    lappend arrivals [expr {($early + $late) / 2}]
   }
-  return [expr {$sum / [llength $names]}]
+  return $arrivals
+}
+
+proc mean_pin_arrival {names corner} {
+  set arrivals [pin_arrivals $names $corner]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Clock pins of a level's port registers: those on its data ports, leaving
+# out the clock, test and scan ports.
+proc data_port_registers {clock} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni [list $clock test_mode scan_en] && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  return [facing_registers $inputs $outputs]
 }
 
 # Arrival of a clock at an instance pin, midway between early and late, in ps.

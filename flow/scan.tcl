@@ -239,3 +239,88 @@ proc scan_report {file lengths} {
   close $out
   puts "scan: [llength $lengths] chains, lengths $lengths"
 }
+
+# ------------------------------------------------------------------------------
+# Chain ends after the clock tree
+# ------------------------------------------------------------------------------
+
+# The scan input pin or port that a flop's output feeds, through buffers
+proc scan_successor {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $bterm
+      }
+    }
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      set pin [[$term getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+        return $term
+      }
+      if {$pin eq "A" && [string match BUF* [$master getName]]} {
+        lappend nets [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  error "scan: no successor of [$inst getName]"
+}
+
+# The flops of each chain in order, from scan_in[k] to scan_out[k]
+proc scan_chain_orders {count} {
+  set orders {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    set nets [list $net]
+    set first NULL
+    while {[llength $nets] && $first eq "NULL"} {
+      set nets [lassign $nets net]
+      foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        set pin [[$term getMTerm] getName]
+        if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+          set first [$term getInst]
+        } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
+          lappend nets [[[$term getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set inst $first
+    while {$inst ne "NULL"} {
+      lappend order $inst
+      set next [scan_successor $inst]
+      if {[string match *BTerm* $next]} {
+        if {[$next getName] ne "scan_out\[$chain\]"} {
+          error "scan: chain $chain ends on [$next getName]"
+        }
+        break
+      }
+      set inst [$next getInst]
+    }
+    lappend orders $order
+  }
+  return $orders
+}
+
+# Two flops that are not neighbours on a chain trade places
+proc scan_trade_places {first second} {
+  set first_next [scan_successor $first]
+  set second_next [scan_successor $second]
+  set first_in [[$first findITerm SI] getNet]
+  set second_in [[$second findITerm SI] getNet]
+  [$first findITerm SI] disconnect
+  [$second findITerm SI] disconnect
+  [$first findITerm SI] connect $second_in
+  [$second findITerm SI] connect $first_in
+  foreach {next inst} [list $first_next $second $second_next $first] {
+    set net [[$inst findITerm QN] getNet]
+    if {[string match *BTerm* $next]} {
+      scan_drive_port [$next getName] $net
+    } else {
+      scan_drive_pin $next $net
+    }
+  }
+}

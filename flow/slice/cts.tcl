@@ -83,6 +83,126 @@ timing_setup
 set_propagated_clock [all_clocks]
 clock_wires
 
+# ------------------------------------------------------------------------------
+# Chains begin and end on port registers
+# ------------------------------------------------------------------------------
+
+# The top links chain k of one slice to chain k of the next, so the link is
+# timed from the last flop of a chain to the first of the next slice's. Both
+# ends are made port registers, which the top clocks with the registers that
+# they face, near the port registers' median latency and on one leaf, so that
+# the link is timed between registers at the same latency in both slices.
+# Each end trades places with a port register, which keeps the chains'
+# lengths, and this is done once the tree is built, because the chains' order
+# at placement moves the tree.
+source $::env(FLOW_DIR)/scan.tcl
+estimate_parasitics -placement
+set ports {}
+foreach pin [data_port_registers clk_cal] {
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend ports $inst
+  }
+}
+set latency {}
+foreach corner {slow fast} {
+  set arrivals {}
+  foreach inst $ports {
+    lappend arrivals [pin_arrival $inst CLK $corner]
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  foreach inst $ports arrival $arrivals {
+    dict set latency $inst $corner [expr {$arrival - $median}]
+  }
+}
+
+proc port_offset {inst} {
+  return [expr {max(abs([dict get $::latency $inst slow]), abs([dict get $::latency $inst fast]))}]
+}
+
+proc port_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# A port register near the median latency, the nearest to a flop
+proc port_choice {candidates near limit} {
+  set best {}
+  foreach inst $candidates {
+    if {[port_offset $inst] > $limit} {
+      continue
+    }
+    set distance [port_distance $inst $near]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+set orders [scan_chain_orders $scan_chains]
+set taken {}
+for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+  set order [lindex $orders $chain]
+  set free {}
+  foreach inst $ports {
+    if {$inst in $taken} {
+      continue
+    }
+    set place {}
+    foreach other $orders {
+      set index [lsearch -exact $other $inst]
+      if {$index >= 0} {
+        set place [list $other $index]
+      }
+    }
+    lassign $place other index
+    if {$index == 0 || $index == [llength $other] - 1} {
+      continue
+    }
+    set neighbours [list [lindex $other [expr {$index - 1}]] [lindex $other [expr {$index + 1}]]]
+    if {[lindex $order 0] in $neighbours || [lindex $order end] in $neighbours} {
+      continue
+    }
+    lappend free $inst
+  }
+  set first {}
+  for {set limit 1.0} {$first eq {} && $limit < 20} {set limit [expr {$limit + 1.0}]} {
+    set first [port_choice $free [lindex $order 0] $limit]
+  }
+  set rest [lsearch -all -inline -not -exact $free $first]
+  set last {}
+  foreach inst $rest {
+    set apart [expr {max(abs([dict get $latency $inst slow] - [dict get $latency $first slow]),
+                         abs([dict get $latency $inst fast] - [dict get $latency $first fast]))}]
+    set distance [port_distance $inst $first]
+    if {$apart <= 1.0 && ($last eq {} || $distance < [lindex $last 1])} {
+      set last [list $inst $distance]
+    }
+  }
+  if {$first eq {} || $last eq {}} {
+    error "scan: no port registers for the ends of chain $chain"
+  }
+  set last [lindex $last 0]
+  if {$first ne [lindex $order 0]} {
+    scan_trade_places [lindex $order 0] $first
+  }
+  if {$last ne [lindex $order end]} {
+    scan_trade_places [lindex $order end] $last
+  }
+  lappend taken $first $last
+  set orders [scan_chain_orders $scan_chains]
+  puts [format "scan: chain %d from %s to %s, %.1f and %.1f ps off the median" $chain \
+    [$first getName] [$last getName] [port_offset $first] [port_offset $last]]
+}
+set lengths {}
+foreach order $orders {
+  lappend lengths [llength $order]
+}
+puts "scan: lengths after the trade $lengths"
+
 estimate_parasitics -placement
 repair_design_free scan_en -slew_margin 10
 estimate_parasitics -placement

@@ -30,20 +30,8 @@ write_timing_model -library_name tcal_slice_$corner $::env(VIEW_DIR)/tcal_slice_
 
 # The insertion delay from the clock pin, over all registers and over those
 # at the data ports, which face the top's registers. The top's tree is held
-# to the second.
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk_cal test_mode scan_en} && ![string match scan_in* [get_full_name $port]]} {
-    lappend data_inputs $port
-  }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_full_name $port]]} {
-    lappend data_outputs $port
-  }
-}
-set boundary [facing_registers $data_inputs $data_outputs]
+# to the second, and to the earliest and latest of them.
+set boundary [data_port_registers clk_cal]
 
 # The latency grows with the edge at the clock pin, by some 10 ps at SS for
 # a 100 ps edge, so it is written for edges of 0 to 100 ps and the top reads
@@ -52,9 +40,12 @@ set out [open $build/reports/insertion_$corner.txt w]
 foreach edge {0 20 40 60 80 100} {
   set_input_transition $edge [get_ports clk_cal]
   set insertion [mean_clock_arrival clk_cal $corners]
-  set boundary_insertion [mean_pin_arrival $boundary $corners]
-  puts $out [format "%s %.1f %.1f %d" $corner $insertion $boundary_insertion $edge]
-  puts [format "insertion at %s with a %d ps edge: %.1f ps, %.1f ps at the %d port registers" \
-    $corner $edge $insertion $boundary_insertion [llength $boundary]]
+  set arrivals [pin_arrivals $boundary $corners]
+  set boundary_insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts $out [format "%s %.1f %.1f %d %.1f %.1f" $corner $insertion $boundary_insertion $edge $earliest $latest]
+  puts [format "insertion at %s with a %d ps edge: %.1f ps, %.1f ps (%.1f to %.1f) at the %d port registers" \
+    $corner $edge $insertion $boundary_insertion $earliest $latest [llength $boundary]]
 }
 close $out
