@@ -70,7 +70,8 @@
       "+test=failed +seed=4",
       "+test=reset_cal +seed=6",
       "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_sweep +seed=9"
+      "+test=reset_sweep +seed=9",
+      "+test=hot_codes +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
