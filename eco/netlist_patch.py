@@ -19,6 +19,7 @@ from collections import defaultdict
 
 CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", re.M)
 PIN = re.compile(r"^\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", re.M)
+BUS = re.compile(r"^\s*bus\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", re.M)
 
 
 def read_liberty(paths):
@@ -39,12 +40,19 @@ def read_liberty(paths):
                 pins[pin] = (direction.group(1) if direction else "internal",
                              function.group(1) if function else None)
             state = re.search(r"\bff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)", body)
+            # Bus directions are kept for callers that split bus pins; the
+            # pins and functions above take no part of them.
+            buses = {}
+            for match in BUS.finditer(body):
+                direction = re.search(r"direction\s*:\s*(\w+)", body[match.end():])
+                buses[match.group(1)] = direction.group(1) if direction else "internal"
             cells[name] = {
                 "inputs": [p for p, (d, _) in pins.items() if d == "input"],
                 "outputs": {p: f for p, (d, f) in pins.items() if d == "output"},
                 "sequential": bool(state) or "clock_gating_integrated_cell" in body
                               or bool(re.search(r"\blatch\s*\(", body)),
                 "state": (state.group(1), state.group(2)) if state else None,
+                "buses": buses,
             }
     return cells
 
@@ -74,8 +82,11 @@ def clean(name):
     return name
 
 
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+
+
 class Netlist:
-    def __init__(self, path, top):
+    def __init__(self, path, top, assigns=False):
         with open(path) as handle:
             text = handle.read()
         start = re.search(r"^\s*module\s+" + re.escape(top) + r"\b", text, re.M)
@@ -94,8 +105,14 @@ class Netlist:
             for name in [n.strip() for n in names.split(",")]:
                 bits = [f"{name}[{i}]" for i in range(int(lsb), int(msb) + 1)] if msb else [name]
                 (self.inputs if kind == "input" else self.outputs).extend(bits)
+        # Plain net-to-net assigns (a scan output on an inner net) are read
+        # only where the caller asks for them, as (target, source) pairs.
+        self.assigns = []
         if re.search(r"^\s*assign\b", body, re.M):
-            raise SystemExit(f"netlist_patch: {path} has assign statements, which are not read")
+            statements = len(re.findall(r"^\s*assign\b", body, re.M))
+            self.assigns = [(clean(target), clean(source)) for target, source in ASSIGN.findall(body)]
+            if not assigns or len(self.assigns) != statements:
+                raise SystemExit(f"netlist_patch: {path} has assign statements, which are not read")
         # A bus pin is kept bit by bit (pin[i]), from the concatenation that
         # connects it, most significant bit first.
         self.cells = {}
@@ -515,6 +532,8 @@ def write_verilog(netlist, path, library):
                 bits = [escape(pins.get(f"{base}[{i}]", "1'b0"), ports) for i in reversed(range(width))]
                 parts.append(f".{base}({{ {', '.join(bits)} }})")
             out.write(f" {master} {escape(name, ports)} ({', '.join(parts)});\n")
+        for target, source in getattr(netlist, "assigns", []):
+            out.write(f" assign {escape(target, ports)} = {escape(source, ports)};\n")
         out.write("endmodule\n")
 
 
