@@ -68,3 +68,47 @@ S4     medium    A pixel with few or no ambient hits moved its width row     ``N
 S5     high      A flash without returns left every pixel untested, so an    An iteration passes only when at least ``MIN_TESTED`` pixels    Top bench failed flash; model test
                  unconverged group passed.                                   were tested.
 =====  ========  ==========================================================  ==============================================================  =========================================================
+
+3. Revision B
+=============
+
+The plan of revision B (Design Specification, section 9) was reviewed against
+the requirements in the same way. Each finding below was shown on a concrete
+case, and section 9 now carries its fix.
+
+=====  ========  ==========================================================  ==============================================================  =========================================================
+ID     Severity  Failing case                                                Fix                                                             Covered by
+=====  ========  ==========================================================  ==============================================================  =========================================================
+B1     high      Bank F3, lane 2: a bin at 24 takes one entry of four        Gates that use bit 3 past it take the new carry into bit 4,     ECO 1 Netlist Patch run record, patched slice against
+                 marked hits (increment 8). Patched at bit 3 alone, as       and bit 4's sum is rebuilt where no such carry exists. The      revision B's netlist; revision B slice bench on the
+                 the plan said, the lane writes 16, because its adder        lanes and the count of about 480 touched instances are in       patched netlist, four marked hits on a bin at 24
+                 forms the carry into bit 5 from old bit 3 and the carry     section 9.1, with a case for an increment of 8.
+                 into bit 3. 11 of the 24 lanes fail so.
+B2     low       The plan had the increment settle well before the macro's   Section 9.1 gives the figures, and the eight lanes under        Revision B slice timing at SS, access-register endpoints
+                 output. At SS its bit 3 settles near 550 ps, with the       100 ps of slack take a new LVT gate for the carry into bit 4    of all 24 lanes
+                 macro's output at 548 ps, and the new carry into bit 4      rather than an RVT spare.
+                 adds 15 to 40 ps on the macro path of every lane, whose
+                 slack was 86 to 149 ps.
+B3     medium    The revision cannot be read from the block. With merge      Section 9.3 states what the controller must be told and do:     Revision B top bench, ``ITER_LIMIT`` 1 case; model run of
+                 mode on, revision A converges no group of the model's       merge mode with revision B only, ``ITER_LIMIT`` of 2 or more,   two groups with merged pairs in both revisions
+                 two-group calibration in 16 flashes (revision B in 7),      and one above revision A's value for as many flashes per
+                 and an ``ITER_LIMIT`` of 1, usable in revision A,           group (17 by default).
+                 converges no group in revision B.
+B4     low       The model's scenarios mark single hits, so revision B       Section 9.4 requires stimulus in which a marked word replaces   Revision B top bench, two-group calibration with merged
+                 counts hits that never happened. The two-group scenario     two hits of one pixel and code. With such pairs revision B      pairs
+                 with 5% marks converges no group in 32 flashes in           converges the two groups in 7 flashes.
+                 revision B (6 in revision A), and the revision B
+                 scenario opens ``THRESH_W`` to 64 to converge.
+B5     low       Each new flop of the convergence unit lengthens its scan    Section 9.2 gives revision B its own chain lengths and scan     Scan shift run on the revision B top
+                 chain by one and inverts the chain's output, because        patterns.
+                 every scan flop inverts in shift. Revision A's scan
+                 patterns fail on each chain that took a flop.
+=====  ========  ==========================================================  ==============================================================  =========================================================
+
+The other cases worked through the plan showed no fault: marked words
+forwarded back to back, both lanes marked on one bin, saturation from 65,533,
+marked ambient hits, packets and all-ones words in lanes 1 to 15, the
+marked-word counts, merged entries of up to 7 hits and 7 marks, a failed flash
+after a passing one, a first pass at ``ITER_LIMIT``, ``ITER_LIMIT`` of 0 to 2,
+``PASS_START`` (dropped mid-pass) and ``rst_cal_n``, frozen groups, room in the
+banks' channels, and ECO 2's 46 cells against 214.

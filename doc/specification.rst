@@ -321,9 +321,38 @@ increment, so a marked word forwarded back to back counts twice with no change
 to that path. The queues still carry words, so the bank rates of the Bank
 Pipeline document, section 2.1, hold.
 
-The increment is formed from stage 2's own registers and settles well before
-the macro's output, which arrives 240 ps after the edge. On the path from the
-macro only bit 3 of the lane adder changes, from a half adder to a full adder.
+The increment is formed from stage 2's own registers. At SS in the signed-off
+slice their outputs settle about 105 ps after their clock pin (410 ps from the
+clock source), and the increment's bit 3, three gate levels later, near
+550 ps. That is about when the macro's output appears (548 ps, 240 ps after
+the macro's clock pin), not well before it. The increment still leads the
+macro's data at bit 3 of the lane adder, which arrive at 720 ps in the slowest
+lane.
+
+On the path from the macro, bit 3 of the lane adder becomes a full adder, and
+the carry into bit 4 becomes the majority of old bit 3, increment bit 3 and
+the carry into bit 3. The signed-off adders do not take every higher carry from
+that one net. In 11 of the 24 lanes, listed below, a gate forms the carry into
+bit 5 or 6 straight from old bit 3 and the carry into bit 3, and it must take
+the new carry into bit 4 instead. Three of these lanes hold no net for the
+carry into bit 4, and their bit 4 sum is rebuilt too. A lane patched at bit 3
+alone writes 16 for a count of 24 and an increment of 8.
+
+=====  ===================================================
+Bank   Lanes whose gates use bit 3 past it
+=====  ===================================================
+F1     0, 1 and 3 (no carry into bit 4 in lanes 0 and 1)
+F2     0 and 3
+F3     0 to 3 (no carry into bit 4 in lane 1)
+C1     0 and 3
+=====  ===================================================
+
+The new majority gate replaces a NAND2 or NOR2 of about 16 ps on the macro
+path of every lane and adds about 15 to 40 ps there, and in the 11 lanes the
+gates past bit 3 wait for it as well. The lanes' access-register endpoints had
+86 to 149 ps of slack at sign-off. In the eight lanes under 100 ps (F0 lanes
+0 to 2, F1 lane 3, F2 lane 2, C0 lanes 0 and 1, C1 lane 2) the carry into
+bit 4 is built from a new LVT gate rather than an RVT spare.
 
 Each of the 24 lanes (4 lanes in each of 6 banks) gains a 3-bit adder of
 ``hits`` and ``marks`` and the full adder at bit 3. The adder alone maps to 8
@@ -331,10 +360,12 @@ cells, and a lane synthesized whole grows by 2 cells more, so the change takes
 about 10 cells per lane, 40 per bank and 240 per slice, with no flop. In the
 spare kit's cells a lane needs 7 XOR2 or XNOR2 and 3 MAJx2. A cluster holds
 one XOR2, one XNOR2 and one MAJx2 and no full adder, so the spares cover about
-three lanes. About 200 new cells remain, placed in free sites of the banks'
-channels without moving other cells, against the limit of 348. The lane
-adders' cells that read ``hits`` are reconnected to the increment, about three
-for each lane, so the change touches about 310 instances of the slice. A copy of each new lane adder with its saturation would take
+three lanes. About 210 new cells remain, or about 240 without spares, placed
+in free sites of the banks' channels without moving other cells, against the
+limit of 348. The cells reconnected are those that read ``hits`` (4 to 6 for
+each lane, 119 in all), the 62 loads of the carry into bit 4, the bit 3 sums
+and the gates past bit 3, so the change touches about 480 instances of the
+slice. A copy of each new lane adder with its saturation would take
 about 50 cells a lane, over 1,100 in all, so the netlist patch must build the
 increment in front of the existing lane adder.
 
@@ -393,6 +424,9 @@ Netlist Patch run record). That is 46 added instances against the limit of
 spare cells instead, which lowers the added count. Each new flop takes the
 clock leaf of a register of the same unit whose leaf has fewer than 24 sinks,
 and its place in that register's scan chain, so the chain grows by one flop.
+Every scan flop inverts in shift, so that chain's output inverts as well, and
+revision A's scan patterns fail on it. Revision B therefore has its own chain
+lengths and scan patterns, recorded by a scan shift run on the patched top.
 
 9.3 Ports, records and calibration time
 ---------------------------------------
@@ -424,11 +458,33 @@ that converges takes at least one flash more than in revision A, with its
 processing and ``READY``, and at least two flashes. A pass that runs to
 ``ITER_LIMIT`` takes as long as before.
 
+Because the revision cannot be read, the system must tell the controller which
+revision it drives, and the controller must follow the rules below.
+
+====  ==========================================================================
+Rule  Statement
+====  ==========================================================================
+3a    the front end's merge mode is enabled only with revision B, because
+      revision A counts a merged word once and measures its code too narrow
+3b    ``ITER_LIMIT`` is 2 or more, because a pass of one flash never converges
+3c    ``ITER_LIMIT`` is set one above revision A's value to give each group as
+      many flashes to converge in, which makes the longest pass at the default
+      settings 17 flashes instead of 16
+====  ==========================================================================
+
+In the model's calibration of two groups, with half of the pairs of same-code
+hits merged, revision A converges no group in 16 flashes, because one merged
+pair moves a measured width by 13/128 LSB at 10 ambient hits a code, and
+revision B converges every group in 7 flashes.
+
 9.4 Cases
 ---------
 
 The cases below must be checked by the testbenches of revision B, each with
-the rule that decides it.
+the rule that decides it. In their stimulus a marked word replaces two hits of
+one pixel with the same code. A mark put on a single hit adds a hit that never
+happened, and with 5% of the words marked so, the model's calibration of two
+groups converges no group of revision B in 16 flashes a pass.
 
 ====================================================  ========  ==================================================
 Case                                                  Rule      Expected result
@@ -443,6 +499,8 @@ marked hit to a bin at 65,534                         1b        the bin reads 65
 marked hit to a bin at 65,535                         1b, 1c    the bin stays 65,535, the marked-word count grows
                                                                 by 1
 both lanes marked on a bin at 65,533                  1b        the bin reads 65,535
+four marked hits merged in one entry on a bin at 24   1a        the bin reads 32, in each of the 24 lanes of the
+                                                                patched netlist
 marked ambient hit                                    1a        the code-density count of its fine code and N grow
                                                                 by 2, and no fine bin changes
 marked hit of a pixel outside the group               1d        the outside count grows by 1, and no count and no
