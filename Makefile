@@ -213,6 +213,14 @@ signoff:
 	$(MAKE) scan-shift
 	$(MAKE) flat-timing
 
+# Revision B of each level, on revision A's layouts of the same checkout.
+.PHONY: signoff-revb-slice signoff-revb-top
+signoff-revb-slice: revb-slice
+	signoff run signoff/tcal_slice_b.toml
+
+signoff-revb-top: revb-top
+	signoff run signoff/tcal_top_b.toml
+
 signoff-quick:
 	signoff run signoff/tcal_slice.toml --only lock,design,bench
 	signoff run signoff/tcal_top.toml --only lock,design,bench

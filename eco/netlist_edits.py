@@ -19,8 +19,10 @@ def main():
     parser.add_argument("--out", required=True, help="edit list")
     arguments = parser.parse_args()
 
-    old = Netlist(arguments.old, arguments.top)
-    new = Netlist(arguments.new, arguments.top)
+    old = Netlist(arguments.old, arguments.top, assigns=True)
+    new = Netlist(arguments.new, arguments.top, assigns=True)
+    if getattr(old, "assigns", None) != getattr(new, "assigns", None):
+        raise SystemExit("netlist_edits: the patched netlist changes a port's assign, which is not handled")
     ports = set(new.inputs) | set(new.outputs)
 
     removed = [name for name in old.cells if name not in new.cells]

@@ -280,6 +280,8 @@ class Patch:
         self.prefix, self.inverter = prefix, inverter
         self.index(old_values)
         self.built = {}
+        self.built_avoiding = {}
+        self.register_outputs = {}
         self.added = {}
         self.new_registers = []
         self.count = 0
@@ -299,6 +301,7 @@ class Patch:
         for value, net in list(self.by_value.items()):
             self.by_complement.setdefault(value ^ mask, net)
         self.built = {}
+        self.built_avoiding = {}
 
     def add(self, name, master, connections):
         if name in self.old.cells:
@@ -312,17 +315,22 @@ class Patch:
         self.count += 1
         return f"{self.prefix}_{kind}_{self.count}"
 
-    def build(self, net):
-        """A net of the patched netlist with the value of a revision B net."""
-        if net in self.built:
-            return self.built[net]
+    def build(self, net, avoid=frozenset()):
+        """A net of the patched netlist with the value of a revision B net.
+        Nets in avoid, the fan-out of a net about to be replaced, are not
+        reused, because the replacement would then read itself."""
+        if net in self.register_outputs:
+            return self.register_outputs[net]
+        built = self.built if not avoid else self.built_avoiding.setdefault(avoid, {})
+        if net in built:
+            return built[net]
         value = self.new_values.value(net)
         result = None
         if net in self.old.inputs or net.startswith("1'"):
             result = net
-        elif value in self.by_value:
+        elif value in self.by_value and self.by_value[value] not in avoid:
             result = self.by_value[value]
-        elif value in self.by_complement:
+        elif value in self.by_complement and self.by_complement[value] not in avoid:
             result = self.fresh("net")
             self.add(self.fresh("inv"), self.inverter, {"A": self.by_complement[value], "Y": result})
         else:
@@ -332,7 +340,7 @@ class Patch:
                 if name in self.old.cells:
                     raise SystemExit(f"netlist_patch: register {name} has no matching output {pin}")
                 result = self.fresh("net")
-                self.built[net] = result
+                self.register_outputs[net] = result
                 self.new_registers.append(name)
                 connections = {}
                 for p, n in pins.items():
@@ -343,16 +351,34 @@ class Patch:
                         connections[p] = self.build(n)
                 return result
             result = self.fresh("net")
-            self.built[net] = result
+            built[net] = result
             connections = {}
             for p, n in pins.items():
                 if p == pin:
                     connections[p] = result
                 elif p in self.library[master]["inputs"]:
-                    connections[p] = self.build(n)
+                    connections[p] = self.build(n, avoid)
             self.add(self.fresh("gate"), master, connections)
-        self.built[net] = result
+        built[net] = result
         return result
+
+
+def fanout(netlist, library, loads, net):
+    """Nets that a net reaches through gates, up to registers and boxes."""
+    seen, frontier = {net}, [net]
+    while frontier:
+        current = frontier.pop()
+        for name, pin in loads.get(current, []):
+            master, pins = netlist.cells[name]
+            cell = library.get(master)
+            if cell is None or cell["sequential"]:
+                continue
+            for output in cell["outputs"]:
+                target = pins.get(output)
+                if target is not None and target not in seen:
+                    seen.add(target)
+                    frontier.append(target)
+    return frozenset(seen)
 
 
 def dead_cells(netlist, library):
@@ -427,6 +453,14 @@ def combine(operation, old, new, mask):
     return old | (new ^ mask)
 
 
+def registered(values, net):
+    driver = values.drivers.get(net)
+    if driver is None:
+        return False
+    cell = values.library.get(values.netlist.cells[driver[0]][0])
+    return bool(cell and cell["sequential"])
+
+
 def rectify(old_values, new_values, changed, depth):
     """Nets of revision A whose replacement by a net of revision B, or by
     their AND or OR with one, mends changed endpoints: a list of (old net,
@@ -440,8 +474,11 @@ def rectify(old_values, new_values, changed, depth):
             continue
         old_net = endpoint_net(old_values.netlist, endpoint)
         target = new_values.value(new_net)
-        fresh = [n for n in cone(new_values, new_net, depth)
+        # A new register's output is tried first, since a replacement by it
+        # adds one gate where a net of new logic brings its cone along.
+        fresh = [n for n in cone(new_values, new_net, 2 * depth)
                  if new_values.value(n) not in old_index and (new_values.value(n) ^ mask) not in old_index]
+        fresh.sort(key=lambda n: 0 if registered(new_values, n) else 1)
         found = None
         nets = [old_net] + cone(old_values, old_net, depth)
         for candidate in reversed(nets):
@@ -607,7 +644,7 @@ def main():
         fixes = [f for f in fixes if f not in mended]
         if not fixes:
             continue
-        net = patch.build(replacement)
+        net = patch.build(replacement, fanout(old, library, loads, candidate))
         if operation != "replace":
             master, invert = gates[operation]
             if invert:

@@ -180,10 +180,43 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair of the new cells alone
+# ------------------------------------------------------------------------------
+
+# The new gates come as the patch's generator chose them, mostly of the
+# smallest drive. Timing repair may resize them and buffer their nets, while
+# every cell of revision A is held as it is.
+set old_cells {}
+foreach name [dict keys $status] {
+  lappend old_cells [[$block findInst $name] getName]
+}
+set_dont_touch [get_cells $old_cells]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+unset_dont_touch [get_cells $old_cells]
+foreach inst [$block getInsts] {
+  if {![dict exists $status [$inst getName]] && $inst ni $added} {
+    lappend added $inst
+  }
+}
+detailed_placement
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
 check_placement -verbose
+foreach inst $added {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts "eco: [llength $added] cells after repair, [dict size $touched] nets to route again"
 
 # ------------------------------------------------------------------------------
 # Routes of the touched nets

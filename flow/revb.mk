@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.mk                 Revision B by netlist ECO on revision A's layouts
+# revb.mk                Revision B by netlist ECO on revision A's layouts
 # ------------------------------------------------------------------------------
 
 # Revision A's RTL, scripts and layouts stay as they are. Revision B is its
