@@ -318,6 +318,7 @@ FLAT_SESSIONS := tcal_top-SS-func tcal_top-FF-func tcal_top-SS-shift tcal_top-FF
 FLAT_SKEW     := 15
 FLAT_LIMIT    := 900
 FLAT_BAD_DIR  := $(BUILD)/flat_timing_bad
+FLAT_CONFIGS  := signoff/tcal_slice.toml signoff/tcal_top.toml
 
 flat_field = $(word $(2),$(subst -, ,$(1)))
 
@@ -332,7 +333,7 @@ $(FLAT_DIR)/%.tsv: scripts/flat_timing/flat_timing.tcl
 flat-timing:
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
-	$(PYTHON) scripts/flat_timing/summary.py inputs $(FLAT_SIGNOFF) signoff/tcal_slice.toml signoff/tcal_top.toml
+	$(PYTHON) scripts/flat_timing/summary.py inputs $(FLAT_SIGNOFF) $(FLAT_CONFIGS)
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j 2 FLAT_DIR=$(FLAT_DIR) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
 	  $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).tsv) > $(FLAT_DIR)/sessions.log 2>&1; \
@@ -349,3 +350,44 @@ flat-timing-bad:
 	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/run \
 	  FLAT_SDC_DIR=$(FLAT_BAD_DIR)/sdc FLAT_SESSIONS=tcal_top-SS-func
 	grep -P "^fault\tsetup slack -" $(FLAT_BAD_DIR)/run/tcal_top-SS-func.tsv
+
+# ------------------------------------------------------------------------------
+# Revision B's own checks
+# ------------------------------------------------------------------------------
+
+# The same scripts on revision B's layouts and sign-off outputs. Flat timing
+# finds each level's outputs under the names of both revisions.
+REVB_SIGNOFF := $(BUILD)/revb/signoff_outputs
+
+.PHONY: checks-revb scan-shift-revb xcheck-revb flat-timing-revb vt-check-revb
+
+checks-revb: xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb
+
+scan-shift-revb:
+	status=0; \
+	for run in slice top; do \
+	  SCAN_NAME=revb_ SLICE_NETLIST=$(BUILD)/signoff/tcal_slice_b/layout/final.v \
+	  TOP_NETLIST=$(BUILD)/signoff/tcal_top_b/layout/final.v \
+	  SLICE_DEF=$(BUILD)/revb/slice/final.def TOP_DEF=$(BUILD)/revb/top/final.def \
+	  SLICE_CHAINS=$(BUILD)/revb/slice/reports/scan_chains.txt \
+	  TOP_CHAINS=$(BUILD)/revb/top/reports/scan_chains.txt \
+	  scripts/scan_shift/run.sh $$run || status=1; \
+	done; \
+	exit $$status
+
+xcheck-revb:
+	scripts/xcheck/run.sh slice $(BUILD)/signoff/tcal_slice_b/layout/final.v
+	scripts/xcheck/run.sh top $(BUILD)/signoff/tcal_top_b/layout/final.v $(BUILD)/signoff/tcal_slice_b/layout/final.v
+
+vt-check-revb:
+	$(MAKE) --no-print-directory vt-check VT_DEFS="$(BUILD)/revb/slice/final.def $(BUILD)/revb/top/final.def"
+
+flat-timing-revb:
+	rm -rf $(REVB_SIGNOFF)
+	mkdir -p $(REVB_SIGNOFF)
+	for level in slice top; do \
+	  ln -s $(abspath $(BUILD))/signoff/tcal_$${level}_b $(REVB_SIGNOFF)/tcal_$$level; \
+	  ln -s $(abspath $(BUILD))/signoff/tcal_$${level}_b $(REVB_SIGNOFF)/tcal_$${level}_b; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(REVB_SIGNOFF) FLAT_DIR=$(BUILD)/revb/flat_timing \
+	  FLAT_CONFIGS="signoff/tcal_slice_b.toml signoff/tcal_top_b.toml"

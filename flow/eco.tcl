@@ -246,6 +246,38 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# ------------------------------------------------------------------------------
+# Chain lengths, new flops included
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(ECO_DIR)/floorplan_plan.tcl
+set lengths {}
+if {$design eq "tcal_slice"} {
+  foreach order [scan_chain_orders $scan_chains] {
+    lappend lengths [llength $order]
+  }
+} else {
+  set last_slice {}
+  set last_index -1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master
+        && [regexp $slice_pattern [$inst getName] -> index] && $index > $last_index} {
+      set last_slice $inst
+      set last_index $index
+    }
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain < $scan_cal_chains} {
+      set start [[$last_slice findITerm "$scan_output\[$chain\]"] getNet]
+    } else {
+      set start [[$block findBTerm "$scan_input\[$chain\]"] getNet]
+    }
+    lappend lengths [scan_length $start "$scan_output\[$chain\]"]
+  }
+}
+scan_report $::env(ECO_DIR)/reports/scan_chains.txt $lengths
+
 write_db  $::env(ECO_DIR)/final.odb
 write_def $::env(ECO_DIR)/final.def
 write_verilog $::env(ECO_DIR)/final.v

@@ -92,6 +92,7 @@ REVB_TOP_ENV = $(TOP_ENV) BUILD_DIR=$(abspath $(REVB_TOP)) ECO_DIR=$(abspath $(R
 
 $(REVB_SLICE)/final.odb: flow/eco.tcl $(SLICE_COMMON) $(SLICE_BUILD)/final.odb $(REVB_SLICE)/edits.tsv
 	mkdir -p $(REVB_SLICE)/reports
+	cp $(SLICE_BUILD)/floorplan_plan.tcl $(REVB_SLICE)/
 	$(REVB_SLICE_ENV) $(PNR_RUN) $< > $(REVB_SLICE)/eco.log 2>&1 || { tail -n 20 $(REVB_SLICE)/eco.log; exit 1; }
 	grep "^eco" $(REVB_SLICE)/eco.log
 

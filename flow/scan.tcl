@@ -324,3 +324,34 @@ proc scan_trade_places {first second} {
     }
   }
 }
+
+# Flops on the chain that starts at a net, up to the scan output port named
+proc scan_length {net port} {
+  set nets [list $net]
+  set inst NULL
+  while {[llength $nets] && $inst eq "NULL"} {
+    set nets [lassign $nets current]
+    foreach term [$current getITerms] {
+      set master [[$term getInst] getMaster]
+      set pin [[$term getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+        set inst [$term getInst]
+      } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
+        lappend nets [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  set length 0
+  while {$inst ne "NULL"} {
+    incr length
+    set next [scan_successor $inst]
+    if {[string match *BTerm* $next]} {
+      if {[$next getName] ne $port} {
+        error "scan: chain to $port ends on [$next getName]"
+      }
+      break
+    }
+    set inst [$next getInst]
+  }
+  return $length
+}

@@ -94,3 +94,65 @@ begin and end on port registers and a tree of the top's facing registers
 balanced apart from the rest. Every setup and hold slack across the
 boundaries is positive. The item stays in ``signoff/pending`` with these
 figures.
+
+5. Fourth attempt
+=================
+
+The fourth attempt went at the two causes above, and found a third on the
+way. Its runs laid out both levels with the flow of the commits named and
+judged them as before, from extractions in folders of their own.
+
+A clean rebuild of the flow of commit ``9dc8fb2`` did not give back the
+signed-off top. The top's synthesis reads the slice's timing views, but the
+views were no prerequisite of it, so the signed-off top had been synthesized
+against views of an earlier slice layout. Synthesized again against the final
+views, the same flow gave a top whose slices sat 20 to 46 ps before its
+registers at SS after routing, and a window of -57.2 to +58.3 ps at SS and
+-36.8 to +38.3 ps at FF. The clock tree stage had chosen each slice's clock
+buffers on estimated wires, and the routes then moved the slices by up to
+45 ps against the top's registers, 25 ps more in one column than in the
+other (the ``7_groute_blocks`` and ``9_final_blocks`` reports). The top's
+synthesis now follows the slice's views wherever they exist.
+
+The changes tried are listed below, each on the layouts that the one before
+it gave.
+
+==============================================================  ===================  ===================
+Change                                                          Window at SS         Window at FF
+==============================================================  ===================  ===================
+clean rebuild of ``9dc8fb2``                                    -57.2 to +58.3 ps    -36.8 to +38.3 ps
+chains reordered at placement, slice port registers and the     -40.4 to +33.4 ps    not judged
+top's facing registers balanced after the trees
+chains traded after the slice's tree, top as before             -43.1 to +43.4 ps    -21.6 to +21.2 ps
+chains traded after the slice's tree, slice buffers chosen on   -13.2 to +15.9 ps    -17.3 to +16.4 ps
+the global routes (``2646597``)
+==============================================================  ===================  ===================
+
+Reordering the chains at placement moved the slice's tree, which then spread
+its port registers over 31 ps at SS, against 12 ps before, and the attempt to
+balance them afterwards found few leaves to move. The chains are therefore
+traded once the slice's tree is built. Each chain now begins and ends on a
+pair of neighbouring port registers within 1 ps of the port registers' median
+latency at SS and FF, each taking the place of the flop that held the end, so
+that every chain keeps its 954 flops. A scan link from one slice to the next
+is then timed between registers at the same latency in both slices, and no
+such link is among the worst pairs any more.
+
+The slices' clock buffers are chosen again after global routing, where the
+latencies come within 5 ps of the routed ones. For each slice the span of its
+port registers (the earliest and latest of its own insertion delay, from the
+slice's timing views) is set against the span of the top registers that face
+that slice, and the buffer at the slice's clock pin is resized, or one more is
+put in front of it, wherever that narrows the widest difference at the worse
+corner. Slices 0 and 1 took a slower buffer, slices 2 and 3 one more, 4 and 5
+a slower one, and 6 and 7 kept theirs. Delaying the top's early facing leaves
+found none early by 3 ps at both corners, and was left out.
+
+The window is now within 17.3 ps. What is left is the span of the registers
+themselves: the top registers that face slice 0 spread over 15 ps at FF and
+its port registers over 8 ps, so no choice of the slice's buffers brings every
+pair within 15 ps. Six pairs exceed it, by 0.9 to 2.3 ps, all between a
+slice's port registers and the top's hit distribution registers or table
+buffer. Every setup and hold slack across the boundaries is positive (worst
+hold +0.5 ps at FF, on a clk_rd input port). This was the fourth attempt, and
+the item stays in ``signoff/pending`` with these figures.

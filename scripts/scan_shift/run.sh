@@ -35,7 +35,9 @@ case $level in
   --selftest) run=selftest; level=slice ;;
   *) echo "usage: $0 slice|top|--selftest" >&2; exit 2 ;;
 esac
-build=$root/build/scan_shift/$run
+# Revision B gives its own netlists, layouts and chain reports, and a name of
+# its own for the build folder.
+build=$root/build/scan_shift/${SCAN_NAME:-}$run
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -65,11 +67,13 @@ current() {
   fi
 }
 
-current "$slice_netlist" build/slice/final.def
-stitch=(--stitch-report "slice=build/slice/reports/scan_chains.txt")
+slice_def=${SLICE_DEF:-build/slice/final.def}
+top_def=${TOP_DEF:-build/top/final.def}
+current "$slice_netlist" "$slice_def"
+stitch=(--stitch-report "slice=${SLICE_CHAINS:-build/slice/reports/scan_chains.txt}")
 if [ "$level" = top ]; then
-  current "$top_netlist" build/top/final.def
-  stitch+=(--stitch-report "top=build/top/reports/scan_chains.txt")
+  current "$top_netlist" "$top_def"
+  stitch+=(--stitch-report "top=${TOP_CHAINS:-build/top/reports/scan_chains.txt}")
 fi
 
 # The broken slice is simulated with the good slice's lengths, so that the
