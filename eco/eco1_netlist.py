@@ -3,8 +3,8 @@
 # eco1_netlist.py        Netlist patch of ECO 1 in the routed slice
 # ------------------------------------------------------------------------------
 
-"""Put revision B's lane increments in front of the lane adders of revision A's
-routed slice."""
+"""Add revision B's lane increments to stage 2 of revision A's routed slice and
+feed the lane adders from them."""
 
 import argparse
 import hashlib
@@ -218,14 +218,17 @@ def endpoints(netlist, library, ignore):
 
 
 def endpoint_values(simulation, points):
+    """Values of the endpoints, None for a cell that the netlist lacks."""
     netlist = simulation.netlist
-    return {point: simulation.value(netlist.cells[point[0]][1].get(point[1]) if point[0] else point[1])
+    return {point: None if point[0] and point[0] not in netlist.cells else
+            simulation.value(netlist.cells[point[0]][1].get(point[1]) if point[0] else point[1])
             for point in points}
 
 
 def compare(simulation, reference, points):
     mine = endpoint_values(simulation, points)
-    return [point for point in points if not np.array_equal(mine[point], reference[point])]
+    return [point for point in points
+            if mine[point] is None or not np.array_equal(mine[point], reference[point])]
 
 
 def family(point):
@@ -291,7 +294,8 @@ class Lane:
         self.lane = lane
         self.hits = []
         self.marks = []
-        self.hit_loads = []
+        self.flops = []
+        self.carry_flop = None
         self.carry = []
         self.old_bit = []
         self.carry_out = []
@@ -318,38 +322,7 @@ def is_buffer(library, master):
     return None
 
 
-def logic_loads(netlist, library, loads, net, polarity, scan_pins):
-    """Loads of a register output outside the scan path, with the polarity
-    of the register's value that each reads. A buffer or inverter that also
-    feeds a scan input or an assigned port is looked through, so that the
-    chain keeps its bit."""
-    result = []
-    for name, pin in loads.get(net, []):
-        if pin in scan_pins or not name:
-            continue
-        master, pins = netlist.cells[name]
-        kind = is_buffer(library, master)
-        output = next((pins[p] for p in library[master]["outputs"] if pins.get(p)), None)
-        if kind is not None and output is not None and feeds_scan(netlist, library, loads, output, scan_pins):
-            result.extend(logic_loads(netlist, library, loads, output, polarity == kind, scan_pins))
-        else:
-            result.append((name, pin, polarity))
-    return result
-
-
-def feeds_scan(netlist, library, loads, net, scan_pins):
-    for name, pin in loads.get(net, []):
-        if pin in scan_pins or not name:
-            return True
-        master, pins = netlist.cells[name]
-        if is_buffer(library, master) is not None:
-            output = next((pins[p] for p in library[master]["outputs"] if pins.get(p)), None)
-            if output and feeds_scan(netlist, library, loads, output, scan_pins):
-                return True
-    return False
-
-
-def find_lanes(netlist, library, simulation, scan_pins):
+def find_lanes(netlist, library, simulation):
     """Each lane's registers by name, and its carry into bit 3, bit 3 of the
     old word and the carry into bit 4 by value."""
     registers = registers_by_name(netlist, library)
@@ -380,16 +353,16 @@ def find_lanes(netlist, library, simulation, scan_pins):
         if memory is None:
             raise SystemExit(f"eco1_netlist: no memory {bank}u_sram.u_ram")
         for number in range((max(widths) + 1) // FIELD_WIDTH):
+            # Stage 1 feeds the increment adder, and stage 2's flops the lane adder
             lane = Lane(bank, number)
-            hits, marks = [], []
+            low = []
             for bit in range(FIELD_WIDTH):
-                net, value, true = rtl(f"{bank}stage2_hits[{FIELD_WIDTH * number + bit}]")
-                lane.hits.append((net, true))
-                lane.hit_loads.append(logic_loads(netlist, library, loads, net, true, scan_pins))
-                hits.append(value)
-                net, value, true = rtl(f"{bank}stage2_marks[{FIELD_WIDTH * number + bit}]")
-                lane.marks.append((net, true))
-                marks.append(value)
+                position = FIELD_WIDTH * number + bit
+                lane.flops.append(registers[f"{bank}stage2_hits[{position}]"])
+                low.append(rtl(f"{bank}stage2_hits[{position}]")[1])
+                for signal, field in ((lane.hits, "stage1_hits"), (lane.marks, "stage1_marks")):
+                    net, _, true = rtl(f"{bank}{field}[{position}]")
+                    signal.append((net, true))
 
             # Old word: write data when forwarded, else macro output
             old = []
@@ -400,7 +373,7 @@ def find_lanes(netlist, library, simulation, scan_pins):
                 old.append((forward & data) | (~forward & macro))
             carry = simulation.zeros
             for bit in range(FIELD_WIDTH):
-                carry = majority(old[bit], hits[bit], carry)
+                carry = majority(old[bit], low[bit], carry)
             lane.carry = index.find(carry)
             lane.old_bit = index.find(old[FIELD_WIDTH])
             lane.carry_out = index.find(carry & old[FIELD_WIDTH])
@@ -490,6 +463,14 @@ class Builder:
         self.flavour = flavour
         self.added = {}
         self.rewired = []
+        self.flops = []
+        self.scan_loads = defaultdict(list)
+        self.clock_sinks = defaultdict(int)
+        for name, (master, pins) in netlist.cells.items():
+            if pins.get("SI") is not None:
+                self.scan_loads[pins["SI"]].append(name)
+            if pins.get("CLK") is not None:
+                self.clock_sinks[pins["CLK"]] += 1
 
     def gate(self, name, kind, inputs, outputs=("Y",)):
         master = f"{kind}_ASAP7_75t_{self.flavour}"
@@ -517,11 +498,38 @@ class Builder:
         self.rewired.append((name, pin, pins[pin], net))
         pins[pin] = net
 
+    def flop(self, name, partners, data, output, splice=True):
+        """A scan flop of a partner's type on its clock net and scan enable,
+        linked into the scan chain right after it. The partner is the one
+        with the fewest sinks on its clock net whose QN drives exactly one
+        scan input, directly."""
+        if name in self.netlist.cells:
+            raise SystemExit(f"eco1_netlist: {name} exists already")
+        usable = [p for p in partners
+                  if len(self.scan_loads.get(self.netlist.cells[p][1].get("QN"), [])) == 1]
+        if not usable:
+            raise SystemExit(f"eco1_netlist: no scan link to join beside {name}")
+        partner = min(usable, key=lambda p: (self.clock_sinks[self.netlist.cells[p][1]["CLK"]],
+                                             -partners.index(p)))
+        master, pins = self.netlist.cells[partner]
+        link = pins["QN"]
+        successor = self.scan_loads[link][0]
+        self.netlist.cells[name] = [master, {"CLK": pins["CLK"], "D": data, "QN": output,
+                                             "SE": pins["SE"], "SI": link}]
+        self.added[name] = master
+        self.clock_sinks[pins["CLK"]] += 1
+        if splice:
+            self.rewire(successor, "SI", output)
+            self.scan_loads[link] = [name]
+            self.scan_loads[output] = [successor]
+        self.flops.append((name, partner, successor))
+        return output
+
 
 def build_lane(builder, lane, fault):
-    # The increment is hits + marks. The registers give only QN, so the
-    # adder takes complements, and each bit comes out in the polarity that
-    # its loads read.
+    # The increment is added from stage 1's flops into stage 2's. The scan
+    # flops give only QN, so the adder takes complements, and it hands the
+    # D pins true sums, because QN is the complement of the D clocked in.
     stem = f"{lane.bank}eco1_lane{lane.lane}_"
     hit = [builder.signal(f"{stem}hit{i}", {true: net, not true: None})
            for i, (net, true) in enumerate(lane.hits)]
@@ -531,29 +539,30 @@ def build_lane(builder, lane, fault):
 
     # Bit 0
     carry1_n = gate(stem + "carry1", "OR2x2", [hit[0](False), mark[0](False)])
-    sum0_n = gate(stem + "sum0", "XNOR2x1", [hit[0](False), mark[0](False)])
+    kind = "XNOR2x1" if fault == "polarity" else "XOR2x1"
+    sum0 = gate(stem + "sum0", kind, [hit[0](False), mark[0](False)])
 
     # Bit 1
     half1 = gate(stem + "half1", "XOR2x1", [hit[1](False), mark[1](False)])
-    sum1_n = gate(stem + "sum1", "XOR2x1", [half1, carry1_n])
+    sum1 = gate(stem + "sum1", "XNOR2x1", [half1, carry1_n])
     carry2_n = gate(stem + "carry2", "MAJx2", [hit[1](False), mark[1](False), carry1_n])
 
-    # Bit 2, whose full adder gives increment bit 3 in true polarity
+    # Bit 2, whose full adder gives both sum and carry in true polarity
     carry3, sum2 = gate(stem + "add2", "FAx1", [hit[2](False), mark[2](False), carry2_n], ("CON", "SN"))
-    sum2_n = gate(stem + "sum2", "INVx1", [sum2])
 
-    sums = [builder.signal(f"{stem}s{i}", {False: net, True: None})
-            for i, net in enumerate((sum0_n, sum1_n, sum2_n))]
-    for bit, loads in enumerate(lane.hit_loads):
-        for name, pin, polarity in loads:
-            builder.rewire(name, pin, sums[bit](polarity))
+    for flop, net in zip(lane.flops, (sum0, sum1, sum2)):
+        builder.rewire(flop, "D", net)
     if fault == "bit3":
         return
 
-    # Bit 3 becomes a full adder. Its sum takes carry ^ increment[3] in
-    # place of the carry, and its carry out is the majority of the old bit,
-    # the carry and increment[3].
-    increment3 = builder.signal(stem + "i3", {True: carry3, False: None})
+    # Bit 3 of the increment
+    increment3 = {False: builder.flop(lane.carry_flop, lane.flops, carry3, stem + "carry3_qn",
+                                      splice=fault != "scan"), True: None}
+    increment3_signal = builder.signal(stem + "i3", increment3)
+
+    # Bit 3 of the lane adder becomes a full adder. Its sum takes carry ^
+    # increment[3] in place of the carry, and its carry out is the majority
+    # of the old bit, the carry and increment[3].
     carry = dict((polarity, net) for net, polarity in reversed(lane.carry))
     old = dict((polarity, net) for net, polarity in reversed(lane.old_bit))
     base = True in carry
@@ -561,9 +570,9 @@ def build_lane(builder, lane, fault):
 
     def crossed(polarity):
         if polarity not in exclusive:
-            kind = "XOR2x1" if polarity == base else "XNOR2x1"
+            kind = "XOR2x1" if polarity != base else "XNOR2x1"
             exclusive[polarity] = gate(f"{stem}cross3{'' if polarity else '_n'}", kind,
-                                       [carry[base], increment3(True)])
+                                       [carry[base], increment3_signal(False)])
         return exclusive[polarity]
 
     for name, pin, polarity in lane.sum_pins:
@@ -581,13 +590,13 @@ def build_lane(builder, lane, fault):
     needed = {p for _, _, p in targets}
 
     def cost(polarity):
-        missing = sum(polarity not in signal for signal in (carry, old))
-        return missing + (not polarity) + len(needed - {polarity})
+        missing = sum(signal.get(polarity) is None for signal in (carry, old, increment3))
+        return missing + len(needed - {polarity})
     polarity = min((True, False), key=cost)
     carry_signal = builder.signal(stem + "c3", dict(carry))
     old_signal = builder.signal(stem + "o3", dict(old))
     carry4 = gate(stem + "carry4", "MAJx2",
-                  [old_signal(polarity), carry_signal(polarity), increment3(polarity)])
+                  [old_signal(polarity), carry_signal(polarity), increment3_signal(polarity)])
     carry4_signal = builder.signal(stem + "c4", {polarity: carry4, not polarity: None})
     for name, pin, wanted in targets:
         builder.rewire(name, pin, carry4_signal(wanted))
@@ -631,6 +640,65 @@ def remove_dead(netlist, library, nets, protected):
 
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+def scan_chains(netlist, library):
+    """Each chain as its input port, its flops in shift order and its output
+    port, and the cells whose output reaches more than one scan input. Scan
+    links are traced back through buffers and inverters."""
+    drivers = {}
+    for name, (master, pins) in netlist.cells.items():
+        for pin in library[master]["outputs"]:
+            if pins.get(pin) is not None:
+                drivers[pins[pin]] = name
+
+    def origin(net):
+        while net in drivers:
+            name = drivers[net]
+            master, pins = netlist.cells[name]
+            if is_buffer(library, master) is None:
+                return name
+            net = pins[library[master]["inputs"][0]]
+        return net
+
+    following = {}
+    forks = []
+    for name, (master, pins) in netlist.cells.items():
+        if pins.get("SI") is not None:
+            source = origin(pins["SI"])
+            if source in following:
+                forks.append(source)
+            following.setdefault(source, name)
+    # A chain's last flop may drive a data port beside its scan output, which
+    # the sign-off's export assigns.
+    ends = {origin(port): port for port in netlist.outputs if port in drivers}
+    ends.update({origin(source): target for target, source in netlist.assigns})
+
+    chains = []
+    for port in sorted(p for p in netlist.inputs if p in following):
+        flops = [following[port]]
+        while flops[-1] in following and len(flops) <= len(netlist.cells):
+            flops.append(following[flops[-1]])
+        chains.append((port, flops, ends.get(flops[-1])))
+    return chains, forks
+
+
+def expected_chains(chains, flops):
+    """Chains with each new flop right after its partner."""
+    after = {partner: name for name, partner, _ in flops}
+    result = []
+    for port, members, end in chains:
+        grown = []
+        for member in members:
+            grown.append(member)
+            if member in after:
+                grown.append(after[member])
+        result.append((port, grown, end))
+    return result
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -650,8 +718,9 @@ def main():
                         help="PORT=VALUE held in both netlists")
     parser.add_argument("--ignore", nargs="*", default=["CLK", "SI", "SE", "clk.*", "scan_.*", "test_mode"],
                         help="pins and ports, by pattern, that are not compared")
-    parser.add_argument("--fault", choices=("bit3",),
-                        help="leave a part of the patch out, to see the check fail")
+    parser.add_argument("--fault", choices=("bit3", "polarity", "scan"),
+                        help="leave out bit 3, invert bit 0 or leave the new flops out of the scan chains, "
+                             "to see the check fail")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -659,27 +728,42 @@ def main():
     old = Netlist(arguments.old, arguments.top, assigns=True)
     new = Netlist(arguments.new, arguments.top, assigns=True)
     constants = {h.split("=")[0]: int(h.split("=")[1]) for h in arguments.hold}
-    scan_pins = {"SI"}
 
-    # Revision B's endpoint values
+    # Revision B's endpoint values. Its registers that revision A lacks are
+    # built by the patch under the same names.
     new_simulation = Simulation(new, library, arguments.patterns, arguments.seed, constants)
     points = endpoints(new, library, arguments.ignore)
-    missing = [p for p in points if p[0] and (p[0] not in old.cells or p[1] not in old.cells[p[0]][1])]
+    missing = [p for p in points if p[0] and p[0] in old.cells and p[1] not in old.cells[p[0]][1]]
     if missing:
         raise SystemExit(f"eco1_netlist: {len(missing)} endpoints of revision B are not in revision A, "
                          f"such as {missing[0]}")
+    new_registers = sorted({p[0] for p in points if p[0] and p[0] not in old.cells})
+    stray = [name for name in new_registers if not library[new.cells[name][0]]["state"]]
+    if stray:
+        raise SystemExit(f"eco1_netlist: revision B has cells that revision A lacks, such as {stray[0]}")
     reference = endpoint_values(new_simulation, points)
+    new_names = registers_by_name(new, library)
     del new_simulation
 
     # Lanes of revision A
     old_simulation = Simulation(old, library, arguments.patterns, arguments.seed, constants)
     changed = compare(old_simulation, reference, points)
-    lanes = find_lanes(old, library, old_simulation, scan_pins)
+    lanes = find_lanes(old, library, old_simulation)
     del old_simulation
+    for lane in lanes:
+        lane.carry_flop = new_names.get(f"{lane.bank}stage2_carry[{lane.lane}]")
+        if lane.carry_flop is None:
+            raise SystemExit(f"eco1_netlist: revision B has no register {lane.bank}stage2_carry[{lane.lane}]")
+    unbuilt = sorted(set(new_registers) - {lane.carry_flop for lane in lanes})
+    if unbuilt:
+        raise SystemExit(f"eco1_netlist: {len(unbuilt)} new registers of revision B have no lane, "
+                         f"such as {unbuilt[0]}")
 
-    # Scan and clock pins are left out of the comparison, so they must keep their nets
+    # Scan and clock pins are left out of the comparison, so they must keep
+    # their nets, except the scan inputs that the new flops take over
     fixed = {(name, pin): net for name, (master, pins) in old.cells.items() for pin, net in pins.items()
              if any(re.fullmatch(pattern, pin) for pattern in arguments.ignore)}
+    chains, _ = scan_chains(old, library)
 
     # Patch
     builder = Builder(old, library, arguments.flavour)
@@ -691,16 +775,34 @@ def main():
 
     # Check of the written netlist
     patched_netlist = Netlist(arguments.out, arguments.top, assigns=True)
-    unfixed = [key for key, net in fixed.items()
-               if key[0] in patched_netlist.cells and patched_netlist.cells[key[0]][1].get(key[1]) != net]
+    spliced = {(successor, "SI") for _, _, successor in builder.flops}
+    unfixed = [key for key, net in fixed.items() if key not in spliced
+               and key[0] in patched_netlist.cells and patched_netlist.cells[key[0]][1].get(key[1]) != net]
     if sorted(patched_netlist.assigns) != sorted(old.assigns):
         unfixed.append(("assign", "statements"))
+    for name, partner, _ in builder.flops:
+        pins = patched_netlist.cells[name][1]
+        lane_clocks = {patched_netlist.cells[flop][1]["CLK"] for lane in lanes if lane.carry_flop == name
+                       for flop in lane.flops}
+        if pins["CLK"] not in lane_clocks or pins["SE"] != patched_netlist.cells[partner][1]["SE"]:
+            unfixed.append((name, "CLK or SE"))
+    chains_after, forks = scan_chains(patched_netlist, library)
+    expected = expected_chains(chains, builder.flops)
+    chains_wrong = [chain[0] for chain, wanted in zip(chains_after, expected) if chain != wanted]
+    if len(chains_after) != len(chains):
+        chains_wrong.append("count")
+    chains_wrong.extend(f"fork at {name}" for name in forks)
     patched = Simulation(patched_netlist, library, arguments.patterns, arguments.seed, constants)
     wrong = compare(patched, reference, points)
     del patched
     seconds = time.time() - start
 
     touched = {name for name, _, _, _ in builder.rewired if name not in builder.added}
+    stage2 = {(flop, "D") for lane in lanes for flop in lane.flops}
+    kinds = defaultdict(int)
+    for name, pin, _, _ in builder.rewired:
+        kind = "stage2_hits D" if (name, pin) in stage2 else "scan input" if pin == "SI" else "lane adder"
+        kinds[kind] += 1
     families = defaultdict(int)
     for point in changed:
         families[family(point)] += 1
@@ -709,6 +811,9 @@ def main():
         remaining[family(point)] += 1
     added = len(builder.added)
     over = added > arguments.limit
+    masters = defaultdict(int)
+    for master in builder.added.values():
+        masters[master] += 1
     with open(arguments.report, "w") as out:
         out.write(f"patterns {arguments.patterns}\n")
         out.write(f"changed endpoints {len(changed)}\n")
@@ -722,23 +827,36 @@ def main():
         for name, pin, before, after in builder.rewired:
             out.write(f"  rewired {name}/{pin}: {before} -> {after}\n")
         out.write(f"added cells {added}\n")
+        for master, count in sorted(masters.items()):
+            out.write(f"  type {master} {count}\n")
         for name, master in sorted(builder.added.items()):
             out.write(f"  added {master} {name}\n")
-        out.write("new registers 0\n")
+        out.write(f"new registers {len(builder.flops)}\n")
+        for name, partner, successor in builder.flops:
+            out.write(f"  {name}: clock {patched_netlist.cells[name][1]['CLK']} of {partner}, "
+                      f"chain between {partner} and {successor}\n")
         out.write(f"removed cells {len(removed)}\n")
         for name in sorted(removed):
             out.write(f"  removed {name}\n")
-        out.write(f"rewired pins {len(builder.rewired)} on {len(touched)} instances\n")
+        out.write(f"rewired pins {len(builder.rewired)} on {len(touched)} instances "
+                  f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})\n")
         out.write(f"added or moved {added} of {arguments.limit}\n")
         out.write(f"touched instances {added + len(removed) + len(touched - set(removed))}\n")
         out.write(f"scan and clock pins {len(fixed)}, changed {len(unfixed)}\n")
+        for key in unfixed:
+            out.write(f"  changed {key[0]}/{key[1]}\n")
+        out.write(f"scan chains {len(chains)}, lengths before "
+                  f"{' '.join(str(len(flops)) for _, flops, _ in chains)}, after "
+                  f"{' '.join(str(len(flops)) for _, flops, _ in chains_after)}, "
+                  f"faults against the expected order {len(chains_wrong)}\n")
         out.write(f"endpoints compared {len(points)}, differing after the patch {len(wrong)}\n")
         for name, count in sorted(remaining.items()):
             out.write(f"  differs {name} {count}\n")
         out.write(f"seconds {seconds:.0f}\n")
     print(f"eco1_netlist: {len(lanes)} lanes, {len(changed)} endpoints changed, {added} cells added "
-          f"(limit {arguments.limit}), {len(removed)} removed, {len(builder.rewired)} pins rewired, "
-          f"{len(wrong)} of {len(points)} endpoints differ after the patch, {seconds:.0f} s")
+          f"({len(builder.flops)} flops, limit {arguments.limit}), {len(removed)} removed, "
+          f"{len(builder.rewired)} pins rewired, {len(wrong)} of {len(points)} endpoints differ after "
+          f"the patch, {seconds:.0f} s")
     if wrong:
         print(f"eco1_netlist: FAIL, {len(wrong)} endpoints differ from revision B, such as {wrong[0]}")
     if over:
@@ -746,7 +864,10 @@ def main():
     if unfixed:
         print(f"eco1_netlist: FAIL, {len(unfixed)} scan or clock pins changed their nets, "
               f"such as {unfixed[0]}")
-    return 1 if wrong or over or unfixed else 0
+    if chains_wrong:
+        print(f"eco1_netlist: FAIL, {len(chains_wrong)} scan chain faults against revision A's chains "
+              f"with the new flops after their partners, such as {chains_wrong[0]}")
+    return 1 if wrong or over or unfixed or chains_wrong else 0
 
 
 if __name__ == "__main__":
