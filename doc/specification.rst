@@ -302,32 +302,41 @@ counts, so ``M0_MIN`` and ``N_MIN`` are compared with hits, not words.
 
 Revision A already captures bit 23 at the pin register and carries the marked
 words of each lane with every queue entry (``marks``, beside ``hits``, each up
-to 7). ECO 1 changes one signal in stage 2 of each of the six banks (Bank
-Pipeline, section 2.5), listed below.
+to 7). ECO 1 adds them to the hits in each of the six banks (Bank Pipeline,
+section 2.5). The sum is formed from stage 1's registers and clocked into
+stage 2, so the lane adder still starts from flops. Bits 2:0 of each lane's
+sum take the ``stage2_hits`` flops, which keep their name although they now
+hold the increment, and bit 3 takes one new flop per lane. The signals that
+change are listed below, for lane j.
 
-==================  ====  ===================================  =====================================
-Signal              Bits  Revision A                           Revision B
-==================  ====  ===================================  =====================================
-``increment[j]``    4     ``stage2_hits[j]``, 0 to 7           ``stage2_hits[j] + stage2_marks[j]``,
-                                                               0 to 14
-==================  ====  ===================================  =====================================
+====================  ====  ===========================  ==================================================
+Signal                Bits  Revision A                   Revision B
+====================  ====  ===========================  ==================================================
+``stage2_hits[j]``    3     ``stage1_hits[j]``           bits 2:0 of ``stage1_hits[j] + stage1_marks[j]``
+``stage2_carry[j]``   1     none                         bit 3 of the same sum (new register)
+``increment[j]``      4     ``stage2_hits[j]``, 0 to 7   ``{stage2_carry[j], stage2_hits[j]}``, 0 to 14
+====================  ====  ===========================  ==================================================
 
 The lane sum stays 17 bits wide, and 65,535 + 14 cannot carry out of it, so
 the saturation logic is kept. The steer, the queue fields and their merge
 limit, the room check, the forwarding flag and multiplexer, the access
-register and ``marked_count`` keep revision A's logic. A forwarded entry takes
-the access register's write, which already holds the earlier entry's
-increment, so a marked word forwarded back to back counts twice with no change
-to that path. The queues still carry words, so the bank rates of the Bank
-Pipeline document, section 2.1, hold.
+register and ``marked_count`` keep revision A's logic. ``stage2_carry`` is
+loaded with the other stage registers behind the stage clock gate, so the
+bank keeps its latency, and ``stage2_hits`` has no reader but the lane adder.
+A forwarded entry takes the access register's write, which already holds the
+earlier entry's increment, so a marked word forwarded back to back counts
+twice with no change to that path. The queues still carry words, so the bank
+rates of the Bank Pipeline document, section 2.1, hold. Note that a testbench
+probe of ``stage2_hits`` reads the low bits of the increment in revision B.
 
-The increment is formed from stage 2's own registers. At SS in the signed-off
-slice their outputs settle about 105 ps after their clock pin (410 ps from the
-clock source), and the increment's bit 3, three gate levels later, near
-550 ps. That is about when the macro's output appears (548 ps, 240 ps after
-the macro's clock pin), not well before it. The increment still leads the
-macro's data at bit 3 of the lane adder, which arrive at 720 ps in the slowest
-lane.
+The increment adder lies between stage 1's and stage 2's registers, three gate
+levels in a cycle of 888.8 ps, and no part of it is on the path from stage 2
+to the access register. A first netlist patch formed the increment from stage
+2's registers in front of each lane adder, about five gate levels in series
+with it. Its layout missed setup at SS by 80 ps (TNS -4,964 ps), on the path
+from ``stage2_marks[3]`` of F1 through the increment adder, bit 3 of the lane
+adder and its carry chain to ``access_wdata[21]``, which had 44 ps of slack in
+revision A (Design Review, section 3, finding B6).
 
 On the path from the macro, bit 3 of the lane adder becomes a full adder, and
 the carry into bit 4 becomes the majority of old bit 3, increment bit 3 and
@@ -352,22 +361,38 @@ path of every lane and adds about 15 to 40 ps there, and in the 11 lanes the
 gates past bit 3 wait for it as well. The lanes' access-register endpoints had
 86 to 149 ps of slack at sign-off. In the eight lanes under 100 ps (F0 lanes
 0 to 2, F1 lane 3, F2 lane 2, C0 lanes 0 and 1, C1 lane 2) the carry into
-bit 4 is built from a new LVT gate rather than an RVT spare.
+bit 4 is built from a new LVT gate rather than an RVT spare. The gate also
+lies in the carry chain of the paths from ``stage2_hits`` and from the access
+register. The layout of the first patch gave revision A 44 ps on such a path
+to ``access_wdata[21]`` of F1, so that path keeps only about 5 to 30 ps, which
+the revision B slice layout must confirm at SS.
 
 Each of the 24 lanes (4 lanes in each of 6 banks) gains a 3-bit adder of
-``hits`` and ``marks`` and the full adder at bit 3. The adder alone maps to 8
-cells, and a lane synthesized whole grows by 2 cells more, so the change takes
-about 10 cells per lane, 40 per bank and 240 per slice, with no flop. In the
-spare kit's cells a lane needs 7 XOR2 or XNOR2 and 3 MAJx2. A cluster holds
-one XOR2, one XNOR2 and one MAJx2 and no full adder, so the spares cover about
-three lanes. About 210 new cells remain, or about 240 without spares, placed
-in free sites of the banks' channels without moving other cells, against the
-limit of 348. The cells reconnected are those that read ``hits`` (4 to 6 for
-each lane, 119 in all), the 62 loads of the carry into bit 4, the bit 3 sums
-and the gates past bit 3, so the change touches about 480 instances of the
-slice. A copy of each new lane adder with its saturation would take
-about 50 cells a lane, over 1,100 in all, so the netlist patch must build the
-increment in front of the existing lane adder.
+``stage1_hits`` and ``stage1_marks`` (OR2, two XOR2, XNOR2, MAJx2 and a full
+adder), a scan flop for bit 3, and the full adder at bit 3 of the lane adder
+(an XOR2 or XNOR2 for each polarity read, and a MAJx2 for the carry into
+bit 4). The netlist patch adds 257 cells, 24 flops and 233 gates (22 of them
+inverters), about 11 a lane. It removes 98, the 72 inverters that fed
+``stage2_hits`` from stage 1 and 26 gates that formed the old carry into bit 4
+or drove nothing afterwards. It reconnects 220 pins on 181 instances, the D
+pins of the 72 ``stage2_hits`` flops, 24 scan inputs and 124 pins of the lane
+adders (ECO 1 Netlist Patch run record). That is 257 added instances against
+the limit of 348, placed in free sites of the banks' channels without moving
+other cells, and 536 touched. The patch uses no spare gate. The banks' 13 clusters hold one XOR2, one XNOR2 and
+one MAJx2 each and no full adder or flop, so spares could take at most 39 of
+the gates. A copy of each new lane adder with its saturation would take about
+50 cells a lane, over 1,100 in all, so the netlist patch keeps the existing
+lane adders and feeds them the registered increment.
+
+Each new flop takes the clock net and scan enable of one of its lane's
+``stage2_hits`` flops, a leaf behind the bank's stage clock gate, and the next
+place in that flop's scan chain. Of the lane's three flops it follows the one
+whose leaf has the fewest sinks (8 to 15 at sign-off, 16 at most afterwards)
+and whose output feeds a scan input directly. Chains 0, 1, 6 and 7 grow from
+954 flops to 961, 959, 958 and 962. Every scan flop inverts in shift, so the
+outputs of chains 0 and 1, which gain an odd number of flops, invert as well.
+The slice of revision B therefore has its own chain lengths and scan patterns,
+as the top has under ECO 2.
 
 9.2 ECO 2, two passing iterations
 ---------------------------------
