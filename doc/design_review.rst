@@ -74,14 +74,15 @@ S5     high      A flash without returns left every pixel untested, so an    An 
 
 The plan of revision B (Design Specification, section 9) was reviewed against
 the requirements in the same way. Each finding below was shown on a concrete
-case, and section 9 now carries its fix.
+case, and section 9 now carries its fix. Finding B6 came from the layout of
+the first netlist patch of ECO 1, after the review.
 
 =====  ========  ==========================================================  ==============================================================  =========================================================
 ID     Severity  Failing case                                                Fix                                                             Covered by
 =====  ========  ==========================================================  ==============================================================  =========================================================
 B1     high      Bank F3, lane 2: a bin at 24 takes one entry of four        Gates that use bit 3 past it take the new carry into bit 4,     ECO 1 Netlist Patch run record, patched slice against
                  marked hits (increment 8). Patched at bit 3 alone, as       and bit 4's sum is rebuilt where no such carry exists. The      revision B's netlist; revision B slice bench on the
-                 the plan said, the lane writes 16, because its adder        lanes and the count of about 480 touched instances are in       patched netlist, four marked hits on a bin at 24
+                 the plan said, the lane writes 16, because its adder        lanes and the count of touched instances are in                 patched netlist, four marked hits on a bin at 24
                  forms the carry into bit 5 from old bit 3 and the carry     section 9.1, with a case for an increment of 8.
                  into bit 3. 11 of the 24 lanes fail so.
 B2     low       The plan had the increment settle well before the macro's   Section 9.1 gives the figures, and the eight lanes under        Revision B slice timing at SS, access-register endpoints
@@ -103,6 +104,13 @@ B5     low       Each new flop of the convergence unit lengthens its scan    Sec
                  chain by one and inverts the chain's output, because        patterns.
                  every scan flop inverts in shift. Revision A's scan
                  patterns fail on each chain that took a flop.
+B6     high      The increment adder in front of each lane adder put about   The increment is formed from stage 1's registers and            Revision B slice layout, timing at SS and sign-off
+                 five gate levels (OR2, MAJ, FA, INV) in series with it on   registered in stage 2, in ``stage2_hits`` and one new flop per
+                 the stage 2 register path, which B2 had judged by the       lane for bit 3, so the lane adder starts from flops again
+                 increment's settling time alone. The layout of the first    (section 9.1).
+                 netlist patch missed setup at SS by 80 ps (TNS -4,964 ps)
+                 from ``stage2_marks[3]`` to ``access_wdata[21]`` of F1,
+                 where revision A had 44 ps.
 =====  ========  ==========================================================  ==============================================================  =========================================================
 
 The other cases worked through the plan showed no fault: marked words
