@@ -27,10 +27,12 @@ ECO_SLICE_LIMIT := 1
 # Sources and reference netlists
 # ------------------------------------------------------------------------------
 
-$(REVB_SRC)/.patched: $(TOP_RTL) $(wildcard tb/*.sv tb/*.svh) $(ECO_PATCHES) $(BENCH_PATCH)
+$(REVB_SRC)/.patched: $(TOP_RTL) $(wildcard tb/*.sv tb/*.svh tests/bench/*/*) $(ECO_PATCHES) $(BENCH_PATCH)
 	rm -rf $(REVB_SRC)
 	mkdir -p $(REVB_SRC)
 	cp -r rtl tb $(REVB_SRC)/
+	mkdir -p $(REVB_SRC)/tests
+	cp -r tests/bench $(REVB_SRC)/tests/
 	for patch in $(ECO_PATCHES) $(BENCH_PATCH); do \
 	  patch -s -p1 -d $(REVB_SRC) < $$patch || exit 1; \
 	done

@@ -244,28 +244,44 @@ proc scan_report {file lengths} {
 # Chain ends after the clock tree
 # ------------------------------------------------------------------------------
 
-# The scan input pin or port that a flop's output feeds, through buffers
-proc scan_successor {inst} {
-  set nets [list [[$inst findITerm QN] getNet]]
+# The scan input pin or port that a net feeds, through buffers and pairs of
+# inverters that repair put on the scan links
+proc scan_next {net} {
+  set nets [list [list $net 0]]
+  set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
+      if {!$inverted && [string match scan_out* [$bterm getName]]} {
         return $bterm
       }
     }
     foreach term [$net getITerms] {
-      set master [[$term getInst] getMaster]
+      set master [[[$term getInst] getMaster] getName]
       set pin [[$term getMTerm] getName]
-      if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+      if {$pin eq "SI" && [string match SDFH* $master] && !$inverted} {
         return $term
       }
-      if {$pin eq "A" && [string match BUF* [$master getName]]} {
-        lappend nets [[[$term getInst] findITerm Y] getNet]
+      if {$pin eq "A" && ([string match BUF* $master] || [string match INV* $master])} {
+        set flip [string match INV* $master]
+        lappend nets [list [[[$term getInst] findITerm Y] getNet] [expr {$inverted ^ $flip}]]
       }
     }
   }
-  error "scan: no successor of [$inst getName]"
+  return NULL
+}
+
+proc scan_successor {inst} {
+  set next [scan_next [[$inst findITerm QN] getNet]]
+  if {$next eq "NULL"} {
+    error "scan: no successor of [$inst getName]"
+  }
+  return $next
 }
 
 # The flops of each chain in order, from scan_in[k] to scan_out[k]
@@ -274,21 +290,11 @@ proc scan_chain_orders {count} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
     set order {}
-    set nets [list $net]
-    set first NULL
-    while {[llength $nets] && $first eq "NULL"} {
-      set nets [lassign $nets net]
-      foreach term [$net getITerms] {
-        set master [[$term getInst] getMaster]
-        set pin [[$term getMTerm] getName]
-        if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
-          set first [$term getInst]
-        } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
-          lappend nets [[[$term getInst] findITerm Y] getNet]
-        }
-      }
+    set first [scan_next $net]
+    if {$first eq "NULL" || [string match *BTerm* $first]} {
+      error "scan: no flop on chain $chain"
     }
-    set inst $first
+    set inst [$first getInst]
     while {$inst ne "NULL"} {
       lappend order $inst
       set next [scan_successor $inst]
@@ -327,20 +333,11 @@ proc scan_trade_places {first second} {
 
 # Flops on the chain that starts at a net, up to the scan output port named
 proc scan_length {net port} {
-  set nets [list $net]
-  set inst NULL
-  while {[llength $nets] && $inst eq "NULL"} {
-    set nets [lassign $nets current]
-    foreach term [$current getITerms] {
-      set master [[$term getInst] getMaster]
-      set pin [[$term getMTerm] getName]
-      if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
-        set inst [$term getInst]
-      } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
-        lappend nets [[[$term getInst] findITerm Y] getNet]
-      }
-    }
+  set first [scan_next $net]
+  if {$first eq "NULL" || [string match *BTerm* $first]} {
+    error "scan: no flop on the chain to $port"
   }
+  set inst [$first getInst]
   set length 0
   while {$inst ne "NULL"} {
     incr length

@@ -3,8 +3,10 @@
 # eco_count.py           Cells an ECO touched against its base layout
 # ------------------------------------------------------------------------------
 """Count the cells that an ECO added, removed, resized or moved in a routed
-DEF against the DEF that it started from, and fail above a share of the
-start's cells. Filler and tap cells are left out, as the sign-off's count of
+DEF against the DEF that it started from, and fail when those added, moved or
+resized exceed a share of the start's cells. A removed cell is reported but
+not counted, since the specification limits the cells that an ECO adds or
+moves. Filler and tap cells are left out, as the sign-off's count of
 placed cells leaves them out, and fill is placed again after an ECO."""
 import argparse
 import re
@@ -48,7 +50,7 @@ def main():
     common = set(before) & set(after)
     resized = sorted(name for name in common if before[name][0] != after[name][0])
     moved = sorted(name for name in common if before[name][1] != after[name][1])
-    touched = len(added) + len(removed) + len(set(resized) | set(moved))
+    touched = len(added) + len(set(resized) | set(moved))
     limit = int(len(before) * arguments.limit_percent / 100)
 
     lines = [f"cells before   {len(before)}",
@@ -56,7 +58,7 @@ def main():
              f"removed        {len(removed)}",
              f"resized        {len(resized)}",
              f"moved          {len(moved)}",
-             f"touched        {touched}",
+             f"added, moved or resized {touched}",
              f"limit          {limit} ({arguments.limit_percent:g}% of {len(before)})"]
     verdict = "PASS" if touched <= limit else "FAIL"
     lines.append(f"verdict        {verdict}")
