@@ -31,7 +31,7 @@ forwarding.
 
 The patch was applied to a copy of the frozen RTL in ``build/eco1b``, linted,
 and synthesized with the slice's recipe (28,418 cells, 7,656 of them
-registers, 24 more than revision A, in 6 s). ``eco/eco1_netlist.py`` then
+registers, 24 more than revision A, in 5 s). ``eco/eco1_netlist.py`` then
 patched revision A's routed slice, the netlist of the final sign-off base, and
 compared the result with the synthesized netlist of revision B. Nothing was
 laid out.
@@ -176,10 +176,11 @@ Check                                              Result
 =================================================  ============================================
 ``patch -p1`` on a copy of ``rtl/``                applies, four hunks in ``slice_bank.sv``
 slice lint on the copy (``make lint-slice``)       clean
-revision B slice bench (``tests/bench/revb.sh``)   15 of 15 runs pass in Verilator, and 15 of
-on the patched RTL                                 15 in four states
-revision B top bench, same call                    13 of 14 pass; ``calibration`` seed 2 fails
-                                                   (below)
+revision B slice bench (``tests/bench/revb.sh``)   16 of 16 runs pass in Verilator, and 16 of
+on the patched RTL                                 16 in four states
+revision B top bench, same call                    15 of 15 runs pass
+same slice bench, ``increment`` without            ``merge_lanes`` and ``merge_eight`` fail
+``stage2_carry``                                   (``expected 80000020 ... seen 80000018``)
 generator, final base                              exit 0, 0 of 8,580 endpoints differ
 generator without bit 3 (``--fault bit3``)         exit 1, 408 endpoints differ (384
                                                    ``access_wdata``, 24 missing flops)
@@ -196,19 +197,14 @@ edit list of the patched netlist                   257 cells to add, 98 to remov
 (``eco/netlist_edits.py``)                         connections, written, not applied
 =================================================  ============================================
 
-The top bench's ``calibration`` run fails with ``scene: slices 0 and 6 did not
-converge as soon as the rule allows`` at the same time (``clk_cal`` edge 28,006)
-with the first ECO 1 patch as with this one, so the miss does not come from
-the bank change. It stays open.
-
-The slice bench's bank probes read ``stage2_hits`` and ``stage2_marks`` in
-stage 2 and take their sum as the lane's increment. With this patch
-``stage2_hits`` already holds the low bits of that sum, so the probe reads
-(h + m) mod 8 + m. In ``merge_lanes`` it reported a largest increment of 10,
-where a copy of the bench that reads ``{stage2_carry, stage2_hits}`` reported
-12. Both pass the run's check (above 7), but an entry of 4 hits and 4 marks
-reads 4, so the check can pass or fail for the wrong reason. The bench patch
-must read the new registers in revision B.
+The bench ran with the bench patch whose bank probes read stage 1. In
+``merge_lanes`` they saw a largest lane increment of 12, and in
+``merge_eight`` every lane of the six banks took four words and four marked
+words in one entry. An earlier run with the bench patch before that change
+failed the top's ``calibration`` run (seed 2) with the first ECO 1 patch as
+with this one, and its probes, which read ``stage2_hits`` and
+``stage2_marks``, took (h + m) mod 8 + m for the increment under this patch
+(10 where it was 12). Neither remains with the current bench patch.
 
 The bank bench and the directed cases of the first patch, and the unit
 testbenches of the counting path, were not run again. The first two drove
