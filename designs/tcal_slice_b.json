@@ -47,7 +47,13 @@
       "+test=stress +seed=11",
       "+test=stress +seed=12",
       "+test=stress +seed=13",
-      "+test=lanes +seed=7"
+      "+test=lanes +seed=7",
+      "+test=merge_forward +seed=21",
+      "+test=merge_lanes +seed=22",
+      "+test=merge_eight +seed=26",
+      "+test=merge_saturation +seed=23",
+      "+test=merge_counts +seed=24",
+      "+test=workload +seed=25 +marked=25"
     ]
   },
   "spec": "doc/interface.rst",
