@@ -218,11 +218,12 @@ of the marked-word count is unchecked in both revisions.
 
 The items below were not run or cannot be decided by the benches.
 
-- The bench was not run on the patched netlists. The specification asks for
-  the case of four marked hits on a count at 24 in each lane of the patched
-  slice. ``merge_eight`` is ready for it, but its probes are not bound in a
-  gate-level build, and the sign-off configuration of revision B lists only
-  revision A's runs.
+- The bench was not run on the patched netlists here. The specification asks
+  for the case of four marked hits on a count at 24 in each lane of the
+  patched slice. Revision B's sign-off configuration lists ``merge_eight`` and
+  the other new runs with the bench file alone, so its runs, at RTL and at
+  gate level, check every count but bind no probes and report the stimulus
+  checks as not bound.
 - The clearing of the flags by ``rst_cal_n`` cannot be told from their
   clearing by ``PASS_START``, because a pass after a reset must begin with
   ``PASS_START``. The fault that leaves the flags through a reset survives.
