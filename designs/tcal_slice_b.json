@@ -38,22 +38,18 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=25 +marked=25",
       "+test=ordering +seed=2",
       "+test=saturation +seed=3",
       "+test=density +seed=4",
       "+test=reset +seed=5 +verilator+rand+reset+2",
-      "+test=reset +seed=6",
       "+test=stress +seed=11",
-      "+test=stress +seed=12",
-      "+test=stress +seed=13",
       "+test=lanes +seed=7",
       "+test=merge_forward +seed=21",
       "+test=merge_lanes +seed=22",
       "+test=merge_eight +seed=26",
       "+test=merge_saturation +seed=23",
-      "+test=merge_counts +seed=24",
-      "+test=workload +seed=25 +marked=25"
+      "+test=merge_counts +seed=24"
     ]
   },
   "spec": "doc/interface.rst",

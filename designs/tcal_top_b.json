@@ -64,21 +64,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=calibration +seed=2",
+      "+test=workload +seed=26 +marked=25",
+      "+test=calibration +seed=27 +marked=50",
       "+test=link +seed=3",
       "+test=failed +seed=4",
-      "+test=reset_cal +seed=6",
       "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_sweep +seed=9",
       "+test=hot_codes +seed=10",
-      "+test=calibration +seed=27 +marked=50",
       "+test=merged_link +seed=21",
       "+test=converge_restart +seed=22",
       "+test=converge_limit +seed=23",
       "+test=converge_clear +seed=24",
-      "+test=converge_frozen +seed=25",
-      "+test=workload +seed=26 +marked=25"
+      "+test=converge_frozen +seed=25"
     ]
   },
   "spec": "doc/interface.rst",

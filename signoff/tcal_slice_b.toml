@@ -23,7 +23,8 @@ gds   = "build/revb/slice/final.gds"
 [frozen]
 start  = "build/slice/final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 is a netlist change on revision A's routed slice: macros, pins, outline and clock tree stay"
+except = ["g_bank*.u_bank.stage2_carry*"]
+reason = "ECO 1 is a netlist change on revision A's routed slice: macros, pins, outline and clock tree stay; the new increment flops join their lanes' existing leaves"
 
 # ------------------------------------------------------------------------------
 # Modes
