@@ -398,27 +398,40 @@ registers at SS.
 The registers on the two sides of a slice boundary must see the same edge
 within 15 ps. These are the slice's 177 port registers, whose inputs come
 from its data ports or whose outputs drive them, and the 1,297 registers of
-the top that launch into a slice or capture from one. After the tree is built,
-each slice whose port registers are over 10 ps ahead of the mean of the
-top's facing registers gets a buffer in front of its clock pin, fixed in the
-spine beside the pin. The buffer's cell is the one of six (BUFx4, BUFx6f and
-BUFx8 in LVT and RVT) that leaves the larger of the gaps at SS and FF least.
-A weaker BUFx2 gave the pin a 119 ps edge at SS, which the slice's view does
-not see.
+the top that launch into a slice or capture from one. The tree stage puts a
+buffer in front of each slice's clock pin, fixed in the spine beside the pin,
+where the slice's port registers are over 10 ps ahead of the mean of the
+top's facing registers. Its cell is the one of six (BUFx4, BUFx6f and BUFx8
+in LVT and RVT) that leaves the larger of the gaps at SS and FF least.
+
+The routes move the slices by up to 45 ps against the top's registers, so the
+choice is made again after global routing, on the routed wires' estimates.
+For each slice the span of its port registers is set against the span of the
+top registers that face that slice, and the buffer at the pin is resized, or
+one more is put in front of it, wherever that narrows the widest difference
+between them at the worse corner. A weaker BUFx2 gave the pin a 119 ps edge
+at SS, which the slice's view does not see, so it is not among the cells.
 
 A slice's port registers are taken at the arrival at its clock pin plus the
-insertion delay that the slice's own flow measured from that pin to them.
-That delay grows with the edge at the pin, so the slice's flow writes it for
-edges of 0 to 100 ps and the top reads it at the edge that its buffer gives.
-The figures are listed below (Slice Routing and Clock Balance run records).
+insertion delay that the slice's own flow measured from that pin to them, as
+the mean, the earliest and the latest of them. That delay grows with the edge
+at the pin, so the slice's flow writes it for edges of 0 to 100 ps and the top
+reads it at the edge that its buffer gives. The figures of the final base are
+listed below (Third Sign-off and Clock Balance run records).
 
-======  =======================  ======================  ======================
-Corner  All registers, 0 ps      Port registers, 0 ps    Port registers, 100 ps
-======  =======================  ======================  ======================
-SS      236.0 ps                 229.5 ps                245.4 ps
-TT      175.9 ps                 173.1 ps                184.3 ps
-FF      141.5 ps                 140.8 ps                148.6 ps
-======  =======================  ======================  ======================
+======  =======================  ==========================  ======================
+Corner  All registers, 0 ps      Port registers, 0 ps        Port registers, 100 ps
+======  =======================  ==========================  ======================
+SS      236.7 ps                 230.5 ps (226.1 to 237.9)   246.5 ps
+FF      141.9 ps                 141.5 ps (137.3 to 145.5)   149.3 ps
+======  =======================  ==========================  ======================
+
+The top links chain k of each slice to chain k of the next, so each chain of
+the slice begins and ends on a pair of neighbouring port registers within
+1 ps of the port registers' median latency. They trade places with the flops
+that held the ends once the slice's tree is built, since a change of the
+chains' order at placement moved the tree and spread the port registers over
+31 ps. Every chain keeps its 954 flops.
 
 2.8 Routing
 -----------

@@ -16,14 +16,14 @@ by the layout scripts in ``flow/`` and are described in the Floorplan
 document. Its ports, link rules and reset timing are given in the Interface
 Specification, and its port budgets in the Port Budgets document.
 
-The main figures of the block are listed below, from the routing runs of the
-two levels (Slice Routing and Top Routing run records).
+The main figures of the block are listed below, as the sign-off measured them
+(Third Sign-off run record).
 
 ============================  =======================================
 Figure                        Value
 ============================  =======================================
 die                           523.368 x 438.966 um
-slice die                     226.152 x 103.356 um
+slice die                     226.800 x 103.356 um
 signal layers                 M1 to M7 (slices M1 to M6)
 supply layers                 M8 and M9 at the top, M6 pins in slices
 SRAMs                         56 (48 x fakeram_256x64, 8 x fakeram7_64x256)
