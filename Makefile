@@ -267,28 +267,46 @@ vt-check-bad:
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# The views of both levels for chip integration. The netlists and parasitics
-# are those that the sign-off run of each level wrote, so a level must have
-# been signed off on its final layout first.
+# The views of both levels of both revisions for chip integration, in
+# build/handoff/a and build/handoff/b. The netlists and parasitics are those
+# that the sign-off run of each level wrote, so each level must have been
+# signed off on its final layout first.
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: handoff
-handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp build/slice/final.gds $(HANDOFF)/gds/tcal_slice.gds
-	cp build/top/final.gds $(HANDOFF)/gds/tcal_top.gds
-	cp build/slice/tcal_slice.lef build/top/tcal_top.lef $(HANDOFF)/lef/
-	cp build/views/tcal_slice/*.lib build/views/tcal_top/*.lib $(HANDOFF)/lib/
-	for level in tcal_slice tcal_top; do \
-	  test -s build/signoff/$$level/layout/final.v || { echo "no signed-off netlist of $$level"; exit 1; }; \
-	  cp build/signoff/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v; \
-	  for corner in SS TT FF; do \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef; \
-	  done; \
+# $(call handoff_level,REVISION,LEVEL,BUILD_DIR,VIEWS,SIGNOFF_NAME)
+define handoff_level
+	test -s $(BUILD)/signoff/$(5)/layout/final.v || { echo "no signed-off netlist of $(5)"; exit 1; }
+	test "$$(sha256sum < $(3)/final.def)" = "$$(sha256sum < $(BUILD)/signoff/$(5)/layout/final.def)" \
+	  || { echo "$(3)/final.def has changed since the sign-off of $(5)"; exit 1; }
+	mkdir -p $(HANDOFF)/$(1)/gds $(HANDOFF)/$(1)/odb $(HANDOFF)/$(1)/lef $(HANDOFF)/$(1)/lib \
+	  $(HANDOFF)/$(1)/netlist $(HANDOFF)/$(1)/spef $(HANDOFF)/$(1)/sdc
+	cp $(3)/final.gds $(HANDOFF)/$(1)/gds/$(2).gds
+	cp $(3)/final.odb $(HANDOFF)/$(1)/odb/$(2).odb
+	cp $(3)/$(2).lef $(HANDOFF)/$(1)/lef/
+	cp $(4)/$(2)_SS.lib $(4)/$(2)_TT.lib $(4)/$(2)_FF.lib $(HANDOFF)/$(1)/lib/
+	cp $(BUILD)/signoff/$(5)/layout/final.v $(HANDOFF)/$(1)/netlist/$(2).v
+	for corner in SS TT FF; do \
+	  cp $(BUILD)/signoff/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/spef/$(2)_$$corner.spef; \
 	done
-	cp constraints/tcal_slice_*.sdc constraints/tcal_top_*.sdc $(HANDOFF)/sdc/
-	ls -R $(HANDOFF)
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(1)/sdc/
+endef
+
+.PHONY: handoff pin-order
+handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views revb
+	rm -rf $(HANDOFF)
+	$(call handoff_level,a,tcal_slice,build/slice,build/views/tcal_slice,tcal_slice)
+	$(call handoff_level,a,tcal_top,build/top,build/views/tcal_top,tcal_top)
+	$(call handoff_level,b,tcal_slice,$(REVB_SLICE),$(REVB_VIEWS),tcal_slice_b)
+	$(call handoff_level,b,tcal_top,$(REVB_TOP),$(REVB_TOP_VIEWS),tcal_top_b)
+	find $(HANDOFF) -type f | sort
+
+# The pin order of each level, for integration, from the pin script. Both
+# revisions have the same pins.
+pin-order: $(SLICE_BUILD)/floorplan_plan.tcl $(TOP_BUILD)/floorplan_plan.tcl
+	$(PYTHON) flow/pins.py --settings flow/slice/floorplan.toml --netlist $(SLICE_NETLIST) \
+	  --plan $(SLICE_BUILD)/floorplan.json --tcl $(BUILD)/pin_order_slice.tcl --order doc/pins/tcal_slice.csv
+	$(PYTHON) flow/pins.py --settings flow/top/floorplan.toml --netlist $(TOP_NETLIST) \
+	  --plan $(TOP_BUILD)/floorplan.json --tcl $(BUILD)/pin_order_top.tcl --order doc/pins/tcal_top.csv
 
 # ------------------------------------------------------------------------------
 # Model
