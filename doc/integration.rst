@@ -84,6 +84,25 @@ Chains      Clock     Length   Content                     Output
 In shift mode ``scan_en`` and ``test_mode`` are 1. Clock gates open through
 their test enable.
 
+Revision B adds 24 flops to the chains of each slice and 9 to the top's, so
+its chains are longer and some invert where revision A's did not. Its chains
+are listed below, from the chain reports of its ECO stages, and need scan
+patterns of their own.
+
+==========  ========  =======  ===============
+Chain       Clock     Length   Output
+==========  ========  =======  ===============
+0           clk_cal   8,208    as shifted in
+1           clk_cal   8,193    inverted
+2           clk_cal   8,155    inverted
+3           clk_cal   8,160    as shifted in
+4           clk_cal   8,152    as shifted in
+5           clk_cal   8,153    inverted
+6           clk_cal   8,185    inverted
+7           clk_cal   8,217    inverted
+8, 9        clk_rd    386      as shifted in
+==========  ========  =======  ===============
+
 6. Power
 ========
 
@@ -95,16 +114,47 @@ straps.
 7. Hand-off views
 =================
 
-``make handoff`` builds the views below for both levels into ``build/handoff``.
-They are built from committed files and are not committed themselves.
+``make handoff`` builds the views below for both levels of both revisions,
+revision A into ``build/handoff/a`` and revision B into ``build/handoff/b``.
+Each level's netlist and parasitics are those of its sign-off run, which must
+have judged the same layout. They are built from committed files and are not
+committed themselves. The pin order of each level is ``doc/pins/tcal_slice.csv``
+and ``doc/pins/tcal_top.csv``, written by the pin script (``make pin-order``),
+and is the same in both revisions.
 
 =============  ========================================================
 View           Content
 =============  ========================================================
 GDS            merged layout of each level
+database       routed database of each level
 LEF            abstract of each level
 Liberty        timing of each level at SS, TT and FF
 Verilog        final netlist of each level
 SPEF           extracted parasitics of each level at SS, TT and FF
 SDC            constraints of each mode
 =============  ========================================================
+
+8. Revision B
+=============
+
+Revision B is revision A's layout with two netlist ECOs (Specification,
+section 9). Its ports, pins, outline, macros, clock tree and power grid are
+revision A's, so the same LEF abstract, pin order, port budgets and grid
+serve both. What differs is listed below.
+
+==========================  ==========================================================
+Item                        Revision B against revision A
+==========================  ==========================================================
+hit counts                  a word with the merge mark (bit 23) counts as two hits
+convergence                 a group freezes after two passing iterations in a row
+calibration time            a pass that converges takes at least one flash more;
+                            a pass that runs to ``ITER_LIMIT`` takes as long
+controller                  merge mode only with revision B; ``ITER_LIMIT`` of 2 or
+                            more, and one above revision A's for the same chances
+scan chains                 longer, with their own patterns (section 5)
+cells                       257 added and 98 removed in each slice, 37 added in
+                            the top (ECO Count run record)
+==========================  ==========================================================
+
+The revision cannot be read from the block, so the system must tell the
+controller which one it drives.
