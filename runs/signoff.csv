@@ -22,15 +22,15 @@ tcal_top,bench_ambient_ipc,8
 tcal_top,bench_ambient_random_ipc,6.958
 tcal_top,bench_return_ipc,16
 tcal_top,bench_through_latency_cycles,3
-tcal_top,cell_area_um2,3280.15
+tcal_top,cell_area_um2,3221.55
 tcal_top,core_area_um2,26329.8
 tcal_top,die_area_um2,229741
 tcal_top,excepted_endpoints,0
 tcal_top,exceptions,4
-tcal_top,hold_slack_ns,0.007001
+tcal_top,hold_slack_ns,0.000575
 tcal_top,period_ns,0.8888
-tcal_top,power_mw,423.135
-tcal_top,setup_slack_ns,0.094774
-tcal_top,synth_cells,13489
+tcal_top,power_mw,423.281
+tcal_top,setup_slack_ns,0.052925
+tcal_top,synth_cells,13501
 tcal_top,timed_endpoints,22272
-tcal_top,wire_length_um,417972
+tcal_top,wire_length_um,414286
