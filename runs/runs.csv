@@ -22,3 +22,6 @@ flat-3,2026-12-26,9dc8fb2,top,flat,,,,,,,,boundary window -22.4 to +18.1 ps SS a
 signoff-2,2026-12-26,38afa6c,slice,signoff,42.9,0.0,7.8,0,0,34845,23441,SIGNOFF PASS; drop 0.23%; 51.49 mW; layout of flow 9dc8fb2
 signoff-2,2026-12-26,38afa6c,top,signoff,94.8,0.0,7.0,0,0,21497,229741,SIGNOFF PASS at the second run (the first failed only on a stale pending row); drop 0.88%; 423.1 mW
 flat-4,2026-12-26,38afa6c,top,flat,43.5,0.0,2.8,,,,,boundary window -22.4 to +18.1 ps SS and -21.2 to +14.0 ps FF against 15 ps; on the sign-off outputs
+signoff-3,2026-12-26,553621d,slice,signoff,50.7,0.0,7.5,0,0,34768,23441,SIGNOFF PASS from a clean checkout (make signoff); drop 0.23%; 51.49 mW
+signoff-3,2026-12-26,553621d,top,signoff,52.9,0.0,0.6,0,0,20684,229741,SIGNOFF PASS at the run with --record (the first failed only on the record figures); drop 0.88%; 423.28 mW
+flat-5,2026-12-26,553621d,top,flat,50.7,0.0,0.5,,,,,boundary window -13.2 to +15.9 ps SS and -17.3 to +16.4 ps FF against 15 ps; fourth attempt
