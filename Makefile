@@ -200,18 +200,28 @@ signoff-slice: slice-gds slice-abstract slice-views
 signoff-top: top-gds
 	signoff run signoff/tcal_top.toml
 
-# Every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks of the final layouts. The slice goes first, because the
-# top's run needs the slice's verdict on the same GDS.
-.PHONY: signoff
+# Every level of both revisions from the RTL to GDS, the sign-off command on
+# each, then the project's own checks of the final layouts. The slice goes
+# first, because the top's run needs the slice's verdict on the same GDS.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top checks-reva checks-revb
+
+.PHONY: signoff checks-reva
 signoff:
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	scripts/xcheck/run.sh slice
-	scripts/xcheck/run.sh top
-	$(MAKE) vt-check
-	$(MAKE) scan-shift
-	$(MAKE) flat-timing
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+checks-reva:
+	status=0; \
+	for check in "scripts/xcheck/run.sh slice" "scripts/xcheck/run.sh top" "$(MAKE) --no-print-directory vt-check" \
+	             "$(MAKE) --no-print-directory scan-shift" "$(MAKE) --no-print-directory flat-timing" \
+	             "$(MAKE) --no-print-directory slice-check" "$(MAKE) --no-print-directory top-check"; do \
+	  $$check || { echo "checks-reva: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Revision B of each level, on revision A's layouts of the same checkout.
 .PHONY: signoff-revb-slice signoff-revb-top
@@ -377,9 +387,21 @@ flat-timing-bad:
 # finds each level's outputs under the names of both revisions.
 REVB_SIGNOFF := $(BUILD)/revb/signoff_outputs
 
-.PHONY: checks-revb scan-shift-revb xcheck-revb flat-timing-revb vt-check-revb
+.PHONY: checks-revb scan-shift-revb xcheck-revb flat-timing-revb vt-check-revb floorplan-revb
 
-checks-revb: xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb
+checks-revb:
+	status=0; \
+	for check in xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb; do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks-revb: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Revision B's routed layouts against the floorplan and scan targets
+floorplan-revb:
+	$(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) \
+	  --def $(REVB_SLICE)/final.def --lef $(CELL_LEFS) $(SRAM_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) \
+	  --def $(REVB_TOP)/final.def --lef $(CELL_LEFS) $(REVB_SLICE)/tcal_slice.lef
 
 scan-shift-revb:
 	status=0; \
