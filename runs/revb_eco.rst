@@ -1,0 +1,87 @@
+.. ------------------------------------------------------------------------------
+.. revb_eco.rst           Layout ECOs of revision B and their cell count
+.. ------------------------------------------------------------------------------
+
+==================================
+ECO Count Run Record
+==================================
+
+1. Runs
+=======
+
+``make revb eco-count`` applied the RTL patches of ``eco/`` to a copy of the
+frozen RTL, synthesized the copy as the reference of each level, made the
+netlist patches of the routed netlists of revision A (``eco/eco1_netlist.py``
+for the slice, ``eco/netlist_patch.py`` for the top), turned each into a list
+of database edits (``eco/netlist_edits.py``), and ran the ECO stage
+``flow/eco.tcl`` on revision A's final databases of the Third Sign-off run.
+The stage adds and removes the cells and pins of the edit list, places each
+new cell at the centre of the cells that it connects to, legalizes with every
+revision A cell locked, repairs the new cells alone, routes the touched nets
+again, fills, and writes the database, DEF, netlist and chain report. It took
+under a minute a level. Revision B's slice views and abstract come from the
+slice's ECO database, and the top's ECO reads them.
+
+2. Counts
+=========
+
+``scripts/eco_count.py`` compares each ECO's DEF with revision A's, filler
+and tap cells aside, and fails when the cells added, moved or resized exceed
+1% of revision A's. A removed cell is reported, not counted, since the
+specification limits the cells that an ECO adds or moves. The check fails on
+its own test layouts, in which 2% of the cells have moved (``make
+eco-count-bad``, run in CI).
+
+=====  ===========  =====  =======  =======  =====  =====  =======
+Level  Revision A   Added  Removed  Resized  Moved  Limit  Verdict
+=====  ===========  =====  =======  =======  =====  =====  =======
+slice  34,775       257    98       0        0      347    PASS
+top    20,692       37     0        0        0      206    PASS
+=====  ===========  =====  =======  =======  =====  =====  =======
+
+The slice's 257 cells are 24 scan flops for bit 3 of each lane's increment,
+and 233 gates of the lanes' adders (ECO 1 Netlist Patch run record). The 98
+removed cells are the inverters that fed ``stage2_hits`` and the old carries
+into bit 4. The top's 37 cells are 9 scan flops (the eight groups' pass flags
+and the staged group's flag), 27 gates and one buffer that the repair of the
+new cells added. Every new flop takes the clock net of a revision A register
+of its unit and a place in that register's scan chain.
+
+3. Timing of the ECO stages
+===========================
+
+The stage's own extraction gave the slacks below, in ps, against revision A's
+final stage.
+
+=====  ============  ============  ===========  ===========
+Level  Setup SS, A   Setup SS, B   Hold FF, A   Hold FF, B
+=====  ============  ============  ===========  ===========
+slice  +44.6         +20.5         +7.7         +7.6
+top    +42.8         +36.9         -6.0         -6.1
+=====  ============  ============  ===========  ===========
+
+The top's hold figure is the flow's own estimate on a clk_rd input port,
+where the sign-off's extraction gives +0.6 ps for revision A (Third Sign-off
+run record). The router left no violation in either ECO.
+
+The first layout of each ECO missed setup, and each was fixed at its cause:
+
+- ECO 1 as a combinational increment in stage 2 missed by 80 ps at SS on the
+  path from ``stage2_marks`` through the new adder and the lane adder's carry
+  chain. The increment is now formed from stage 1's registers and registered
+  in stage 2 (design review B6).
+- ECO 2 with the staged group's flag read through an 8-way select in
+  ``P_DECIDE`` missed by 209 ps, and by 140 ps once the select was read a
+  cycle ahead, because the generator rebuilt the flag's cone in series with
+  the freeze logic. The generator now tries a new register's output before
+  any net of new logic, and never reuses a net that the net it replaces
+  drives (it had made a loop there, and run without end). One OR gate now
+  joins the new flag to the freeze. Repair of the new cells alone then took
+  the slack from -29.2 to +36.9 ps.
+
+4. What was not checked
+=======================
+
+Both revisions' sign-off runs judge the layouts (Revision B Sign-off run
+record). No ECO reused a spare gate: the spare kits hold no full adder, and
+ECO 2's gates came out of the generator, which picks cells of its own.
