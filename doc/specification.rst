@@ -39,16 +39,16 @@ Level                 Stage       Cells     Run
 ====================  ==========  ========  ==================================================
 slice                 synthesis   28,650    ``make synth-slice`` at the RTL freeze, commit
                                             a7721d2 (``build/synth/tcal_slice/counts.txt``)
-slice                 placed      34,845    Second Sign-off run record, section 2
-top                   synthesis   13,489    ``make synth-top`` (Second Sign-off run record,
-                                            section 3)
-top                   placed      21,497    Second Sign-off run record, section 3
-eight slices and top  synthesis   242,614   Second Sign-off run record, section 3, counted
+slice                 placed      34,768    Third Sign-off run record, section 3
+top                   synthesis   13,493    Third Sign-off run record, section 3 (13,501
+                                            with the eight slice instances)
+top                   placed      20,684    Third Sign-off run record, section 3
+eight slices and top  synthesis   242,626   Third Sign-off run record, section 3, counted
                                             without buffers and tie cells
 ====================  ==========  ========  ==================================================
 
 The slice is some 15% over its estimate at synthesis and 39% after placement.
-The top is 10% under its estimate at synthesis and 43% over after placement.
+The top is 10% under its estimate at synthesis and 38% over after placement.
 The design is neither padded nor cut to meet an estimate.
 
 The ports, packets, registers, records, ordering rules and reset timing are
