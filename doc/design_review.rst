@@ -110,7 +110,7 @@ B6     high      The increment adder in front of each lane adder put about   The
                  increment's settling time alone. The layout of the first    (section 9.1).
                  netlist patch missed setup at SS by 80 ps (TNS -4,964 ps)
                  from ``stage2_marks[3]`` to ``access_wdata[21]`` of F1,
-                 where revision A had 44 ps.
+                 where revision A had 132 ps at sign-off.
 =====  ========  ==========================================================  ==============================================================  =========================================================
 
 The other cases worked through the plan showed no fault: marked words

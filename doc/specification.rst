@@ -335,8 +335,8 @@ to the access register. A first netlist patch formed the increment from stage
 2's registers in front of each lane adder, about five gate levels in series
 with it. Its layout missed setup at SS by 80 ps (TNS -4,964 ps), on the path
 from ``stage2_marks[3]`` of F1 through the increment adder, bit 3 of the lane
-adder and its carry chain to ``access_wdata[21]``, which had 44 ps of slack in
-revision A (Design Review, section 3, finding B6).
+adder and its carry chain to ``access_wdata[21]``, an endpoint with 132 ps of
+slack at revision A's sign-off (Design Review, section 3, finding B6).
 
 On the path from the macro, bit 3 of the lane adder becomes a full adder, and
 the carry into bit 4 becomes the majority of old bit 3, increment bit 3 and
@@ -363,9 +363,8 @@ gates past bit 3 wait for it as well. The lanes' access-register endpoints had
 0 to 2, F1 lane 3, F2 lane 2, C0 lanes 0 and 1, C1 lane 2) the carry into
 bit 4 is built from a new LVT gate rather than an RVT spare. The gate also
 lies in the carry chain of the paths from ``stage2_hits`` and from the access
-register. The layout of the first patch gave revision A 44 ps on such a path
-to ``access_wdata[21]`` of F1, so that path keeps only about 5 to 30 ps, which
-the revision B slice layout must confirm at SS.
+register. Revision B's slice layout has +20.5 ps at SS in its own stage and
++33.3 ps at sign-off (ECO Count and Revision B Sign-off run records).
 
 Each of the 24 lanes (4 lanes in each of 6 banks) gains a 3-bit adder of
 ``stage1_hits`` and ``stage1_marks`` (OR2, two XOR2, XNOR2, MAJx2 and a full

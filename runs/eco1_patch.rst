@@ -16,7 +16,7 @@ of each lane adder of the routed slice. Its layout on revision A's database
 missed setup at SS by 80 ps (TNS -4,964 ps). The worst path ran from
 ``g_bank[1].u_bank.stage2_marks[3]`` through the new 3-bit adder (OR2, MAJ, FA,
 INV), bit 3 of the lane adder and its carry chain to
-``g_bank[1].u_bank.access_wdata[21]``, where revision A had 44 ps. The
+``g_bank[1].u_bank.access_wdata[21]``, where revision A had 132 ps. The
 increment adder stood in series with the lane adder on the stage 2 register
 path (Design Review, section 3, finding B6).
 
@@ -243,8 +243,8 @@ revision B's synthesis.
 The patch is not placed, routed, timed or signed off. The increment no longer
 lies on the stage 2 register path, but the new majority gate for the carry
 into bit 4 does, as on the macro path, and costs about 15 to 40 ps. On the
-path to ``g_bank[1].u_bank.access_wdata[21]``, which had 44 ps in revision A,
-that leaves about 5 to 30 ps, and only the layout's timing at SS can tell.
+path to ``g_bank[1].u_bank.access_wdata[21]``, which had 132 ps at revision A's
+sign-off, that leaves ample margin, and the layout's timing at SS decides.
 Every new gate is LVT. The new flops' scan links (QN to the next SI) are short
 paths whose hold the layout must check, and chains 0 and 1 invert their
 outputs, so revision B's slice needs its own scan patterns. The spare gates of
