@@ -319,16 +319,16 @@ Bits     Field    Meaning
 
 Bits 63:60 hold the record type. The records are listed below.
 
-=====  ============  =====================================================================================
-Type   Name          Fields
-=====  ============  =====================================================================================
-1      ``PIXEL``     59:57 slice, 56:50 pixel (base + p), 49:44 iteration, 43 ``m0_ok``, 42 ``n_ok``,
-                     41:28 centroid, 27:10 spread, 9:1 worst, 0 passed
-2      ``READY``     59:52 iteration count so far, 7:0 frozen groups (bit s for slice s)
-3      ``GROUP``     59:57 slice, 56 converged, 55:48 iterations used, 47:24 marked words over the pass,
-                     23:0 outside hits over the pass
-4      ``PASS_DONE`` 59:52 pixel group g, 47:40 converged groups, 39:24 dropped hit beats, 23:8 dropped packets
-=====  ============  =====================================================================================
+=====  =============  =====================================================================================
+Type   Name           Fields
+=====  =============  =====================================================================================
+1      ``PIXEL``      59:57 slice, 56:50 pixel (base + p), 49:44 iteration, 43 ``m0_ok``, 42 ``n_ok``,
+                      41:28 centroid, 27:10 spread, 9:1 worst, 0 passed
+2      ``READY``      59:52 iteration count so far, 7:0 frozen groups (bit s for slice s)
+3      ``GROUP``      59:57 slice, 56 converged, 55:48 iterations used, 47:24 marked words over the pass,
+                      23:0 outside hits over the pass
+4      ``PASS_DONE``  59:52 pixel group g, 47:40 converged groups, 39:24 dropped hit beats, 23:8 dropped packets
+=====  =============  =====================================================================================
 
 For an invalid pixel, centroid, spread and passed are 0. Iteration counts from 1
 for the first flash of a pass. Counts saturate at their field's maximum.

@@ -36,16 +36,16 @@ The worst slack of each clock, mode and corner is listed below, in ps, from
 the sign-off's timing reports of the top and the slice. Shift mode runs the
 clocks at 10 ns, so its setup slack is large.
 
-==========  =====  ========  ========  ========  ========  ========  ========
-Level       Mode   Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
-==========  =====  ========  ========  ========  ========  ========  ========
-slice       func   +50.7     +143.2    +182.7    +26.2     +16.1     +7.5
-slice       shift  +5736.8   +5816.2   +5855.7   +26.2     +16.1     +7.5
-top clk_cal func   +52.9     +180.8    +236.2    +27.5     +15.4     +9.2
-top clk_cal shift  +5558.3   +5674.6   +5739.6   +27.5     +15.4     +9.2
-top clk_rd  func   +115.1    +210.9    +265.7    +9.9      +6.4      +0.6
-top clk_rd  shift  +5615.1   +5710.9   +5765.7   +9.9      +6.4      +0.6
-==========  =====  ========  ========  ========  ========  ========  ========
+============  =====  ========  ========  ========  ========  ========  ========
+Level         Mode   Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+============  =====  ========  ========  ========  ========  ========  ========
+slice         func   +50.7     +143.2    +182.7    +26.2     +16.1     +7.5
+slice         shift  +5736.8   +5816.2   +5855.7   +26.2     +16.1     +7.5
+top clk_cal   func   +52.9     +180.8    +236.2    +27.5     +15.4     +9.2
+top clk_cal   shift  +5558.3   +5674.6   +5739.6   +27.5     +15.4     +9.2
+top clk_rd    func   +115.1    +210.9    +265.7    +9.9      +6.4      +0.6
+top clk_rd    shift  +5615.1   +5710.9   +5765.7   +9.9      +6.4      +0.6
+============  =====  ========  ========  ========  ========  ========  ========
 
 The top's worst hold path runs from the through bus input ``rd_in_data[225]``
 to its first register, with 0.6 ps to spare at FF. Flat timing (``make
