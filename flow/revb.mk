@@ -63,10 +63,12 @@ $(REVB_SLICE)/patched.v: eco/eco1_netlist.py eco/netlist_patch.py $(REVB)/slice/
 	  || { tail -n 20 $(REVB_SLICE)/patch.log; exit 1; }
 	tail -n 3 $(REVB_SLICE)/patch.log
 
+# Only scan_en is held, as the sign-off's equivalence holds it, so that no
+# net is reused that equals the one it stands for only in functional mode.
 $(REVB_TOP)/patched.v: eco/netlist_patch.py $(REVB)/top/base.v $(REVB)/synth/tcal_top/tcal_top.v
 	$(PYTHON) eco/netlist_patch.py --liberty $(ECO_LIBS) $(BLOCK_LIBS) \
 	  --old $(REVB)/top/base.v --new $(REVB)/synth/tcal_top/tcal_top.v --top tcal_top \
-	  --out $@ --report $(REVB_TOP)/patch.txt --hold scan_en=0 test_mode=0 > $(REVB_TOP)/patch.log 2>&1 \
+	  --out $@ --report $(REVB_TOP)/patch.txt --hold scan_en=0 > $(REVB_TOP)/patch.log 2>&1 \
 	  || { tail -n 20 $(REVB_TOP)/patch.log; exit 1; }
 	tail -n 3 $(REVB_TOP)/patch.log
 

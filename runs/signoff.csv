@@ -18,6 +18,30 @@ tcal_slice,setup_slack_ns,0.042891
 tcal_slice,synth_cells,28650
 tcal_slice,timed_endpoints,32390
 tcal_slice,wire_length_um,269475
+tcal_slice_b,bench_ambient_ipc,1
+tcal_slice_b,bench_ambient_ipc_counted,1.226
+tcal_slice_b,bench_ambient_random_ipc,0.87
+tcal_slice_b,bench_ambient_random_ipc_counted,1.085
+tcal_slice_b,bench_hot_pixel_ipc,0.554
+tcal_slice_b,bench_hot_pixel_ipc_counted,0.694
+tcal_slice_b,bench_random_return_ipc,1.584
+tcal_slice_b,bench_random_return_ipc_counted,1.963
+tcal_slice_b,bench_return_ipc,2
+tcal_slice_b,bench_return_ipc_counted,2.524
+tcal_slice_b,bench_same_bin_ipc,2
+tcal_slice_b,bench_same_word_ipc,2
+tcal_slice_b,cell_area_um2,5594.48
+tcal_slice_b,core_area_um2,23308.7
+tcal_slice_b,die_area_um2,23441.1
+tcal_slice_b,excepted_endpoints,0
+tcal_slice_b,exceptions,2
+tcal_slice_b,hold_slack_ns,0.007437
+tcal_slice_b,period_ns,0.8888
+tcal_slice_b,power_mw,51.489
+tcal_slice_b,setup_slack_ns,0.033319
+tcal_slice_b,synth_cells,28411
+tcal_slice_b,timed_endpoints,32486
+tcal_slice_b,wire_length_um,272497
 tcal_top,bench_ambient_ipc,8
 tcal_top,bench_ambient_random_ipc,6.958
 tcal_top,bench_return_ipc,16
