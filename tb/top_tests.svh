@@ -726,6 +726,9 @@
   localparam int HOT_CODE_LOW   = 7 * 32;
   localparam int HOT_CODE_HIGH  = 7 * 32 + 4;
 
+  // Slice whose hot code of C1 sits in count lane 0, 1, 2 or 3 of its word
+  localparam int HOT_SLICE_OF_LANE [4] = '{0, 7, 3, 5};
+
   // Two hot codes of one slice 1 pixel, in two words of C0, come as pairs on
   // one word and as pairs split over both. C0 keeps up with this load only
   // by merging into a youngest entry that waits alone in the queue. Without
@@ -742,13 +745,17 @@
     endcase
   endfunction
 
-  // One code of slice 7 takes both lanes of every beat, 65,536 hits in all,
-  // so its count in C1 saturates on the last write of the flash. N_MIN is
-  // set to 65,535, so n_ok of that pixel depends on the saturated value.
+  // One code in each of four slices takes both of that slice's link lanes in
+  // every beat, 65,536 hits in all, so its count in C1 saturates on the last
+  // write of the flash. The codes are 160 to 163 of pixel 13, which sit in
+  // count lanes 0 to 3 of one word, because each lane has its own saturation
+  // mux. N_MIN is set to 65,535, so n_ok of those pixels depends on the
+  // saturated value.
   task automatic test_hot_codes();
     logic [23:0]  writes [$];
     logic [383:0] beat;
-    logic [23:0]  hot;
+    logic [23:0]  hot [4];
+    int           slice;
     longint       first;
     longint       beats;
     longint       cycles;
@@ -763,15 +770,18 @@
     send_packet(OP_FLASH_START, 8'd0, 8'd0);
     wait_link_idle("flash start");
 
-    // Slice 1 in lanes 2 and 3, slice 7 in lanes 14 and 15, one beat a cycle
-    hot                = hit_word(1'b0, 1'b0, HOT_PIXEL_C1, HOT_CODE_C1);
+    // Slice 1 in link lanes 2 and 3, each hot slice s in link lanes 2s and
+    // 2s + 1, one beat a cycle
+    for (int lane = 0; lane < 4; lane++)
+      hot[lane] = hit_word(1'b0, 1'b0, HOT_PIXEL_C1, HOT_CODE_C1 + lane);
     first              = ev_beats + 1;
     measure_begin_beat = first + 100;
     measure_end_beat   = first + HOT_BEATS - 1;
     for (int i = 0; i < HOT_BEATS; i++) begin
-      beat              = {16{LANE_EMPTY}};
-      beat[2*24 +: 48]  = hot_pair(i);
-      beat[14*24 +: 48] = {hot, hot};
+      beat             = {16{LANE_EMPTY}};
+      beat[2*24 +: 48] = hot_pair(i);
+      for (int lane = 0; lane < 4; lane++)
+        beat[HOT_SLICE_OF_LANE[lane]*48 +: 48] = {hot[lane], hot[lane]};
       send_beat(beat);
     end
     send_packet(OP_END_OF_FLASH, 8'd0, 8'd0);
@@ -783,8 +793,11 @@
     $display("INFO hot codes: %0d beats in %0d cycles", beats, cycles);
     if (cycles != beats)
       fail($sformatf("hot codes stalled the event link: %0d beats took %0d cycles", beats, cycles));
-    if (model.last_n[7][HOT_PIXEL_C1] != 65535 || !model.last_n_ok[7][HOT_PIXEL_C1])
-      fail("scene: the hot code of slice 7 did not saturate");
+    for (int lane = 0; lane < 4; lane++) begin
+      slice = HOT_SLICE_OF_LANE[lane];
+      if (model.last_n[slice][HOT_PIXEL_C1] != 65535 || !model.last_n_ok[slice][HOT_PIXEL_C1])
+        fail($sformatf("scene: the hot code of slice %0d did not saturate", slice));
+    end
     if (model.model_state != MODEL_LOAD)
       fail("scene: the hot-code flash ended the pass");
   endtask

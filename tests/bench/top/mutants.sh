@@ -28,9 +28,11 @@ shift $((OPTIND - 1))
 # ------------------------------------------------------------------------------
 
 # Survivors 2, 103 and 106 of the top's mutant check, as name, slice, bank,
-# original text and mutated text of rtl/slice_bank.sv
+# original text and mutated text of rtl/slice_bank.sv. The saturation value
+# is changed in lane 1 alone (bits 31:16 of the word), as in the sign-off's
+# mutated model.
 mutant_table=(
-  "saturation|7|5|lane_sum[lane][16] ? 16'hFFFF :|lane_sum[lane][16] ? (MUTATED ? 16'hFFF7 : 16'hFFFF) :"
+  "saturation|7|5|lane_sum[lane][16] ? 16'hFFFF :|lane_sum[lane][16] ? ((MUTATED && lane == 1) ? 16'hFFF7 : 16'hFFFF) :"
   "clear_write|2|0|clear_busy && !clear_count[8] && slot_free|clear_busy && !(MUTATED ? 1'b0 : clear_count[8]) && slot_free"
   "youngest_open|1|4|fill > {2'd0, pop}|fill > {2'd0, (MUTATED ? 1'b1 : pop)}"
 )
