@@ -34,7 +34,9 @@
     "files": [
       "build/revb/src/tb/tcal_slice_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/revb/src"
+    ],
     "data": [],
     "seconds": 20,
     "plusargs": [

@@ -60,7 +60,9 @@
     "files": [
       "build/revb/src/tb/tcal_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/revb/src"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
