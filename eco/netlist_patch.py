@@ -8,9 +8,12 @@ netlist computes."""
 
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 # ------------------------------------------------------------------------------
@@ -162,19 +165,25 @@ class Netlist:
 class Signatures:
     """Values of every net over WIDTH random patterns, as one integer each."""
 
-    def __init__(self, netlist, library, width, seed, constants):
+    def __init__(self, netlist, library, width, seed, constants, patterns=()):
         self.netlist = netlist
         self.library = library
         self.width = width
         self.mask = (1 << width) - 1
         self.seed = seed
         self.constants = constants
+        self.patterns = patterns
         self.drivers = netlist.drivers(library)
         self.values = {}
         self.compiled = {}
 
     def random(self, key):
-        return random.Random(f"{self.seed}:{key}").getrandbits(self.width)
+        # Counterexamples of the proof take the first patterns
+        value = random.Random(f"{self.seed}:{key}").getrandbits(self.width)
+        for position, pattern in enumerate(self.patterns):
+            if key in pattern:
+                value = value & ~(1 << position) | pattern[key] << position
+        return value
 
     def value(self, net):
         stack = [net]
@@ -199,33 +208,44 @@ class Signatures:
             stack.pop()
         return self.values[net]
 
-    def source(self, net):
+    def origin(self, net):
+        """What a net's value is drawn from, where no gate drives it: a key
+        and whether it is inverted, or (None, value) for a constant."""
         if net in ("1'b0", "1'h0"):
-            return 0
+            return None, 0
         if net in ("1'b1", "1'h1"):
-            return self.mask
+            return None, 1
         if net in self.constants:
-            return self.mask if self.constants[net] else 0
+            return None, 1 if self.constants[net] else 0
         if net in self.netlist.inputs:
-            return self.random("port:" + net)
+            return "port:" + net, 0
         if net not in self.drivers:
-            return self.random("open:" + net)
+            return "open:" + net, 0
         name, pin = self.drivers[net]
         master = self.netlist.cells[name][0]
         cell = self.library.get(master)
         if cell is None:
-            return self.random(f"macro:{name}/{pin}")
+            return f"macro:{name}/{pin}", 0
         if cell["sequential"]:
             # A register's state is keyed by its name, so that both netlists
             # start alike; QN is then the complement of the state's true side.
-            state = self.random("state:" + name)
             function = cell["outputs"].get(pin)
             if cell["state"] and function in cell["state"]:
-                return state if function == cell["state"][0] else state ^ self.mask
-            return self.random(f"clock:{name}/{pin}")
+                return "state:" + name, 0 if function == cell["state"][0] else 1
+            return f"clock:{name}/{pin}", 0
         if not cell["outputs"].get(pin):
-            return self.random(f"open:{name}/{pin}")
+            return f"open:{name}/{pin}", 0
         return None
+
+    def source(self, net):
+        found = self.origin(net)
+        if found is None:
+            return None
+        key, flag = found
+        if key is None:
+            return self.mask if flag else 0
+        value = self.random(key)
+        return value ^ self.mask if flag else value
 
     def evaluate(self, name, pin):
         master, pins = self.netlist.cells[name]
@@ -293,11 +313,15 @@ class Patch:
         self.by_complement = {}
         for net in list(old_values.drivers):
             old_values.value(net)
+        # A net that holds one value over every pattern is left out. Random
+        # patterns never hit a rare decode (such as an opcode's strobe), so
+        # every such net looks alike, and a match by signature would stand
+        # an unrelated net for it. Such a net is rebuilt from its cone.
+        mask = old_values.mask
         for net, value in old_values.values.items():
-            if net in self.old.inputs or net.startswith("1'"):
+            if net in self.old.inputs or net.startswith("1'") or value in (0, mask):
                 continue
             self.by_value.setdefault(value, net)
-        mask = old_values.mask
         for value, net in list(self.by_value.items()):
             self.by_complement.setdefault(value ^ mask, net)
         self.built = {}
@@ -534,6 +558,179 @@ def sweep(netlist, library, keep):
 
 
 # ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+class Graph:
+    """An and-inverter graph; a literal is twice a node, plus one if inverted.
+    Node 0 is false."""
+
+    def __init__(self):
+        self.inputs = {}
+        self.ands = {}
+        self.table = {}
+        self.count = 0
+
+    def input(self, key):
+        if key not in self.inputs:
+            self.count += 1
+            self.inputs[key] = 2 * self.count
+        return self.inputs[key]
+
+    def conjoin(self, first, second):
+        first, second = min(first, second), max(first, second)
+        if first == 0 or first == second ^ 1:
+            return 0
+        if first == 1 or first == second:
+            return second
+        if (first, second) not in self.table:
+            self.count += 1
+            self.table[first, second] = 2 * self.count
+            self.ands[2 * self.count] = (first, second)
+        return self.table[first, second]
+
+    def write(self, path, output):
+        """Binary AIGER of one output's cone, with the inputs' keys as names."""
+        needed, stack = set(), [output & ~1]
+        while stack:
+            node = stack.pop()
+            if node in needed or node not in self.ands:
+                continue
+            needed.add(node)
+            stack.extend(child & ~1 for child in self.ands[node])
+        leaves = set()
+        for node in needed:
+            leaves.update(child & ~1 for child in self.ands[node])
+        leaves.add(output & ~1)
+        inputs = [(key, code) for key, code in self.inputs.items() if code in leaves]
+        number = {0: 0}
+        for position, (_, code) in enumerate(inputs):
+            number[code] = 2 * (position + 1)
+        ands = sorted(needed)
+        for position, node in enumerate(ands):
+            number[node] = 2 * (len(inputs) + position + 1)
+
+        def renumber(literal):
+            return number[literal & ~1] | literal & 1
+
+        def encode(delta):
+            data = bytearray()
+            while delta >= 0x80:
+                data.append(delta & 0x7F | 0x80)
+                delta >>= 7
+            data.append(delta)
+            return bytes(data)
+
+        with open(path, "wb") as out:
+            out.write(f"aig {len(inputs) + len(ands)} {len(inputs)} 0 1 {len(ands)}\n".encode())
+            out.write(f"{renumber(output)}\n".encode())
+            for node in ands:
+                high, low = sorted((renumber(child) for child in self.ands[node]), reverse=True)
+                out.write(encode(number[node] - high) + encode(high - low))
+            for position, (key, _) in enumerate(inputs):
+                out.write(f"i{position} {key}\n".encode())
+
+
+class Literal:
+    """A graph literal under the operators of compiled Liberty functions."""
+
+    def __init__(self, graph, code):
+        self.graph, self.code = graph, code
+
+    def wrap(self, other):
+        if isinstance(other, Literal):
+            return other.code
+        return 1 if other else 0
+
+    def __invert__(self):
+        return Literal(self.graph, self.code ^ 1)
+
+    def __and__(self, other):
+        return Literal(self.graph, self.graph.conjoin(self.code, self.wrap(other)))
+
+    def __or__(self, other):
+        return ~(~self & Literal(self.graph, self.wrap(other) ^ 1))
+
+    def __xor__(self, other):
+        other = Literal(self.graph, self.wrap(other))
+        return (self & ~other) | (~self & other)
+
+    __rand__, __ror__, __rxor__ = __and__, __or__, __xor__
+
+
+class Cones:
+    """Nets of a netlist as graph literals, on the sources that Signatures
+    draws at random, so that a counterexample is a pattern for both."""
+
+    def __init__(self, values, graph):
+        self.values, self.graph = values, graph
+        self.literals = {}
+
+    def net(self, net):
+        values, stack = self.values, [net]
+        while stack:
+            current = stack[-1]
+            if current in self.literals:
+                stack.pop()
+                continue
+            found = values.origin(current)
+            if found is not None:
+                key, flag = found
+                code = flag if key is None else self.graph.input(key) ^ flag
+                self.literals[current] = Literal(self.graph, code)
+                stack.pop()
+                continue
+            name, pin = values.drivers[current]
+            master, pins = values.netlist.cells[name]
+            cell = values.library[master]
+            missing = [pins[p] for p in cell["inputs"] if p in pins and pins[p] not in self.literals]
+            if missing:
+                stack.extend(missing)
+                continue
+            key = (master, pin)
+            if key not in values.compiled:
+                values.compiled[key] = compile_function(cell["outputs"][pin])
+            inputs = {p: self.literals[pins[p]] if p in pins else Literal(self.graph, 0)
+                      for p in cell["inputs"]}
+            result = eval(values.compiled[key], {}, {"v": inputs})
+            self.literals[current] = result if isinstance(result, Literal) \
+                else Literal(self.graph, 1 if result else 0)
+            stack.pop()
+        return self.literals[net].code
+
+
+def prove(old_values, new_values, points, abc):
+    """Endpoints whose net in the patched netlist differs from revision B's
+    under some pattern, each with that pattern: a list of (endpoint, {key: bit})."""
+    graph = Graph()
+    old_cones, new_cones = Cones(old_values, graph), Cones(new_values, graph)
+    misses = []
+    with tempfile.TemporaryDirectory() as folder:
+        miter = os.path.join(folder, "miter.aig")
+        case = os.path.join(folder, "case.txt")
+        for endpoint in points:
+            left = old_cones.net(endpoint_net(old_values.netlist, endpoint))
+            right = new_cones.net(endpoint_net(new_values.netlist, endpoint))
+            if left == right:
+                continue
+            differ = graph.conjoin(graph.conjoin(left, right ^ 1) ^ 1, graph.conjoin(left ^ 1, right) ^ 1) ^ 1
+            graph.write(miter, differ)
+            if os.path.exists(case):
+                os.remove(case)
+            run = subprocess.run([abc, "-c", f"read_aiger {miter}; strash; sat; write_cex -n {case}"],
+                                 capture_output=True, text=True)
+            if "UNSATISFIABLE" in run.stdout:
+                continue
+            if "SATISFIABLE" not in run.stdout or not os.path.exists(case):
+                raise SystemExit(f"netlist_patch: no verdict on {endpoint}: {run.stdout[-300:]}{run.stderr[-300:]}")
+            with open(case) as handle:
+                pattern = {key: int(bit) for key, _, bit in
+                           (line.strip().rpartition("=") for line in handle) if key}
+            misses.append((endpoint, pattern))
+    return misses
+
+
+# ------------------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------------------
 
@@ -578,40 +775,18 @@ def write_verilog(netlist, path, library):
 # Main
 # ------------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--old", required=True, help="revision A layout netlist")
-    parser.add_argument("--new", required=True, help="revision B synthesized netlist")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco")
-    parser.add_argument("--width", type=int, default=65536)
-    parser.add_argument("--seed", default="1")
-    parser.add_argument("--depth", type=int, default=4, help="cells searched back from an endpoint")
-    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in both netlists")
-    parser.add_argument("--ignore", nargs="*", default=["CLK", "SI", "SE", "clk.*", "scan_.*", "test_mode"],
-                        help="pins and ports, by pattern, that are not compared")
-    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
-    parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")
-    parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
-    parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
-    arguments = parser.parse_args()
-
+def patch_netlist(arguments, library, constants, patterns):
     # Registers pair by name. Both netlists are simulated from the same random
     # register states, input ports and macro outputs, so that every net gets a
     # signature of its values. An endpoint whose signature differs is mended
     # by replacing one shared net of revision A where that is enough, and
     # otherwise rebuilt from revision B's cone, gate by gate, down to nets
     # whose signatures revision A already has. Equal signatures only point at
-    # equal nets, so the result must be proved against revision B's RTL.
-    library = read_liberty(arguments.liberty)
+    # equal nets, so the caller proves the result.
     old = Netlist(arguments.old, arguments.top)
     new = Netlist(arguments.new, arguments.top)
-    constants = {h.split("=")[0]: int(h.split("=")[1]) for h in arguments.hold}
-    old_values = Signatures(old, library, arguments.width, arguments.seed, constants)
-    new_values = Signatures(new, library, arguments.width, arguments.seed, constants)
+    old_values = Signatures(old, library, arguments.width, arguments.seed, constants, patterns)
+    new_values = Signatures(new, library, arguments.width, arguments.seed, constants, patterns)
 
     # Every net of revision A gets its signature first, so that any can be reused.
     for net in list(old_values.drivers):
@@ -677,7 +852,7 @@ def main():
     # get their cone from revision B, built on the patched netlist's nets.
     # New registers are judged with the rest, until nothing differs.
     for _ in range(4):
-        check = Signatures(old, library, arguments.width, arguments.seed, constants)
+        check = Signatures(old, library, arguments.width, arguments.seed, constants, patterns)
         broken = [e for e in endpoints(new, library, arguments.ignore)
                   if e[0] in old.cells or not e[0]
                   if endpoint_net(new, e) is not None
@@ -732,9 +907,67 @@ def main():
         del patch.added[name]
         removed.remove(name)
 
+    # Endpoints that the patch reaches
+    loads = old.loads(library)
+    reached = set()
+    for name, (master, pins) in patch.added.items():
+        for pin in library[master]["outputs"]:
+            if pins.get(pin) is not None:
+                reached |= fanout(old, library, loads, pins[pin])
+    listed = {endpoint for endpoint, _ in changed}
+    points = [e for e in endpoints(new, library, arguments.ignore)
+              if (e[0] in old.cells or not e[0]) and endpoint_net(new, e) is not None
+              and (e in listed or e[0] in patch.added or endpoint_net(old, e) in reached)]
+    return old, new, changed, patch, rewired, scan_links, removed, points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--old", required=True, help="revision A layout netlist")
+    parser.add_argument("--new", required=True, help="revision B synthesized netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--width", type=int, default=65536)
+    parser.add_argument("--seed", default="1")
+    parser.add_argument("--depth", type=int, default=4, help="cells searched back from an endpoint")
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in both netlists")
+    parser.add_argument("--ignore", nargs="*", default=["CLK", "SI", "SE", "clk.*", "scan_.*", "test_mode"],
+                        help="pins and ports, by pattern, that are not compared")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
+    parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
+    parser.add_argument("--rounds", type=int, default=6, help="patches made before a failing proof stops")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves each endpoint")
+    arguments = parser.parse_args()
+
+    library = read_liberty(arguments.liberty)
+    constants = {h.split("=")[0]: int(h.split("=")[1]) for h in arguments.hold}
+
+    # Every endpoint that the patch reaches is proved against revision B's
+    # netlist. A counterexample joins the patterns and the patch is made
+    # again, so that a net that it tells apart is no longer reused.
+    patterns = []
+    for attempt in range(1, arguments.rounds + 1):
+        old, new, changed, patch, rewired, scan_links, removed, points = \
+            patch_netlist(arguments, library, constants, patterns)
+        misses = prove(Signatures(old, library, 1, arguments.seed, constants),
+                       Signatures(new, library, 1, arguments.seed, constants), points, arguments.abc)
+        print(f"netlist_patch: round {attempt}, {len(points) - len(misses)} of {len(points)} endpoints proved")
+        if not misses:
+            break
+        patterns.extend(pattern for _, pattern in misses)
+    else:
+        raise SystemExit(f"netlist_patch: {len(misses)} endpoints differ after {attempt} rounds, "
+                         f"such as {misses[0][0]}")
+
     write_verilog(old, arguments.out, library)
     with open(arguments.report, "w") as out:
-        out.write(f"patterns {arguments.width}\n")
+        out.write(f"patterns {arguments.width}, {len(patterns)} of them counterexamples\n")
+        out.write(f"rounds {attempt}, endpoints proved {len(points)}\n")
         out.write(f"changed endpoints {len(changed)}\n")
         for item in rewired:
             out.write(f"  rewired {item}\n")
