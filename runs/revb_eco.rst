@@ -85,3 +85,40 @@ The first layout of each ECO missed setup, and each was fixed at its cause:
 Both revisions' sign-off runs judge the layouts (Revision B Sign-off run
 record). No ECO reused a spare gate: the spare kits hold no full adder, and
 ECO 2's gates came out of the generator, which picks cells of its own.
+
+The generator's signatures are not a proof. The sign-off run of
+revision B's top found the next states of the eight ``passed_before`` flags
+different from the synthesized netlist and from the RTL, while
+``passed_staged`` and every other register passed. The flags' clear on
+``pass_begin`` needs one exact command word from the event input, which no
+random pattern forms, so every net that differs from revision B's only while
+``pass_begin`` is high had the same signature. The patch took
+``u_ev_in._0793_``, an OR of 24 bits of ``pin_data``, for the complement of
+``pass_begin`` in the flags' write term, and for each group's hold term a net
+of revision A without the clear. The flags therefore kept their value across
+the start of a pass, so a group could freeze after one passing iteration.
+
+The generator now proves every endpoint that its patch reaches against
+revision B's netlist, with ABC's SAT solver on the two cones, and adds each
+counterexample to its patterns before it patches again. It no longer reuses
+a net whose signature is constant. On the same netlists the first round left
+``passed_before[6]`` different, and the second proved all 85 endpoints. That
+patch was laid out by the ECO stage in a separate build, and the sign-off's
+equiv check passed on it. The figures of both patches are compared below.
+
+==================================  ============  ============
+Figure                              First patch   Proved patch
+==================================  ============  ============
+Endpoints proved by the generator   none          85 of 85
+Cells added by the patch            36            36
+Cells after the stage's repair      37            36
+Setup slack at SS, ECO stage        +36.9 ps      +34.5 ps
+Hold slack at FF, ECO stage         -6.1 ps       -6.4 ps
+Registers differing, equiv check    8 of 4,951    0 of 4,951
+==================================  ============  ============
+
+The layout, views and sign-off of revision B's top in the build still hold
+the first patch and must be made again (``make revb-top``). The rtl check
+was not run on the proved patch. The generator proves only the endpoints that
+its patch reaches, so an RTL change that no random pattern shows at an
+endpoint is still left to the sign-off.
