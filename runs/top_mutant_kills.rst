@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------------------
-.. top_mutant_kills.rst   Top bench run against three bank mutants
+.. top_mutant_kills.rst   Top bench run against the bank mutants
 .. ------------------------------------------------------------------------------
 
 ==================================
@@ -9,162 +9,227 @@ Top Bench Mutant Kills Run Record
 1. Survivors
 ============
 
-The mutant check of the top's sign-off left three survivors, all in the bank
-of one slice instance. The slice's other banks and the other slices keep the
-original logic. The survivors are listed below.
+The mutant check of the top's whole sign-off run on the final base (553621d)
+left two survivors, both in the bank of one slice instance. The slice's other
+banks and the other slices keep the original logic. They are listed below.
 
-======  =======  ===================================  ================================================
+======  =======  ===================================  ===========================================================
 Number  Draw     Instance                             Change (``slice_bank``)
-======  =======  ===================================  ================================================
-2       all      ``u_slice_7.g_bank[5].u_bank`` (C1)  lane saturation value 16'hFFF7 for 16'hFFFF
+======  =======  ===================================  ===========================================================
+2       all      ``u_slice_7.g_bank[5].u_bank`` (C1)  saturation value 16'hFFF7 for 16'hFFFF in the mux of lane 1
 103     control  ``u_slice_2.g_bank[0].u_bank`` (F0)  ``clear_count[8]`` stuck at 0 in ``clear_write``
-106     control  ``u_slice_1.g_bank[4].u_bank`` (C0)  ``pop`` stuck at 1 in ``youngest_open``
-======  =======  ===================================  ================================================
+======  =======  ===================================  ===========================================================
 
-2. Cause
+Mutant 106 of an earlier check (``pop`` stuck at 1 in ``youngest_open`` of
+``u_slice_1.g_bank[4]``) is caught in this one by ``+test=hot_codes
++seed=10``, whose slice 1 stream holds C0 at its merge limit (section 4).
+
+2. Mutant 2 in the sign-off's model
+===================================
+
+The saturation mux stands once for each lane of the word, because the lane
+loop of ``slice_bank`` is unrolled before the draw. The mutated model
+(``mutated.v`` of the run's mutant folder) is flattened, but the select bit of
+mutant 2 leads to one mux, whose old word is the forwarded word or the output
+of ``\u_slice_7.g_bank[5].u_bank.u_sram.u_ram``::
+
+   assign _08254_ = _08251_[31:16] + _16482_[5:3];
+   assign _08255_ = _08254_[16] ? { 12'hfff, _27575_, 3'h7 } : _08254_[15:0];
+   assign _27575_ = 1'h1 ^ _27739_[2];
+
+The mutant therefore changes lane 1 only, which holds the fine codes whose
+bits 1:0 are 1 (Interface Specification, section 4.2). The earlier
+``hot_codes`` saturated code 160 of pixel 13, which is lane 0 of word 48, so
+the mutated mux never saw a carry. The kill that the earlier record showed was
+made on the project's own rendering in ``tests/bench/top/mutants.sh``, which
+changed the mux of all four lanes.
+
+The sign-off's model was built again with the bench of ``tb/``, from the
+commands of the run's ``bench0/build.log.cmd`` and ``compile.log.cmd`` with
+the bench paths replaced. A copy of the bench took the hot code from a
+plusarg and printed the writes to the mutated bank's macro. The last writes
+to word 48 are listed below.
+
+=========  ==========  ======================  ==========================================
+Hot code   Mutant      Last write of word 48   Outcome
+=========  ==========  ======================  ==========================================
+160        none        ``000000000000ffff``    PASS
+160        2           ``000000000000ffff``    PASS
+161        none        ``00000000ffff0000``    PASS
+161        2           ``00000000fff70000``    FAIL (``n_ok`` of pixel 13 in slice 7)
+=========  ==========  ======================  ==========================================
+
+3. Cause
 ========
 
-Mutant 2 changes a count only when a lane passes 65,535. No earlier top test
-comes near 65,536 hits on one code, so no count in C1 of slice 7 ever
-saturated. The mutant leaves such a count below 65,535, which lowers N, and
-with ``N_MIN`` at 65,535 the pixel's ``n_ok`` and worst residual change in
-its ``PIXEL`` record.
-
-Mutant 106 refuses a merge into the youngest entry while that entry waits
-alone in the queue and is not issued, so the increment takes an entry of its
-own. Every count stays exact, and only the bank's rate falls. The rate is
-seen at the top as ``ev_ready`` going low, and only under a load that keeps
-C0 of slice 1 at its limit. The workload test's ambient phases send one hit
-per slice and beat to changing words, so a lone youngest entry seldom has a
-merge to take.
+Mutant 2 changes a count only when a lane of C1 in slice 7 passes 65,535.
+The mutant then writes 65,527, which lowers N, and with ``N_MIN`` at 65,535
+the pixel's ``n_ok`` and worst residual change in its ``PIXEL`` record.
 
 Mutant 103 lets the clear write once more when its count reaches 256, which
 writes zero to word 0 again in the cycle after ``bank_clear_busy`` falls.
 That word was zeroed at the start of the same clear. While the clear runs no
 increment is issued and no maintenance access is taken, and the slice's
 controller pulses ``bank_clear`` only in its IDLE state, in which every bank
-is idle (Histogram Bank Pipeline, section 3.3). The word therefore holds zero when it
-is written again, and neither the memory nor any port of the slice or the top
-changes. No test at either level can catch it.
+is idle (Histogram Bank Pipeline, section 3.3). The word therefore holds zero
+when it is written again, and neither the memory nor any port of the slice or
+the top changes. No test at either level can catch it.
 
-3. Test
+4. Test
 =======
 
-The new run ``+test=hot_codes +seed=10`` sends one flash of 32,768 beats at
-one beat a cycle, after ``N_MIN`` = 65,535 and ``ITER_LIMIT`` = 2 are
-written. Its two hot streams are listed below.
+``+test=hot_codes +seed=10`` sends one flash of 32,768 beats at one beat a
+cycle, after ``N_MIN`` = 65,535 and ``ITER_LIMIT`` = 2 are written. Four
+slices now take a saturating hot code, one in each lane of word 48 of C1, and
+slice 1 keeps its merge pattern in C0. The streams are listed below.
 
 =======  =====  ===================  ==================================================
 Slice    Pixel  Bank and codes       Pattern
 =======  =====  ===================  ==================================================
-7        13     C1, code 160         both lanes of every beat, 65,536 hits
+0        13     C1, code 160         both link lanes of every beat, 65,536 hits
+7        13     C1, code 161         both link lanes of every beat, 65,536 hits
+3        13     C1, code 162         both link lanes of every beat, 65,536 hits
+5        13     C1, code 163         both link lanes of every beat, 65,536 hits
 1        22     C0, codes 224, 228   per five beats: two pairs on 224, a pair on 228,
                                      224 and 228 split over the lanes, a pair on 224
 =======  =====  ===================  ==================================================
 
 The reference model checks every ``PIXEL`` record and the ``READY`` record.
 The test also fails when the 32,667 beats after the first 100 take more
-cycles than beats, and when the model's count of the hot code of slice 7 is
-not the saturated 65,535 with ``n_ok`` set. The second check failed as it
-should on a copy of the bench with one beat fewer::
+cycles than beats, and when the model's count of any of the four hot codes is
+not the saturated 65,535 with ``n_ok`` set. That check failed as it should on
+a copy of the bench with one beat fewer::
 
+   ERROR ... scene: the hot code of slice 0 did not saturate
    ERROR ... scene: the hot code of slice 7 did not saturate
+   ERROR ... scene: the hot code of slice 3 did not saturate
+   ERROR ... scene: the hot code of slice 5 did not saturate
 
-The slice 1 pattern was found with a harness that ran one bank beside its
-mutant on every periodic pattern of up to five beats, built from seven kinds
-of beat (pairs and single hits on two words, split pairs and gaps). This one
-stalls the mutant once in every five beats and never stalls the original
-bank from an empty queue. The harness stays in the build folder and is not
-part of the project.
+The saturation value of ``tests/bench/top/mutants.sh`` is now changed in lane
+1 alone, as in the sign-off's model. With that rendering the earlier bench
+passed and the new one fails.
 
-4. Kills
+5. Kills
 ========
 
-``tests/bench/top/mutants.sh`` copies ``rtl/`` for each survivor and puts the
-change behind a parameter that only the named bank of the named slice sets,
-so the hierarchy keeps its names. It then builds the bench on the copy with
-``tests/bench/top/run.sh`` and runs the given runs::
+Each run of the sign-off's model was started from the project root as
+``<bench>/obj/bench +verilator+seed+1 <plusargs> +period_ns=0.8888
++signoff_mutant=N``, with N = 150 for no mutant. The outcomes of ``hot_codes``
+are listed below, with the wall-clock time that Verilator reports.
 
-   MUTANT_BUILD=build/mut_kill bash tests/bench/top/mutants.sh "+test=hot_codes +seed=10"
-   MUTANT_BUILD=build/mut_kill bash tests/bench/top/mutants.sh -4 "+test=hot_codes +seed=10"
-   BENCH_BUILD=build/mut_kill/orig bash tests/bench/top/run.sh "+test=hot_codes +seed=10"
+===================================  ==========  ==============  ==============
+Model                                Mutant      Earlier bench   New bench
+===================================  ==========  ==============  ==============
+sign-off's model                     none        PASS, 5.3 s     PASS, 5.5 s
+sign-off's model                     2           PASS, 6.8 s     FAIL, 5.8 s
+``mutants.sh``, lane 1 in slice 7    2           PASS, 15.0 s    FAIL, 16.4 s
+RTL, ``run.sh -j 2`` (Verilator)     none        not run         PASS, 14.5 s
+RTL, ``run.sh -4`` (four-state)      none        not run         PASS, 6.7 s
+===================================  ==========  ==============  ==============
 
-The outcomes are listed below, in Verilator and in the four-state simulator.
-Times are wall-clock seconds of the run, and include compilation in the
-four-state simulator.
+The failure reads as follows::
 
-================  ==============  =====================  =====================
-RTL               Run             Verilator              Four-state
-================  ==============  =====================  =====================
-original          ``hot_codes``   PASS, 16.2 s           PASS, 9.0 s
-mutant 2          ``hot_codes``   FAIL, 15.7 s           FAIL, 8.3 s
-mutant 103        ``hot_codes``   PASS, 17.3 s           PASS, 7.4 s
-mutant 106        ``hot_codes``   FAIL, 22.2 s           FAIL, 8.9 s
-================  ==============  =====================  =====================
+   res_ word 110: expected 1e341400000002fe, seen 1e34100000000000
+   (PIXEL slice 7 pixel 13 iter 1: m0_ok 0/0 n_ok 1/0 centroid 0/0 spread 0/0
+   worst 383/0 passed 0/0)
 
-The failures read as follows::
+Mutant 103 was checked again on the sign-off's model with every run of the
+list. A copy of the bench printed every transfer on ``ev_``, ``wb_``, ``res_``
+and ``rd_out_`` with its time. It also counted the writes of zero to word 0
+of the mutated bank's macro, which clears and sweeps make, and those that
+found the word nonzero. The results are listed below. Every transfer came at
+the same time with the same data, and the extra writes of the mutant (one per
+clear) all landed on a zero word. The two writes onto a nonzero word are the
+same in the original, a sweep's zero write in ``workload`` and the first
+clear after a random start in ``reset_both``.
 
-   mutant 2:   res_ word 112: expected 1e341400000002fe, seen 1e34100000000000
-               (PIXEL slice 7 pixel 13 iter 1: ... n_ok 1/0 ... worst 383/0 ...)
-   mutant 106: hot codes stalled the event link: 32667 beats took 39201 cycles
+==================================  =========  ===========  ===========  ==============
+Run                                 Transfers  Zero writes  Onto nonzero  Port trace
+                                               (orig./103)  (orig./103)
+==================================  =========  ===========  ===========  ==============
+``workload``                        18,327     2 / 3        1 / 1        identical
+``calibration``                     32,475     5 / 7        0 / 0        identical
+``link``                            22,326     3 / 4        0 / 0        identical
+``failed``                          24,973     6 / 8        0 / 0        identical
+``reset_cal``                       22,716     7 / 10       0 / 0        identical
+``reset_both``                      19,909     3 / 4        1 / 1        identical
+``reset_sweep``                     21,026     15 / 18      0 / 0        identical
+``hot_codes``                       49,760     2 / 3        0 / 0        identical
+==================================  =========  ===========  ===========  ==============
 
-Mutant 103 also passed every other run of ``runs.txt`` on its copy, and the
-slice bench's ten runs with the change in all six banks of the slice. A
-second harness fed one bank and its mutant the same inputs for 1.2 million
-cycles, with random increments, sweeps and 1,864 clears on an idle bank. The
-extra write came 1,862 times, always onto a zero word, and the memories and
-outputs never differed. With clears also allowed on a busy bank, the extra
-write landed on a nonzero word 0 (113 times in 600,000 cycles) and
-increments were lost.
+Earlier, a harness fed one bank and this mutant the same inputs for 1.2
+million cycles, with random increments, sweeps and 1,864 clears on an idle
+bank. The extra write came 1,862 times, always onto a zero word, and the
+memories and outputs never differed. With clears also allowed on a busy bank,
+the extra write landed on a nonzero word 0 (113 times in 600,000 cycles) and
+increments were lost. The harness is not part of the project.
 
-5. Whole bench
+6. Whole bench
 ==============
 
-Every line of ``runs.txt`` passed on the original RTL, one run at a time
-(``BENCH_BUILD=build/mut_kill/orig bash tests/bench/top/run.sh``, and with
-``-4``). The times are listed below.
+Every run of the list passed on the original RTL in Verilator
+(``tests/bench/top/run.sh -j 2``), and ``tests/bench/revb.sh`` ended with
+"every run passed". The revision B bench patch applies with an offset of 13
+lines in ``tb/top_tests.svh`` and no fuzz. The runs' times on the sign-off's
+model with no mutant are listed below, in two passes one run at a time. The
+sign-off allows 40 s for all runs together.
 
-==================  =============  ==============
-Run                 Verilator      Four-state
-==================  =============  ==============
-``workload``        5.9 s          5.5 s
-``calibration``     19.6 s         9.3 s
-``link``            10.9 s         5.3 s
-``failed``          21.8 s         9.1 s
-``reset_cal``       10.6 s         4.6 s
-``reset_both``      7.5 s          3.0 s
-``reset_sweep``     12.5 s         6.0 s
-``hot_codes``       16.2 s         7.1 s
-total               105.3 s        50.1 s
-==================  =============  ==============
+==================  ==========  ==========
+Run                 Pass 1      Pass 2
+==================  ==========  ==========
+``workload``        2.3 s       2.4 s
+``calibration``     7.0 s       7.1 s
+``link``            3.8 s       3.5 s
+``failed``          7.2 s       7.3 s
+``reset_cal``       3.5 s       3.4 s
+``reset_both``      2.8 s       2.4 s
+``reset_sweep``     4.3 s       4.3 s
+``hot_codes``       6.2 s       5.3 s
+total               37.0 s      35.7 s
+==================  ==========  ==========
 
-6. Sign-off
+The earlier ``hot_codes`` took 5.3 s to 5.6 s in three runs beside 5.5 s to
+5.7 s for the new one, so the three added streams cost about 0.2 s. The final
+base's own mutant folder gives 38.8 s and 34.3 s for its two passes of the
+earlier list.
+
+7. Sign-off
 ===========
 
-``signoff run signoff/tcal_top.toml --only lock,design,bench --out
-build/mut_kill/signoff_bench`` gave the following::
+``signoff run signoff/tcal_top.toml --only lock,design,bench,mutants --out
+build/h9/top`` on the bench of commit f770a93 gave the following::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 39 s
-   PASS  bench        11 of 11 items passed, 225 s
-   SIGNOFF PARTIAL tcal_top (not signed off): 3 passed; ...
+   PASS  design       14 of 14 items passed, 29 s
+   PASS  bench        12 of 12 items passed, 196 s
+   PASS  mutants      2 of 2 items passed, 661 s
+           note: survivor 103 (control): rtl/slice_bank.sv:109: ...
+   SIGNOFF PARTIAL tcal_top (not signed off): 4 passed; ...
 
-The sign-off takes its runs from the bench entry of ``designs/tcal_top.json``,
-not from ``runs.txt``, so this check ran the seven earlier runs and not
-``hot_codes``. Its own simulation of those seven took 32.4 s of the 40 s that
-the sign-off allows all runs together.
+The mutant check drew the same mutants and now reports mutant 2 as caught by
+``test=hot_codes,seed=10``. The figures before and after are listed below.
 
-7. Open items
+=======  ==========================  ==========================  ==================  ==========
+Draw     Final base                  This bench                  Proved equivalent   Set aside
+=======  ==========================  ==========================  ==================  ==========
+all      29 of 30 (96.7 %, bar 85)   30 of 30 (100 %, bar 85)    2                   1
+control  19 of 20 (95 %, bar 70)     19 of 20 (95 %, bar 70)     1                   0
+=======  ==========================  ==========================  ==================  ==========
+
+The check's own build ran the eight runs in 38.8 s and again in 36.0 s, and
+the bench check's build in 36.0 s. Other jobs shared the machine during the
+run.
+
+8. Open items
 =============
 
 The following remain open:
 
-* ``hot_codes`` reaches the sign-off's bench, gate-level and mutant checks, and
-  CI, only once its plusargs are added to ``designs/tcal_top.json`` (eight runs
-  of at most twelve). It needs 32,768 cycles of the event link at the least,
-  so it is the longest run after ``calibration`` and ``failed``. Scaled by
-  the ratio of the sign-off's times to those of section 5, it adds about 6 s
-  and brings the total to about 38 s of the 40 s allowance.
 * Mutant 103 stays a survivor of the sign-off's mutant check, because it
   changes no port under the controller's use of the clear.
-* The sign-off's mutant check itself was not run.
+* The run list takes 36 s to 39 s of the 40 s that the sign-off allows, so a
+  further run of several seconds does not fit without shortening another.
+* At the top a hot code saturates one count lane of C1 in four slices. The
+  saturation muxes of C0, of the fine banks and of the other four slices are
+  not saturated there. The slice bench's saturation run saturates one fine
+  bin and one code of a random pixel.
