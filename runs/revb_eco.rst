@@ -36,15 +36,15 @@ eco-count-bad``, run in CI).
 Level  Revision A   Added  Removed  Resized  Moved  Limit  Verdict
 =====  ===========  =====  =======  =======  =====  =====  =======
 slice  34,775       257    98       0        0      347    PASS
-top    20,692       37     0        0        0      206    PASS
+top    20,692       36     0        0        0      206    PASS
 =====  ===========  =====  =======  =======  =====  =====  =======
 
 The slice's 257 cells are 24 scan flops for bit 3 of each lane's increment,
 and 233 gates of the lanes' adders (ECO 1 Netlist Patch run record). The 98
 removed cells are the inverters that fed ``stage2_hits`` and the old carries
-into bit 4. The top's 37 cells are 9 scan flops (the eight groups' pass flags
-and the staged group's flag), 27 gates and one buffer that the repair of the
-new cells added. Every new flop takes the clock net of a revision A register
+into bit 4. The top's 36 cells are 9 scan flops (the eight groups' pass flags
+and the staged group's flag) and 27 gates (section 4 gives the first patch,
+which the repair of the new cells had given one buffer more). Every new flop takes the clock net of a revision A register
 of its unit and a place in that register's scan chain.
 
 3. Timing of the ECO stages
@@ -57,7 +57,7 @@ final stage.
 Level  Setup SS, A   Setup SS, B   Hold FF, A   Hold FF, B
 =====  ============  ============  ===========  ===========
 slice  +44.6         +20.5         +7.7         +7.6
-top    +42.8         +36.9         -6.0         -6.1
+top    +42.8         +34.5         -6.0         -6.4
 =====  ============  ============  ===========  ===========
 
 The top's hold figure is the flow's own estimate on a clk_rd input port,
@@ -117,8 +117,7 @@ Hold slack at FF, ECO stage         -6.1 ps       -6.4 ps
 Registers differing, equiv check    8 of 4,951    0 of 4,951
 ==================================  ============  ============
 
-The layout, views and sign-off of revision B's top in the build still hold
-the first patch and must be made again (``make revb-top``). The rtl check
-was not run on the proved patch. The generator proves only the endpoints that
+The proved patch was then made in the build (``make revb-top``), and the
+Revision B Sign-off run record judges it. The generator proves only the endpoints that
 its patch reaches, so an RTL change that no random pattern shows at an
 endpoint is still left to the sign-off.
