@@ -152,7 +152,7 @@ calibration time            a pass that converges takes at least one flash more;
 controller                  merge mode only with revision B; ``ITER_LIMIT`` of 2 or
                             more, and one above revision A's for the same chances
 scan chains                 longer, with their own patterns (section 5)
-cells                       257 added and 98 removed in each slice, 37 added in
+cells                       257 added and 98 removed in each slice, 36 added in
                             the top (ECO Count run record)
 ==========================  ==========================================================
 

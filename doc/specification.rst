@@ -434,18 +434,19 @@ Signal               Bits   Revision B
 ``passed_before``    8      new register, one flag per group, cleared by reset and
                             ``PASS_START``, loaded with ``group_pass`` of the staged group when
                             its trailer is decided
-``group_freeze``     1      ``group_pass`` and ``passed_before`` of the staged group
-                            (``group_pass`` alone in revision A)
+``passed_staged``    1      new register, the staged group's flag, read from ``passed_before``
+                            in ``P_SUM``, a cycle ahead of the decision
+``group_freeze``     1      ``group_pass`` and ``passed_staged`` (``group_pass`` alone in
+                            revision A)
 ===================  =====  ======================================================================
 
-The freeze write to the slice, the iteration count kept at the freeze and the
-step to the freeze state follow ``group_freeze`` as before. The change takes
-one flop and about five gates per group, 8 flops and about 40 gates in all.
-The netlist patch of this change adds 46 cells (8 scan flops and 38 gates, 15
-of them inverters), removes 2 and reconnects the 21 loads of one net (ECO 2
-Netlist Patch run record). That is 46 added instances against the limit of
-214, and 69 touched. Gates of the kit's types can take the convergence unit's
-spare cells instead, which lowers the added count. Each new flop takes the
+The staged group's flag is read a cycle ahead because the 8-way select in
+front of the decision missed setup by 209 ps at SS in the first layout (ECO
+Count run record). The freeze write to the slice, the iteration count kept
+at the freeze and the step to the freeze state follow ``group_freeze`` as
+before. The netlist patch of this change adds 36 cells (9 scan flops and 27
+gates), removes none and moves one load of one net, against the limit of 206
+added or moved cells (ECO Count run record). Each new flop takes the
 clock leaf of a register of the same unit whose leaf has fewer than 24 sinks,
 and its place in that register's scan chain, so the chain grows by one flop.
 Every scan flop inverts in shift, so that chain's output inverts as well, and
