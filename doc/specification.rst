@@ -255,7 +255,8 @@ ECO 2       top      a group converges after two passing iterations in a row, no
 ==========  =======  ========================================================================
 
 Macros, pins, the clock tree and the layers stay frozen. Each change may add
-or move at most 1% of its level's placed instances at the last sign-off. A
+or move at most 1% of its level's placed instances at the last sign-off of
+revision A (the Third Sign-off run, filler and tap cells aside). A
 spare gate put to use is reconnected, not added. The instances that a change
 touches are reported per level as added, removed, reconnected and moved. New
 flops join existing clock leaves and scan chains. The limits and the spare
@@ -265,8 +266,8 @@ cell (Floorplan, sections 1.7 and 2.6).
 =====  =========  ==========  ===========  =====  =====================================
 Level  Instances  Limit (1%)  Spare cells  Gates  Placed among
 =====  =========  ==========  ===========  =====  =====================================
-slice  34,845     348         169          156    the banks' logic, 13 clusters
-top    21,497     214         104          96     the convergence unit, 8 clusters
+slice  34,775     347         169          156    the banks' logic, 13 clusters
+top    20,692     206         104          96     the convergence unit, 8 clusters
 =====  =========  ==========  ===========  =====  =====================================
 
 9.1 ECO 1, merged hits
@@ -376,7 +377,7 @@ inverters), about 11 a lane. It removes 98, the 72 inverters that fed
 or drove nothing afterwards. It reconnects 220 pins on 181 instances, the D
 pins of the 72 ``stage2_hits`` flops, 24 scan inputs and 124 pins of the lane
 adders (ECO 1 Netlist Patch run record). That is 257 added instances against
-the limit of 348, placed in free sites of the banks' channels without moving
+the limit of 347, placed in free sites of the banks' channels without moving
 other cells, and 536 touched. The patch uses no spare gate. The banks' 13 clusters hold one XOR2, one XNOR2 and
 one MAJx2 each and no full adder or flop, so spares could take at most 39 of
 the gates. A copy of each new lane adder with its saturation would take about
