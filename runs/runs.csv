@@ -25,3 +25,6 @@ flat-4,2026-12-26,38afa6c,top,flat,43.5,0.0,2.8,,,,,boundary window -22.4 to +18
 signoff-3,2026-12-26,553621d,slice,signoff,50.7,0.0,7.5,0,0,34768,23441,SIGNOFF PASS from a clean checkout (make signoff); drop 0.23%; 51.49 mW
 signoff-3,2026-12-26,553621d,top,signoff,52.9,0.0,0.6,0,0,20684,229741,SIGNOFF PASS at the run with --record (the first failed only on the record figures); drop 0.88%; 423.28 mW
 flat-5,2026-12-26,553621d,top,flat,50.7,0.0,0.5,,,,,boundary window -13.2 to +15.9 ps SS and -17.3 to +16.4 ps FF against 15 ps; fourth attempt
+signoff-revb,2026-12-26,50d7695,slice_b,signoff,33.3,0.0,7.4,0,0,34927,23441,SIGNOFF PASS; revision B; ECO 1 257 cells added 98 removed; drop 0.23%
+signoff-revb,2026-12-26,50d7695,top_b,signoff,45.5,0.0,0.1,0,0,20720,229741,SIGNOFF PASS; revision B; ECO 2 36 cells added; drop 0.88%
+flat-revb,2026-12-26,50d7695,top_b,flat,29.0,0.0,0.1,,,,,boundary window -13.2 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps

@@ -58,3 +58,22 @@ tcal_top,setup_slack_ns,0.052925
 tcal_top,synth_cells,13501
 tcal_top,timed_endpoints,22272
 tcal_top,wire_length_um,414286
+tcal_top_b,bench_ambient_ipc,8
+tcal_top_b,bench_ambient_ipc_counted,9.992
+tcal_top_b,bench_ambient_random_ipc,6.879
+tcal_top_b,bench_ambient_random_ipc_counted,8.655
+tcal_top_b,bench_return_ipc,16
+tcal_top_b,bench_return_ipc_counted,19.957
+tcal_top_b,bench_through_latency_cycles,3
+tcal_top_b,cell_area_um2,3227.41
+tcal_top_b,core_area_um2,26329.8
+tcal_top_b,die_area_um2,229741
+tcal_top_b,excepted_endpoints,0
+tcal_top_b,exceptions,4
+tcal_top_b,hold_slack_ns,0.000117
+tcal_top_b,period_ns,0.8888
+tcal_top_b,power_mw,423.318
+tcal_top_b,setup_slack_ns,0.045489
+tcal_top_b,synth_cells,13467
+tcal_top_b,timed_endpoints,22308
+tcal_top_b,wire_length_um,415216
