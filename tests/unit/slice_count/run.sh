@@ -9,7 +9,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_slice_a}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The project's RTL waivers apply too: the slice's scan ports are read only
+# once the layout has stitched its chains.
 waivers=$here/lint_waivers.vlt
+rtl_waivers=$root/lint/rtl_waivers.vlt
 threads=3
 limit=120
 
@@ -54,7 +57,7 @@ lint() {
   local pixels=$2
   shift 2
   local log=$build/lint_${top}_$pixels.log
-  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" -GPIXELS="$pixels" \
+  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" "$rtl_waivers" -GPIXELS="$pixels" \
        rtl/tcal_pkg.sv rtl/tcal_clock_gate.sv "$@" "$cells" --top-module "$top" > "$log" 2>&1; then
     report PASS "lint $top (PIXELS $pixels)"
   else
@@ -66,7 +69,7 @@ lint_plain() {
   local top=$1
   shift
   local log=$build/lint_$top.log
-  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" \
+  if verilator --lint-only -Wall --timescale 1ns/1ps "$waivers" "$rtl_waivers" \
        rtl/tcal_pkg.sv rtl/tcal_clock_gate.sv "$@" "$cells" --top-module "$top" > "$log" 2>&1; then
     report PASS "lint $top"
   else
