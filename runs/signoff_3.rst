@@ -78,11 +78,11 @@ mutants, control         85% (17 of 20)                 95% (19 of 20)
 
 The top's mutant run left two survivors. Survivor 103 clears word 0 of a bank
 once more at the end of a clear, which changes no port (Top Bench Mutant
-Kills run record). Survivor 2, the saturation value of one lane of
-``u_slice_7``'s C1 bank, survived although the ``hot_codes`` run catches the
-project's own rendering of that mutant: in the sign-off's model the run
-passes, also with its hot code moved to the bank's other lanes. Mutant 106
-is now caught. The slice's run left survivors 16, 29, 91, 98 and 106, as in
+Kills run record). Survivor 2, the saturation value of count lane 1 of
+``u_slice_7``'s C1 bank, survived because the ``hot_codes`` run saturated a
+code of lane 0 only. The run now saturates one code in each lane, and a later
+mutant run of the top caught all 30 mutants over all modules (Top Bench
+Mutant Kills run record). Mutant 106 is now caught. The slice's run left survivors 16, 29, 91, 98 and 106, as in
 the previous whole run.
 
 4. Own scripts

@@ -79,7 +79,7 @@ because items stay open in `signoff/pending`:
 Other weaknesses, not failures: the top's hold margin on the through bus's
 input port is 0.6 ps at FF in revision A and 0.1 ps in revision B. The
 slice's mutant run leaves five survivors and the top's one, none of which
-changes a record word (Top and Slice Mutant Kills run records); the top's
+changes a record word (Top Bench and Slice Bench Mutant Kills run records); the top's
 30 of 30 over all modules comes from `signoff run ... --only
 lock,design,bench,mutants` at commit `f770a93`, after the top bench gained
 its lane 1 saturation case. Revision B's controller rules (merge mode only
