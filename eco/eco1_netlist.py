@@ -16,6 +16,7 @@ from collections import defaultdict
 import numpy as np
 
 from netlist_patch import Netlist, read_liberty, write_verilog
+from scan_balance import Chains, choose_partners, read_positions
 
 LANE_WIDTH = 16
 FIELD_WIDTH = 3
@@ -457,13 +458,15 @@ def find_lanes(netlist, library, simulation):
 # ------------------------------------------------------------------------------
 
 class Builder:
-    def __init__(self, netlist, library, flavour):
+    def __init__(self, netlist, library, flavour, scan_partners=None):
         self.netlist = netlist
         self.library = library
         self.flavour = flavour
+        self.scan_partners = scan_partners or {}
         self.added = {}
         self.rewired = []
         self.flops = []
+        self.clock_of = {}
         self.scan_loads = defaultdict(list)
         self.clock_sinks = defaultdict(int)
         for name, (master, pins) in netlist.cells.items():
@@ -500,29 +503,37 @@ class Builder:
 
     def flop(self, name, partners, data, output, splice=True):
         """A scan flop of a partner's type on its clock net and scan enable,
-        linked into the scan chain right after it. The partner is the one
-        with the fewest sinks on its clock net whose QN drives exactly one
-        scan input, directly."""
+        linked into the scan chain right after a register. The clock partner
+        is the one with the fewest sinks on its clock net whose QN drives
+        exactly one scan input, directly. The scan partner is the register
+        that the chain balance chose (scan_partners), or else the clock
+        partner."""
         if name in self.netlist.cells:
             raise SystemExit(f"eco1_netlist: {name} exists already")
-        usable = [p for p in partners
-                  if len(self.scan_loads.get(self.netlist.cells[p][1].get("QN"), [])) == 1]
+
+        def linkable(register):
+            return len(self.scan_loads.get(self.netlist.cells[register][1].get("QN"), [])) == 1
+        usable = [p for p in partners if linkable(p)]
         if not usable:
             raise SystemExit(f"eco1_netlist: no scan link to join beside {name}")
         partner = min(usable, key=lambda p: (self.clock_sinks[self.netlist.cells[p][1]["CLK"]],
                                              -partners.index(p)))
         master, pins = self.netlist.cells[partner]
-        link = pins["QN"]
+        scan_partner = self.scan_partners.get(name, partner)
+        if not linkable(scan_partner):
+            raise SystemExit(f"eco1_netlist: {scan_partner} drives no single scan input for {name}")
+        link = self.netlist.cells[scan_partner][1]["QN"]
         successor = self.scan_loads[link][0]
         self.netlist.cells[name] = [master, {"CLK": pins["CLK"], "D": data, "QN": output,
-                                             "SE": pins["SE"], "SI": link}]
+                                             "SE": self.netlist.cells[scan_partner][1]["SE"], "SI": link}]
         self.added[name] = master
+        self.clock_of[name] = partner
         self.clock_sinks[pins["CLK"]] += 1
         if splice:
             self.rewire(successor, "SI", output)
             self.scan_loads[link] = [name]
             self.scan_loads[output] = [successor]
-        self.flops.append((name, partner, successor))
+        self.flops.append((name, scan_partner, successor))
         return output
 
 
@@ -708,6 +719,8 @@ def main():
     parser.add_argument("--old", required=True, help="revision A layout netlist")
     parser.add_argument("--new", required=True, help="revision B synthesized netlist")
     parser.add_argument("--top", default="tcal_slice")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="revision A's routed layout, for the places of the registers")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--patterns", type=int, default=65536)
@@ -765,8 +778,22 @@ def main():
              if any(re.fullmatch(pattern, pin) for pattern in arguments.ignore)}
     chains, _ = scan_chains(old, library)
 
+    # Chain balance: each new flop joins the chain and link that keep the
+    # chains within one flop of each other, near its lane's stage 2 flops.
+    positions = read_positions(arguments.def_file)
+    traced = Chains(old, library)
+    if sorted(map(len, traced.chains)) != sorted(len(flops) for _, flops, _ in chains):
+        raise SystemExit("eco1_netlist: the two chain tracers disagree on revision A's chains")
+    wanted = []
+    for lane in lanes:
+        xs = [positions[flop][0] for flop in lane.flops]
+        ys = [positions[flop][1] for flop in lane.flops]
+        wanted.append((lane.carry_flop, (sum(xs) / len(xs), sum(ys) / len(ys)), lane.bank, 0))
+    scan_partners, balance_lines = choose_partners(traced, positions, wanted,
+                                                   [list(range(len(traced.chains)))])
+
     # Patch
-    builder = Builder(old, library, arguments.flavour)
+    builder = Builder(old, library, arguments.flavour, scan_partners)
     for lane in lanes:
         build_lane(builder, lane, arguments.fault)
     protected = set(builder.added)
@@ -792,6 +819,9 @@ def main():
     if len(chains_after) != len(chains):
         chains_wrong.append("count")
     chains_wrong.extend(f"fork at {name}" for name in forks)
+    lengths_after = [len(flops) for _, flops, _ in chains_after]
+    if arguments.fault != "scan" and max(lengths_after) - min(lengths_after) > 1:
+        chains_wrong.append(f"lengths {min(lengths_after)} to {max(lengths_after)}")
     patched = Simulation(patched_netlist, library, arguments.patterns, arguments.seed, constants)
     wrong = compare(patched, reference, points)
     del patched
@@ -833,8 +863,11 @@ def main():
             out.write(f"  added {master} {name}\n")
         out.write(f"new registers {len(builder.flops)}\n")
         for name, partner, successor in builder.flops:
-            out.write(f"  {name}: clock {patched_netlist.cells[name][1]['CLK']} of {partner}, "
+            out.write(f"  {name}: clock {patched_netlist.cells[name][1]['CLK']} of {builder.clock_of[name]}, "
                       f"chain between {partner} and {successor}\n")
+        out.write("chain balance\n")
+        for line in balance_lines:
+            out.write(f"  {line}\n")
         out.write(f"removed cells {len(removed)}\n")
         for name in sorted(removed):
             out.write(f"  removed {name}\n")

@@ -16,6 +16,8 @@ import sys
 import tempfile
 from collections import defaultdict
 
+from scan_balance import Chains, choose_partners, read_positions
+
 # ------------------------------------------------------------------------------
 # Liberty functions
 # ------------------------------------------------------------------------------
@@ -870,14 +872,16 @@ def patch_netlist(arguments, library, constants, patterns):
         raise SystemExit(f"netlist_patch: {len(broken)} endpoints still differ, such as {broken[0]}")
 
     # New registers: the clock of a revision A register on the same revision B
-    # clock net, and the scan chain after it.
+    # clock net, and the scan chain after a register that the chain balance
+    # chooses near it (scan_balance.py), or after the clock partner where no
+    # layout is given.
     scan_links = []
     loads_si = {}
     for cell_name, (master, pins) in old.cells.items():
         if "SI" in pins:
             loads_si[pins["SI"]] = cell_name
+    clock_partners = {}
     for register in patch.new_registers:
-        master, connections = patch.added[register]
         new_clock = new.cells[register][1]["CLK"]
         unit = register.split(".")[0]
         index = re.search(r"(\[\d+\])[^\[]*$", register)
@@ -885,11 +889,31 @@ def patch_netlist(arguments, library, constants, patterns):
                       if n in old.cells and p.get("CLK") == new_clock and "SI" in old.cells[n][1]]
         ranked = sorted(candidates, key=lambda n: (n.split(".")[0] != unit,
                                                    not (index and index.group(1) in n), n))
-        partner = ranked[0] if ranked else None
-        if partner is None:
+        if not ranked:
             raise SystemExit(f"netlist_patch: no register of revision A shares the clock of {register}")
+        clock_partners[register] = ranked[0]
+    scan_partners = {}
+    balance_lines = []
+    if arguments.positions is not None and patch.new_registers:
+        chains = Chains(old, library)
+        groups = [list(range(int(first), int(last) + 1))
+                  for first, last in (group.split("-") for group in arguments.chain_groups)] \
+            if arguments.chain_groups else [list(range(len(chains.chains)))]
+        wanted = []
+        for register in patch.new_registers:
+            partner = clock_partners[register]
+            chain = chains.chain_of.get(partner)
+            group = next((i for i, members in enumerate(groups) if chain in members), None)
+            if group is None:
+                raise SystemExit(f"netlist_patch: {partner} lies on no chain of the groups {arguments.chain_groups}")
+            wanted.append((register, arguments.positions[partner], register.split(".")[0] + ".", group))
+        scan_partners, balance_lines = choose_partners(chains, arguments.positions, wanted, groups)
+    for register in patch.new_registers:
+        master, connections = patch.added[register]
+        clock_partner = clock_partners[register]
+        connections["CLK"] = old.cells[clock_partner][1]["CLK"]
+        partner = scan_partners.get(register, clock_partner)
         partner_pins = old.cells[partner][1]
-        connections["CLK"] = partner_pins["CLK"]
         output = next(p for p in library[old.cells[partner][0]]["outputs"])
         successor = loads_si.get(partner_pins[output])
         if successor is None:
@@ -900,7 +924,8 @@ def patch_netlist(arguments, library, constants, patterns):
         loads_si[connections["QN"]] = successor
         loads_si[partner_pins[output]] = register
         patch.added[register][0] = arguments.scan_flop
-        scan_links.append(f"{register}: clock of {partner}, chain between {partner} and {successor}")
+        scan_links.append(f"{register}: clock of {clock_partner}, chain between {partner} and {successor}")
+    scan_links.extend(balance_lines)
 
     removed = sweep(old, library, keep=idle)
     for name in [n for n in removed if n in patch.added]:
@@ -940,11 +965,16 @@ def main():
     parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")
     parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
     parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
+    parser.add_argument("--def", dest="def_file",
+                        help="revision A's routed layout: new flops then join the chains that balance them")
+    parser.add_argument("--chain-groups", nargs="*", default=[],
+                        help="FIRST-LAST chain indices balanced together, one group a clock")
     parser.add_argument("--rounds", type=int, default=6, help="patches made before a failing proof stops")
     parser.add_argument("--abc", default="yosys-abc", help="ABC, which proves each endpoint")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
+    arguments.positions = read_positions(arguments.def_file) if arguments.def_file else None
     constants = {h.split("=")[0]: int(h.split("=")[1]) for h in arguments.hold}
 
     # Every endpoint that the patch reaches is proved against revision B's

@@ -193,11 +193,25 @@ foreach name [dict keys $status] {
   lappend old_cells [[$block findInst $name] getName]
 }
 set_dont_touch [get_cells $old_cells]
+
+# Nets between cells of revision A are held too, or hold repair buffers
+# them wherever their estimated slack lies under its margin: only the nets
+# that the edits touched are repaired.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend held_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $held_nets]
+puts "eco: [llength $held_nets] nets of revision A held in repair"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 unset_dont_touch [get_cells $old_cells]
+unset_dont_touch [get_nets $held_nets]
 foreach inst [$block getInsts] {
   if {![dict exists $status [$inst getName]] && $inst ni $added} {
     lappend added $inst

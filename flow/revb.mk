@@ -56,18 +56,23 @@ $(REVB)/%/base.v: build/%/final.odb
 # Netlist patches
 # ------------------------------------------------------------------------------
 
-$(REVB_SLICE)/patched.v: eco/eco1_netlist.py eco/netlist_patch.py $(REVB)/slice/base.v $(REVB)/synth/tcal_slice/tcal_slice.v
+$(REVB_SLICE)/patched.v: eco/eco1_netlist.py eco/netlist_patch.py eco/scan_balance.py $(REVB)/slice/base.v \
+                         $(REVB)/synth/tcal_slice/tcal_slice.v
 	$(PYTHON) eco/eco1_netlist.py --liberty $(ECO_LIBS) $(SRAM_LIBS) \
 	  --old $(REVB)/slice/base.v --new $(REVB)/synth/tcal_slice/tcal_slice.v --top tcal_slice \
+	  --def $(SLICE_BUILD)/final.def \
 	  --out $@ --report $(REVB_SLICE)/patch.txt > $(REVB_SLICE)/patch.log 2>&1 \
 	  || { tail -n 20 $(REVB_SLICE)/patch.log; exit 1; }
 	tail -n 3 $(REVB_SLICE)/patch.log
 
 # Only scan_en is held, as the sign-off's equivalence holds it, so that no
 # net is reused that equals the one it stands for only in functional mode.
-$(REVB_TOP)/patched.v: eco/netlist_patch.py $(REVB)/top/base.v $(REVB)/synth/tcal_top/tcal_top.v
+# Chains 0 to 7 shift on clk_cal and 8 and 9 on clk_rd: each group is
+# balanced on its own.
+$(REVB_TOP)/patched.v: eco/netlist_patch.py eco/scan_balance.py $(REVB)/top/base.v $(REVB)/synth/tcal_top/tcal_top.v
 	$(PYTHON) eco/netlist_patch.py --liberty $(ECO_LIBS) $(BLOCK_LIBS) \
 	  --old $(REVB)/top/base.v --new $(REVB)/synth/tcal_top/tcal_top.v --top tcal_top \
+	  --def $(TOP_BUILD)/final.def --chain-groups 0-7 8-9 \
 	  --out $@ --report $(REVB_TOP)/patch.txt --hold scan_en=0 > $(REVB_TOP)/patch.log 2>&1 \
 	  || { tail -n 20 $(REVB_TOP)/patch.log; exit 1; }
 	tail -n 3 $(REVB_TOP)/patch.log
