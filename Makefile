@@ -203,25 +203,45 @@ signoff-top: top-gds
 # Every level of both revisions from the RTL to GDS, the sign-off command on
 # each, then the project's own checks of the final layouts. The slice goes
 # first, because the top's run needs the slice's verdict on the same GDS.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top checks-reva checks-revb
+# Every step runs, each with its log under $(SIGNOFF_LOGS); the target ends
+# with a summary of every step's verdict (signoff_summary.py), and fails if
+# any step failed, an open one included.
+REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing slice-check top-check
+REVB_CHECKS   := eco-count xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb \
+                 floorplan-revb-bad
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top $(REVA_CHECKS) $(REVB_CHECKS)
+SIGNOFF_LOGS  := $(BUILD)/signoff_steps
+# Own checks whose failure stands as an open row of signoff/pending
+STEP_PENDING  := flat-timing=flat_timing flat-timing-revb=flat_timing
 
-.PHONY: signoff checks-reva
+.PHONY: signoff checks-reva xcheck-slice xcheck-top
 signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; code=$$?; \
+	  printf '%s\t%s\t%s\n' $$step $$code $$(( $$(date +%s) - start )) >> $(SIGNOFF_LOGS)/steps.tsv; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$step.log; \
+	  [ $$code = 0 ] || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
+	$(PYTHON) scripts/signoff_summary.py --steps $(SIGNOFF_LOGS)/steps.tsv --logs $(SIGNOFF_LOGS) \
+	  --pending signoff/pending --expected $(SIGNOFF_STEPS) --map $(STEP_PENDING) | tee $(SIGNOFF_LOGS)/summary.txt; \
 	exit $$status
 
 checks-reva:
 	status=0; \
-	for check in "scripts/xcheck/run.sh slice" "scripts/xcheck/run.sh top" "$(MAKE) --no-print-directory vt-check" \
-	             "$(MAKE) --no-print-directory scan-shift" "$(MAKE) --no-print-directory flat-timing" \
-	             "$(MAKE) --no-print-directory slice-check" "$(MAKE) --no-print-directory top-check"; do \
-	  $$check || { echo "checks-reva: $$check failed"; status=1; }; \
+	for check in $(REVA_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks-reva: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+xcheck-slice:
+	scripts/xcheck/run.sh slice
+
+xcheck-top:
+	scripts/xcheck/run.sh top
 
 # Revision B of each level, on revision A's layouts of the same checkout.
 .PHONY: signoff-revb-slice signoff-revb-top
@@ -308,7 +328,9 @@ handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views rev
 	$(call handoff_level,a,tcal_top,build/top,build/views/tcal_top,tcal_top)
 	$(call handoff_level,b,tcal_slice,$(REVB_SLICE),$(REVB_VIEWS),tcal_slice_b)
 	$(call handoff_level,b,tcal_top,$(REVB_TOP),$(REVB_TOP_VIEWS),tcal_top_b)
-	find $(HANDOFF) -type f | sort
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff \
+	  --out $(HANDOFF)/manifest.tsv
+	cp $(HANDOFF)/manifest.tsv runs/handoff_manifest.tsv
 
 # The pin order of each level, for integration, from the pin script. Both
 # revisions have the same pins.
@@ -387,21 +409,42 @@ flat-timing-bad:
 # finds each level's outputs under the names of both revisions.
 REVB_SIGNOFF := $(BUILD)/revb/signoff_outputs
 
-.PHONY: checks-revb scan-shift-revb xcheck-revb flat-timing-revb vt-check-revb floorplan-revb
+.PHONY: checks-revb scan-shift-revb xcheck-revb flat-timing-revb vt-check-revb floorplan-revb floorplan-revb-bad
 
 checks-revb:
 	status=0; \
-	for check in xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb; do \
+	for check in $(REVB_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "checks-revb: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Revision B's routed layouts against the floorplan and scan targets
+# Revision B against the floorplan and scan targets, each item at the stage
+# at which revision A is judged: the placement items on revision A's placed
+# layout with the ECO's added, moved, resized and removed cells applied, and
+# the scan items on revision B's routed layout.
 floorplan-revb:
-	$(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) \
-	  --def $(REVB_SLICE)/final.def --lef $(CELL_LEFS) $(SRAM_LEFS)
-	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) \
-	  --def $(REVB_TOP)/final.def --lef $(CELL_LEFS) $(REVB_SLICE)/tcal_slice.lef
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) --def $(SLICE_BUILD)/5_stitch.def \
+	  --eco $(SLICE_BUILD)/final.def $(REVB_SLICE)/final.def --chains-def $(REVB_SLICE)/final.def \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_BUILD)/5_stitch.def \
+	  --eco $(TOP_BUILD)/final.def $(REVB_TOP)/final.def --chains-def $(REVB_TOP)/final.def \
+	  --lef $(CELL_LEFS) $(REVB_SLICE)/tcal_slice.lef || status=1; \
+	exit $$status
+
+# The check must fail on an ECO cell moved into the width table's hold band.
+REVB_FLOORPLAN_BAD := $(BUILD)/revb/floorplan_bad
+floorplan-revb-bad:
+	$(PYTHON) tests/cases/floorplan_revb/move_into_band.py --settings $(SLICE_SETTINGS) \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --before $(SLICE_BUILD)/final.def --after $(REVB_SLICE)/final.def \
+	  --out $(REVB_FLOORPLAN_BAD)/final.def > $(REVB_FLOORPLAN_BAD).log
+	cat $(REVB_FLOORPLAN_BAD).log
+	! $(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) --def $(SLICE_BUILD)/5_stitch.def \
+	  --eco $(SLICE_BUILD)/final.def $(REVB_FLOORPLAN_BAD)/final.def \
+	  --chains-def $(REVB_FLOORPLAN_BAD)/final.def --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  > $(REVB_FLOORPLAN_BAD)/check.log
+	grep "^FAIL  hold band" $(REVB_FLOORPLAN_BAD)/check.log | grep -F \
+	  "$$(sed -n 's/^move_into_band: \(\S*\) moved.*/\1/p' $(REVB_FLOORPLAN_BAD).log | sed 's/.*\]//')"
 
 scan-shift-revb:
 	status=0; \

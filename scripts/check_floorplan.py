@@ -281,21 +281,10 @@ def check_slice(settings, layout, masters, report):
                 intruders.append(f"{name} in {macro}")
     report.judge("halos", not intruders, f"{len(intruders)} cells inside a halo {intruders[:2]}")
 
-    band = settings["hold_band"]
-    table = blocks.get(roles.get(band["macro"], [None])[0])
-    if table is None:
+    band_box = hold_band_box(settings, blocks, roles, masters)
+    if band_box is None:
         report.judge("hold band", False, "no width table")
     else:
-        master = masters[table["master"]]
-        box = outline(table, master)
-        spans = [transform(rect, table["orient"], master["width"], master["height"])
-                 for pin, (rect, use) in master["pins"].items() if pin.startswith(band["pins"])]
-        low = box[1] + min(rect[1] for rect in spans)
-        high = box[1] + max(rect[3] for rect in spans)
-        if pin_side(master, table["orient"]) == "east":
-            band_box = [box[2], low, box[2] + band["depth"], high]
-        else:
-            band_box = [box[0] - band["depth"], low, box[0], high]
         inside = [name for name, component in cells.items()
                   if not component["master"].startswith(PHYSICAL) and not name.startswith("hold")
                   and overlap(outline(component, masters[component["master"]]), band_box)]
@@ -320,7 +309,25 @@ def check_slice(settings, layout, masters, report):
                  f"{misplaced[:2]}")
 
     check_layers(settings, layout, report)
-    check_scan(settings, layout, placed, masters, report)
+    check_scan(settings, *scan_layout(layout, placed, masters), masters, report)
+
+
+def hold_band_box(settings, blocks, roles, masters):
+    """The band beside the width table's write-data pins that is kept for
+    the table's hold buffers, or None without a table."""
+    band = settings["hold_band"]
+    table = blocks.get(roles.get(band["macro"], [None])[0])
+    if table is None:
+        return None
+    master = masters[table["master"]]
+    box = outline(table, master)
+    spans = [transform(rect, table["orient"], master["width"], master["height"])
+             for pin, (rect, use) in master["pins"].items() if pin.startswith(band["pins"])]
+    low = box[1] + min(rect[1] for rect in spans)
+    high = box[1] + max(rect[3] for rect in spans)
+    if pin_side(master, table["orient"]) == "east":
+        return [box[2], low, box[2] + band["depth"], high]
+    return [box[0] - band["depth"], low, box[0], high]
 
 
 def check_layers(settings, layout, report):
@@ -542,7 +549,41 @@ def check_top(settings, layout, masters, report):
                  f"{misplaced[:2]}, {len(unplaced_pins)} unplaced")
 
     check_layers(settings, layout, report)
-    check_scan(settings, layout, placed, masters, report)
+    check_scan(settings, *scan_layout(layout, placed, masters), masters, report)
+
+
+def scan_layout(layout, placed, masters):
+    """The layout whose scan chains are judged: the one given, or the one
+    that --chains-def names (a routed ECO layout)."""
+    other = layout.get("chains")
+    if other is None:
+        return layout, placed
+    return other, {name: c for name, c in other["components"].items()
+                   if c["master"] in masters and c["x"] is not None}
+
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+def apply_eco(layout, before, after):
+    """The placed layout with an ECO's cells: the cells that the routed
+    layout after the ECO adds, moves or resizes against the routed layout
+    before it take their place after it, and the cells that it removes go.
+    Fill and taps, which the ECO places anew, are left as they were."""
+    def logic(components):
+        return {name: c for name, c in components.items() if not c["master"].startswith(PHYSICAL)}
+    old, new = logic(before["components"]), logic(after["components"])
+    removed = [name for name in old if name not in new]
+    changed = [name for name, c in new.items()
+               if name not in old or (c["master"], c["x"], c["y"], c["orient"])
+               != (old[name]["master"], old[name]["x"], old[name]["y"], old[name]["orient"])]
+    components = layout["components"]
+    for name in removed:
+        components.pop(name, None)
+    for name in changed:
+        components[name] = dict(new[name])
+    return len(removed), len(changed)
 
 
 def main():
@@ -550,11 +591,22 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--eco", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="routed layouts before and after an ECO, whose added, moved, resized "
+                             "and removed cells are applied to --def")
+    parser.add_argument("--chains-def", help="layout whose scan chains are judged in place of --def")
     args = parser.parse_args()
 
     settings = tomllib.load(open(args.settings, "rb"))
     masters = read_lef(args.lef)
     layout = read_def(args.def_file)
+    if args.eco:
+        removed, changed = apply_eco(layout, read_def(args.eco[0]), read_def(args.eco[1]))
+        print(f"ECO: {changed} cells added, moved or resized and {removed} removed, "
+              f"applied to {args.def_file}")
+    if args.chains_def:
+        layout["chains"] = read_def(args.chains_def)
+        print(f"scan chains judged on {args.chains_def}")
     report = Report()
     check(settings, layout, masters, report)
     print(f"{report.passes} passed, {report.failures} failed")
