@@ -195,10 +195,10 @@ equivalence-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
 .PHONY: signoff-slice signoff-top signoff-quick early-slice early-top ci
 
 signoff-slice: slice-gds slice-abstract slice-views
-	signoff run signoff/tcal_slice.toml
+	signoff run signoff/tcal_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds
-	signoff run signoff/tcal_top.toml
+	signoff run signoff/tcal_top.toml $(SIGNOFF_FLAGS)
 
 # Every level of both revisions from the RTL to GDS, the sign-off command on
 # each, then the project's own checks of the final layouts. The slice goes
@@ -211,6 +211,10 @@ REVB_CHECKS   := eco-count xcheck-revb vt-check-revb scan-shift-revb flat-timing
                  floorplan-revb-bad
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top $(REVA_CHECKS) $(REVB_CHECKS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_steps
+# SIGNOFF_FLAGS goes to the sign-off command of each level: a release is made
+# with 'make signoff SIGNOFF_FLAGS=--release', which applies the release bars
+# to the same runs.
+SIGNOFF_FLAGS ?=
 # Own checks whose failure stands as an open row of signoff/pending
 STEP_PENDING  := flat-timing=flat_timing flat-timing-revb=flat_timing
 
@@ -246,10 +250,10 @@ xcheck-top:
 # Revision B of each level, on revision A's layouts of the same checkout.
 .PHONY: signoff-revb-slice signoff-revb-top
 signoff-revb-slice: revb-slice
-	signoff run signoff/tcal_slice_b.toml
+	signoff run signoff/tcal_slice_b.toml $(SIGNOFF_FLAGS)
 
 signoff-revb-top: revb-top
-	signoff run signoff/tcal_top_b.toml
+	signoff run signoff/tcal_top_b.toml $(SIGNOFF_FLAGS)
 
 signoff-quick:
 	signoff run signoff/tcal_slice.toml --only lock,design,bench
