@@ -207,7 +207,7 @@ signoff-top: top-gds
 # with a summary of every step's verdict (signoff_summary.py), and fails if
 # any step failed, an open one included.
 REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing slice-check top-check
-REVB_CHECKS   := eco-count xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb \
+REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb \
                  floorplan-revb-bad
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top $(REVA_CHECKS) $(REVB_CHECKS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_steps
@@ -241,11 +241,12 @@ checks-reva:
 	done; \
 	exit $$status
 
+# The four-state reset check on the signed-off netlists (the RTL's runs in CI)
 xcheck-slice:
-	scripts/xcheck/run.sh slice
+	scripts/xcheck/run.sh slice $(BUILD)/signoff/tcal_slice/layout/final.v
 
 xcheck-top:
-	scripts/xcheck/run.sh top
+	scripts/xcheck/run.sh top $(BUILD)/signoff/tcal_top/layout/final.v $(BUILD)/signoff/tcal_slice/layout/final.v
 
 # Revision B of each level, on revision A's layouts of the same checkout.
 .PHONY: signoff-revb-slice signoff-revb-top
@@ -435,6 +436,33 @@ floorplan-revb:
 	  --eco $(TOP_BUILD)/final.def $(REVB_TOP)/final.def --chains-def $(REVB_TOP)/final.def \
 	  --lef $(CELL_LEFS) $(REVB_SLICE)/tcal_slice.lef || status=1; \
 	exit $$status
+
+# The scan links that each ECO made, timed in shift mode at FF (hold) and SS
+# (setup) on the sign-off run's netlist, parasitics and effective constraints.
+ECO_LINKS := $(BUILD)/revb/eco_links
+ECO_LINKS_EXTRA ?=
+eco_links_run = PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(BUILD)/signoff/$(1) DESIGN=$(2) CORNER=$(3) \
+	  MODE=shift BLOCK_LIBS="$(4)" EXTRA_SDC="$(ECO_LINKS_EXTRA)" PATCH_REPORT=$(5) \
+	  RESULT_FILE=$(ECO_LINKS)/$(1)_shift_$(3).tsv \
+	  $(PNR_RUN) scripts/eco_links/eco_links.tcl > $(ECO_LINKS)/$(1)_shift_$(3).log 2>&1; \
+	  code=$$?; grep "^eco links\|FAULT" $(ECO_LINKS)/$(1)_shift_$(3).log | head -n 5; [ $$code = 0 ] || status=1
+
+.PHONY: eco-links eco-links-bad
+eco-links:
+	rm -rf $(ECO_LINKS)
+	mkdir -p $(ECO_LINKS)
+	status=0; \
+	$(call eco_links_run,tcal_slice_b,tcal_slice,FF,,$(REVB_SLICE)/patch.txt); \
+	$(call eco_links_run,tcal_slice_b,tcal_slice,SS,,$(REVB_SLICE)/patch.txt); \
+	$(call eco_links_run,tcal_top_b,tcal_top,FF,$(abspath $(REVB_VIEWS))/tcal_slice_FF.lib,$(REVB_TOP)/patch.txt); \
+	$(call eco_links_run,tcal_top_b,tcal_top,SS,$(abspath $(REVB_VIEWS))/tcal_slice_SS.lib,$(REVB_TOP)/patch.txt); \
+	exit $$status
+
+# The link timing must fail with 50 ps more hold uncertainty.
+eco-links-bad:
+	! $(MAKE) --no-print-directory eco-links ECO_LINKS=$(BUILD)/revb/eco_links_bad \
+	  ECO_LINKS_EXTRA=$(abspath tests/cases/eco_links/hold_margin.sdc)
+	grep -q "^FAULT: link" $(BUILD)/revb/eco_links_bad/tcal_slice_b_shift_FF.log
 
 # The check must fail on an ECO cell moved into the width table's hold band.
 REVB_FLOORPLAN_BAD := $(BUILD)/revb/floorplan_bad

@@ -53,8 +53,14 @@ def main():
                 verdict = "FAIL"
                 detail += f" (exit status {code})"
         else:
-            verdicts = [line for line in text if re.match(r"(PASS|FAIL)\b", line.strip())]
-            detail = (verdicts[-1].strip() if verdicts else (text[-1].strip() if text else "empty log"))
+            # The last line that gives a verdict, make's own lines aside
+            own = [line.strip() for line in text if line.strip() and not line.startswith("make")]
+            words = re.compile(r"\b(PASS|FAIL|pass|fail|passed|failed)\b")
+            verdicts = [line for line in own if words.search(line)]
+            if own and words.search(own[-1]):
+                detail = own[-1]
+            else:
+                detail = verdicts[-1] if verdicts else (own[-1] if own else "empty log")
             if code == "0":
                 verdict = "PASS"
             elif step in mapped and mapped[step] in rows:
@@ -75,9 +81,8 @@ def main():
     print(f"{'step':<{width}}  {'verdict':<20}  {'min':>6}  log")
     for step, verdict, minutes, detail in lines:
         print(f"{step:<{width}}  {verdict:<20}  {minutes:>6}  {detail}")
-    for step, row in sorted(mapped.items()):
-        if any(line[0] == step and line[1].startswith("open") for line in lines):
-            print(f"pending {row}: {rows[row][:200]}")
+    for row in sorted({mapped[line[0]] for line in lines if line[1].startswith("open")}):
+        print(f"pending {row}: {rows[row][:200]}")
     print(f"{len(lines) - failed} of {len(lines)} steps passed")
     return 1 if failed else 0
 
