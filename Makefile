@@ -445,7 +445,7 @@ eco_links_run = PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(BUILD)/signoff/$(1) D
 	  MODE=shift BLOCK_LIBS="$(4)" EXTRA_SDC="$(ECO_LINKS_EXTRA)" PATCH_REPORT=$(5) \
 	  RESULT_FILE=$(ECO_LINKS)/$(1)_shift_$(3).tsv \
 	  $(PNR_RUN) scripts/eco_links/eco_links.tcl > $(ECO_LINKS)/$(1)_shift_$(3).log 2>&1; \
-	  code=$$?; grep "^eco links\|FAULT" $(ECO_LINKS)/$(1)_shift_$(3).log | head -n 5; [ $$code = 0 ] || status=1
+	  code=$$?; grep "^eco links\|FAULT\|Error" $(ECO_LINKS)/$(1)_shift_$(3).log | head -n 5; [ $$code = 0 ] || status=1
 
 .PHONY: eco-links eco-links-bad
 eco-links:

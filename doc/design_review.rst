@@ -75,7 +75,8 @@ S5     high      A flash without returns left every pixel untested, so an    An 
 The plan of revision B (Design Specification, section 9) was reviewed against
 the requirements in the same way. Each finding below was shown on a concrete
 case, and section 9 now carries its fix. Finding B6 came from the layout of
-the first netlist patch of ECO 1, after the review.
+the first netlist patch of ECO 1, after the review, and B7 from the floorplan
+check of revision B's layouts.
 
 =====  ========  ==========================================================  ==============================================================  =========================================================
 ID     Severity  Failing case                                                Fix                                                             Covered by
@@ -111,6 +112,11 @@ B6     high      The increment adder in front of each lane adder put about   The
                  netlist patch missed setup at SS by 80 ps (TNS -4,964 ps)
                  from ``stage2_marks[3]`` to ``access_wdata[21]`` of F1,
                  where revision A had 132 ps at sign-off.
+B7     low       The ECO stitcher linked each new flop right after the       Each new flop's link is chosen by a least-cost assignment over  Revision B floorplan check, chain balance on the routed
+                 register whose clock it took. The partners of many lanes    the chains of its clock, each given the places that bring it    layouts; scan shift on revision B
+                 lie on the same chains, so the slice's chains came out 954  to the longest length (ECO Count run record, section 5): 957
+                 to 962 flops long and the top's clk_cal chains 520 to 528,  on each slice chain, 521 to 522 at the top.
+                 against the floorplan check's 1.
 =====  ========  ==========================================================  ==============================================================  =========================================================
 
 The other cases worked through the plan showed no fault: marked words
@@ -120,3 +126,23 @@ marked-word counts, merged entries of up to 7 hits and 7 marks, a failed flash
 after a passing one, a first pass at ``ITER_LIMIT``, ``ITER_LIMIT`` of 0 to 2,
 ``PASS_START`` (dropped mid-pass) and ``rst_cal_n``, frozen groups, room in the
 banks' channels, and ECO 2's 46 cells against 214.
+
+4. Findings from the layouts
+============================
+
+The floorplan check judges the band of R10 at placement, where it is empty.
+Run on the routed slice of the Third Sign-off, it finds the two cells below.
+
+=====  ========  ==========================================================  ==============================================================  =========================================================
+ID     Severity  Failing case                                                Fix                                                             Covered by
+=====  ========  ==========================================================  ==============================================================  =========================================================
+L1     low       The band that R10 keeps free in front of the width table's  None in revision A or B, whose layouts are signed off: the      Floorplan check on the routed slice (hold band item, 2
+                 write-data pins is made hard only while the placement       table's hold buffers have the rest of the band, and the         cells); slice hold at FF in sign-off
+                 stage legalizes; the tree stage legalizes against it soft.  slice's hold at FF is positive. A later layout makes the band
+                 In the routed slice two cells of the CDU stand in its east  hard in the tree stage's legalization too, as the floorplan
+                 edge, 15 um from the table: the full adder u_cdu._06330_    script's comment intends, and lets only the hold buffers in.
+                 (FAx1) and the register u_cdu.u4_entry[6] (SDFHx1), which
+                 the tree stage moved 0.49 and 0.16 um west, into the band
+                 by 0.03 and 0.14 um. Neither is a hold buffer of the
+                 table.
+=====  ========  ==========================================================  ==============================================================  =========================================================

@@ -84,24 +84,22 @@ Chains      Clock     Length   Content                     Output
 In shift mode ``scan_en`` and ``test_mode`` are 1. Clock gates open through
 their test enable.
 
-Revision B adds 24 flops to the chains of each slice and 9 to the top's, so
-its chains are longer and some invert where revision A's did not. Its chains
-are listed below, from the chain reports of its ECO stages, and need scan
-patterns of their own.
+Revision B adds 24 flops to the chains of each slice, three to each, and 9 to
+the top's clk_cal chains, so its chains are longer and chain 7 inverts where
+revision A's did not. Its chains are listed below, from the chain reports of
+its ECO stages and the scan shift run on its netlists, and need scan patterns
+of their own.
 
-==========  ========  =======  ===============
-Chain       Clock     Length   Output
-==========  ========  =======  ===============
-0           clk_cal   8,208    as shifted in
-1           clk_cal   8,193    inverted
-2           clk_cal   8,155    inverted
-3           clk_cal   8,160    as shifted in
-4           clk_cal   8,152    as shifted in
-5           clk_cal   8,153    inverted
-6           clk_cal   8,185    inverted
-7           clk_cal   8,217    inverted
-8, 9        clk_rd    386      as shifted in
-==========  ========  =======  ===============
+==========  ========  =======  ==========================  ===============
+Chains      Clock     Length   Content                     Output
+==========  ========  =======  ==========================  ===============
+0-6         clk_cal   8,178    slice chain k of slices 0    as shifted in
+                               to 7 (957 flops each), then
+                               522 top flops
+7           clk_cal   8,177    the same, then 521 top       inverted
+                               flops
+8, 9        clk_rd    386      through-bus flops            as shifted in
+==========  ========  =======  ==========================  ===============
 
 6. Power
 ========

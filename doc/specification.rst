@@ -385,14 +385,18 @@ the gates. A copy of each new lane adder with its saturation would take about
 lane adders and feeds them the registered increment.
 
 Each new flop takes the clock net and scan enable of one of its lane's
-``stage2_hits`` flops, a leaf behind the bank's stage clock gate, and the next
-place in that flop's scan chain. Of the lane's three flops it follows the one
-whose leaf has the fewest sinks (8 to 15 at sign-off, 16 at most afterwards)
-and whose output feeds a scan input directly. Chains 0, 1, 6 and 7 grow from
-954 flops to 961, 959, 958 and 962. Every scan flop inverts in shift, so the
-outputs of chains 0 and 1, which gain an odd number of flops, invert as well.
-The slice of revision B therefore has its own chain lengths and scan patterns,
-as the top has under ECO 2.
+``stage2_hits`` flops, a leaf behind the bank's stage clock gate: of the
+lane's three flops, the one whose leaf has the fewest sinks (8 to 15 at
+sign-off, 16 at most afterwards). Its place in the scan chains is chosen so
+that the chains stay balanced: each of the eight chains takes three new flops,
+each after a register of the flop's bank near its lane whose output feeds a
+scan input directly, by a least-cost assignment of the new scan wiring (ECO
+Count run record, section 5). Every chain grows from 954 flops to 957. Every
+scan flop inverts in shift, so each slice chain's output inverts where
+revision A's did not. The slice of revision B therefore has its own chain
+lengths and scan patterns, as the top has under ECO 2, whose 9 flops are
+placed the same way among the top's clk_cal chains (521 or 522 top flops
+each).
 
 9.2 ECO 2, two passing iterations
 ---------------------------------
@@ -449,10 +453,12 @@ before. The netlist patch of this change adds 36 cells (9 scan flops and 27
 gates), removes none and moves one load of one net, against the limit of 206
 added or moved cells (ECO Count run record). Each new flop takes the
 clock leaf of a register of the same unit whose leaf has fewer than 24 sinks,
-and its place in that register's scan chain, so the chain grows by one flop.
-Every scan flop inverts in shift, so that chain's output inverts as well, and
-revision A's scan patterns fail on it. Revision B therefore has its own chain
-lengths and scan patterns, recorded by a scan shift run on the patched top.
+and a place in the clk_cal chains chosen for their balance, as in ECO 1: the
+top's own part of chains 0 to 6 grows to 522 flops and of chain 7 to 521.
+Every scan flop inverts in shift, so a chain that gains an odd number of flops
+inverts its output as well, and revision A's scan patterns fail on it.
+Revision B therefore has its own chain lengths and scan patterns, recorded by
+a scan shift run on the patched top.
 
 9.3 Ports, records and calibration time
 ---------------------------------------

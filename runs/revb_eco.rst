@@ -35,17 +35,21 @@ eco-count-bad``, run in CI).
 =====  ===========  =====  =======  =======  =====  =====  =======
 Level  Revision A   Added  Removed  Resized  Moved  Limit  Verdict
 =====  ===========  =====  =======  =======  =====  =====  =======
-slice  34,775       257    98       0        0      347    PASS
+slice  34,775       262    98       0        0      347    PASS
 top    20,692       36     0        0        0      206    PASS
 =====  ===========  =====  =======  =======  =====  =====  =======
 
-The slice's 257 cells are 24 scan flops for bit 3 of each lane's increment,
+These are the counts with the chains balanced (section 5, working build at
+commit 9f31157); before it they were 257 and 36. The slice's 262 cells are
+the patch's 257 and 5 buffers of the stage's setup repair. The patch's 257
+cells are 24 scan flops for bit 3 of each lane's increment,
 and 233 gates of the lanes' adders (ECO 1 Netlist Patch run record). The 98
 removed cells are the inverters that fed ``stage2_hits`` and the old carries
 into bit 4. The top's 36 cells are 9 scan flops (the eight groups' pass flags
 and the staged group's flag) and 27 gates (section 4 gives the first patch,
 which the repair of the new cells had given one buffer more). Every new flop takes the clock net of a revision A register
-of its unit and a place in that register's scan chain.
+of its unit; its place in the scan chains is chosen for their balance
+(section 5).
 
 3. Timing of the ECO stages
 ===========================
@@ -121,3 +125,68 @@ The proved patch was then made in the build (``make revb-top``), and the
 Revision B Sign-off run record judges it. The generator proves only the endpoints that
 its patch reaches, so an RTL change that no random pattern shows at an
 endpoint is still left to the sign-off.
+
+5. Chain balance
+================
+
+The floorplan check wants the chains of one clock within one flop of each
+other. The first ECOs linked each new flop right after the register whose
+clock it took, and the partners of many lanes lie on the same chains, so the
+slice's chains came out 954 to 962 flops long and the top's clk_cal chains
+520 to 528.
+
+``eco/scan_balance.py`` now chooses each new flop's link. It traces the chains
+of revision A's routed netlist (through buffers and inverters, and through
+each slice from ``scan_in[k]`` to ``scan_out[k]`` at the top), gives each chain
+of the flop's clock as many places as bring it to the group's longest length
+after the ECO, and fills the places by a least-cost assignment. The cost of a
+place is the new scan wiring: the distance from the flop's expected place (the
+centre of its lane's stage 2 flops in the slice, its clock register at the
+top) to the register that it follows and to that register's successor, with
+a penalty of 1 mm for a register outside the flop's unit. Only registers whose
+output drives the next scan input directly can be followed, and the n-th place
+on a chain costs its n-th best link, so no chain takes more flops than it has
+such registers. The clock stays as before, the leaf of the lane's register.
+The slice's patch checker now also fails when its chains differ by more than
+one flop. Unit tests of the tracer and the assignment run in CI
+(``tests/eco``).
+
+=====================  ==========================  ==========================
+Chains                 First ECO                   Balanced
+=====================  ==========================  ==========================
+slice, 8 on clk_cal    961 959 954 954 954 954     957 on each
+                       958 962
+top, 8 on clk_cal      520 521 523 528 520 521     522 522 522 522 522 522
+                       521 521                     522 521
+top, 2 on clk_rd       386 386                     386 386
+=====================  ==========================  ==========================
+
+The costliest new link in the slice is 53.9 um of wiring (bank 3's
+``stage2_carry[1]`` after ``stage2_marks[11]``); at the top it is 69.8 um
+within ``u_converge``, and 39.2 um plus the unit penalty for
+``passed_before[3]``, which goes after a register of ``u_hit_dist`` on chain 6,
+since the chains that hold ``u_converge`` have places for only eight of the
+nine flops (the full list is in each level's ``patch.txt``).
+
+The first balanced layout of the slice had 477 new cells. Its new link into
+``g_bank[1].u_bank.stage2_carry[3]`` showed +3.5 ps of hold at FF on
+placement estimates, under the stage's 5 ps margin, and the hold repair put
+214 buffers on nets between revision A's cells, mostly in ``u_cdu``, whose
+cells were held but whose nets were not. The stage now holds every net that
+the edits did not touch, so only new nets are repaired: the slice then took
+5 setup buffers and no hold buffer, and the top none.
+
+=====  ============  ============  ============  ============
+Level  Setup SS, A   Setup SS, B   Hold FF, A    Hold FF, B
+=====  ============  ============  ============  ============
+slice  +44.6         +23.5         +7.7          +6.8
+top    +42.8         +36.1         -6.0          -6.1
+=====  ============  ============  ============  ============
+
+Those are the stage's own slacks in ps with the chains balanced (the top's
+hold is the same clk_rd input port as in section 3). Both ECO stages left no
+routing violation. The chain trace and shift simulation of
+``scripts/scan_shift`` passed on both balanced netlists (957 on each slice
+chain; the top's ten chains through the slices' revision B chains). The
+sign-off's shift mode times every new link; its figures are in the Release
+1.0 run record.

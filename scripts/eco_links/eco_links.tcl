@@ -14,7 +14,6 @@ set design   $::env(DESIGN)
 set corner   $::env(CORNER)
 set mode     $::env(MODE)
 
-set_thread_count $::env(THREADS)
 
 foreach vt {RVT LVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
