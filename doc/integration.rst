@@ -94,7 +94,7 @@ of their own.
 Chains      Clock     Length   Content                     Output
 ==========  ========  =======  ==========================  ===============
 0-6         clk_cal   8,178    slice chain k of slices 0    as shifted in
-                               to 7 (957 flops each), then
+                               to 7, 957 flops each, then
                                522 top flops
 7           clk_cal   8,177    the same, then 521 top       inverted
                                flops

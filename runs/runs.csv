@@ -28,3 +28,9 @@ flat-5,2026-12-26,553621d,top,flat,50.7,0.0,0.5,,,,,boundary window -13.2 to +15
 signoff-revb,2026-12-26,50d7695,slice_b,signoff,33.3,0.0,7.4,0,0,34927,23441,SIGNOFF PASS; revision B; ECO 1 257 cells added 98 removed; drop 0.23%
 signoff-revb,2026-12-26,50d7695,top_b,signoff,45.5,0.0,0.1,0,0,20720,229741,SIGNOFF PASS; revision B; ECO 2 36 cells added; drop 0.88%
 flat-revb,2026-12-26,50d7695,top_b,flat,29.0,0.0,0.1,,,,,boundary window -13.2 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
+release-1.0,2026-12-26,b31809b,slice,signoff,50.7,0.0,7.5,0,0,34768,23441,SIGNOFF PASS with the release bars; whole run of make signoff from a clean checkout
+release-1.0,2026-12-26,b31809b,top,signoff,52.9,0.0,0.6,0,0,20684,229741,SIGNOFF PASS with the release bars; drop 0.88%; 423.28 mW
+release-1.0,2026-12-26,b31809b,slice_b,signoff,37.0,0.0,6.6,0,0,34932,23441,SIGNOFF PASS with the release bars; chains balanced at 957; ECO 1 262 cells added 98 removed
+release-1.0,2026-12-26,b31809b,top_b,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; clk_cal hold FF +3.2 ps; ECO 2 36 cells added
+release-1.0,2026-12-26,b31809b,top,flat,50.7,0.0,0.5,,,,,boundary window -13.2 to +15.9 ps SS and -17.3 to +16.4 ps FF against 15 ps
+release-1.0,2026-12-26,b31809b,top_b,flat,31.8,0.0,0.5,,,,,boundary window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps

@@ -6,18 +6,18 @@ tcal_slice,bench_random_return_ipc,1.559
 tcal_slice,bench_return_ipc,2
 tcal_slice,bench_same_bin_ipc,2
 tcal_slice,bench_same_word_ipc,2
-tcal_slice,cell_area_um2,5576.12
+tcal_slice,cell_area_um2,5558.28
 tcal_slice,core_area_um2,23308.7
 tcal_slice,die_area_um2,23441.1
 tcal_slice,excepted_endpoints,0
 tcal_slice,exceptions,2
-tcal_slice,hold_slack_ns,0.007835
+tcal_slice,hold_slack_ns,0.007529
 tcal_slice,period_ns,0.8888
-tcal_slice,power_mw,51.4898
-tcal_slice,setup_slack_ns,0.042891
+tcal_slice,power_mw,51.4909
+tcal_slice,setup_slack_ns,0.050699
 tcal_slice,synth_cells,28650
 tcal_slice,timed_endpoints,32390
-tcal_slice,wire_length_um,269475
+tcal_slice,wire_length_um,269073
 tcal_slice_b,bench_ambient_ipc,1
 tcal_slice_b,bench_ambient_ipc_counted,1.226
 tcal_slice_b,bench_ambient_random_ipc,0.87
@@ -30,18 +30,18 @@ tcal_slice_b,bench_return_ipc,2
 tcal_slice_b,bench_return_ipc_counted,2.524
 tcal_slice_b,bench_same_bin_ipc,2
 tcal_slice_b,bench_same_word_ipc,2
-tcal_slice_b,cell_area_um2,5594.48
+tcal_slice_b,cell_area_um2,5594.74
 tcal_slice_b,core_area_um2,23308.7
 tcal_slice_b,die_area_um2,23441.1
 tcal_slice_b,excepted_endpoints,0
 tcal_slice_b,exceptions,2
-tcal_slice_b,hold_slack_ns,0.007437
+tcal_slice_b,hold_slack_ns,0.0066
 tcal_slice_b,period_ns,0.8888
-tcal_slice_b,power_mw,51.489
-tcal_slice_b,setup_slack_ns,0.033319
+tcal_slice_b,power_mw,51.4902
+tcal_slice_b,setup_slack_ns,0.036974
 tcal_slice_b,synth_cells,28411
 tcal_slice_b,timed_endpoints,32486
-tcal_slice_b,wire_length_um,272497
+tcal_slice_b,wire_length_um,273032
 tcal_top,bench_ambient_ipc,8
 tcal_top,bench_ambient_random_ipc,6.958
 tcal_top,bench_return_ipc,16
@@ -70,10 +70,10 @@ tcal_top_b,core_area_um2,26329.8
 tcal_top_b,die_area_um2,229741
 tcal_top_b,excepted_endpoints,0
 tcal_top_b,exceptions,4
-tcal_top_b,hold_slack_ns,0.000117
+tcal_top_b,hold_slack_ns,0.000558
 tcal_top_b,period_ns,0.8888
-tcal_top_b,power_mw,423.318
-tcal_top_b,setup_slack_ns,0.045489
+tcal_top_b,power_mw,423.329
+tcal_top_b,setup_slack_ns,0.046386
 tcal_top_b,synth_cells,13467
 tcal_top_b,timed_endpoints,22308
-tcal_top_b,wire_length_um,415216
+tcal_top_b,wire_length_um,415365

@@ -111,6 +111,11 @@ The floorplan check is written for the placed layout, and revision A's routed
 slice misses its utilization and hold band targets alike (48.9%, 2 cells).
 The chains are unbalanced because each new flop joins its neighbour's chain.
 Both failures stand in ``signoff/pending``, with the clock window.
+Later, the ECOs chose each new flop's link for the chains' balance, and the
+floorplan check judged revision B's placement items at the stage at which
+revision A's are judged; both floorplan checks then passed, and the row
+``floorplan_revb`` was closed (ECO Count run record, section 5; Release 1.0
+run record, section 4).
 
 5. Hand-off
 ===========
