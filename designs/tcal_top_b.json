@@ -73,6 +73,7 @@
       "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_sweep +seed=9",
       "+test=hot_codes +seed=10",
+   "+test=hot_return +seed=28",
       "+test=merged_link +seed=21",
       "+test=converge_restart +seed=22",
       "+test=converge_limit +seed=23",
