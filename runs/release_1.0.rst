@@ -279,8 +279,10 @@ held GDS files streamed after the signed-off copies.
 
 ``.ci/run`` passed 18 of 18 steps with an empty ``HOME`` in a fresh clone of
 commit ``b31809b`` (22 minutes, 1,312 s) and again of commit ``e9e504f``
-(21 minutes, 1,270 s), the unit tests of the chain balance included. The
-commits after ``e9e504f`` change documents, records and the tool list only.
+(21 minutes, 1,270 s), the unit tests of the chain balance included, and a
+third time of commit ``e2174d2`` (19 minutes, 1,136 s), whose revision B
+bench runs ``hot_return`` as well (section 10). The commits after
+``e2174d2`` change documents and records only.
 
 10. What failed or went unchecked
 =================================
@@ -312,7 +314,10 @@ commits after ``e9e504f`` change documents, records and the tool list only.
   ``merge_first || merge_second``, the write enable of entry 3 of bank 3's
   queue in slice 1. A first-lane hit that merges into that entry would then
   be dropped, so the mutant can change a record word; the top bench's runs
-  never merged a first-lane hit into that entry of that slice's bank. It
-  stays a listed miss of the top bench of revision B: no better test was
-  written in this release. Both draws pass the limits (93.3 / 85% and
-  100 / 90% against 85 / 70%).
+  never merged a first-lane hit into that entry of that slice's bank. Both
+  draws pass the limits (93.3 / 85% and 100 / 90% against 85 / 70%). After
+  the release, revision B's top bench gained ``+test=hot_return +seed=28``,
+  which sends slice 1's bank 3 merging returns; the mutant check on the same
+  layout then reported mutant 108 caught by it (30 of 30, 19 of 20; Top
+  Bench Mutant Kills run record, section 9). The release's verdicts are for
+  the bench without that run.

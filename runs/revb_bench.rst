@@ -89,7 +89,15 @@ Run                                         Case                                
                                             loads sent to them
 ``+test=workload +seed=26 +marked=25``      sustained workload with a quarter of the words      FAIL, 2.82 s      PASS, 5.10 s
                                             marked
+``+test=hot_return +seed=28``               returns of slice 1's pixel 23 (bank 3) on bins 8    not run           PASS, 2.40 s
+                                            and 12, in the hot pairs of ``hot_codes``, so that
+                                            first-lane hits merge into every queue slot
 ==========================================  ==================================================  ================  ===============
+
+``hot_return`` was added after Release 1.0, for the top's surviving mutant
+108 of revision B (Top Bench Mutant Kills run record, section 6). It sends no
+merged or marked word, so it does not tell the revisions apart, and was not
+run on revision A's RTL.
 
 On revision A's RTL the slice runs fail at the first record whose counts
 hold a marked word, and the convergence runs at the first ``READY`` record,

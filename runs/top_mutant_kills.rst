@@ -144,7 +144,7 @@ same in the original, a sweep's zero write in ``workload`` and the first
 clear after a random start in ``reset_both``.
 
 ==================================  =========  ===========  ===========  ==============
-Run                                 Transfers  Zero writes  Onto nonzero  Port trace
+Run                                 Transfers  Zero writes  On nonzero   Port trace
                                                (orig./103)  (orig./103)
 ==================================  =========  ===========  ===========  ==============
 ``workload``                        18,327     2 / 3        1 / 1        identical
@@ -233,3 +233,55 @@ The following remain open:
   saturation muxes of C0, of the fine banks and of the other four slices are
   not saturated there. The slice bench's saturation run saturates one fine
   bin and one code of a random pixel.
+
+9. Revision B: survivor 108
+===========================
+
+The mutant check of revision B's top in the Release 1.0 run (commit
+``b31809b``) drew a new control survivor:
+
+.. code-block:: text
+
+   note: survivor 108 (control): .../revb/src/rtl/slice_bank.sv:187:
+   u_slice_1.g_bank[3].u_bank.merge_first stuck at 0 in 'merge_first || merge_second',
+   in the logic of u_slice_1.g_bank[3].u_bank.g_entry[3].write_merge
+
+The mutant leaves entry 3 of the queue of slice 1's bank 3 unwritten when a
+first-lane hit merges into it as the youngest entry, so the hit is lost and
+the records of its pixel change. No run of the top bench merged a first-lane
+hit into that entry: bank 3 counts the returns of pixels 3, 7, 11 and so on,
+and the runs that drive one bank hard enough to keep an entry waiting in its
+queue (``hot_codes``) drive the code-density banks of slice 1 and C1 of four
+other slices.
+
+``+test=hot_return +seed=28`` (revision B's bench, Revision B Bench run
+record, section 2) sends slice 1 the returns of pixel 23, which bank 3
+counts, on bins 8 and 12 in the pattern of ``hot_codes``: per five beats two
+pairs on bin 8, a pair on bin 12, bins 12 and 8 split over the lanes, and a
+pair on bin 8, for 2,000 beats. First-lane hits then merge into the youngest
+entry in each of the queue's four slots.
+
+The run passed on revision B's RTL (2.4 s in Verilator). On a copy whose
+``write_merge`` ignored ``merge_first`` in entry 3 of every bank's queue,
+which for this run's traffic acts as mutant 108, it failed::
+
+   res_ word 186: expected 125c1893300d8000, seen 125c1893300d9800
+   (PIXEL slice 1 pixel 23 iter 1: m0_ok 1/1 n_ok 0/0 centroid 2355/2355
+   spread 864/870 worst 0/0 passed 0/0)
+
+``signoff run signoff/tcal_top_b.toml --only bench,coverage,mutants`` on the
+working build with the new run drew the same mutants, and reported mutant 108
+caught by ``test=hot_return,seed=28``:
+
+=======  ===========================  ===========================
+Draw     Release 1.0 run              With ``hot_return``
+=======  ===========================  ===========================
+all      30 of 30 (100 %, bar 85)     30 of 30 (100 %, bar 85)
+control  18 of 20 (90 %, bar 70)      19 of 20 (95 %, bar 70)
+=======  ===========================  ===========================
+
+Mutant 103 stays the one survivor, as in revision A (section 8). Coverage
+stayed at 99.2% of lines and 97.5% of branches, and the bench check passed
+its 17 items. ``--only gatesim`` then passed its 26 items, ``hot_return``
+among them on the synthesized and the final netlist from every start state. The run was added after the release, so the Release 1.0 run's
+verdicts are for the bench without it.

@@ -18,7 +18,7 @@ code-density and fine banks in columns, and the hit path at the spine edge.
 
 ## Release 1.0
 
-Release 1.0 is commit `b31809b`. From a clean checkout of it with an empty
+Release 1.0 is commit `b31809b` (tag `release-1.0`). From a clean checkout of it with an empty
 build folder, `make signoff SIGNOFF_FLAGS=--release` built both levels of
 both revisions from the RTL to GDS, ran the sign-off command with the release
 bars on all four configurations, and ran both revisions' own checks, in 114
@@ -62,7 +62,7 @@ unless its row names another.
 | scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | floorplan checks |
 | new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps | `make eco-links` (after the run, same build) |
 | line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | sign-off, coverage |
-| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 90% | sign-off, mutants |
+| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 90% (100 / 95% with `hot_return`, after the release) | sign-off, mutants |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | sign-off, drc and lvs |
 
 ## Status
@@ -83,16 +83,17 @@ inside the width table's hold band (design review L1). The slice's mutant
 run leaves five survivors in both revisions, none of which changes a record
 word (Slice Bench Mutant Kills run record), and the top's leaves survivor 103,
 which changes no port (Top Bench Mutant Kills run record). Revision B's top
-also leaves survivor 108, a dropped first-lane merge into one queue entry of
-one slice's bank, which can change a record word: the top bench of revision B
-has no case that reaches it yet, and it is a listed miss (Release 1.0 run
-record, section 10). Revision B's controller rules (merge mode only with
+also left survivor 108 in the release run, a dropped first-lane merge into
+one queue entry of one slice's bank, which can change a record word; the
+bench's run `hot_return`, added after the release, catches it (Top Bench
+Mutant Kills run record, section 9). Revision B's controller rules (merge mode only with
 revision B, `ITER_LIMIT` of 2 or more) rest on the system, because the
 revision cannot be read from the block.
 
-CI (`.ci/run`) passed 18 of 18 steps in 22 minutes on commit `b31809b`, and
-in 21 minutes on commit `e9e504f`, whose code is the release's with the
-checks added after the whole run (Release 1.0 run record, section 9).
+CI (`.ci/run`) passed 18 of 18 steps in 22 minutes on commit `b31809b`, in
+21 minutes on commit `e9e504f`, whose code is the release's with the checks
+added after the whole run, and in 19 minutes on commit `e2174d2`, which adds
+the `hot_return` run (Release 1.0 run record, section 9).
 
 ## Building
 
