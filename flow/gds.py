@@ -72,5 +72,9 @@ for cell in layout.each_cell():
 if missing:
     sys.exit(f"gds.py: {len(missing)} cells without GDS: {' '.join(sorted(missing)[:10])}")
 
-layout.write(out)
+# No time stamps in the library and structure headers, so that an equal
+# layout gives an equal file and its hash repeats from one build to the next.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds.py: wrote {out}, {layout.cells()} cells")
