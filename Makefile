@@ -200,23 +200,26 @@ signoff-slice: slice-gds slice-abstract slice-views
 signoff-top: top-gds
 	signoff run signoff/tcal_top.toml $(SIGNOFF_FLAGS)
 
-# Every level of both revisions from the RTL to GDS, the sign-off command on
-# each, then the project's own checks of the final layouts. The slice goes
-# first, because the top's run needs the slice's verdict on the same GDS.
+# Both levels of revisions A and B and the top of revision C from the RTL to
+# GDS, the sign-off command on each, then the project's own checks of the
+# final layouts. The slice goes first, because the top's run needs the
+# slice's verdict on the same GDS.
 # Every step runs, each with its log under $(SIGNOFF_LOGS); the target ends
 # with a summary of every step's verdict (signoff_summary.py), and fails if
 # any step failed, an open one included.
 REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing slice-check top-check
 REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb \
                  floorplan-revb-bad
-SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top $(REVA_CHECKS) $(REVB_CHECKS)
+REVC_CHECKS   := revc-start-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc floorplan-revc
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top signoff-revc-top \
+                 $(REVA_CHECKS) $(REVB_CHECKS) $(REVC_CHECKS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_steps
 # SIGNOFF_FLAGS goes to the sign-off command of each level: a release is made
 # with 'make signoff SIGNOFF_FLAGS=--release', which applies the release bars
 # to the same runs.
 SIGNOFF_FLAGS ?=
 # Own checks whose failure stands as an open row of signoff/pending
-STEP_PENDING  := flat-timing=flat_timing flat-timing-revb=flat_timing
+STEP_PENDING  := flat-timing=flat_timing flat-timing-revb=flat_timing flat-timing-revc=flat_timing
 
 .PHONY: signoff checks-reva xcheck-slice xcheck-top
 signoff:
@@ -302,8 +305,8 @@ vt-check-bad:
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# The views of both levels of both revisions for chip integration, in
-# build/handoff/a and build/handoff/b. The netlists and parasitics are those
+# The views of both levels of revisions A and B and of revision C's top for
+# chip integration, in build/handoff/a, b and c. The netlists and parasitics are those
 # that the sign-off run of each level wrote, so each level must have been
 # signed off on its final layout first.
 HANDOFF := $(BUILD)/handoff
@@ -327,12 +330,13 @@ define handoff_level
 endef
 
 .PHONY: handoff pin-order
-handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views revb
+handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views revb revc
 	rm -rf $(HANDOFF)
 	$(call handoff_level,a,tcal_slice,build/slice,build/views/tcal_slice,tcal_slice)
 	$(call handoff_level,a,tcal_top,build/top,build/views/tcal_top,tcal_top)
 	$(call handoff_level,b,tcal_slice,$(REVB_SLICE),$(REVB_VIEWS),tcal_slice_b)
 	$(call handoff_level,b,tcal_top,$(REVB_TOP),$(REVB_TOP_VIEWS),tcal_top_b)
+	$(call handoff_level,c,tcal_top,$(REVC_TOP),$(REVC_TOP_VIEWS),tcal_top_c)
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff \
 	  --out $(HANDOFF)/manifest.tsv
 	cp $(HANDOFF)/manifest.tsv runs/handoff_manifest.tsv

@@ -27,3 +27,183 @@ $(REVC_SRC)/.patched: $(REVB_SRC)/.patched $(REVC_PATCH) $(wildcard $(REVC_BENCH
 
 .PHONY: revc-src
 revc-src: $(REVC_SRC)/.patched
+
+# As revision B's reference, on revision A's slice views
+$(REVC)/synth/tcal_top/tcal_top.v: SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
+$(REVC)/synth/tcal_top/tcal_top.v: $(REVC_SRC)/.patched constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,tcal_top,$(REVC)/synth/tcal_top,constraints/tcal_top_func.sdc,$(REVC_TOP_RTL),$(TOP_UNITS),tcal_slice)
+
+# ------------------------------------------------------------------------------
+# Netlist patch from spare gates
+# ------------------------------------------------------------------------------
+
+# Revision B's routed netlist, without the cells that have no pins
+$(REVC_TOP)/base.v: $(REVB_TOP)/final.odb
+	mkdir -p $(dir $@)
+	grep -v -E '^\s*\S+\s+\S+\s*\(\);$$' $(REVB_TOP)/final.v > $@
+
+$(REVC_TOP)/patched.v: eco/revc_spares.py $(REVC_TOP)/base.v
+	$(PYTHON) eco/revc_spares.py --liberty $(ECO_LIBS) $(BLOCK_LIBS) \
+	  --netlist $(REVC_TOP)/base.v --def $(REVB_TOP)/final.def \
+	  --out $@ --report $(REVC_TOP)/spares.txt
+
+$(REVC_TOP)/edits.tsv: eco/netlist_edits.py $(REVC_TOP)/patched.v
+	$(PYTHON) eco/netlist_edits.py --old $(REVC_TOP)/base.v --new $(REVC_TOP)/patched.v \
+	  --top tcal_top --out $@
+
+# ------------------------------------------------------------------------------
+# Start check
+# ------------------------------------------------------------------------------
+
+# Revision C starts from revision B as released in 1.0: the rebuilt databases
+# of both levels must have the hashes of that release's hand-off manifest.
+RELEASED_MANIFEST := runs/handoff_manifest_1.0.tsv
+
+$(REVC)/start_check.txt: eco/revc_start_check.py $(RELEASED_MANIFEST) $(REVB_SLICE)/final.odb $(REVB_TOP)/final.odb
+	mkdir -p $(REVC)
+	$(PYTHON) eco/revc_start_check.py --manifest $(RELEASED_MANIFEST) \
+	  --view b/odb/tcal_slice.odb=$(REVB_SLICE)/final.odb --view b/odb/tcal_top.odb=$(REVB_TOP)/final.odb \
+	  --report $@.part
+	mv $@.part $@
+
+# The check must refuse a database with one byte changed.
+.PHONY: revc-start-bad
+revc-start-bad: $(REVB_TOP)/final.odb
+	mkdir -p $(REVC)/start_bad
+	cp $(REVB_TOP)/final.odb $(REVC)/start_bad/final.odb
+	printf '\001' | dd of=$(REVC)/start_bad/final.odb bs=1 seek=4096 conv=notrunc status=none
+	! $(PYTHON) eco/revc_start_check.py --manifest $(RELEASED_MANIFEST) \
+	  --view b/odb/tcal_slice.odb=$(REVB_SLICE)/final.odb --view b/odb/tcal_top.odb=$(REVC)/start_bad/final.odb \
+	  --report $(REVC)/start_bad/report.txt
+	grep -q "^FAIL  b/odb/tcal_top.odb" $(REVC)/start_bad/report.txt
+	rm -f $(REVC)/start_bad/final.odb
+
+# ------------------------------------------------------------------------------
+# Metal-only stage
+# ------------------------------------------------------------------------------
+
+REVC_TOP_ENV = $(TOP_ENV) BUILD_DIR=$(abspath $(REVC_TOP)) ECO_DIR=$(abspath $(REVC_TOP)) \
+               BASE_ODB=$(abspath $(REVB_TOP))/final.odb EDITS=$(abspath $(REVC_TOP))/edits.tsv \
+               TOP_LAYER=M7 NEW_WIRE_TOP=M4 MACRO_LEFS="$(abspath $(REVB_SLICE))/tcal_slice.lef" \
+               BLOCK_LIBS_SS=$(abspath $(REVB_VIEWS))/tcal_slice_SS.lib \
+               BLOCK_LIBS_FF=$(abspath $(REVB_VIEWS))/tcal_slice_FF.lib \
+               BLOCK_LIBS_TT=$(abspath $(REVB_VIEWS))/tcal_slice_TT.lib \
+               SLICE_REPORTS=$(abspath $(REVB_SLICE))/reports
+
+# Scratch route of the changed nets, every other wire held
+$(REVC_TOP)/scratch_fresh.def: flow/metal_eco.tcl flow/common.tcl $(REVC)/start_check.txt $(REVC_TOP)/edits.tsv \
+                               $(REVB_SLICE)/tcal_slice.lef
+	mkdir -p $(REVC_TOP)/reports
+	$(REVC_TOP_ENV) $(PNR_RUN) $< > $(REVC_TOP)/metal_eco.log 2>&1 || { tail -n 20 $(REVC_TOP)/metal_eco.log; exit 1; }
+	grep "^metal_eco" $(REVC_TOP)/metal_eco.log
+
+$(REVC_TOP)/final.def: flow/splice_nets.py $(REVC_TOP)/scratch_fresh.def
+	$(PYTHON) flow/splice_nets.py --base $(REVB_TOP)/final.def \
+	  --routed $(REVC_TOP)/scratch_kept.def=$(REVC_TOP)/kept_nets.txt \
+	  --routed $(REVC_TOP)/scratch_fresh.def=$(REVC_TOP)/fresh_nets.txt --out $@
+
+# The database is read from the spliced DEF, which it must write again unchanged
+$(REVC_TOP)/final.odb: flow/metal_final.tcl $(REVC_TOP)/final.def
+	$(REVC_TOP_ENV) $(PNR_RUN) $< > $(REVC_TOP)/metal_final.log 2>&1 || { tail -n 20 $(REVC_TOP)/metal_final.log; exit 1; }
+	cmp $(REVC_TOP)/final.def $(REVC_TOP)/final_again.def
+	grep "^metal_final" $(REVC_TOP)/metal_final.log
+
+$(REVC_TOP)/final.gds: flow/gds.py $(REVC_TOP)/final.odb $(REVB_SLICE)/final.gds
+	$(call merge_gds,$(REVC_TOP)/final.def,tcal_top,$(TECH_LEF) $(CELL_LEFS) $(REVB_SLICE)/tcal_slice.lef,$(CELL_GDS) $(REVB_SLICE)/final.gds,$@) \
+	  > $(REVC_TOP)/gds.log 2>&1 || { tail -n 5 $(REVC_TOP)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Abstract and timing views
+# ------------------------------------------------------------------------------
+
+$(REVC_TOP)/tcal_top.lef: flow/top/abstract.tcl $(REVC_TOP)/final.odb
+	$(REVC_TOP_ENV) $(PNR_RUN) $< > $(REVC_TOP)/abstract.log 2>&1
+
+$(REVC_TOP_VIEWS)/tcal_top_%.lib: flow/top/views.tcl $(REVC_TOP)/final.odb
+	mkdir -p $(REVC_TOP_VIEWS)
+	$(REVC_TOP_ENV) VIEW_DIR=$(abspath $(REVC_TOP_VIEWS)) \
+	  CORNERS=$(if $(filter SS,$*),slow,$(if $(filter FF,$*),fast,typical)) \
+	  $(PNR_RUN) $< > $(REVC_TOP)/views_$*.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Record of the stage
+# ------------------------------------------------------------------------------
+
+# Layers that differ from revision B's top GDS: the masks that the change costs
+$(REVC_TOP)/masks.txt: eco/mask_diff.py $(REVC_TOP)/final.gds $(REVB_TOP)/final.gds
+	$(PYTHON) eco/mask_diff.py --before $(REVB_TOP)/final.gds --after $(REVC_TOP)/final.gds --top tcal_top \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --report $@.part > $(REVC_TOP)/masks.log 2>&1 \
+	  || { tail -n 20 $(REVC_TOP)/masks.log; exit 1; }
+	mv $@.part $@
+
+# Spares used, nets changed and rerouted, paths through them, masks
+$(REVC_TOP)/record.txt: $(REVC_TOP)/final.odb $(REVC_TOP)/masks.txt
+	{ echo "== start check"; cat $(REVC)/start_check.txt; \
+	  echo "== spares"; cat $(REVC_TOP)/spares.txt; \
+	  echo "== pin edits"; cat $(REVC_TOP)/edits.tsv; \
+	  echo "== route"; grep "^metal_eco" $(REVC_TOP)/metal_eco.log; \
+	  grep "Number of violations" $(REVC_TOP)/metal_eco.log | tail -n 1; \
+	  echo "== timing"; grep "^metal_final" $(REVC_TOP)/metal_final.log; \
+	  echo "== masks"; cat $(REVC_TOP)/masks.txt; } > $@
+	cat $@
+
+.PHONY: revc revc-top
+revc-top: $(REVC_TOP)/final.gds $(REVC_TOP)/tcal_top.lef \
+          $(foreach corner,SS TT FF,$(REVC_TOP_VIEWS)/tcal_top_$(corner).lib) $(REVC_TOP)/record.txt
+
+revc: revc-top
+
+# ------------------------------------------------------------------------------
+# Revision C's own checks
+# ------------------------------------------------------------------------------
+
+# The same scripts as revision B's, on revision C's top with revision B's
+# slices. The ECO count is taken against revision B's routed top.
+REVC_SIGNOFF := $(REVC)/signoff_outputs
+
+.PHONY: signoff-revc-top checks-revc eco-count-revc xcheck-revc vt-check-revc scan-shift-revc \
+        floorplan-revc flat-timing-revc
+
+signoff-revc-top: revc-top
+	signoff run signoff/tcal_top_c.toml $(SIGNOFF_FLAGS)
+
+checks-revc:
+	status=0; \
+	for check in $(REVC_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks-revc: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-count-revc:
+	$(PYTHON) scripts/eco_count.py --before $(REVB_TOP)/final.def --after $(REVC_TOP)/final.def \
+	  --limit-percent $(ECO_SLICE_LIMIT) --report $(REVC)/eco_count_top.txt
+
+xcheck-revc:
+	scripts/xcheck/run.sh top $(BUILD)/signoff/tcal_top_c/layout/final.v $(BUILD)/signoff/tcal_slice_b/layout/final.v
+
+vt-check-revc:
+	$(MAKE) --no-print-directory vt-check VT_DEFS="$(REVC_TOP)/final.def"
+
+scan-shift-revc:
+	SCAN_NAME=revc_ SLICE_NETLIST=$(BUILD)/signoff/tcal_slice_b/layout/final.v \
+	  TOP_NETLIST=$(BUILD)/signoff/tcal_top_c/layout/final.v \
+	  SLICE_DEF=$(REVB_SLICE)/final.def TOP_DEF=$(REVC_TOP)/final.def \
+	  SLICE_CHAINS=$(REVB_SLICE)/reports/scan_chains.txt TOP_CHAINS=$(REVB_TOP)/reports/scan_chains.txt \
+	  scripts/scan_shift/run.sh top
+
+# The placement items on revision A's placed top with every ECO cell since
+# revision A applied, the chain items on revision C's routed top
+floorplan-revc:
+	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_BUILD)/5_stitch.def \
+	  --eco $(TOP_BUILD)/final.def $(REVC_TOP)/final.def --chains-def $(REVC_TOP)/final.def \
+	  --lef $(CELL_LEFS) $(REVB_SLICE)/tcal_slice.lef
+
+flat-timing-revc:
+	rm -rf $(REVC_SIGNOFF)
+	mkdir -p $(REVC_SIGNOFF)
+	ln -s $(abspath $(BUILD))/signoff/tcal_slice_b $(REVC_SIGNOFF)/tcal_slice
+	ln -s $(abspath $(BUILD))/signoff/tcal_slice_b $(REVC_SIGNOFF)/tcal_slice_b
+	ln -s $(abspath $(BUILD))/signoff/tcal_top_c $(REVC_SIGNOFF)/tcal_top
+	ln -s $(abspath $(BUILD))/signoff/tcal_top_c $(REVC_SIGNOFF)/tcal_top_c
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(REVC_SIGNOFF) FLAT_DIR=$(REVC)/flat_timing \
+	  FLAT_CONFIGS="signoff/tcal_slice_b.toml signoff/tcal_top_c.toml"

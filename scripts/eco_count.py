@@ -6,8 +6,10 @@
 DEF against the DEF that it started from, and fail when those added, moved or
 resized exceed a share of the start's cells. A removed cell is reported but
 not counted, since the specification limits the cells that an ECO adds or
-moves. Filler and tap cells are left out, as the sign-off's count of
-placed cells leaves them out, and fill is placed again after an ECO."""
+moves. Cells that stay but have a pin on another net are reported as
+reconnected, spare cells among them by name. Filler and tap cells are left
+out, as the sign-off's count of placed cells leaves them out, and fill is
+placed again after an ECO."""
 import argparse
 import re
 import sys
@@ -35,12 +37,35 @@ def components(path):
     return cells
 
 
+NET = re.compile(r"^\s*-\s+(\S+)\s(.*?);", re.S | re.M)
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def connections(path):
+    """Each cell's pins and the nets on them, from the NETS section."""
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find("\nNETS")
+    end = text.find("END NETS", start)
+    if start < 0 or end < 0:
+        raise SystemExit(f"eco_count: no NETS section in {path}")
+    pins = {}
+    for match in NET.finditer(text[start:end]):
+        net, body = match.groups()
+        body = body.split("+", 1)[0]
+        for cell, pin in PIN.findall(body):
+            if cell != "PIN":
+                pins.setdefault(cell, {})[pin] = net
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--limit-percent", type=float, required=True)
     parser.add_argument("--report")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     arguments = parser.parse_args()
 
     before = components(arguments.before)
@@ -51,6 +76,11 @@ def main():
     resized = sorted(name for name in common if before[name][0] != after[name][0])
     moved = sorted(name for name in common if before[name][1] != after[name][1])
     touched = len(added) + len(set(resized) | set(moved))
+    pins_before = connections(arguments.before)
+    pins_after = connections(arguments.after)
+    reconnected = sorted(name for name in common
+                         if pins_before.get(name, {}) != pins_after.get(name, {}))
+    spares = [name for name in reconnected if name.startswith(arguments.spare_prefix)]
     limit = int(len(before) * arguments.limit_percent / 100)
 
     lines = [f"cells before   {len(before)}",
@@ -58,17 +88,19 @@ def main():
              f"removed        {len(removed)}",
              f"resized        {len(resized)}",
              f"moved          {len(moved)}",
+             f"reconnected    {len(reconnected)} ({len(spares)} spare cells)",
              f"added, moved or resized {touched}",
              f"limit          {limit} ({arguments.limit_percent:g}% of {len(before)})"]
     verdict = "PASS" if touched <= limit else "FAIL"
     lines.append(f"verdict        {verdict}")
-    for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+    for title, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved),
+                         ("reconnected", reconnected)):
         lines.extend(f"{title}\t{name}" for name in names)
     text = "\n".join(lines) + "\n"
     if arguments.report:
         with open(arguments.report, "w") as out:
             out.write(text)
-    print("\n".join(lines[:8]))
+    print("\n".join(lines[:9]))
     return 0 if verdict == "PASS" else 1
 
 

@@ -18,7 +18,8 @@ import subprocess
 import sys
 
 LEVELS = {("a", "tcal_slice"): "tcal_slice", ("a", "tcal_top"): "tcal_top",
-          ("b", "tcal_slice"): "tcal_slice_b", ("b", "tcal_top"): "tcal_top_b"}
+          ("b", "tcal_slice"): "tcal_slice_b", ("b", "tcal_top"): "tcal_top_b",
+          ("c", "tcal_top"): "tcal_top_c"}
 KINDS = ("gds", "odb", "lef", "lib", "netlist", "spef", "sdc")
 PER_LEVEL = {"gds": 1, "odb": 1, "lef": 1, "lib": 3, "netlist": 1, "spef": 3, "sdc": 2}
 
@@ -67,7 +68,7 @@ def main():
             if relative == os.path.relpath(args.out, args.handoff):
                 continue
             parts = relative.split(os.sep)
-            if len(parts) != 3 or parts[0] not in ("a", "b") or parts[1] not in KINDS:
+            if len(parts) != 3 or parts[0] not in ("a", "b", "c") or parts[1] not in KINDS:
                 faults.append(f"unexpected file {relative}")
                 continue
             letter, kind, _ = parts

@@ -24,8 +24,8 @@ gds   = "build/revc/top/final.gds"
 [frozen]
 start  = "build/revb/top/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "V8", "M9"]
-reason = "revision C reconnects spare gates of revision B's routed top in metal: cells, places, fill, pins, outline, clock tree and the layers that the new wires do not need stay"
+layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "revision C reconnects a spare gate of revision B's routed top in metal: cells, places, fill, pins, outline and clock tree stay, and so does every layer above V4, which the new wires do not need (they use M1 to M4 and V1 to V4)"
 
 # ------------------------------------------------------------------------------
 # Modes
