@@ -146,3 +146,34 @@ L1     low       The band that R10 keeps free in front of the width table's  Non
                  by 0.03 and 0.14 um. Neither is a hold buffer of the
                  table.
 =====  ========  ==========================================================  ==============================================================  =========================================================
+
+5. Revision C
+=============
+
+The plan of revision C (Design Specification, section 10) was reviewed in
+the same way, against the requirements and the released project. Its
+findings are listed below, each with the fix that the plan now carries.
+
+=====  ========  ==========================================================  ==============================================================  =========================================================
+ID     Severity  Failing case                                                Fix                                                             Covered by
+=====  ========  ==========================================================  ==============================================================  =========================================================
+M1     medium    Every spare gate stands among the convergence unit. Had     The change is traced on revision B's routed top first: cluster  Revision C sign-off, slack and electrical checks; paths
+                 the record register stood at the north edge, an OR2x2       1 stands 3 um from bit 0's cells. If slew or timing failed on   through the changed nets in the Metal-only ECO record
+                 would drive some 250 um to the result pins, over the 320    the spare's drive alone, revision C would stay open with the
+                 ps slew limit at SS, with no spare buffer allowed.          reason.
+M2     high      Revision B's ECO stage removes and places fill again,       A stage of its own (rule 4b) applies pin edits only, holds      Revision C sign-off, [frozen] base_layers and held
+                 repairs touched nets by adding or sizing cells, and runs    every other net as a special net and routes the changed nets    layers; nets rerouted and masks in the Metal-only ECO
+                 a full detailed route that moves neighbouring wires and     alone; their entries are spliced into revision B's DEF.         record
+                 clock trunks.
+M3     medium    A clean checkout rebuilds revision B, and the frozen check  The stage checks the rebuilt revision B databases of both       Start check of ``make revc``, and ``make revc-start-bad``,
+                 compares only against that rebuild. The GDS carries its     levels against release 1.0's hand-off manifest and stops on a   where it fails on a database with one byte changed
+                 write time in every structure header, so even an equal      mismatch (rule 4d). GDS is written without time stamps.
+                 layout gets a new hash.
+M4     low       The spare takes over the loads of record bit 0, whose       Equivalence is judged against revision C's RTL synthesized,     Revision C sign-off, equivalence check
+                 pins are revision B cells, so the netlists of revisions B   which allows the used spare and the loads that it takes over.
+                 and C differ in more than the spare gates.
+M5     medium    ``PASS_DONE`` ends a pass, but merge mode and               The integration notes give a sequence after each reset, an      Revision C top bench, identification run after each
+                 ``ITER_LIMIT`` must be set before the first flash.          empty pass with ``ITER_LIMIT`` 1, which returns the code        reset
+                                                                             first. Code 0 means revision A, or revision B as released
+                                                                             in 1.0.
+=====  ========  ==========================================================  ==============================================================  =========================================================

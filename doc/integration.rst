@@ -54,6 +54,35 @@ describes. Three rules matter most at integration.
    The calibration state is lost and ``res_`` does not report the reset.
 3. ``THRESH_C`` must stay above half a bin (128 in 6.8 fixed point), because
    offsets move in whole codes.
+4. After every ``rst_cal_n`` the controller reads the revision code
+   (section 3.1) before it enables the front end's merge mode or sets
+   ``ITER_LIMIT`` for calibration.
+
+3.1 Reading the revision
+------------------------
+
+No record leaves the block before the first flash, so the revision code is
+read from an empty pass. After every ``rst_cal_n`` the controller sends the
+packets below, in this order.
+
+====  ====================================================================
+Step  Action
+====  ====================================================================
+1     ``REG_WRITE`` of ``ITER_LIMIT`` (address 8'h04) with 1
+2     ``PASS_START`` with argument 0
+3     ``FLASH_START``, then ``END_OF_FLASH`` with no hit beat between them
+4     wait for ``PASS_DONE`` on ``res_`` and read its bits 7:0
+====  ====================================================================
+
+The pass sends one ``PIXEL`` record for each pixel of every slice (all
+invalid), writes every slice's tables out on ``wb_``, and ends with eight
+``GROUP`` records and ``PASS_DONE``. The tables written are those that
+``PASS_START`` set (offsets of ``OFFSET_INIT`` and widths of 1.0 LSB), so the
+sequence must run before the correction RAM's tables are loaded. Code 8'h01
+is revision C, which may run with merge mode and takes ``ITER_LIMIT`` as
+revision B does (Design Specification, section 9.3). Code 8'h00 is revision A,
+or revision B as released in 1.0, which give the same code, so for them the
+system must still tell the controller which one it drives.
 
 4. Resets
 =========
@@ -112,8 +141,9 @@ straps.
 7. Hand-off views
 =================
 
-``make handoff`` builds the views below for both levels of both revisions,
-revision A into ``build/handoff/a`` and revision B into ``build/handoff/b``.
+``make handoff`` builds the views below for both levels of revisions A and B,
+into ``build/handoff/a`` and ``build/handoff/b``, and for the top of revision C
+into ``build/handoff/c``, whose slices are revision B's.
 Each level's netlist and parasitics are those of its sign-off run, which must
 have judged the same layout. They are built from committed files and are not
 committed themselves. The pin order of each level is ``doc/pins/tcal_slice.csv``
@@ -154,5 +184,28 @@ cells                       257 added and 98 removed in each slice, 36 added in
                             the top (ECO Count run record)
 ==========================  ==========================================================
 
-The revision cannot be read from the block, so the system must tell the
-controller which one it drives.
+Revision B as released in 1.0 cannot be told from revision A by the block,
+so the system must tell the controller which one it drives. Revision C
+(section 9) can be read.
+
+9. Revision C
+=============
+
+Revision C is revision B's top with a change of its metal and via layers
+alone. Every ``PASS_DONE`` record carries the revision code 8'h01 in bits 7:0
+(Interface Specification, section 6), where revisions A and B send 8'h00.
+Nothing else changes on any port or in any mode. Its slices are revision B's,
+views and all. What differs from revision B is listed below.
+
+==========================  ==========================================================
+Item                        Revision C against revision B
+==========================  ==========================================================
+``PASS_DONE`` bits 7:0      8'h01, read by the sequence of section 3.1
+cells                       none added, removed, moved or resized; one spare OR2
+                            of the convergence unit's clusters is connected
+masks                       the metal and via layers of the Metal-only ECO run
+                            record; base layers, M8, V8 and M9 as in revision B
+scan chains                 as in revision B (section 5)
+views                       every view of the top is built anew; pins, pin order,
+                            port budgets and grid are revision B's
+==========================  ==========================================================

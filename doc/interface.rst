@@ -327,7 +327,8 @@ Type   Name           Fields
 2      ``READY``      59:52 iteration count so far, 7:0 frozen groups (bit s for slice s)
 3      ``GROUP``      59:57 slice, 56 converged, 55:48 iterations used, 47:24 marked words over the pass,
                       23:0 outside hits over the pass
-4      ``PASS_DONE``  59:52 pixel group g, 47:40 converged groups, 39:24 dropped hit beats, 23:8 dropped packets
+4      ``PASS_DONE``  59:52 pixel group g, 47:40 converged groups, 39:24 dropped hit beats, 23:8 dropped packets,
+                      7:0 revision code
 =====  =============  =====================================================================================
 
 For an invalid pixel, centroid, spread and passed are 0. Iteration counts from 1
@@ -337,6 +338,16 @@ free. The ``GROUP`` records come in slice order, 0 to 7. In ``GROUP``, iteration
 frozen beforehand, and the sums cover every flash of the pass, also those
 after the group froze. ``PASS_DONE``'s converged groups are a mask, bit s for
 slice s. Revision B counts a marked word once in the marked-word count.
+
+The revision code of ``PASS_DONE`` tells the steppings apart. Its values are
+listed below.
+
+=====  =============================================================
+Code   Stepping
+=====  =============================================================
+8'h00  revision A, or revision B as released in 1.0
+8'h01  revision C, which is revision B with this code
+=====  =============================================================
 
 7. Slice ports
 ==============

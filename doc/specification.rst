@@ -464,7 +464,7 @@ a scan shift run on the patched top.
 ---------------------------------------
 
 No port, packet, register, address or record layout changes, and the revision
-cannot be read from the block. The outputs that change in meaning are listed
+cannot be read from the block (revision C, section 10, can be read). The outputs that change in meaning are listed
 below.
 
 ================================  ==================================================================
@@ -573,3 +573,63 @@ flops take the clock leaf and the scan chain place of a register of the same
 unit. The patched netlist must then be proved equal to revision B's RTL,
 placed and routed on revision A's database, timed, and signed off with its
 touched instances counted against the limits above.
+
+10. Revision C
+==============
+
+Revision C makes the stepping readable. It is revision B's top with new
+metal and vias alone, made before revision B goes to production, and its
+slices are revision B's. The change is listed below.
+
+==========  =======  ========================================================================
+Change      Level    Function
+==========  =======  ========================================================================
+code        top      every ``PASS_DONE`` record carries the revision code 8'h01 in bits 7:0
+==========  =======  ========================================================================
+
+Revisions A and B send 8'h00 there. Nothing else changes, on any port or in
+any mode. The controller reads the code from an empty pass after each reset
+(Integration Notes, section 3.1), because no record leaves the block before
+the first flash.
+
+10.1 Logic
+----------
+
+A record's type stands in bits 63:60, and bit 62 is set in ``PASS_DONE``
+(type 4) alone. The new bit 0 is the old bit 0 ORed with bit 62, which one
+two-input gate makes. In revision B's routed top the record register's bit 0
+(``u_res.u_pins.spare_data[0]`` and the output select in front of
+``u_res.u_pins.out_data[0]``) is driven by one AO332 of ``u_res``, and spare
+cluster 1 of the convergence unit stands about 3 um from it. Its OR2x2 takes
+over bit 0's two loads, with bit 62 taken from the buffered copy of that bit
+that passes nearest it. ``eco/revc_spares.py`` finds the nets by the record
+register's names and chooses the spare.
+
+10.2 Layout
+-----------
+
+The rules below hold for the change.
+
+====  ==========================================================================
+Rule  Statement
+====  ==========================================================================
+4a    only the top's spare gates and tie cells are reconnected: no cell is
+      added, removed, moved or resized, and fill stays
+4b    only the changed nets are routed, and every other net keeps its wiring
+4c    base layers, pins, pin order, outline and clock tree stay as in
+      revision B, with M8, V8 and M9 and every other layer that the new wires
+      do not need
+4d    the start is revision B's routed top as released in 1.0: the rebuilt
+      databases of both levels must have the hashes of that release's hand-off
+      manifest
+4e    the new paths meet setup at SS, hold at FF and the slew limits with the
+      top's uncertainty, on the spare gate's own drive
+====  ==========================================================================
+
+The stage (``make revc``) first checks rule 4d, then applies the pin edits to
+revision B's database in a scratch session, turns every other routed net into
+a special net with its shapes, so that the router holds it, and routes the
+changed nets. Their routed entries are spliced into revision B's DEF, whose
+other lines stay as they are, and the database is read from that DEF. If the
+spares could not make the change, revision C would stay open with the gates
+that it needs, and no base layer would change to make it fit.
