@@ -321,3 +321,23 @@ bench runs ``hot_return`` as well (section 10). The commits after
   layout then reported mutant 108 caught by it (30 of 30, 19 of 20; Top
   Bench Mutant Kills run record, section 9). The release's verdicts are for
   the bench without that run.
+
+8. Main after the release
+=========================
+
+The ``hot_return`` run made revision B's top bench 13 runs, one above the
+sign-off's limit of 12. A clean checkout of ef48ca8 with an empty build
+folder ran ``make signoff SIGNOFF_FLAGS=--release`` in 110 minutes. Every
+figure of the README's table came out as in section 3 and 6 to the tenth of a
+ps, and the routed databases of both levels of both revisions had the
+SHA-256 of the hand-off manifest, but the revision B top gave the line below
+and the summary ended at 17 of 20 steps.
+
+.. code-block:: text
+
+   fail bench/runs: 13 runs (at most 12)
+   SIGNOFF FAIL tcal_top_b (not signed off): 30 passed; failed: design
+
+Main failed this way from e2174d2 on. The release commit b31809b, whose
+bench has 12 runs, did not. CI ran the sign-off's design and bench checks on
+revision A's configurations only, so it passed on those commits.
