@@ -25,7 +25,8 @@ gds   = "build/revc/top/final.gds"
 start  = "build/revb/top/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "revision C reconnects a spare gate of revision B's routed top in metal: cells, places, fill, pins, outline and clock tree stay, and so does every layer above V4, which the new wires do not need (they use M1 to M4 and V1 to V4)"
+except = ["u_res._025_"]
+reason = "revision C reconnects a spare gate of revision B's routed top in metal: cells, places, fill, pins, outline and clock tree stay, and so does every layer above V4, which the new wires do not need (they use M1 to M4 and V1 to V4). u_res._025_ (record bit 62) is excepted because the new VIA45 that joins its new M4 branch to its M5 wire counts as an M5 change, although the via's M5 enclosure lies inside that wire: the GDS comparison of the two revisions finds no M5 difference"
 
 # ------------------------------------------------------------------------------
 # Modes
