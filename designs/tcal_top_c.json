@@ -70,10 +70,9 @@
       "+test=calibration +seed=27 +marked=50",
       "+test=link +seed=3",
       "+test=failed +seed=4",
-      "+test=reset_both +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_identify +seed=8 +marked=50 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_sweep +seed=9",
-      "+test=hot_codes +seed=10",
-   "+test=hot_return +seed=28",
+      "+test=hot_codes_return +seed=10",
       "+test=merged_link +seed=21",
       "+test=converge_restart +seed=22",
       "+test=converge_limit +seed=23",

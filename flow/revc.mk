@@ -16,11 +16,11 @@ REVC_TOP_VIEWS := $(REVC)/views/tcal_top
 # ------------------------------------------------------------------------------
 
 # Revision B's patched copy with the revision code on top
-$(REVC_SRC)/.patched: $(REVB_SRC)/.patched $(REVC_PATCH) $(wildcard $(REVC_BENCH_PATCH))
+$(REVC_SRC)/.patched: $(REVB_SRC)/.patched $(REVC_PATCH) $(REVC_BENCH_PATCH)
 	rm -rf $(REVC_SRC)
 	mkdir -p $(REVC_SRC)
 	cp -r $(REVB_SRC)/rtl $(REVB_SRC)/tb $(REVB_SRC)/tests $(REVC_SRC)/
-	for patch in $(REVC_PATCH) $(wildcard $(REVC_BENCH_PATCH)); do \
+	for patch in $(REVC_PATCH) $(REVC_BENCH_PATCH); do \
 	  patch -s -p1 -d $(REVC_SRC) < $$patch || exit 1; \
 	done
 	touch $@
