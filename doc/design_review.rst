@@ -172,8 +172,8 @@ M3     medium    A clean checkout rebuilds revision B, and the frozen check  The
 M4     low       The spare takes over the loads of record bit 0, whose       Equivalence is judged against revision C's RTL synthesized,     Revision C sign-off, equivalence check
                  pins are revision B cells, so the netlists of revisions B   which allows the used spare and the loads that it takes over.
                  and C differ in more than the spare gates.
-M5     medium    ``PASS_DONE`` ends a pass, but merge mode and               The integration notes give a sequence after each reset, an      Revision C top bench, identification run after each
-                 ``ITER_LIMIT`` must be set before the first flash.          empty pass with ``ITER_LIMIT`` 1, which returns the code        reset
+M5     medium    ``PASS_DONE`` ends a pass, but merge mode and               The integration notes give a sequence after each reset, an      Revision C top bench, run ``reset_identify``, with the
+                 ``ITER_LIMIT`` must be set before the first flash.          empty pass with ``ITER_LIMIT`` 1, which returns the code        identification after each reset
                                                                              first. Code 0 means revision A, or revision B as released
                                                                              in 1.0.
 =====  ========  ==========================================================  ==============================================================  =========================================================

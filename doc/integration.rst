@@ -76,7 +76,9 @@ Step  Action
 
 The pass sends one ``PIXEL`` record for each pixel of every slice (all
 invalid), writes every slice's tables out on ``wb_``, and ends with eight
-``GROUP`` records and ``PASS_DONE``. The tables written are those that
+``GROUP`` records and ``PASS_DONE``, about 10,000 ``clk_cal`` cycles after
+``PASS_START`` when both links are always ready (9,953 in the top bench's
+run ``reset_identify``). The tables written are those that
 ``PASS_START`` set (offsets of ``OFFSET_INIT`` and widths of 1.0 LSB), so the
 sequence must run before the correction RAM's tables are loaded. Code 8'h01
 is revision C, which may run with merge mode and takes ``ITER_LIMIT`` as

@@ -97,7 +97,12 @@ Run                                         Case                                
 ``hot_return`` was added after Release 1.0, for the top's surviving mutant
 108 of revision B (Top Bench Mutant Kills run record, section 6). It sends no
 merged or marked word, so it does not tell the revisions apart, and was not
-run on revision A's RTL.
+run on revision A's RTL. It made the top's list 13 runs, one over the
+sign-off's limit of 12, so it was then joined with ``hot_codes`` into
+``+test=hot_codes_return +seed=10``: the hot codes' flash, then, with
+``ITER_LIMIT`` 3, the hot returns' flash in the same pass, with every check of
+both runs and a check that the first flash leaves pixel 23's offset at 0
+(Top Bench Mutant Kills run record, section 10).
 
 On revision A's RTL the slice runs fail at the first record whose counts
 hold a marked word, and the convergence runs at the first ``READY`` record,

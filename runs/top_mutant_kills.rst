@@ -285,3 +285,34 @@ stayed at 99.2% of lines and 97.5% of branches, and the bench check passed
 its 17 items. ``--only gatesim`` then passed its 26 items, ``hot_return``
 among them on the synthesized and the final netlist from every start state. The run was added after the release, so the Release 1.0 run's
 verdicts are for the bench without it.
+
+10. Runs joined
+===============
+
+With ``hot_return`` the top bench of revision B had 13 runs, and the
+sign-off allows 12, so a clean whole run of ef48ca8 failed
+``tcal_top_b`` on ``bench/runs`` (Release 1.0 run record, section 8). The
+two hot runs are now one, ``+test=hot_codes_return +seed=10``. It sends the
+hot codes' flash as before, then sets ``ITER_LIMIT`` to 3 and sends the hot
+returns' flash in the same pass, so both flashes end in ``READY`` and every
+check of both runs stays. It also checks that the first flash leaves pixel
+23's offset at 0, so that the second flash's returns land on bins 8 and 12.
+
+``signoff run signoff/tcal_top_b.toml --only lock,design,bench,coverage,mutants``
+on the working build after the change reported 12 runs, coverage of 99.2% of
+lines and 97.5% of branches, and the draw below, with mutant 108 caught by
+``test=hot_codes_return,seed=10``. A copy with mutant 108 built in by hand
+(slice 1, bank 3, entry 3 only) failed the run at ``res_`` word 699, the
+``PIXEL`` record of slice 1's pixel 23 in the second flash. Revision C's
+bench, the same list with ``reset_identify`` in place of ``reset_both``, drew
+the same mutants with the same result in the same kind of run.
+
+=======  ===========================  ===========================
+Draw     With ``hot_return``          With ``hot_codes_return``
+=======  ===========================  ===========================
+all      30 of 30 (100 %, bar 85)     30 of 30 (100 %, bar 85)
+control  19 of 20 (95 %, bar 70)      19 of 20 (95 %, bar 70)
+=======  ===========================  ===========================
+
+Mutant 103 stays the one survivor.
+
