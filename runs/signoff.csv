@@ -77,3 +77,22 @@ tcal_top_b,setup_slack_ns,0.046386
 tcal_top_b,synth_cells,13467
 tcal_top_b,timed_endpoints,22308
 tcal_top_b,wire_length_um,415365
+tcal_top_c,bench_ambient_ipc,8
+tcal_top_c,bench_ambient_ipc_counted,9.992
+tcal_top_c,bench_ambient_random_ipc,6.879
+tcal_top_c,bench_ambient_random_ipc_counted,8.655
+tcal_top_c,bench_return_ipc,16
+tcal_top_c,bench_return_ipc_counted,19.957
+tcal_top_c,bench_through_latency_cycles,3
+tcal_top_c,cell_area_um2,3227.41
+tcal_top_c,core_area_um2,26329.8
+tcal_top_c,die_area_um2,229741
+tcal_top_c,excepted_endpoints,0
+tcal_top_c,exceptions,4
+tcal_top_c,hold_slack_ns,0.000558
+tcal_top_c,period_ns,0.8888
+tcal_top_c,power_mw,423.329
+tcal_top_c,setup_slack_ns,0.046388
+tcal_top_c,synth_cells,13508
+tcal_top_c,timed_endpoints,22308
+tcal_top_c,wire_length_um,415371
