@@ -34,3 +34,6 @@ release-1.0,2026-12-26,b31809b,slice_b,signoff,37.0,0.0,6.6,0,0,34932,23441,SIGN
 release-1.0,2026-12-26,b31809b,top_b,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; clk_cal hold FF +3.2 ps; ECO 2 36 cells added
 release-1.0,2026-12-26,b31809b,top,flat,50.7,0.0,0.5,,,,,boundary window -13.2 to +15.9 ps SS and -17.3 to +16.4 ps FF against 15 ps
 release-1.0,2026-12-26,b31809b,top_b,flat,31.8,0.0,0.5,,,,,boundary window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
+revc_metal,2026-12-26,031eced,top_c,metal_eco,36.1,0.0,-6.1,,0,20720,229741,metal-only stage: 1 spare OR2x2 reconnected 4 nets rerouted 0 cells added; masks M1-M4 V1-V4 differ; flow's two-corner figures
+revc_signoff,2026-12-26,713099c,top_c,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars on the working build; clk_cal hold FF +3.2 ps; frozen 17 of 17 with u_res._025_ excepted
+revc_flat,2026-12-26,713099c,top_c,flat,31.8,0.0,0.5,,,,,boundary window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps

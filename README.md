@@ -9,7 +9,9 @@ the front end's correction RAM. A 256-bit through bus crosses the block on its
 own clock. The block holds 299,000 placed cells (242,600 from synthesis) and
 56 SRAMs. Revision A is the frozen base. Revision B adds two functional ECOs
 made in revision A's routed layouts: a merged hit word counts as two hits, and
-a pixel group converges after two passing iterations in a row.
+a pixel group converges after two passing iterations in a row. Revision C is
+revision B's top with new metal and vias alone, one spare gate connected, so
+that every `PASS_DONE` record carries the revision code 8'h01.
 
 ![Routed slice](doc/img/slice_routed.png)
 
@@ -18,7 +20,7 @@ code-density and fine banks in columns, and the hit path at the spine edge.
 
 ## Release 1.0
 
-Release 1.0 is commit `b31809b` (tag `release-1.0`). From a clean checkout of it with an empty
+Release 1.0 is commit `b31809b`. From a clean checkout of it with an empty
 build folder, `make signoff SIGNOFF_FLAGS=--release` built both levels of
 both revisions from the RTL to GDS, ran the sign-off command with the release
 bars on all four configurations, and ran both revisions' own checks, in 114
@@ -37,6 +39,45 @@ unless its row names another.
   +16.4 ps in revision B) against 15 ps (row `flat_timing` in
   `signoff/pending`), after four attempts. Every setup and hold slack across
   the boundaries is positive. `make signoff` therefore exits non-zero.
+
+## Revision C and release 1.1
+
+Release 1.1 is not made yet: its whole run from a clean checkout, with the
+release bars on all five configurations, has not been run. What stands is
+listed below, from runs on the working build named in each item (Metal-only
+ECO run record).
+
+- Main after release 1.0 failed sign-off from commit `e2174d2` on, because
+  the `hot_return` run made revision B's top bench 13 runs, one over the
+  limit; the release commit `b31809b` did not (Release 1.0 run record,
+  section 8). Commit `8cebb1a` joins that run with `hot_codes` into
+  `hot_codes_return` (12 runs, mutant 108 still caught), and CI now runs the
+  sign-off's design and bench checks on revisions B and C too.
+- Revision C (`make revc`, `signoff/tcal_top_c.toml`) reconnects one spare
+  OR2x2 of revision B's top and changes 5 pin connections and 4 nets, with no
+  cell added, removed, moved or resized. Its masks differ from revision B's in
+  M1 to M4 and V1 to V4; base layers and M5 to M9 are equal. The start check
+  passed: the rebuilt revision B databases have release 1.0's SHA-256. With
+  the release bars, `SIGNOFF PASS tcal_top_c: 31 passed` on the working
+  build of commit `713099c`, and its own checks pass but flat timing's clock
+  window, as in revision B.
+- GDS is now written without time stamps. The four GDS views of release 1.0
+  differ from this build's only in their header time stamps
+  (`scripts/gds_stamps.py`), so their SHA-256 will change in release 1.1 for
+  that reason alone.
+- Open: the whole run of release 1.1, and the clock window of
+  `signoff/pending` (row `flat_timing`), as in release 1.0.
+
+Revision C's timing against revision B's is listed below.
+
+| Figure (ps, SS / TT / FF) | Revision B top, release 1.0 | Revision C top, working build |
+|---|---|---|
+| clk_cal setup | +46.4 / +180.7 / +236.8 | +46.4 / +180.7 / +236.0 |
+| clk_cal hold | +27.4 / +13.5 / +3.2 | +27.4 / +13.5 / +3.2 |
+| clk_rd setup | +115.1 / +210.9 / +265.7 | +115.1 / +210.9 / +265.7 |
+| clk_rd hold | +9.9 / +6.4 / +0.6 | +9.9 / +6.4 / +0.6 |
+| paths through the new gate, setup SS / hold FF | | +81.0 / +69.7 |
+| flat timing, setup SS / hold FF | +31.8 / +0.5 | +31.8 / +0.5 |
 
 ## Targets and results
 
@@ -62,7 +103,7 @@ unless its row names another.
 | scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | floorplan checks |
 | new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps | `make eco-links` (after the run, same build) |
 | line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | sign-off, coverage |
-| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 90% (100 / 95% with `hot_return`, after the release) | sign-off, mutants |
+| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 90% (100 / 95% with `hot_codes_return`, after the release) | sign-off, mutants |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | sign-off, drc and lvs |
 
 ## Status
@@ -85,15 +126,17 @@ word (Slice Bench Mutant Kills run record), and the top's leaves survivor 103,
 which changes no port (Top Bench Mutant Kills run record). Revision B's top
 also left survivor 108 in the release run, a dropped first-lane merge into
 one queue entry of one slice's bank, which can change a record word; the
-bench's run `hot_return`, added after the release, catches it (Top Bench
-Mutant Kills run record, section 9). Revision B's controller rules (merge mode only with
-revision B, `ITER_LIMIT` of 2 or more) rest on the system, because the
-revision cannot be read from the block.
+bench's run `hot_codes_return`, made after the release, catches it (Top Bench
+Mutant Kills run record, sections 9 and 10). Revision B's controller rules
+(merge mode only with revision B, `ITER_LIMIT` of 2 or more) rest on the
+system, because revision B as released cannot be told from revision A by the
+block; revision C can (Integration Notes, section 3.1).
 
-CI (`.ci/run`) passed 18 of 18 steps in 22 minutes on commit `b31809b`, in
-21 minutes on commit `e9e504f`, whose code is the release's with the checks
-added after the whole run, and in 19 minutes on commit `e2174d2`, which adds
-the `hot_return` run (Release 1.0 run record, section 9).
+CI (`.ci/run`) passed 18 of 18 steps in 22 minutes on commit `b31809b`, the
+release. It passed on commit `e2174d2` too, but ran the design and bench
+checks on revision A only, so it missed the run count of revision B. With
+those checks on revisions B and C, it passed 22 of 22 steps in 28 minutes on
+commit `713099c`, while a sign-off run of revision C shared the machine.
 
 ## Building
 
@@ -106,18 +149,20 @@ link or folder outside version control.
 | `make synth` | synthesis of the slice and the top |
 | `make slice-gds`, `make top-gds` | revision A of each level from the netlist to GDS, stage by stage |
 | `make revb`, `make eco-count` | revision B: RTL patches on a copy, netlist patches, layout ECOs, GDS and views; the ECO cell count |
-| `make signoff` | both revisions of every level to GDS, the sign-off command on each, the project's own checks of both, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make revc`, `make eco-count-revc` | revision C: start check against release 1.0, spare-gate netlist patch, metal-only route of the changed nets, GDS, views and the masks that differ; the ECO count |
+| `make signoff` | revisions A and B of both levels and revision C's top to GDS, the sign-off command on each of the five, the project's own checks of all three revisions, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-links` | timing of revision B's new scan links in shift mode on the sign-off runs' outputs |
-| `make handoff` | GDS, database, LEF, Liberty, netlist, SPEF and SDC of both levels of both revisions in `build/handoff`, and their manifest `runs/handoff_manifest.tsv` |
+| `make handoff` | GDS, database, LEF, Liberty, netlist, SPEF and SDC of both levels of revisions A and B and of revision C's top in `build/handoff`, and their manifest `runs/handoff_manifest.tsv` |
 | `make pin-order` | the pin order files `doc/pins/*.csv` |
 | `make model` | the reference model's tests and both Murphi models (outside CI) |
-| `tests/bench/revb.sh` | revision B's testbench runs on a patched copy |
+| `tests/bench/revb.sh --extra` | revision B's testbench runs that its sign-off configurations leave out, on a patched copy |
 | `.ci/run` | the test command that CI runs (also `make ci`) |
 
 The sign-off command `signoff` is a required tool. Its configurations are
-`signoff/tcal_slice.toml` and `signoff/tcal_top.toml` for revision A and
-`signoff/tcal_slice_b.toml` and `signoff/tcal_top_b.toml` for revision B, all
-of which include the locked limits. The synthesis, place-and-route,
+`signoff/tcal_slice.toml` and `signoff/tcal_top.toml` for revision A,
+`signoff/tcal_slice_b.toml` and `signoff/tcal_top_b.toml` for revision B and
+`signoff/tcal_top_c.toml` for revision C, all of which include the locked
+limits. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`.
 
@@ -125,15 +170,15 @@ listed in `tools/README.rst`.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | the design: levels, data flow, clocks, resets, scan, budgets, floorplan, power, revision B |
+| `doc/specification.rst` | the design: levels, data flow, clocks, resets, scan, budgets, floorplan, power, revisions B and C |
 | `doc/interface.rst` | ports, packets, registers, computation, records, ordering rules and reset timing |
 | `doc/slice_units.rst` | unit boundaries inside the slice |
 | `doc/bank_pipeline.rst` | the bank's read-modify-write pipeline and its Murphi model |
 | `doc/model.rst` | the reference model and the protocol's Murphi model |
 | `doc/budgets.rst` | port budgets of both levels |
 | `doc/floorplan.rst` | floorplans, pins, grids, scan, clock trees and routing |
-| `doc/integration.rst` | notes for chip integration, and what differs in revision B |
-| `doc/design_review.rst` | review findings of both revisions, their fixes and the tests that cover them |
+| `doc/integration.rst` | notes for chip integration, reading the revision, and what differs in revisions B and C |
+| `doc/design_review.rst` | review findings of all three revisions, their fixes and the tests that cover them |
 | `doc/pins/` | pin order of each level, written by the pin script |
-| `eco/` | revision B's RTL and bench patches and its netlist patch generators |
-| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`) and a record of each run that decided something; the release is in `release_1.0.rst` |
+| `eco/` | the RTL and bench patches of revisions B and C, their netlist patch generators, revision C's start check and mask comparison |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the release is in `release_1.0.rst`, revision C's stage in `revc_metal_eco.rst` |
