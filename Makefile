@@ -210,7 +210,7 @@ signoff-top: top-gds
 REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing slice-check top-check
 REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb \
                  floorplan-revb-bad
-REVC_CHECKS   := revc-start-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc floorplan-revc
+REVC_CHECKS   := revc-start-bad revc-masks-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc floorplan-revc
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top signoff-revc-top \
                  $(REVA_CHECKS) $(REVB_CHECKS) $(REVC_CHECKS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_steps

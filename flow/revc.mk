@@ -136,6 +136,16 @@ $(REVC_TOP)/masks.txt: eco/mask_diff.py $(REVC_TOP)/final.gds $(REVB_TOP)/final.
 	  || { tail -n 20 $(REVC_TOP)/masks.log; exit 1; }
 	mv $@.part $@
 
+# The comparison must fail on revision B's top against revision A's, whose
+# ECO cells change the base layers.
+.PHONY: revc-masks-bad
+revc-masks-bad: $(TOP_BUILD)/final.gds $(REVB_TOP)/final.gds
+	mkdir -p $(REVC)
+	! $(PYTHON) eco/mask_diff.py --before $(TOP_BUILD)/final.gds --after $(REVB_TOP)/final.gds --top tcal_top \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --report $(REVC)/masks_bad.txt > $(REVC)/masks_bad.log 2>&1
+	grep -q "^FAULT base layer" $(REVC)/masks_bad.txt
+	tail -n 2 $(REVC)/masks_bad.txt
+
 # Spares used, nets changed and rerouted, paths through them, masks
 $(REVC_TOP)/record.txt: $(REVC_TOP)/final.odb $(REVC_TOP)/masks.txt
 	{ echo "== start check"; cat $(REVC)/start_check.txt; \

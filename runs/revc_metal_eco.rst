@@ -89,7 +89,10 @@ from revision B's top are listed below.
    masks that differ: 8 (M1 M2 M3 M4 V1 V2 V3 V4)
 
 M1 changes only by the landing pads of the new VIA12s on the cells' pins.
-The base layers, M5 to M9, V5 to V9 and Pad are equal.
+The base layers, M5 to M9, V5 to V9 and Pad are equal. On revision B's top
+against revision A's, whose ECO added cells, the comparison fails on the base
+layers, as it must (``make revc-masks-bad``: ``FAULT base layer Active
+drawing differs`` among others, ``MASK DIFF FAIL``).
 
 4. Timing
 =========
