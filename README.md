@@ -136,7 +136,8 @@ CI (`.ci/run`) passed 18 of 18 steps in 22 minutes on commit `b31809b`, the
 release. It passed on commit `e2174d2` too, but ran the design and bench
 checks on revision A only, so it missed the run count of revision B. With
 those checks on revisions B and C, it passed 22 of 22 steps in 28 minutes on
-commit `713099c`, while a sign-off run of revision C shared the machine.
+commit `713099c`, while a sign-off run of revision C shared the machine, and
+in 20 minutes on commit `197dfee`.
 
 ## Building
 
