@@ -322,8 +322,8 @@ bench runs ``hot_return`` as well (section 10). The commits after
   Bench Mutant Kills run record, section 9). The release's verdicts are for
   the bench without that run.
 
-8. Main after the release
-=========================
+11. Main after the release
+==========================
 
 The ``hot_return`` run made revision B's top bench 13 runs, one above the
 sign-off's limit of 12. A clean checkout of ef48ca8 with an empty build

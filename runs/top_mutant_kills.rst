@@ -291,7 +291,7 @@ verdicts are for the bench without it.
 
 With ``hot_return`` the top bench of revision B had 13 runs, and the
 sign-off allows 12, so a clean whole run of ef48ca8 failed
-``tcal_top_b`` on ``bench/runs`` (Release 1.0 run record, section 8). The
+``tcal_top_b`` on ``bench/runs`` (Release 1.0 run record, section 11). The
 two hot runs are now one, ``+test=hot_codes_return +seed=10``. It sends the
 hot codes' flash as before, then sets ``ITER_LIMIT`` to 3 and sends the hot
 returns' flash in the same pass, so both flashes end in ``READY`` and every

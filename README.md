@@ -50,7 +50,7 @@ ECO run record).
 - Main after release 1.0 failed sign-off from commit `e2174d2` on, because
   the `hot_return` run made revision B's top bench 13 runs, one over the
   limit; the release commit `b31809b` did not (Release 1.0 run record,
-  section 8). Commit `8cebb1a` joins that run with `hot_codes` into
+  section 11). Commit `8cebb1a` joins that run with `hot_codes` into
   `hot_codes_return` (12 runs, mutant 108 still caught), and CI now runs the
   sign-off's design and bench checks on revisions B and C too.
 - Revision C (`make revc`, `signoff/tcal_top_c.toml`) reconnects one spare
