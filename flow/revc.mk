@@ -174,7 +174,9 @@ REVC_SIGNOFF := $(REVC)/signoff_outputs
 .PHONY: signoff-revc-top checks-revc eco-count-revc xcheck-revc vt-check-revc scan-shift-revc \
         floorplan-revc flat-timing-revc
 
-signoff-revc-top: revc-top
+# The sign-off reads revision C's RTL and bench copy and its synthesized
+# reference as well as the layout, so all three are built first.
+signoff-revc-top: revc-top $(REVC)/synth/tcal_top/tcal_top.v
 	signoff run signoff/tcal_top_c.toml $(SIGNOFF_FLAGS)
 
 checks-revc:
