@@ -192,10 +192,10 @@ and revision C's tops (``GDS DIFFER: record 9154761 (0x1206) differs``).
 7. Not run or not checked
 =========================
 
-- Release 1.1's whole run from a clean checkout has not been made. Every
-  figure above comes from the working build, where the revision A and B
-  layouts are those of release 1.0 (their databases have the released
-  SHA-256) and revision C was built by ``make revc``.
+- Every figure above comes from the working build, where the revision A and
+  B layouts are those of release 1.0 (their databases have the released
+  SHA-256) and revision C was built by ``make revc``. Release 1.1's whole
+  run, made later from a clean checkout, is in the Release 1.1 run record.
 - The stage's own timing uses both corners in one session. The sign-off's
   one-corner runs give the figures of section 5.
 - The mutant draw held no mutant of the revision code. The revision C bench,

@@ -37,3 +37,9 @@ release-1.0,2026-12-26,b31809b,top_b,flat,31.8,0.0,0.5,,,,,boundary window -13.4
 revc_metal,2026-12-26,031eced,top_c,metal_eco,36.1,0.0,-6.1,,0,20720,229741,metal-only stage: 1 spare OR2x2 reconnected 4 nets rerouted 0 cells added; masks M1-M4 V1-V4 differ; flow's two-corner figures
 revc_signoff,2026-12-26,713099c,top_c,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars on the working build; clk_cal hold FF +3.2 ps; frozen 17 of 17 with u_res._025_ excepted
 revc_flat,2026-12-26,713099c,top_c,flat,31.8,0.0,0.5,,,,,boundary window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
+release-1.1,2026-12-27,319e641,slice,signoff,50.7,0.0,7.5,0,0,34768,23441,SIGNOFF PASS with the release bars; whole run of make signoff from a clean checkout; figures as release 1.0
+release-1.1,2026-12-27,319e641,top,signoff,52.9,0.0,0.6,0,0,20684,229741,SIGNOFF PASS with the release bars; figures as release 1.0
+release-1.1,2026-12-27,319e641,slice_b,signoff,37.0,0.0,6.6,0,0,34932,23441,SIGNOFF PASS with the release bars; figures as release 1.0
+release-1.1,2026-12-27,319e641,top_b,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; bench 12 runs; control mutants 20 of 20
+release-1.1,2026-12-27,319e641,top_c,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; start check PASS; 1 spare OR2x2 reconnected 4 nets rerouted; masks M1-M4 V1-V4
+release-1.1,2026-12-27,319e641,top_c,flat,31.8,0.0,0.5,,,,,boundary window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps

@@ -18,93 +18,87 @@ that every `PASS_DONE` record carries the revision code 8'h01.
 The routed slice (226.8 x 103.4 um): the width table at the west edge, the
 code-density and fine banks in columns, and the hit path at the spine edge.
 
+## Release 1.1
+
+Release 1.1 is commit `319e641`. From a clean checkout of it with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` built both levels of
+revisions A and B from the RTL to GDS and revision C's top by its metal-only
+stage, ran the sign-off command with the release bars on all five
+configurations, and ran the three revisions' own checks, in 168 minutes
+(Release 1.1 run record). Every figure below comes from that run, unless its
+row names another.
+
+- Closed: all five configurations give SIGNOFF PASS under the release bars
+  (`tcal_slice`, `tcal_top`, `tcal_slice_b`, `tcal_top_b`, `tcal_top_c`).
+  Revisions A and B give release 1.0's figures to the tenth of a ps, and
+  their rebuilt databases have release 1.0's SHA-256 (revision C's start
+  check). Revision C reconnects one spare OR2x2 of revision B's top
+  (`spare_converge_1_5`), changes 5 pin connections and reroutes 4 nets
+  (`u_res._009_`, `u_res._025_`, `spare_converge_1_low`,
+  `revc_record_code_0`) with 22,001 nets held and no cell added, removed,
+  moved or resized; its masks differ from revision B's in M1 to M4 and V1 to
+  V4 only. Revision B's top bench is back to 12 runs with mutant 108 caught,
+  and CI runs the design and bench checks on revisions B and C too. The 60
+  hand-off views are listed in `runs/handoff_manifest.tsv`.
+- Open: the clock window across the slice boundaries, -13.4 to +15.9 ps at
+  SS and -17.4 to +16.4 ps at FF in revisions B and C (-13.2 to +15.9 and
+  -17.3 to +16.4 ps in revision A) against 15 ps (row `flat_timing` in
+  `signoff/pending`). Every setup and hold slack across the boundaries is
+  positive. `make signoff` therefore exits non-zero.
+- Main after release 1.0 failed sign-off from commit `e2174d2` on, because
+  the `hot_return` run made revision B's top bench 13 runs, one over the
+  limit; the release commit `b31809b` did not (Release 1.0 run record,
+  section 11).
+
+Revision C's timing against revision B's, both from the release 1.1 run:
+
+| Figure (ps, SS / TT / FF) | Revision B top | Revision C top |
+|---|---|---|
+| clk_cal setup | +46.4 / +180.7 / +236.8 | +46.4 / +180.7 / +236.0 |
+| clk_cal hold | +27.4 / +13.5 / +3.2 | +27.4 / +13.5 / +3.2 |
+| clk_rd setup | +115.1 / +210.9 / +265.7 | +115.1 / +210.9 / +265.7 |
+| clk_rd hold | +9.9 / +6.4 / +0.6 | +9.9 / +6.4 / +0.6 |
+| paths through the new gate, setup SS / hold FF | | +81.0 / +69.7 (metal-only stage's own timing) |
+| flat timing, setup SS / hold FF | +31.8 / +0.5 | +31.8 / +0.5 |
+
 ## Release 1.0
 
 Release 1.0 is commit `b31809b`. From a clean checkout of it with an empty
 build folder, `make signoff SIGNOFF_FLAGS=--release` built both levels of
 both revisions from the RTL to GDS, ran the sign-off command with the release
 bars on all four configurations, and ran both revisions' own checks, in 114
-minutes (Release 1.0 run record). Every figure below comes from that run,
-unless its row names another.
-
-- Closed: both levels of both revisions give SIGNOFF PASS under the release
-  bars (`tcal_slice`, `tcal_top`, `tcal_slice_b`, `tcal_top_b`). Revision B's
-  scan chains are balanced (957 flops on each slice chain, 521 to 522 top
-  flops on each clk_cal chain), its ECOs add 262 and 36 cells against limits
-  of 347 and 206, and its floorplan check passes. The 48 hand-off views are
-  listed with sizes, SHA-256, commit and sign-off run in
-  `runs/handoff_manifest.tsv`.
-- Open: the clock window across the slice boundaries, -13.2 to +15.9 ps at
-  SS and -17.3 to +16.4 ps at FF in revision A (-13.4 to +15.9 and -17.4 to
-  +16.4 ps in revision B) against 15 ps (row `flat_timing` in
-  `signoff/pending`), after four attempts. Every setup and hold slack across
-  the boundaries is positive. `make signoff` therefore exits non-zero.
-
-## Revision C and release 1.1
-
-Release 1.1 is not made yet: its whole run from a clean checkout, with the
-release bars on all five configurations, has not been run. What stands is
-listed below, from runs on the working build named in each item (Metal-only
-ECO run record).
-
-- Main after release 1.0 failed sign-off from commit `e2174d2` on, because
-  the `hot_return` run made revision B's top bench 13 runs, one over the
-  limit; the release commit `b31809b` did not (Release 1.0 run record,
-  section 11). Commit `8cebb1a` joins that run with `hot_codes` into
-  `hot_codes_return` (12 runs, mutant 108 still caught), and CI now runs the
-  sign-off's design and bench checks on revisions B and C too.
-- Revision C (`make revc`, `signoff/tcal_top_c.toml`) reconnects one spare
-  OR2x2 of revision B's top and changes 5 pin connections and 4 nets, with no
-  cell added, removed, moved or resized. Its masks differ from revision B's in
-  M1 to M4 and V1 to V4; base layers and M5 to M9 are equal. The start check
-  passed: the rebuilt revision B databases have release 1.0's SHA-256. With
-  the release bars, `SIGNOFF PASS tcal_top_c: 31 passed` on the working
-  build of commit `713099c`, and its own checks pass but flat timing's clock
-  window, as in revision B.
-- GDS is now written without time stamps. The four GDS views of release 1.0
-  differ from this build's only in their header time stamps
-  (`scripts/gds_stamps.py`), so their SHA-256 will change in release 1.1 for
-  that reason alone.
-- Open: the whole run of release 1.1, and the clock window of
-  `signoff/pending` (row `flat_timing`), as in release 1.0.
-
-Revision C's timing against revision B's is listed below.
-
-| Figure (ps, SS / TT / FF) | Revision B top, release 1.0 | Revision C top, working build |
-|---|---|---|
-| clk_cal setup | +46.4 / +180.7 / +236.8 | +46.4 / +180.7 / +236.0 |
-| clk_cal hold | +27.4 / +13.5 / +3.2 | +27.4 / +13.5 / +3.2 |
-| clk_rd setup | +115.1 / +210.9 / +265.7 | +115.1 / +210.9 / +265.7 |
-| clk_rd hold | +9.9 / +6.4 / +0.6 | +9.9 / +6.4 / +0.6 |
-| paths through the new gate, setup SS / hold FF | | +81.0 / +69.7 |
-| flat timing, setup SS / hold FF | +31.8 / +0.5 | +31.8 / +0.5 |
+minutes, all four configurations giving SIGNOFF PASS (Release 1.0 run
+record). Its 48 hand-off views are listed in `runs/handoff_manifest_1.0.tsv`.
+Release 1.1 changes no view of revisions A and B but the GDS, whose header
+time stamps are no longer written, and the SPEF, whose header carries the
+date of extraction (Release 1.1 run record, section 7).
 
 ## Targets and results
 
-| Target | Limit | A slice | A top | B slice | B top | Run |
-|---|---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off |
-| clk_cal setup, SS | >= 0 | +50.7 ps | +52.9 ps | +37.0 ps | +46.4 ps | sign-off, timing reports |
-| clk_cal setup, TT / FF | >= 0 | +143.2 / +182.7 ps | +180.8 / +236.2 ps | +142.0 / +182.6 ps | +180.7 / +236.8 ps | sign-off, timing reports |
-| clk_cal hold, SS / TT / FF | >= 0 | +26.2 / +16.1 / +7.5 ps | +27.5 / +15.4 / +9.2 ps | +24.7 / +16.1 / +6.6 ps | +27.4 / +13.5 / +3.2 ps | sign-off, timing reports |
-| clk_rd setup, SS / TT / FF | >= 0 | | +115.1 / +210.9 / +265.7 ps | | +115.1 / +210.9 / +265.7 ps | sign-off, timing reports |
-| clk_rd hold, SS / TT / FF | >= 0 | | +9.9 / +6.4 / +0.6 ps | | +9.9 / +6.4 / +0.6 ps | sign-off, timing reports |
-| flat timing, setup SS / hold FF | >= 0 | | +50.7 / +0.5 ps | | +31.8 / +0.5 ps | `make flat-timing`, `make flat-timing-revb` |
-| clock window, slice boundaries | <= 15 ps | | -13.2..+15.9 SS, -17.3..+16.4 FF (fails) | | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | `make flat-timing`, `make flat-timing-revb` |
-| return words per cycle | >= 2 / 16 | 2.000 | 16.000 | 2.000 (2.524 hits) | 16.000 (19.957 hits) | sign-off, bench |
-| ambient words per cycle | >= 1 / 8 | 1.000 | 8.000 | 1.000 (1.226 hits) | 8.000 (9.992 hits) | sign-off, bench |
-| through-bus latency | <= 3 clk_rd cycles | | 3 | | 3 | sign-off, bench |
-| die area | <= 23,450 / 229,800 um2 | 23,441 | 229,741 | 23,441 | 229,741 | sign-off, goals |
-| SLVT share of cells | <= 35% | 4.6% | 2.7% | 4.6% | 2.7% | `make vt-check`, `make vt-check-revb` |
-| static IR drop | 0.5% / 1.5% | 0.23% | 0.88% | 0.23% | 0.88% | sign-off, ir |
-| power, workload at TT | | 51.5 mW | 423.3 mW with slices | 51.5 mW | 423.3 mW with slices | sign-off, power |
-| cells, synthesis / placed | 25,000 / 15,000 est. | 28,650 / 34,768 | 13,501 / 20,684 | 28,411 / 34,932 | 13,467 / 20,720 | sign-off, size |
-| ECO cells added or moved | <= 1% | | | 262 of 347 | 36 of 206 | `make eco-count` |
-| scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | floorplan checks |
-| new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps | `make eco-links` (after the run, same build) |
-| line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | sign-off, coverage |
-| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 90% (100 / 95% with `hot_codes_return`, after the release) | sign-off, mutants |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | sign-off, drc and lvs |
+| Target | Limit | A slice | A top | B slice | B top | C top | Run |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | sign-off |
+| clk_cal setup, SS | >= 0 | +50.7 ps | +52.9 ps | +37.0 ps | +46.4 ps | +46.4 ps | sign-off, timing reports |
+| clk_cal setup, TT / FF | >= 0 | +143.2 / +182.7 ps | +180.8 / +236.2 ps | +142.0 / +182.6 ps | +180.7 / +236.8 ps | +180.7 / +236.0 ps | sign-off, timing reports |
+| clk_cal hold, SS / TT / FF | >= 0 | +26.2 / +16.1 / +7.5 ps | +27.5 / +15.4 / +9.2 ps | +24.7 / +16.1 / +6.6 ps | +27.4 / +13.5 / +3.2 ps | +27.4 / +13.5 / +3.2 ps | sign-off, timing reports |
+| clk_rd setup, SS / TT / FF | >= 0 | | +115.1 / +210.9 / +265.7 ps | | +115.1 / +210.9 / +265.7 ps | +115.1 / +210.9 / +265.7 ps | sign-off, timing reports |
+| clk_rd hold, SS / TT / FF | >= 0 | | +9.9 / +6.4 / +0.6 ps | | +9.9 / +6.4 / +0.6 ps | +9.9 / +6.4 / +0.6 ps | sign-off, timing reports |
+| flat timing, setup SS / hold FF | >= 0 | | +50.7 / +0.5 ps | | +31.8 / +0.5 ps | +31.8 / +0.5 ps | `make flat-timing`, `-revb`, `-revc` |
+| clock window, slice boundaries | <= 15 ps | | -13.2..+15.9 SS, -17.3..+16.4 FF (fails) | | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | `make flat-timing`, `-revb`, `-revc` |
+| return words per cycle | >= 2 / 16 | 2.000 | 16.000 | 2.000 (2.524 hits) | 16.000 (19.957 hits) | 16.000 (19.957 hits) | sign-off, bench |
+| ambient words per cycle | >= 1 / 8 | 1.000 | 8.000 | 1.000 (1.226 hits) | 8.000 (9.992 hits) | 8.000 (9.992 hits) | sign-off, bench |
+| through-bus latency | <= 3 clk_rd cycles | | 3 | | 3 | 3 | sign-off, bench |
+| die area | <= 23,450 / 229,800 um2 | 23,441 | 229,741 | 23,441 | 229,741 | 229,741 | sign-off, goals |
+| SLVT share of cells | <= 35% | 4.6% | 2.7% | 4.6% | 2.7% | 2.7% | `make vt-check`, `-revb`, `-revc` |
+| static IR drop | 0.5% / 1.5% | 0.23% | 0.88% | 0.23% | 0.88% | 0.88% | sign-off, ir |
+| power, workload at TT | | 51.5 mW | 423.3 mW with slices | 51.5 mW | 423.3 mW with slices | 423.3 mW with slices | sign-off, power |
+| cells, synthesis / placed | 25,000 / 15,000 est. | 28,650 / 34,768 | 13,501 / 20,684 | 28,411 / 34,932 | 13,467 / 20,720 | 13,508 / 20,720 | sign-off, size |
+| ECO cells added or moved | <= 1% | | | 262 of 347 | 36 of 206 | 0 of 207 (1 spare reconnected) | `make eco-count`, `make eco-count-revc` |
+| scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | 521 to 522 | floorplan checks |
+| new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps | | `make eco-links` |
+| line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | 99.2 / 97.5% | sign-off, coverage |
+| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 95% | 100 / 95% | sign-off, mutants |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off, drc and lvs |
 
 ## Status
 
@@ -112,32 +106,36 @@ The RTL is frozen at commit `a7721d2` (revision A); revision B is that RTL
 with the patches in `eco/`, laid out by netlist ECO on revision A's routed
 databases, each patched netlist proved equal to revision B's synthesized RTL
 by the sign-off's equivalence check, with macros, pins, outline and clock
-tree unchanged.
+tree unchanged. Revision C is revision B's RTL with one more patch in `eco/`,
+laid out by reconnecting a spare gate of revision B's routed top in metal
+alone, and proved equal to revision C's synthesized RTL the same way.
 
 The one open item is the clock window above (Clock Balance run record,
-section 5; Release 1.0 run record, section 5). Other weaknesses, not
-failures: the through bus's input hold at FF is +0.6 ps in both revisions;
-revision B's top has +3.2 ps of clk_cal hold at FF on the one new scan link
-that the chain balance had to take outside its unit; flat hold at FF across
-the slices is +0.5 ps; the routed slice has two CDU cells 0.03 and 0.14 um
-inside the width table's hold band (design review L1). The slice's mutant
-run leaves five survivors in both revisions, none of which changes a record
-word (Slice Bench Mutant Kills run record), and the top's leaves survivor 103,
-which changes no port (Top Bench Mutant Kills run record). Revision B's top
-also left survivor 108 in the release run, a dropped first-lane merge into
-one queue entry of one slice's bank, which can change a record word; the
-bench's run `hot_codes_return`, made after the release, catches it (Top Bench
-Mutant Kills run record, sections 9 and 10). Revision B's controller rules
-(merge mode only with revision B, `ITER_LIMIT` of 2 or more) rest on the
-system, because revision B as released cannot be told from revision A by the
-block; revision C can (Integration Notes, section 3.1).
+section 5; Release 1.1 run record, section 5). Other weaknesses, not
+failures: the through bus's input hold at FF is +0.6 ps in all three
+revisions; the tops of revisions B and C have +3.2 ps of clk_cal hold at FF
+on the one new scan link that the chain balance had to take outside its
+unit; flat hold at FF across the slices is +0.5 ps; the routed slice has two
+CDU cells 0.03 and 0.14 um inside the width table's hold band (design review
+L1). The slice's mutant run leaves five survivors in both revisions, none of
+which changes a record word (Slice Bench Mutant Kills run record), and the
+top's leaves survivor 103 in all three revisions, which changes no port (Top
+Bench Mutant Kills run record). Revision B's top left survivor 108 in
+release 1.0's run; the bench's run `hot_codes_return` catches it in release
+1.1's (Top Bench Mutant Kills run record, sections 9 and 10). The mutant draw
+holds no mutant of revision C's code gate; the revision C bench was seen to
+fail on revision B's RTL (Metal-only ECO run record, section 7). Revision
+B's controller rules (merge mode only with revision B, `ITER_LIMIT` of 2 or
+more) rest on the system, because revision B as released cannot be told from
+revision A by the block; revision C can (Integration Notes, section 3.1).
+The SPEF views carry the date of their extraction, so their SHA-256 changes
+with every run.
 
-CI (`.ci/run`) passed 18 of 18 steps in 22 minutes on commit `b31809b`, the
-release. It passed on commit `e2174d2` too, but ran the design and bench
-checks on revision A only, so it missed the run count of revision B. With
-those checks on revisions B and C, it passed 22 of 22 steps in 28 minutes on
-commit `713099c`, while a sign-off run of revision C shared the machine, and
-in 20 minutes on commit `197dfee`.
+CI (`.ci/run`) passed 22 of 22 steps with an empty `HOME` in 23 minutes on
+commit `319e641`, release 1.1, while the release's whole run shared the
+machine; its design and bench steps run on revisions A, B and C. The commits
+after it change documents, records and the hand-off manifest only. Release
+1.0's commit `b31809b` passed 18 of 18 steps.
 
 ## Building
 
@@ -149,7 +147,7 @@ link or folder outside version control.
 | `make lint` | RTL lint of both levels |
 | `make synth` | synthesis of the slice and the top |
 | `make slice-gds`, `make top-gds` | revision A of each level from the netlist to GDS, stage by stage |
-| `make revb`, `make eco-count` | revision B: RTL patches on a copy, netlist patches, layout ECOs, GDS and views; the ECO cell count |
+| `make revb`, `make eco-count`, `make eco-count-revc` | revision B: RTL patches on a copy, netlist patches, layout ECOs, GDS and views; the ECO cell count |
 | `make revc`, `make eco-count-revc` | revision C: start check against release 1.0, spare-gate netlist patch, metal-only route of the changed nets, GDS, views and the masks that differ; the ECO count |
 | `make signoff` | revisions A and B of both levels and revision C's top to GDS, the sign-off command on each of the five, the project's own checks of all three revisions, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-links` | timing of revision B's new scan links in shift mode on the sign-off runs' outputs |
@@ -182,4 +180,4 @@ listed in `tools/README.rst`.
 | `doc/design_review.rst` | review findings of all three revisions, their fixes and the tests that cover them |
 | `doc/pins/` | pin order of each level, written by the pin script |
 | `eco/` | the RTL and bench patches of revisions B and C, their netlist patch generators, revision C's start check and mask comparison |
-| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the release is in `release_1.0.rst`, revision C's stage in `revc_metal_eco.rst` |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst` and `release_1.1.rst`, revision C's stage in `revc_metal_eco.rst` |
