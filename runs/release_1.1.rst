@@ -61,12 +61,13 @@ three flat timing steps fail on the clock window, which stands open in
 The own checks' verdicts are the exit status of each step.
 ``floorplan-revb-bad``, ``eco-links-bad``, ``revc-start-bad`` and
 ``revc-masks-bad`` pass because the check under test failed on its bad
-input, as it must; their log column quotes the line that looks for that
-failure.
+input, as it must; their log column quotes that failure or the line that
+looks for it.
 
 An earlier whole run, of commit ``3625d91`` from 00:16 UTC the same day in
 another empty folder, ended the same way for every step but one:
-``signoff-revc-top`` printed
+``signoff-revc-top`` printed, among others, the lines below (the last one
+wrapped here):
 
 .. code-block:: text
 
@@ -131,11 +132,12 @@ C top clk_cal  func   +46.4     +180.7    +236.0    +27.4    +13.5    +3.2
 C top clk_cal  shift  +5555.7   +5674.5   +5739.4   +27.4    +13.5    +3.2
 C top clk_rd   func   +115.1    +210.9    +265.7    +9.9     +6.4     +0.6
 C top clk_rd   shift  +5615.1   +5710.9   +5765.7   +9.9     +6.4     +0.6
-C vs B diffs: [(('clk_cal', 'func', 'setup', 'FF'), 236.8, 236.0), (('clk_cal', 'shift', 'setup', 'FF'), 5740.2, 5739.4)]
 =============  =====  ========  ========  ========  =======  =======  =======
 
 Revisions A and B equal release 1.0's figures to the tenth of a ps. Revision
-C's top equals revision B's but for clk_cal's setup at FF, +236.0 ps in func mode against +236.8 ps (+5739.4 against +5740.2 ps in shift mode).
+C's top equals revision B's but for clk_cal's setup at FF, +236.0 ps in func
+mode against +236.8 ps (+5739.4 against +5740.2 ps in shift mode), as on the
+working build (Metal-only ECO run record, section 5).
 
 4. Revision C
 =============
@@ -255,9 +257,9 @@ mutants, all / control      93.3 / 85%    100 / 95%     93.3 / 85%    100 / 95% 
 DRC violations              0             0             0             0             0
 ==========================  ============  ============  ============  ============  ============
 
-Revision C's synthesized reference has 41 cells more than revision B's, from
-the code gate in the RTL; its layout has revision B's 20,720 placed cells,
-one spare of which is now connected. Revision B's top now catches 20 of 20
+Revision C's synthesized reference, the RTL with the code patch, has 41
+cells more than revision B's; its layout has revision B's 20,720 placed
+cells, one spare of which is now connected. Revision B's top now catches 20 of 20
 control mutants (19 in release 1.0): mutant 108 is caught by
 ``hot_codes_return``, which release 1.0's bench did not hold. The top's power
 includes the slices'. The ``record`` check passed in all five runs.
