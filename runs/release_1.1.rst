@@ -298,9 +298,10 @@ check). Sixteen differ, each at the size that the reason below explains:
 
 ``.ci/run`` passed 22 of 22 steps with an empty ``HOME`` in a fresh clone of
 commit ``319e641`` (23 minutes, 1,401 s), while the whole run shared the
-machine; its design and bench steps include revision B's and revision C's
-tops. The commits after ``319e641`` change documents, records and the
-hand-off manifest only.
+machine, and again in a fresh clone of commit ``14b4191``, which adds this
+record (20 minutes, 1,181 s); its design and bench steps include revision
+B's and revision C's tops. The commits after ``319e641`` change documents,
+records and the hand-off manifest only.
 
 9. What failed or went unchecked
 ================================

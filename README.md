@@ -133,8 +133,10 @@ with every run.
 
 CI (`.ci/run`) passed 22 of 22 steps with an empty `HOME` in 23 minutes on
 commit `319e641`, release 1.1, while the release's whole run shared the
-machine; its design and bench steps run on revisions A, B and C. The commits
-after it change documents, records and the hand-off manifest only. Release
+machine, and in 20 minutes (1,181 s) on commit `14b4191`, which adds the
+release's records; its design and bench steps run on revisions A, B and C.
+The commits after `319e641` change documents, records and the hand-off
+manifest only. Release
 1.0's commit `b31809b` passed 18 of 18 steps.
 
 ## Building
