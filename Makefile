@@ -117,12 +117,12 @@ synth-slice: $(SLICE_NETLIST)
 
 synth-top: $(TOP_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_RTL) constraints/tcal_slice_func.sdc tools/synth.tcl tools/tools.mk
+$(SLICE_SYNTH)/tcal_slice.v: $(SLICE_RTL) constraints/tcal_slice_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,tcal_slice,$(SLICE_SYNTH),constraints/tcal_slice_func.sdc,$(SLICE_RTL),$(SLICE_UNITS),)
 	$(call count_cells,$@,tcal_slice,$(SLICE_SYNTH)/counts.txt)
 
-$(TOP_NETLIST): SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
-$(TOP_NETLIST): $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk $(BLOCK_LIBS)
+$(TOP_SYNTH)/tcal_top.v: SYNTH_MACRO_LIBS += $(BLOCK_LIBS)
+$(TOP_SYNTH)/tcal_top.v: $(TOP_RTL) constraints/tcal_top_func.sdc tools/synth.tcl tools/tools.mk $(BLOCK_LIBS)
 	$(call synthesize,tcal_top,$(TOP_SYNTH),constraints/tcal_top_func.sdc,$(TOP_RTL),$(TOP_UNITS),tcal_slice)
 
 # Equivalence of the synthesized slice with its RTL, scan held off.

@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------------------
+# hs.mk                  The 1.25 GHz grade of revision C, both levels
+# ------------------------------------------------------------------------------
+
+# The grade is revision C's function laid out anew at 0.8 ns. Its RTL is
+# revision C's patched copy with the grade's own patches of eco/ on top, and
+# both levels go through revision A's stage scripts with the grade's netlists,
+# constraints and build folders.
+
+HS          := $(BUILD)/hs
+HS_SRC      := $(HS)/src
+HS_PATCHES  :=
+
+# Revision C's patched copy (revc.mk), which this file is read before
+HS_BASE_SRC := $(BUILD)/revc/src
+
+HS_SLICE_RTL := $(addprefix $(HS_SRC)/,$(SLICE_RTL))
+HS_TOP_RTL   := $(addprefix $(HS_SRC)/,$(TOP_RTL))
+
+HS_SLICE_SDC := constraints/tcal_slice_hs_func.sdc
+HS_TOP_SDC   := constraints/tcal_top_hs_func.sdc
+
+HS_SLICE_NETLIST := $(HS)/synth/tcal_slice/tcal_slice.v
+HS_TOP_NETLIST   := $(HS)/synth/tcal_top/tcal_top.v
+HS_SLICE_VIEWS   := $(HS)/views/tcal_slice
+HS_TOP_VIEWS     := $(HS)/views/tcal_top
+
+# ------------------------------------------------------------------------------
+# Sources and netlists
+# ------------------------------------------------------------------------------
+
+$(HS_SRC)/.patched: $(HS_BASE_SRC)/.patched $(HS_PATCHES)
+	rm -rf $(HS_SRC)
+	mkdir -p $(HS_SRC)
+	cp -r $(HS_BASE_SRC)/rtl $(HS_BASE_SRC)/tb $(HS_BASE_SRC)/tests $(HS_SRC)/
+	for patch in $(HS_PATCHES); do \
+	  patch -s -p1 -d $(HS_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(HS_SLICE_NETLIST): $(HS_SRC)/.patched $(HS_SLICE_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,tcal_slice,$(HS)/synth/tcal_slice,$(HS_SLICE_SDC),$(HS_SLICE_RTL),$(SLICE_UNITS),)
+	$(call count_cells,$@,tcal_slice,$(HS)/synth/tcal_slice/counts.txt)
+
+# The top reads the grade's slice views once the slice is routed, and takes
+# the slice as a box before that.
+HS_BLOCK_LIBS := $(wildcard $(HS_SLICE_VIEWS)/tcal_slice_SS.lib)
+
+$(HS_TOP_NETLIST): SYNTH_MACRO_LIBS += $(HS_BLOCK_LIBS)
+$(HS_TOP_NETLIST): $(HS_SRC)/.patched $(HS_TOP_SDC) tools/synth.tcl tools/tools.mk $(HS_BLOCK_LIBS)
+	$(call synthesize,tcal_top,$(HS)/synth/tcal_top,$(HS_TOP_SDC),$(HS_TOP_RTL),$(TOP_UNITS),tcal_slice)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The stages of flow.mk, called again with the grade's names
+HS_LAYOUT = $(MAKE) --no-print-directory \
+  SLICE_BUILD=$(HS)/slice SLICE_NETLIST=$(HS_SLICE_NETLIST) SLICE_SDC=$(HS_SLICE_SDC) \
+  SLICE_VIEWS=$(HS_SLICE_VIEWS) \
+  TOP_BUILD=$(HS)/top TOP_NETLIST=$(HS_TOP_NETLIST) TOP_SDC=$(HS_TOP_SDC) TOP_VIEWS=$(HS_TOP_VIEWS)
+
+.PHONY: hs hs-src hs-synth hs-slice hs-slice-placed hs-top hs-top-placed
+
+hs-src: $(HS_SRC)/.patched
+
+hs-synth: $(HS_SLICE_NETLIST) $(HS_TOP_NETLIST)
+
+hs-slice-placed: $(HS_SLICE_NETLIST)
+	$(HS_LAYOUT) slice-stitch
+
+hs-slice: $(HS_SLICE_NETLIST)
+	$(HS_LAYOUT) slice-gds slice-abstract slice-views
+
+hs-top-placed: hs-slice
+	$(MAKE) --no-print-directory $(HS_TOP_NETLIST)
+	$(HS_LAYOUT) top-stitch
+
+hs-top: hs-slice
+	$(MAKE) --no-print-directory $(HS_TOP_NETLIST)
+	$(HS_LAYOUT) top-gds top-abstract top-views
+
+hs: hs-slice hs-top
