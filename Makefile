@@ -207,10 +207,11 @@ signoff-top: top-gds
 # Every step runs, each with its log under $(SIGNOFF_LOGS); the target ends
 # with a summary of every step's verdict (signoff_summary.py), and fails if
 # any step failed, an open one included.
-REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing slice-check top-check
-REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb floorplan-revb \
-                 floorplan-revb-bad
-REVC_CHECKS   := revc-start-bad revc-masks-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc floorplan-revc
+REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing flat-window flat-timing-bad slice-check top-check
+REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb flat-window-revb \
+                 floorplan-revb floorplan-revb-bad
+REVC_CHECKS   := revc-start-bad revc-masks-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc \
+                 flat-window-revc floorplan-revc
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top signoff-revc-top \
                  $(REVA_CHECKS) $(REVB_CHECKS) $(REVC_CHECKS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_steps
@@ -218,8 +219,9 @@ SIGNOFF_LOGS  := $(BUILD)/signoff_steps
 # with 'make signoff SIGNOFF_FLAGS=--release', which applies the release bars
 # to the same runs.
 SIGNOFF_FLAGS ?=
-# Own checks whose failure stands as an open row of signoff/pending
-STEP_PENDING  := flat-timing=flat_timing flat-timing-revb=flat_timing flat-timing-revc=flat_timing
+# Own checks whose failure stands as an open row of signoff/pending. Flat
+# setup and hold are never among them: only the clock window may stand open.
+STEP_PENDING  := flat-window=flat_window flat-window-revb=flat_window flat-window-revc=flat_window
 
 .PHONY: signoff checks-reva xcheck-slice xcheck-top
 signoff:
@@ -381,12 +383,19 @@ FLAT_CONFIGS  := signoff/tcal_slice.toml signoff/tcal_top.toml
 
 flat_field = $(word $(2),$(subst -, ,$(1)))
 
-.PHONY: flat-timing flat-timing-bad
+# Constraints of a session. FLAT_GRADE names the grade's mission-mode files
+# (_hs); scan shift is the same in every grade.
+FLAT_GRADE ?=
+FLAT_UNITS ?=
+flat_sdc = $(call flat_field,$(1),1)$(if $(filter func,$(call flat_field,$(1),3)),$(FLAT_GRADE))_$(call flat_field,$(1),3).sdc
+
+.PHONY: flat-timing flat-timing-bad flat-window
 
 $(FLAT_DIR)/%.tsv: scripts/flat_timing/flat_timing.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(abspath $(FLAT_SIGNOFF)) THREADS=$(TOOL_THREADS) \
 	DESIGN=$(call flat_field,$*,1) CORNER=$(call flat_field,$*,2) SKEW_LIMIT=$(FLAT_SKEW) \
-	SDC_FILE=$(abspath $(FLAT_SDC_DIR)/$(call flat_field,$*,1)_$(call flat_field,$*,3).sdc) \
+	SDC_FILE=$(abspath $(FLAT_SDC_DIR)/$(call flat_sdc,$*)) EXTRA_SDC=$(FLAT_EXTRA_SDC) \
+	UNIT_REPORT=$(if $(FLAT_UNITS),$(abspath $(FLAT_DIR)/$*.units.tsv)) \
 	RESULT_FILE=$(abspath $@) timeout $(FLAT_LIMIT) $(PNR_RUN) $< > $(FLAT_DIR)/$*.log 2>&1
 
 flat-timing:
@@ -400,7 +409,11 @@ flat-timing:
 	$(PYTHON) scripts/flat_timing/summary.py table --slice-report $(FLAT_SIGNOFF)/tcal_slice/report.json \
 	  $(FLAT_DIR) $(FLAT_SESSIONS)
 
-# The check must fail on setup with clk_cal 30% faster than specified.
+# The slack verdict must fail on setup with clk_cal 30% faster than
+# specified, and on hold with 60 ps more hold uncertainty, which takes the
+# boundary paths below zero at FF.
+FLAT_EXTRA_SDC ?=
+
 flat-timing-bad:
 	rm -rf $(FLAT_BAD_DIR)
 	mkdir -p $(FLAT_BAD_DIR)/sdc
@@ -409,6 +422,15 @@ flat-timing-bad:
 	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/run \
 	  FLAT_SDC_DIR=$(FLAT_BAD_DIR)/sdc FLAT_SESSIONS=tcal_top-SS-func
 	grep -P "^fault\tsetup slack -" $(FLAT_BAD_DIR)/run/tcal_top-SS-func.tsv
+	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD_DIR)/hold \
+	  FLAT_EXTRA_SDC=$(abspath tests/cases/flat_timing/hold_margin.sdc) FLAT_SESSIONS=tcal_top-FF-func
+	grep -P "^fault\thold slack -" $(FLAT_BAD_DIR)/hold/tcal_top-FF-func.tsv
+	grep -m 3 -P "^across\t\S+\t\S+\thold\t-" $(FLAT_BAD_DIR)/hold/tcal_top-FF-func.tsv
+
+# The clock window across the slice boundaries, from the sessions that
+# flat-timing ran
+flat-window:
+	$(PYTHON) scripts/flat_timing/summary.py window $(FLAT_DIR) $(filter tcal_top-%,$(FLAT_SESSIONS))
 
 # ------------------------------------------------------------------------------
 # Revision B's own checks
@@ -510,3 +532,7 @@ flat-timing-revb:
 	done
 	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(REVB_SIGNOFF) FLAT_DIR=$(BUILD)/revb/flat_timing \
 	  FLAT_CONFIGS="signoff/tcal_slice_b.toml signoff/tcal_top_b.toml"
+
+.PHONY: flat-window-revb
+flat-window-revb:
+	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(BUILD)/revb/flat_timing

@@ -219,3 +219,7 @@ flat-timing-revc:
 	ln -s $(abspath $(BUILD))/signoff/tcal_top_c $(REVC_SIGNOFF)/tcal_top_c
 	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(REVC_SIGNOFF) FLAT_DIR=$(REVC)/flat_timing \
 	  FLAT_CONFIGS="signoff/tcal_slice_b.toml signoff/tcal_top_c.toml"
+
+.PHONY: flat-window-revc
+flat-window-revc:
+	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(REVC)/flat_timing

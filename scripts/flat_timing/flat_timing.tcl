@@ -28,6 +28,16 @@ proc fault {text} {
   puts "FAULT: $text"
 }
 
+# A register pair outside the clock window is no slack fault: the window has
+# a verdict of its own.
+set window_misses 0
+
+proc window_miss {text} {
+  incr ::window_misses
+  record window_miss $text
+  puts "WINDOW: $text"
+}
+
 proc ps {value} {
   format %.1f $value
 }
@@ -102,6 +112,9 @@ record annotation $dangling $missing
 # The port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # The slice's constraints double the derate of its SRAMs, whose view is
@@ -168,6 +181,12 @@ foreach {check side} {setup max hold min} {
   if {[get_property $end slack] < 0} {
     fault "$check slack [ps [get_property $end slack]] ps at [get_full_name [get_property $end endpoint]], $failing endpoints failing"
   }
+}
+
+# The worst path into each unit, for the logic budgets
+if {[info exists ::env(UNIT_REPORT)] && $::env(UNIT_REPORT) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] .. budget unit_paths.tcl]
+  report_unit_paths $::env(UNIT_REPORT) "" 300
 }
 
 # ------------------------------------------------------------------------------
@@ -279,7 +298,7 @@ foreach slice $slices {
     }
     record skew $block $direction $count [ps $low] [ps $high] [ps [lindex $worst 0]] {*}[lrange $worst 1 2]
     if {abs([lindex $worst 0]) > $skew_limit} {
-      fault "skew [ps [lindex $worst 0]] ps $direction $block, from [lindex $worst 1] to [lindex $worst 2]"
+      window_miss "skew [ps [lindex $worst 0]] ps $direction $block, from [lindex $worst 1] to [lindex $worst 2]"
     }
   }
 }
@@ -318,8 +337,10 @@ if {$design eq "tcal_top"} {
 # ------------------------------------------------------------------------------
 
 record seconds [expr {[clock seconds] - $started}]
+record window [expr {$window_misses ? "FAIL" : "PASS"}] $window_misses
 record verdict [expr {$faults ? "FAIL" : "PASS"}]
 close $result
 close $pair_file
+puts "clock window $design $corner: [expr {$window_misses ? "FAIL, $window_misses blocks and directions over $skew_limit ps" : "PASS"}]"
 puts "flat timing $design $corner: [expr {$faults ? "FAIL, $faults faults" : "PASS"}]"
 exit [expr {$faults ? 1 : 0}]

@@ -20,6 +20,8 @@ FIELDS = {
     "skew":          8,
     "latency":       2,
     "fault":         1,
+    "window_miss":   1,
+    "window":        2,
     "seconds":       1,
     "verdict":       1,
 }
@@ -87,6 +89,8 @@ def read_session(path):
         rows[fields[0]].append(fields[1:])
     if len(rows["verdict"]) != 1 or rows["verdict"][0][0] not in ("PASS", "FAIL"):
         raise Unreadable(f"{path.name}: no verdict, the session stopped early")
+    if len(rows["window"]) != 1 or rows["window"][0][0] not in ("PASS", "FAIL"):
+        raise Unreadable(f"{path.name}: no clock window verdict")
     if len(rows["worst"]) != 2:
         raise Unreadable(f"{path.name}: {len(rows['worst'])} worst slack lines, 2 expected")
     return rows
@@ -202,6 +206,51 @@ def summarize(folder, sessions, slice_report):
 
 
 # ------------------------------------------------------------------------------
+# Clock window
+# ------------------------------------------------------------------------------
+
+def window(folder, sessions):
+    folder = pathlib.Path(folder)
+    rows = []
+    misses = []
+    faults = []
+    for session in sessions:
+        try:
+            result = read_session(folder / f"{session}.tsv")
+        except Unreadable as error:
+            faults.append(str(error))
+            continue
+        design, corner, mode = session.split("-")
+        if design != "tcal_top":
+            continue
+        skews = result["skew"]
+        if not skews:
+            faults.append(f"{session}: no register pair across a slice boundary")
+            continue
+        low = min(float(row[3]) for row in skews)
+        high = max(float(row[4]) for row in skews)
+        pairs = sum(int(row[2]) for row in skews)
+        rows.append([mode, corner, str(pairs), f"{text(low)} to {text(high)}",
+                     str(len(result["window_miss"])),
+                     result["window"][0][0]])
+        misses += [f"{session}: {row[0]}" for row in result["window_miss"]]
+    if rows:
+        print_table("Clock window across the slice boundaries in ps",
+                    ["mode", "corner", "pairs", "skew", "over", "verdict"], rows)
+    print()
+    for line in faults:
+        print(f"FAULT: {line}")
+    for line in misses[:SHOWN]:
+        print(f"WINDOW: {line}")
+    if len(misses) > SHOWN:
+        print(f"... and {len(misses) - SHOWN} more, listed in {folder}/*.tsv")
+    failed = faults or misses or not rows
+    print(f"clock window: {'FAIL' if failed else 'PASS'}, {len(misses)} blocks and directions over the limit"
+          f" in {len(rows)} sessions")
+    return 1 if failed else 0
+
+
+# ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
 
@@ -215,11 +264,16 @@ def main():
     table.add_argument("--slice-report", required=True)
     table.add_argument("folder")
     table.add_argument("sessions", nargs="+")
+    windows = commands.add_parser("window")
+    windows.add_argument("folder")
+    windows.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "inputs":
             return check_inputs(arguments.signoff, arguments.configs)
+        if arguments.command == "window":
+            return window(arguments.folder, arguments.sessions)
         return summarize(arguments.folder, arguments.sessions, arguments.slice_report)
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"FAULT: {error}")
