@@ -121,6 +121,11 @@ $(SLICE_VIEWS)/tcal_slice_TT.lib: flow/slice/views.tcl $(SLICE_BUILD)/final.odb
 $(SLICE_BUILD)/reports/ir.rpt: flow/slice/ir.tcl $(SLICE_BUILD)/5_stitch.odb
 	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/ir.log 2>&1
 
+# Worst path into each unit of the placed slice, for the logic budgets
+$(SLICE_BUILD)/reports/unit_paths_placed.tsv: scripts/budget/unit_paths.tcl $(SLICE_BUILD)/5_stitch.odb
+	$(SLICE_ENV) STAGE=5_stitch SLACK_MAX=300 RESULT_FILE=$(abspath $@) $(PNR_RUN) $< \
+	  > $(SLICE_BUILD)/logs/unit_paths.log 2>&1
+
 .PHONY: slice-floorplan slice-grid slice-swap slice-place slice-stitch slice-cts slice-groute slice-route slice-final slice-gds slice-picture
 .PHONY: slice-abstract slice-views slice-ir slice-check slice-check-bad
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
@@ -223,6 +228,11 @@ $(TOP_BUILD)/routed.png: flow/picture_routed.tcl $(TOP_BUILD)/final.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/final.def) \
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=1.2 IMAGE_LAYERS="M5 M6 M7" $(PICTURE_RUN) $< \
 	  > $(TOP_BUILD)/logs/routed_picture.log 2>&1
+
+# Worst path into each unit of the placed top, for the logic budgets
+$(TOP_BUILD)/reports/unit_paths_placed.tsv: scripts/budget/unit_paths.tcl $(TOP_BUILD)/5_stitch.odb
+	$(TOP_ENV) STAGE=5_stitch SLACK_MAX=300 RESULT_FILE=$(abspath $@) $(PNR_RUN) $< \
+	  > $(TOP_BUILD)/logs/unit_paths.log 2>&1
 
 .PHONY: top-picture top-check
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb

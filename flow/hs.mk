@@ -81,3 +81,32 @@ hs-top: hs-slice
 	$(HS_LAYOUT) top-gds top-abstract top-views
 
 hs: hs-slice hs-top
+
+# ------------------------------------------------------------------------------
+# Logic budgets
+# ------------------------------------------------------------------------------
+
+# The worst path into each unit at 0.8 ns: the grade's placed levels, and
+# revision C's signed-off netlists (revision B's slice, revision C's top),
+# alone and flat, with the sign-off's parasitics. Slack below zero is a
+# finding here, not a failure, but a session without results fails.
+HS_BUDGET := $(HS)/budget
+HS_BUDGET_SESSIONS := tcal_top-SS-func tcal_slice-SS-func
+
+.PHONY: hs-budget
+hs-budget: hs-slice-placed
+	$(MAKE) --no-print-directory $(HS_TOP_NETLIST)
+	$(HS_LAYOUT) top-stitch
+	$(HS_LAYOUT) $(HS)/slice/reports/unit_paths_placed.tsv $(HS)/top/reports/unit_paths_placed.tsv
+	rm -rf $(HS_BUDGET)
+	mkdir -p $(HS_BUDGET)/signoff
+	ln -s $(abspath $(BUILD))/signoff/tcal_slice_b $(HS_BUDGET)/signoff/tcal_slice
+	ln -s $(abspath $(BUILD))/signoff/tcal_top_c $(HS_BUDGET)/signoff/tcal_top
+	-$(MAKE) --no-print-directory -k -j 2 FLAT_SIGNOFF=$(HS_BUDGET)/signoff FLAT_DIR=$(HS_BUDGET) \
+	  FLAT_GRADE=_hs FLAT_UNITS=1 $(foreach session,$(HS_BUDGET_SESSIONS),$(HS_BUDGET)/$(session).tsv) \
+	  > $(HS_BUDGET)/sessions.log 2>&1
+	for file in $(HS)/slice/reports/unit_paths_placed.tsv $(HS)/top/reports/unit_paths_placed.tsv \
+	            $(foreach session,$(HS_BUDGET_SESSIONS),$(HS_BUDGET)/$(session).units.tsv); do \
+	  test -s $$file || { echo "hs-budget: no $$file"; exit 1; }; \
+	  echo "== $$file"; column -t -s "$$(printf '\t')" $$file | cut -c 1-150; \
+	done
