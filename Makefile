@@ -200,9 +200,9 @@ signoff-slice: slice-gds slice-abstract slice-views
 signoff-top: top-gds
 	signoff run signoff/tcal_top.toml $(SIGNOFF_FLAGS)
 
-# Both levels of revisions A and B and the top of revision C from the RTL to
-# GDS, the sign-off command on each, then the project's own checks of the
-# final layouts. The slice goes first, because the top's run needs the
+# Both levels of revisions A and B, the top of revision C and both levels of
+# the 1.25 GHz grade from the RTL to GDS, the sign-off command on each, then
+# the project's own checks of the final layouts. The slice goes first, because the top's run needs the
 # slice's verdict on the same GDS.
 # Every step runs, each with its log under $(SIGNOFF_LOGS); the target ends
 # with a summary of every step's verdict (signoff_summary.py), and fails if
@@ -212,8 +212,10 @@ REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb sca
                  floorplan-revb floorplan-revb-bad
 REVC_CHECKS   := revc-start-bad revc-masks-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc \
                  flat-window-revc floorplan-revc
+HS_CHECKS     := xcheck-hs vt-check-hs scan-shift-hs flat-timing-hs flat-window-hs floorplan-hs hs-hold-buffers
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-revb-slice signoff-revb-top signoff-revc-top \
-                 $(REVA_CHECKS) $(REVB_CHECKS) $(REVC_CHECKS)
+                 signoff-hs-slice signoff-hs-top \
+                 $(REVA_CHECKS) $(REVB_CHECKS) $(REVC_CHECKS) $(HS_CHECKS)
 SIGNOFF_LOGS  := $(BUILD)/signoff_steps
 # SIGNOFF_FLAGS goes to the sign-off command of each level: a release is made
 # with 'make signoff SIGNOFF_FLAGS=--release', which applies the release bars
@@ -221,7 +223,8 @@ SIGNOFF_LOGS  := $(BUILD)/signoff_steps
 SIGNOFF_FLAGS ?=
 # Own checks whose failure stands as an open row of signoff/pending. Flat
 # setup and hold are never among them: only the clock window may stand open.
-STEP_PENDING  := flat-window=flat_window flat-window-revb=flat_window flat-window-revc=flat_window
+STEP_PENDING  := flat-window=flat_window flat-window-revb=flat_window flat-window-revc=flat_window \
+                 flat-window-hs=flat_window
 
 .PHONY: signoff checks-reva xcheck-slice xcheck-top
 signoff:

@@ -62,7 +62,7 @@ def snap_up(value, step):
 # Slice: columns of macros from the west edge, logic to the east
 # ------------------------------------------------------------------------------
 
-def plan_slice(settings, masters, cells):
+def plan_slice(settings, masters, cells, core_width=None):
     outline = settings["outline"]
     macros = settings["macros"]
     swap = settings["scan"]["swap"]
@@ -110,9 +110,12 @@ def plan_slice(settings, masters, cells):
     bank = masters[macros["bank_master"]]
     height = snap_up(2 * bank["height"] + outline["street"], row)
 
-    # Width: the utilization target over that height.
+    # Width: the utilization target over that height, unless another
+    # implementation's outline is kept.
     width = (cell_area + macro_area) / outline["utilization"] / height
     width = snap_up(width, outline["width_step"])
+    if core_width is not None:
+        width = core_width
 
     # Columns from the west edge.  A column's pins face east, so its north macro
     # is mirrored about the y axis and its south one turned by 180 degrees, which
@@ -368,6 +371,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--core-width", type=float, help="slice core width in um, in place of the utilization's")
     args = parser.parse_args()
 
     settings = tomllib.load(open(args.settings, "rb"))
@@ -382,7 +386,7 @@ def main():
               f"(pin rows {plan['pin_spans']['south']:.1f} and {plan['pin_spans']['north']:.1f} um), "
               f"cells {plan['cell_area']:.0f} um2, {100 * plan['spine_utilization']:.1f}% of the spine")
         return
-    plan = plan_slice(settings, masters, cells)
+    plan = plan_slice(settings, masters, cells, args.core_width)
 
     json.dump(plan, open(args.json, "w"), indent=2)
     write_tcl(plan, args.tcl)

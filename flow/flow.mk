@@ -39,6 +39,7 @@ SLICE_SDC      ?= constraints/tcal_slice_func.sdc
 SLICE_VIEWS    ?= build/views/tcal_slice
 SLICE_SETTINGS := flow/slice/floorplan.toml
 SLICE_DENSITY  ?= 0.60
+SLICE_FLOORPLAN_ARGS ?=
 
 SLICE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
             BUILD_DIR=$(abspath $(SLICE_BUILD)) DESIGN=tcal_slice \
@@ -51,7 +52,7 @@ SLICE_COMMON := flow/common.tcl $(SLICE_SDC)
 $(SLICE_BUILD)/floorplan_plan.tcl: flow/floorplan.py flow/pins.py $(SLICE_SETTINGS) $(SLICE_NETLIST)
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	$(PYTHON) flow/floorplan.py --settings $(SLICE_SETTINGS) --netlist $(SLICE_NETLIST) \
-	  --lef $(CELL_LEFS) $(SRAM_LEFS) --tcl $@ --json $(SLICE_BUILD)/floorplan.json
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --tcl $@ --json $(SLICE_BUILD)/floorplan.json $(SLICE_FLOORPLAN_ARGS)
 
 $(SLICE_BUILD)/pins.tcl: flow/pins.py $(SLICE_BUILD)/floorplan_plan.tcl
 	$(PYTHON) flow/pins.py --settings $(SLICE_SETTINGS) --netlist $(SLICE_NETLIST) \

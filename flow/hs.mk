@@ -54,10 +54,15 @@ $(HS_TOP_NETLIST): $(HS_SRC)/.patched $(HS_TOP_SDC) tools/synth.tcl tools/tools.
 # Layout
 # ------------------------------------------------------------------------------
 
+# The grade keeps revision B's slice outline, 226.8 x 103.356 um, so its core
+# is 226.584 um wide whatever its cell area. The top's outline follows from
+# the slice's.
+HS_SLICE_CORE_WIDTH := 226.584
+
 # The stages of flow.mk, called again with the grade's names
 HS_LAYOUT = $(MAKE) --no-print-directory \
   SLICE_BUILD=$(HS)/slice SLICE_NETLIST=$(HS_SLICE_NETLIST) SLICE_SDC=$(HS_SLICE_SDC) \
-  SLICE_VIEWS=$(HS_SLICE_VIEWS) \
+  SLICE_VIEWS=$(HS_SLICE_VIEWS) SLICE_FLOORPLAN_ARGS="--core-width $(HS_SLICE_CORE_WIDTH)" \
   TOP_BUILD=$(HS)/top TOP_NETLIST=$(HS_TOP_NETLIST) TOP_SDC=$(HS_TOP_SDC) TOP_VIEWS=$(HS_TOP_VIEWS)
 
 .PHONY: hs hs-src hs-synth hs-slice hs-slice-placed hs-top hs-top-placed
@@ -109,4 +114,74 @@ hs-budget: hs-slice-placed
 	            $(foreach session,$(HS_BUDGET_SESSIONS),$(HS_BUDGET)/$(session).units.tsv); do \
 	  test -s $$file || { echo "hs-budget: no $$file"; exit 1; }; \
 	  echo "== $$file"; column -t -s "$$(printf '\t')" $$file | cut -c 1-150; \
+	done
+
+# ------------------------------------------------------------------------------
+# Sign-off and the grade's own checks
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-hs-slice signoff-hs-top checks-hs xcheck-hs vt-check-hs scan-shift-hs floorplan-hs \
+        flat-timing-hs flat-window-hs hs-hold-buffers
+
+# HS_CHECKS, the list of these checks, is set in the Makefile.
+signoff-hs-slice: hs-slice
+	signoff run signoff/tcal_slice_hs.toml $(SIGNOFF_FLAGS)
+
+signoff-hs-top: hs-top
+	signoff run signoff/tcal_top_hs.toml $(SIGNOFF_FLAGS)
+
+checks-hs:
+	status=0; \
+	for check in $(HS_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "checks-hs: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+xcheck-hs:
+	scripts/xcheck/run.sh slice $(BUILD)/signoff/tcal_slice_hs/layout/final.v
+	scripts/xcheck/run.sh top $(BUILD)/signoff/tcal_top_hs/layout/final.v $(BUILD)/signoff/tcal_slice_hs/layout/final.v
+
+vt-check-hs:
+	$(MAKE) --no-print-directory vt-check VT_DEFS="$(HS)/slice/final.def $(HS)/top/final.def"
+
+scan-shift-hs:
+	status=0; \
+	for run in slice top; do \
+	  SCAN_NAME=hs_ SLICE_NETLIST=$(BUILD)/signoff/tcal_slice_hs/layout/final.v \
+	  TOP_NETLIST=$(BUILD)/signoff/tcal_top_hs/layout/final.v \
+	  SLICE_DEF=$(HS)/slice/final.def TOP_DEF=$(HS)/top/final.def \
+	  SLICE_CHAINS=$(HS)/slice/reports/scan_chains.txt TOP_CHAINS=$(HS)/top/reports/scan_chains.txt \
+	  scripts/scan_shift/run.sh $$run || status=1; \
+	done; \
+	exit $$status
+
+# Revision A's targets on the grade's placed levels
+floorplan-hs:
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --settings $(SLICE_SETTINGS) --def $(HS)/slice/5_stitch.def \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(HS)/top/5_stitch.def \
+	  --lef $(CELL_LEFS) $(HS)/slice/tcal_slice.lef || status=1; \
+	exit $$status
+
+HS_SIGNOFF := $(HS)/signoff_outputs
+
+flat-timing-hs:
+	rm -rf $(HS_SIGNOFF)
+	mkdir -p $(HS_SIGNOFF)
+	for level in slice top; do \
+	  ln -s $(abspath $(BUILD))/signoff/tcal_$${level}_hs $(HS_SIGNOFF)/tcal_$$level; \
+	  ln -s $(abspath $(BUILD))/signoff/tcal_$${level}_hs $(HS_SIGNOFF)/tcal_$${level}_hs; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_SIGNOFF=$(HS_SIGNOFF) FLAT_DIR=$(HS)/flat_timing FLAT_GRADE=_hs \
+	  FLAT_CONFIGS="signoff/tcal_slice_hs.toml signoff/tcal_top_hs.toml"
+
+flat-window-hs:
+	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(HS)/flat_timing
+
+# Buffers that the hold repair added, per level
+hs-hold-buffers:
+	for level in slice top; do \
+	  test -s $(HS)/$$level/final.def || { echo "no $(HS)/$$level/final.def"; exit 1; }; \
+	  echo "hold buffers $$level: $$(grep -cE '^\s*- hold[0-9]+ ' $(HS)/$$level/final.def)"; \
 	done

@@ -53,7 +53,7 @@ proc report_unit_paths {file corner slack_max} {
     # only and carries twice the derate.
     set unit [path_unit $endpoint]
     if {$sram} {
-      append unit " (SRAM)"
+      append unit "/sram"
     }
     set slack [get_property $end slack]
     if {[dict exists $worst $unit] && [lindex [dict get $worst $unit] 0] <= $slack} {
