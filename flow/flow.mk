@@ -127,6 +127,13 @@ $(SLICE_BUILD)/reports/unit_paths_placed.tsv: scripts/budget/unit_paths.tcl $(SL
 	$(SLICE_ENV) STAGE=5_stitch SLACK_MAX=300 RESULT_FILE=$(abspath $@) $(PNR_RUN) $< \
 	  > $(SLICE_BUILD)/logs/unit_paths.log 2>&1
 
+# Flavours of the slice's port registers
+.PHONY: slice-boundary-vt
+slice-boundary-vt: scripts/budget/boundary_vt.tcl $(SLICE_BUILD)/final.odb
+	$(SLICE_ENV) $(PNR_RUN) $< > $(SLICE_BUILD)/logs/boundary_vt.log 2>&1 \
+	  || { tail -n 5 $(SLICE_BUILD)/logs/boundary_vt.log; exit 1; }
+	grep -A 20 "^boundary" $(SLICE_BUILD)/logs/boundary_vt.log
+
 .PHONY: slice-floorplan slice-grid slice-swap slice-place slice-stitch slice-cts slice-groute slice-route slice-final slice-gds slice-picture
 .PHONY: slice-abstract slice-views slice-ir slice-check slice-check-bad
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
@@ -234,6 +241,13 @@ $(TOP_BUILD)/routed.png: flow/picture_routed.tcl $(TOP_BUILD)/final.odb
 $(TOP_BUILD)/reports/unit_paths_placed.tsv: scripts/budget/unit_paths.tcl $(TOP_BUILD)/5_stitch.odb
 	$(TOP_ENV) STAGE=5_stitch SLACK_MAX=300 RESULT_FILE=$(abspath $@) $(PNR_RUN) $< \
 	  > $(TOP_BUILD)/logs/unit_paths.log 2>&1
+
+# Flavours of the top's drivers of slice inputs
+.PHONY: top-boundary-vt
+top-boundary-vt: scripts/budget/boundary_vt.tcl $(TOP_BUILD)/final.odb
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/boundary_vt.log 2>&1 \
+	  || { tail -n 5 $(TOP_BUILD)/logs/boundary_vt.log; exit 1; }
+	grep -A 20 "^boundary" $(TOP_BUILD)/logs/boundary_vt.log
 
 .PHONY: top-picture top-check
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb

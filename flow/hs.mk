@@ -185,3 +185,8 @@ hs-hold-buffers:
 	  test -s $(HS)/$$level/final.def || { echo "no $(HS)/$$level/final.def"; exit 1; }; \
 	  echo "hold buffers $$level: $$(grep -cE '^\s*- hold[0-9]+ ' $(HS)/$$level/final.def)"; \
 	done
+
+# SLVT on the slices' port registers and the top's drivers of slice inputs
+.PHONY: hs-boundary-vt
+hs-boundary-vt:
+	$(HS_LAYOUT) slice-boundary-vt top-boundary-vt
