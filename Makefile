@@ -310,38 +310,44 @@ vt-check-bad:
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# The views of both levels of revisions A and B and of revision C's top for
-# chip integration, in build/handoff/a, b and c. The netlists and parasitics are those
-# that the sign-off run of each level wrote, so each level must have been
-# signed off on its final layout first.
+# The views of both levels of revisions A and B, of revision C's top and of
+# both levels of the 1.25 GHz grade (revision C's function) for chip
+# integration, in build/handoff/a, b, c and c_hs. Every file's name carries
+# the level's cell name, which the views keep, and the revision and grade
+# (tcal_top_c_hs.gds). The netlists and parasitics are those that the
+# sign-off run of each level wrote, so each level must have been signed off
+# on its final layout first.
 HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_level,REVISION,LEVEL,BUILD_DIR,VIEWS,SIGNOFF_NAME)
+# $(call handoff_level,TAG,LEVEL,BUILD_DIR,VIEWS,SIGNOFF_NAME,FUNC_SDC,SHIFT_SDC)
 define handoff_level
 	test -s $(BUILD)/signoff/$(5)/layout/final.v || { echo "no signed-off netlist of $(5)"; exit 1; }
 	test "$$(sha256sum < $(3)/final.def)" = "$$(sha256sum < $(BUILD)/signoff/$(5)/layout/final.def)" \
 	  || { echo "$(3)/final.def has changed since the sign-off of $(5)"; exit 1; }
 	mkdir -p $(HANDOFF)/$(1)/gds $(HANDOFF)/$(1)/odb $(HANDOFF)/$(1)/lef $(HANDOFF)/$(1)/lib \
 	  $(HANDOFF)/$(1)/netlist $(HANDOFF)/$(1)/spef $(HANDOFF)/$(1)/sdc
-	cp $(3)/final.gds $(HANDOFF)/$(1)/gds/$(2).gds
-	cp $(3)/final.odb $(HANDOFF)/$(1)/odb/$(2).odb
-	cp $(3)/$(2).lef $(HANDOFF)/$(1)/lef/
-	cp $(4)/$(2)_SS.lib $(4)/$(2)_TT.lib $(4)/$(2)_FF.lib $(HANDOFF)/$(1)/lib/
-	cp $(BUILD)/signoff/$(5)/layout/final.v $(HANDOFF)/$(1)/netlist/$(2).v
+	cp $(3)/final.gds $(HANDOFF)/$(1)/gds/$(2)_$(1).gds
+	cp $(3)/final.odb $(HANDOFF)/$(1)/odb/$(2)_$(1).odb
+	cp $(3)/$(2).lef $(HANDOFF)/$(1)/lef/$(2)_$(1).lef
 	for corner in SS TT FF; do \
-	  cp $(BUILD)/signoff/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/spef/$(2)_$$corner.spef; \
+	  cp $(4)/$(2)_$$corner.lib $(HANDOFF)/$(1)/lib/$(2)_$(1)_$$corner.lib; \
+	  cp $(BUILD)/signoff/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/spef/$(2)_$(1)_$$corner.spef; \
 	done
-	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF)/$(1)/sdc/
+	cp $(BUILD)/signoff/$(5)/layout/final.v $(HANDOFF)/$(1)/netlist/$(2)_$(1).v
+	cp $(6) $(HANDOFF)/$(1)/sdc/$(2)_$(1)_func.sdc
+	cp $(7) $(HANDOFF)/$(1)/sdc/$(2)_$(1)_shift.sdc
 endef
 
 .PHONY: handoff pin-order
-handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views revb revc
+handoff: slice-gds slice-abstract slice-views top-gds top-abstract top-views revb revc hs
 	rm -rf $(HANDOFF)
-	$(call handoff_level,a,tcal_slice,build/slice,build/views/tcal_slice,tcal_slice)
-	$(call handoff_level,a,tcal_top,build/top,build/views/tcal_top,tcal_top)
-	$(call handoff_level,b,tcal_slice,$(REVB_SLICE),$(REVB_VIEWS),tcal_slice_b)
-	$(call handoff_level,b,tcal_top,$(REVB_TOP),$(REVB_TOP_VIEWS),tcal_top_b)
-	$(call handoff_level,c,tcal_top,$(REVC_TOP),$(REVC_TOP_VIEWS),tcal_top_c)
+	$(call handoff_level,a,tcal_slice,build/slice,build/views/tcal_slice,tcal_slice,constraints/tcal_slice_func.sdc,constraints/tcal_slice_shift.sdc)
+	$(call handoff_level,a,tcal_top,build/top,build/views/tcal_top,tcal_top,constraints/tcal_top_func.sdc,constraints/tcal_top_shift.sdc)
+	$(call handoff_level,b,tcal_slice,$(REVB_SLICE),$(REVB_VIEWS),tcal_slice_b,constraints/tcal_slice_func.sdc,constraints/tcal_slice_shift.sdc)
+	$(call handoff_level,b,tcal_top,$(REVB_TOP),$(REVB_TOP_VIEWS),tcal_top_b,constraints/tcal_top_func.sdc,constraints/tcal_top_shift.sdc)
+	$(call handoff_level,c,tcal_top,$(REVC_TOP),$(REVC_TOP_VIEWS),tcal_top_c,constraints/tcal_top_func.sdc,constraints/tcal_top_shift.sdc)
+	$(call handoff_level,c_hs,tcal_slice,$(HS)/slice,$(HS_SLICE_VIEWS),tcal_slice_hs,$(HS_SLICE_SDC),constraints/tcal_slice_shift.sdc)
+	$(call handoff_level,c_hs,tcal_top,$(HS)/top,$(HS_TOP_VIEWS),tcal_top_hs,$(HS_TOP_SDC),constraints/tcal_top_shift.sdc)
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --signoff $(BUILD)/signoff \
 	  --out $(HANDOFF)/manifest.tsv
 	cp $(HANDOFF)/manifest.tsv runs/handoff_manifest.tsv
