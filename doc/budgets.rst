@@ -79,3 +79,35 @@ Ports                                                        Clock    Budget    
 Every data input is driven by a BUFx2_ASAP7_75t_R, each clock by a
 BUFx4_ASAP7_75t_R, and every output drives 10 fF. The slice is timed with the
 same drivers and load.
+
+4. The 1.25 GHz grade
+=====================
+
+At 0.8 ns a path between the levels has 800 - 27 = 773 ps at SS. The slice
+keeps its 300 ps, because its side (pin, port buffer and pin flop) does not
+shrink with the clock, and the top's share falls by the whole 88.8 ps to
+473 ps. The grade's slice constraints (``constraints/tcal_slice_hs_func.sdc``)
+therefore put 473 ps outside every data pin, and its sign-off configuration
+holds the same figure as the port limit. In revision C's flat timing the
+boundary paths had at least 171 ps of setup slack at 0.8888 ns, so the top's
+side fits in the smaller share.
+
+=====================  ========  ===============================================
+Share                  Budget    Path
+=====================  ========  ===============================================
+Top                    473.0 ps  spine register, repeated spine wire, slice pin
+Slice                  300.0 ps  slice pin, port buffer, pin flop (with setup)
+Sum                    773.0 ps  period less setup uncertainty
+=====================  ========  ===============================================
+
+The top's own ports keep the external delays of section 3 in ps. Only the
+reset, scan and test ports, whose budget is 40% of the period, change with
+the clock, as listed below. The ``clk_rd`` ports and scan shift are as in
+sections 2 and 3.
+
+===========================================================  =======  ======  =========
+Ports                                                        Clock    Budget  Direction
+===========================================================  =======  ======  =========
+``rst_cal_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``  clk_cal  320 ps  in
+``scan_out[7:0]``                                            clk_cal  320 ps  out
+===========================================================  =======  ======  =========

@@ -177,3 +177,37 @@ M5     medium    ``PASS_DONE`` ends a pass, but merge mode and               The
                                                                              first. Code 0 means revision A, or revision B as released
                                                                              in 1.0.
 =====  ========  ==========================================================  ==============================================================  =========================================================
+
+6. The 1.25 GHz grade
+=====================
+
+The plan of the grade (Design Specification, section 11) was reviewed in the
+same way, against the requirements and the released project. Its findings
+are listed below, each with the fix that the plan now carries.
+
+=====  ========  ==========================================================  ==============================================================  =========================================================
+ID     Severity  Failing case                                                Fix                                                             Covered by
+=====  ========  ==========================================================  ==============================================================  =========================================================
+G1     high      Revision B's slice, which revision C holds, has its worst   The loop keeps its latency but may be rebuilt with the          Grade slice sign-off at SS; budget table; bench back-to-
+                 path on the lane adders that ECO 1 widened: macro output,   increment formed for both words and the mux after the adders,   back and forwarded-hit runs at +period_ns=0.8
+                 forwarding mux, 16-bit lane adder, access write data. At    and the bank macros may be clocked early. The grade's own
+                 0.8 ns it misses by 57.0 ps (Grade Budget record), and the  synthesis at 0.8 ns keeps the loop inside its budget (573 ps
+                 plan forbade a stage in the loop.                           of 670, 414 ps of 506 from the SRAM), so it is not rebuilt.
+G2     high      The closure order spent Vt before the planned register      A logic budget per stage at 0.8 ns in the specification, from   Grade Budget run record and the specification's section
+                 stages, from a wrong baseline (46 to 51 ps where the slice  placed and flat timing; RTL first where a stage exceeds it,     11.2
+                 has +37.0 and flat timing +31.8 ps).                        then Vt, sizing, regions and macro skew.
+G3     high      ``make signoff`` mapped each flat timing step as a whole    Flat setup at SS and hold at FF are a verdict of their own      ``flat-timing``, ``-revb``, ``-revc``, ``-hs``; ``flat-
+                 to the pending row that stands for the 15 ps window, so a   that must pass in every revision; only the window stands        timing-bad`` fails on 60 ps more hold uncertainty
+                 boundary hold miss at FF would print "open" and pass into   pending, under its own row ``flat_window``.                     (boundary hold -39.4 ps)
+                 a release.
+G4     medium    Reset, scan and test ports would lose 88.8 ps like the      They keep 40% of the period, 320 ps.                            Port Budgets document, section 4; grade top sign-off,
+                 data ports.                                                                                                                 port limits
+G5     medium    The drop analysis kept the SRAM power of 1.125 GHz.         3.34 and 5.56 mW per macro in the grade's limits; the grid may  Grade sign-off, ir check of both levels
+                                                                             move on a drop report.
+G6     medium    A register stage inside the top's iterative divide lowers   The specification checks record throughput and calibration      Top bench workload and calibration runs at +period_ns=0.8
+                 its rate.                                                   time in cycles. No stage was added.
+G7     low       The grade's scan chains differ from revision C's.           Its own chain table in the integration notes.                   ``make scan-shift-hs`` through every chain
+G8     low       The pending row quoted revisions A to C only.               The grade's figure on the ``flat_window`` row.                  ``make flat-window-hs``
+G9     low       The grade's views keep revision C's cell names, so a        The manifest and the views' file names say the grade and        ``make handoff`` and ``runs/handoff_manifest.tsv``
+                 view's grade cannot be read from its name.                  revision.
+=====  ========  ==========================================================  ==============================================================  =========================================================

@@ -144,8 +144,11 @@ straps.
 =================
 
 ``make handoff`` builds the views below for both levels of revisions A and B,
-into ``build/handoff/a`` and ``build/handoff/b``, and for the top of revision C
-into ``build/handoff/c``, whose slices are revision B's.
+into ``build/handoff/a`` and ``build/handoff/b``, for the top of revision C
+into ``build/handoff/c``, whose slices are revision B's, and for both levels
+of the 1.25 GHz grade into ``build/handoff/c_hs``. Each file's name gives the
+level's cell name, the revision and the grade (``tcal_slice_b.gds``,
+``tcal_top_c_hs_SS.lib``), and so does its row in ``runs/handoff_manifest.tsv``.
 Each level's netlist and parasitics are those of its sign-off run, which must
 have judged the same layout. They are built from committed files and are not
 committed themselves. The pin order of each level is ``doc/pins/tcal_slice.csv``
@@ -211,3 +214,44 @@ scan chains                 as in revision B (section 5)
 views                       every view of the top is built anew; pins, pin order,
                             port budgets and grid are revision B's
 ==========================  ==========================================================
+
+10. The 1.25 GHz grade
+======================
+
+The grade runs revision C's function with ``clk_cal`` at 1.25 GHz (Design
+Specification, section 11). It drops in for revision C without a floorplan
+or netlist change at the chip: its outline, pins, pin order and cell names
+(``tcal_top``, with ``tcal_slice`` inside) are revision C's, and
+``PASS_DONE`` carries the code 8'h01, so the controller treats both grades
+alike and the part number tells them apart. What differs is listed below.
+
+==========================  ==========================================================
+Item                        The grade against revision C
+==========================  ==========================================================
+``clk_cal``                 800 ps in mission mode; ``clk_rd`` and scan shift as in
+                            revision C
+port budgets                the external delays in ps as in revision C; reset, scan
+                            and test ports 320 ps (Port Budgets, section 4)
+function and cycles         revision C's, record for record and cycle for cycle
+layout                      its own: cells, wiring, clock trees and scan chains
+views                       its own set in ``build/handoff/c_hs``
+==========================  ==========================================================
+
+The grade's scan chains are stitched by its own layout and need scan
+patterns of their own. They are listed below, from the chain reports of its
+layout stages.
+
+==========  ========  =======  ==========================  ===============
+Chains      Clock     Length   Content                     Output
+==========  ========  =======  ==========================  ===============
+0           clk_cal   8,177    slice chain k of slices 0    inverted
+                               to 7, 957 flops each, then
+                               521 top flops
+1-7         clk_cal   8,178    the same, then 522 top       as shifted in
+                               flops
+8, 9        clk_rd    386      through-bus flops            as shifted in
+==========  ========  =======  ==========================  ===============
+
+The drop analysis of the grade assumes 3.34 mW for each 256x64 SRAM and
+5.56 mW for each 64x256, the base grade's figures scaled to 1.25 GHz, and
+keeps the same share of the 2% per rail (0.5% in a slice, 1.5% in the top).

@@ -633,3 +633,87 @@ changed nets. Their routed entries are spliced into revision B's DEF, whose
 other lines stay as they are, and the database is read from that DEF. If the
 spares could not make the change, revision C would stay open with the gates
 that it needs, and no base layer would change to make it fit.
+
+11. 1.25 GHz grade
+==================
+
+The grade is revision C's function with ``clk_cal`` at 1.25 GHz, laid out
+anew in revision C's outline, pins and pin order, so that the chip takes
+either grade without a floorplan or netlist change. It is a second
+implementation and not a stepping. Every record, table word and through-bus
+word at the ports is revision C's, and ``PASS_DONE`` still carries the code
+8'h01. The grade is told apart by its part number. Revisions A, B and C
+are unchanged. The levels are ``tcal_slice_hs`` and ``tcal_top_hs``, built by
+``make hs`` in ``build/hs``, and the grade's top holds eight grade slices.
+
+11.1 Clocks
+-----------
+
+The clocks of the grade are listed below. Setup is judged at SS (0.63 V,
+100 C) with 5% OCV and hold at FF, as in the base grade.
+
+===========  ==============  ===========  =============
+Clock        Period (func)   Shift        Uncertainty
+===========  ==============  ===========  =============
+``clk_cal``  800 ps          10 ns        27 ps setup,
+                                          8 ps hold
+``clk_rd``   1000 ps         10 ns        30 ps setup,
+                                          8 ps hold
+===========  ==============  ===========  =============
+
+The external delays of the ports stay in ps, so each ``clk_cal`` port keeps
+88.8 ps less inside the block. Reset, scan and test ports keep 40% of the
+period, 320 ps. The split of the slice's port paths at 0.8 ns is given in the
+Port Budgets document, section 4. Scan shift is the base grade's.
+
+11.2 Logic budgets
+------------------
+
+A path between two registers has 800 ps less the 27 ps setup uncertainty, an
+SDFHx1's setup of 27.5 ps and its clock-to-output of about 75 ps at a light
+load. That leaves 670 ps of logic as the timer counts it at SS with the 5%
+late derate, or about 639 ps of underated logic, with no clock skew. A path
+from an SRAM's read data starts 240 ps after the clock (the 218 ps
+typical-only view with its 10% derate) and has 506 ps. The budget of every
+pipeline stage follows from these two figures. The worst paths of each unit
+against them are listed in the Grade Budget run record.
+
+The bank's read-modify-write loop keeps its latency (a hit to the bin just
+updated counts in the next cycle). Its path from the SRAM's read data through
+the forwarding mux and the lane adder to the write-data register is the
+tightest use of the SRAM budget, and it closes for a clock-to-output of up to
+about 323 ps in the typical-only view.
+
+11.3 RTL
+--------
+
+Register stages may go only where the Interface Specification leaves the
+latency free, and only where a stage's logic exceeds its budget. Revision C's
+netlists, synthesized for 0.8888 ns, exceed it in the bank loop (702 ps), the
+path from the bank SRAM (515 ps) and the top's convergence unit (681 ps).
+Synthesized and repaired for 0.8 ns, the same RTL keeps every stage inside its
+budget by 40 ps or more at placement. The grade's RTL is therefore revision
+C's without change, and the grade adds no cycle. Record throughput, pass
+latency and calibration time in cycles are revision C's, and the bench checks
+them at 0.8 ns.
+
+11.4 Cell flavours
+------------------
+
+SLVT cells are given by slack, within the 35% limit per level and planned at
+15% or less, because leakage and hold buffers grow with them. They are kept
+off the slices' port registers and the top's drivers of slice inputs unless
+flat hold at FF has room there, because a faster boundary path eats the hold
+margin between two trees. LVT is the default and RVT may fill in, as in the
+base grade.
+
+11.5 Footprint and power
+------------------------
+
+The outline, pins and pin order equal revision B's slice and revision C's
+top, and the sign-off's frozen check holds them. The slice's core width is
+kept at 226.584 um, whatever the grade's cell area, and the top's outline
+follows from it. Macros, unit regions, grid, channels and spare clusters are
+placed as in revision A. Power at TT grows with the clock and has no bound.
+The drop analysis adds 3.34 mW for each 256x64 SRAM and 5.56 mW for each
+64x256, the base grade's 3 and 5 mW scaled from 1.125 to 1.25 GHz.
