@@ -169,6 +169,8 @@ TOP_NETLIST  ?= build/synth/tcal_top/tcal_top.v
 TOP_SDC      ?= constraints/tcal_top_func.sdc
 TOP_SETTINGS := flow/top/floorplan.toml
 TOP_DENSITY  ?= 0.60
+TOP_TREE_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+TOP_HOLD_MARGIN  ?= 5
 SLICE_LEF    := $(SLICE_BUILD)/tcal_slice.lef
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
@@ -179,7 +181,8 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
           BLOCK_LIBS_FF="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_FF.lib)" \
           BLOCK_LIBS_TT="$(wildcard $(abspath $(SLICE_VIEWS))/tcal_slice_TT.lib)" \
           SLICE_REPORTS=$(abspath $(SLICE_BUILD))/reports \
-          DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_DENSITY)
+          DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_DENSITY) TREE_BUFFERS="$(TOP_TREE_BUFFERS)" \
+          HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 TOP_COMMON := flow/common.tcl $(TOP_SDC) $(SLICE_LEF) \
               $(foreach corner,SS TT FF,$(SLICE_VIEWS)/tcal_slice_$(corner).lib)

@@ -59,11 +59,25 @@ $(HS_TOP_NETLIST): $(HS_SRC)/.patched $(HS_TOP_SDC) tools/synth.tcl tools/tools.
 # the slice's.
 HS_SLICE_CORE_WIDTH := 226.584
 
+# The top's tree is built of BUFx8 and BUFx12 alone. With BUFx4 as well, the
+# tree to the top's own registers came out with more weak stages than in
+# revision A, 0.577 as fast at FF as at SS against the slice branches' 0.615,
+# so that the slices were clocked 10 to 14 ps early at SS and 10 to 25 ps late
+# at FF at once, and no buffer at a slice pin could bring both corners within
+# the window (Grade Closure run record).
+HS_TREE_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# The top's hold repair on the global routes keeps 10 ps in hand, not 5: on
+# that tree the through bus's input paths came out 4.3 ps worse at FF in the
+# sign-off's extraction than in the flow's, and missed by 1.9 ps.
+HS_TOP_HOLD_MARGIN := 10
+
 # The stages of flow.mk, called again with the grade's names
 HS_LAYOUT = $(MAKE) --no-print-directory \
   SLICE_BUILD=$(HS)/slice SLICE_NETLIST=$(HS_SLICE_NETLIST) SLICE_SDC=$(HS_SLICE_SDC) \
   SLICE_VIEWS=$(HS_SLICE_VIEWS) SLICE_FLOORPLAN_ARGS="--core-width $(HS_SLICE_CORE_WIDTH)" \
-  TOP_BUILD=$(HS)/top TOP_NETLIST=$(HS_TOP_NETLIST) TOP_SDC=$(HS_TOP_SDC) TOP_VIEWS=$(HS_TOP_VIEWS)
+  TOP_BUILD=$(HS)/top TOP_NETLIST=$(HS_TOP_NETLIST) TOP_SDC=$(HS_TOP_SDC) TOP_VIEWS=$(HS_TOP_VIEWS) \
+  TOP_TREE_BUFFERS="$(HS_TREE_BUFFERS)" TOP_HOLD_MARGIN=$(HS_TOP_HOLD_MARGIN)
 
 .PHONY: hs hs-src hs-synth hs-slice hs-slice-placed hs-top hs-top-placed
 

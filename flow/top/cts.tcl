@@ -22,9 +22,10 @@ detailed_placement
 # ------------------------------------------------------------------------------
 
 # The slices count as sinks with the insertion delay of their timing views, so
-# that their registers are clocked with the top's own.
+# that their registers are clocked with the top's own. TREE_BUFFERS lists the
+# buffers that the tree may use.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -no_inverters \
+  -buf_list $::env(TREE_BUFFERS) -no_inverters \
   -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
   -apply_ndr root_only
 report_cts -out_file $build/reports/6_cts_tree.rpt

@@ -175,7 +175,7 @@ report_block_clocks 7_groute_balanced clk_cal $::env(SLICE_REPORTS)
 global_route -start_incremental
 repair_design_free {scan_en test_mode} -slew_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_groute_congestion.rpt
 check_placement -verbose
