@@ -43,3 +43,12 @@ release-1.1,2026-12-27,319e641,slice_b,signoff,37.0,0.0,6.6,0,0,34932,23441,SIGN
 release-1.1,2026-12-27,319e641,top_b,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; bench 12 runs; control mutants 20 of 20
 release-1.1,2026-12-27,319e641,top_c,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; start check PASS; 1 spare OR2x2 reconnected 4 nets rerouted; masks M1-M4 V1-V4
 release-1.1,2026-12-27,319e641,top_c,flat,31.8,0.0,0.5,,,,,boundary window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
+hs_budget_revc,2026-12-27,223ca5a,slice_b,timing,-57.0,,24.8,,,,,revision C's signed-off slice at 0.8 ns; 333 endpoints miss; bank loop 701.6 ps of logic against 670
+hs_budget_revc,2026-12-27,223ca5a,top_c,flat,-57.0,,9.9,,,,,revision C's signed-off netlists flat at 0.8 ns; 2769 endpoints miss
+hs0_slice,2026-12-27,223ca5a,slice_hs,signoff,28.3,0.0,6.6,0,0,,23553,revision C's RTL at 0.8 ns; frozen failed on the outline (227.88 um wide) and the die goal
+hs1_slice,2026-12-27,c96661c,slice_hs,signoff,33.3,0.0,6.2,0,0,35283,23441,SIGNOFF PASS without the release bars; core kept 226.584 um wide
+hs1_top,2026-12-27,c96661c,top_hs,signoff,40.5,0.0,12.3,0,0,,229741,SIGNOFF PASS without the release bars; slices 17 to 31 ps late at FF
+hs1_flat,2026-12-27,c96661c,top_hs,flat,21.5,0.0,-4.4,,,,,flat hold fails at wb_data[27]; window -24.4 to +23.9 ps SS and -46.2 to +45.7 ps FF
+hs2_top,2026-12-27,a2b0158,top_hs,slack,30.8,0.0,-1.9,,,,,tree of BUFx8 and BUFx12; hold misses on the through bus input at FF
+hs3_top,2026-12-27,a2b0158,top_hs,signoff,35.2,0.0,4.3,0,0,22236,229741,SIGNOFF PASS without the release bars; hold margin 10 ps on the global routes
+hs3_flat,2026-12-27,a2b0158,top_hs,flat,28.2,0.0,4.3,,,,,window -21.1 to +23.3 ps SS and -22.0 to +22.3 ps FF against 15 ps

@@ -42,6 +42,30 @@ tcal_slice_b,setup_slack_ns,0.036974
 tcal_slice_b,synth_cells,28411
 tcal_slice_b,timed_endpoints,32486
 tcal_slice_b,wire_length_um,273032
+tcal_slice_hs,bench_ambient_ipc,1
+tcal_slice_hs,bench_ambient_ipc_counted,1.226
+tcal_slice_hs,bench_ambient_random_ipc,0.87
+tcal_slice_hs,bench_ambient_random_ipc_counted,1.085
+tcal_slice_hs,bench_hot_pixel_ipc,0.554
+tcal_slice_hs,bench_hot_pixel_ipc_counted,0.694
+tcal_slice_hs,bench_random_return_ipc,1.584
+tcal_slice_hs,bench_random_return_ipc_counted,1.963
+tcal_slice_hs,bench_return_ipc,2
+tcal_slice_hs,bench_return_ipc_counted,2.524
+tcal_slice_hs,bench_same_bin_ipc,2
+tcal_slice_hs,bench_same_word_ipc,2
+tcal_slice_hs,cell_area_um2,5625.43
+tcal_slice_hs,core_area_um2,23308.7
+tcal_slice_hs,die_area_um2,23441.1
+tcal_slice_hs,excepted_endpoints,0
+tcal_slice_hs,exceptions,2
+tcal_slice_hs,hold_slack_ns,0.006171
+tcal_slice_hs,period_ns,0.8
+tcal_slice_hs,power_mw,57.1147
+tcal_slice_hs,setup_slack_ns,0.03329
+tcal_slice_hs,synth_cells,29030
+tcal_slice_hs,timed_endpoints,32486
+tcal_slice_hs,wire_length_um,262958
 tcal_top,bench_ambient_ipc,8
 tcal_top,bench_ambient_random_ipc,6.958
 tcal_top,bench_return_ipc,16
@@ -96,3 +120,22 @@ tcal_top_c,setup_slack_ns,0.046388
 tcal_top_c,synth_cells,13508
 tcal_top_c,timed_endpoints,22308
 tcal_top_c,wire_length_um,415371
+tcal_top_hs,bench_ambient_ipc,8
+tcal_top_hs,bench_ambient_ipc_counted,9.992
+tcal_top_hs,bench_ambient_random_ipc,6.879
+tcal_top_hs,bench_ambient_random_ipc_counted,8.655
+tcal_top_hs,bench_return_ipc,16
+tcal_top_hs,bench_return_ipc_counted,19.957
+tcal_top_hs,bench_through_latency_cycles,3
+tcal_top_hs,cell_area_um2,3362.79
+tcal_top_hs,core_area_um2,26329.8
+tcal_top_hs,die_area_um2,229741
+tcal_top_hs,excepted_endpoints,0
+tcal_top_hs,exceptions,4
+tcal_top_hs,hold_slack_ns,0.00427
+tcal_top_hs,period_ns,0.8
+tcal_top_hs,power_mw,469.094
+tcal_top_hs,setup_slack_ns,0.035214
+tcal_top_hs,synth_cells,14011
+tcal_top_hs,timed_endpoints,22308
+tcal_top_hs,wire_length_um,414618
