@@ -707,13 +707,19 @@ flat hold at FF has room there, because a faster boundary path eats the hold
 margin between two trees. LVT is the default and RVT may fill in, as in the
 base grade.
 
-11.5 Footprint and power
-------------------------
+11.5 Footprint, clock tree and power
+------------------------------------
 
 The outline, pins and pin order equal revision B's slice and revision C's
 top, and the sign-off's frozen check holds them. The slice's core width is
 kept at 226.584 um, whatever the grade's cell area, and the top's outline
 follows from it. Macros, unit regions, grid, channels and spare clusters are
-placed as in revision A. Power at TT grows with the clock and has no bound.
+placed as in revision A. The top's clock tree is built of BUFx8 and BUFx12
+alone, so that its own registers and the slice branches keep about the same
+ratio of FF to SS delay, and the slices' registers stay within about 12 ps
+of the top's at both corners. Its hold repair on the global routes keeps
+10 ps in hand, because the through bus's input paths read some 4 ps worse at
+FF in the sign-off's extraction than in the flow's (Grade Closure run record,
+section 3). Power at TT grows with the clock and has no bound.
 The drop analysis adds 3.34 mW for each 256x64 SRAM and 5.56 mW for each
 64x256, the base grade's 3 and 5 mW scaled from 1.125 to 1.25 GHz.

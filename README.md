@@ -11,12 +11,33 @@ own clock. The block holds 299,000 placed cells (242,600 from synthesis) and
 made in revision A's routed layouts: a merged hit word counts as two hits, and
 a pixel group converges after two passing iterations in a row. Revision C is
 revision B's top with new metal and vias alone, one spare gate connected, so
-that every `PASS_DONE` record carries the revision code 8'h01.
+that every `PASS_DONE` record carries the revision code 8'h01. The 1.25 GHz
+grade is revision C's function laid out anew with `clk_cal` at 0.8 ns in the
+same outline, pins and pin order (`tcal_slice_hs`, `tcal_top_hs`).
 
 ![Routed slice](doc/img/slice_routed.png)
 
 The routed slice (226.8 x 103.4 um): the width table at the west edge, the
 code-density and fine banks in columns, and the hit path at the spine edge.
+
+## The 1.25 GHz grade
+
+Both levels of the grade give SIGNOFF PASS at 0.8 ns in whole sign-off runs
+of the working build at commit `a2b0158`, without the release bars (Grade
+Closure run record): the slice with +33.3 ps of setup slack at SS and
++6.2 ps of hold at FF, the top with +35.2 ps and +4.3 ps. Flat over both
+levels, setup at SS has +28.2 ps and hold at FF +4.3 ps. The grade's RTL is
+revision C's without change, because no pipeline stage of the grade's own
+synthesis exceeds its logic budget at 0.8 ns (Grade Budget run record), so it
+adds no cycle. Its top's clock tree is built of BUFx8 and BUFx12 alone and
+keeps 10 ps of hold margin on the global routes, which brought the slices'
+clock within -3.6..+11.8 ps of the top's registers.
+
+- Open: the clock window across the slice boundaries, -21.1..+23.3 ps at SS
+  and -22.0..+22.3 ps at FF against 15 ps (row `flat_window` with the other
+  revisions' figures).
+- Not yet made: release 1.2, the whole run of all seven configurations from a
+  clean checkout with the release bars, and the grade's hand-off views.
 
 ## Release 1.1
 
@@ -75,30 +96,34 @@ date of extraction (Release 1.1 run record, section 7).
 
 ## Targets and results
 
-| Target | Limit | A slice | A top | B slice | B top | C top | Run |
-|---|---|---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | sign-off |
-| clk_cal setup, SS | >= 0 | +50.7 ps | +52.9 ps | +37.0 ps | +46.4 ps | +46.4 ps | sign-off, timing reports |
-| clk_cal setup, TT / FF | >= 0 | +143.2 / +182.7 ps | +180.8 / +236.2 ps | +142.0 / +182.6 ps | +180.7 / +236.8 ps | +180.7 / +236.0 ps | sign-off, timing reports |
-| clk_cal hold, SS / TT / FF | >= 0 | +26.2 / +16.1 / +7.5 ps | +27.5 / +15.4 / +9.2 ps | +24.7 / +16.1 / +6.6 ps | +27.4 / +13.5 / +3.2 ps | +27.4 / +13.5 / +3.2 ps | sign-off, timing reports |
-| clk_rd setup, SS / TT / FF | >= 0 | | +115.1 / +210.9 / +265.7 ps | | +115.1 / +210.9 / +265.7 ps | +115.1 / +210.9 / +265.7 ps | sign-off, timing reports |
-| clk_rd hold, SS / TT / FF | >= 0 | | +9.9 / +6.4 / +0.6 ps | | +9.9 / +6.4 / +0.6 ps | +9.9 / +6.4 / +0.6 ps | sign-off, timing reports |
-| flat timing, setup SS / hold FF | >= 0 | | +50.7 / +0.5 ps | | +31.8 / +0.5 ps | +31.8 / +0.5 ps | `make flat-timing`, `-revb`, `-revc` |
-| clock window, slice boundaries | <= 15 ps | | -13.2..+15.9 SS, -17.3..+16.4 FF (fails) | | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | `make flat-timing`, `-revb`, `-revc` |
-| return words per cycle | >= 2 / 16 | 2.000 | 16.000 | 2.000 (2.524 hits) | 16.000 (19.957 hits) | 16.000 (19.957 hits) | sign-off, bench |
-| ambient words per cycle | >= 1 / 8 | 1.000 | 8.000 | 1.000 (1.226 hits) | 8.000 (9.992 hits) | 8.000 (9.992 hits) | sign-off, bench |
-| through-bus latency | <= 3 clk_rd cycles | | 3 | | 3 | 3 | sign-off, bench |
-| die area | <= 23,450 / 229,800 um2 | 23,441 | 229,741 | 23,441 | 229,741 | 229,741 | sign-off, goals |
-| SLVT share of cells | <= 35% | 4.6% | 2.7% | 4.6% | 2.7% | 2.7% | `make vt-check`, `-revb`, `-revc` |
-| static IR drop | 0.5% / 1.5% | 0.23% | 0.88% | 0.23% | 0.88% | 0.88% | sign-off, ir |
-| power, workload at TT | | 51.5 mW | 423.3 mW with slices | 51.5 mW | 423.3 mW with slices | 423.3 mW with slices | sign-off, power |
-| cells, synthesis / placed | 25,000 / 15,000 est. | 28,650 / 34,768 | 13,501 / 20,684 | 28,411 / 34,932 | 13,467 / 20,720 | 13,508 / 20,720 | sign-off, size |
-| ECO cells added or moved | <= 1% | | | 262 of 347 | 36 of 206 | 0 of 207 (1 spare reconnected) | `make eco-count`, `make eco-count-revc` |
-| scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | 521 to 522 | floorplan checks |
-| new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps | | `make eco-links` |
-| line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | 99.2 / 97.5% | sign-off, coverage |
-| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 95% | 100 / 95% | sign-off, mutants |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off, drc and lvs |
+The grade's columns come from whole sign-off runs of the working build at
+commit `a2b0158`, without the release bars (Grade Closure run record); the
+other columns come from the release 1.1 run.
+
+| Target | Limit | A slice | A top | B slice | B top | C top | Grade slice | Grade top | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS, without the release bars | PASS, without the release bars | sign-off |
+| clk_cal setup, SS | >= 0 | +50.7 ps | +52.9 ps | +37.0 ps | +46.4 ps | +46.4 ps | +33.3 ps | +35.2 ps | sign-off, timing reports |
+| clk_cal setup, TT / FF | >= 0 | +143.2 / +182.7 ps | +180.8 / +236.2 ps | +142.0 / +182.6 ps | +180.7 / +236.8 ps | +180.7 / +236.0 ps | +148.4 / +186.3 ps | +122.3 / +170.1 ps | sign-off, timing reports |
+| clk_cal hold, SS / TT / FF | >= 0 | +26.2 / +16.1 / +7.5 ps | +27.5 / +15.4 / +9.2 ps | +24.7 / +16.1 / +6.6 ps | +27.4 / +13.5 / +3.2 ps | +27.4 / +13.5 / +3.2 ps | +22.9 / +15.7 / +6.2 ps | +30.2 / +19.0 / +8.4 ps | sign-off, timing reports |
+| clk_rd setup, SS / TT / FF | >= 0 | | +115.1 / +210.9 / +265.7 ps | | +115.1 / +210.9 / +265.7 ps | +115.1 / +210.9 / +265.7 ps |  | +162.1 / +245.7 / +292.1 ps | sign-off, timing reports |
+| clk_rd hold, SS / TT / FF | >= 0 | | +9.9 / +6.4 / +0.6 ps | | +9.9 / +6.4 / +0.6 ps | +9.9 / +6.4 / +0.6 ps |  | +10.2 / +9.1 / +4.3 ps | sign-off, timing reports |
+| flat timing, setup SS / hold FF | >= 0 | | +50.7 / +0.5 ps | | +31.8 / +0.5 ps | +31.8 / +0.5 ps | | +28.2 / +4.3 ps | `make flat-timing`, `-revb`, `-revc`, `-hs` |
+| clock window, slice boundaries | <= 15 ps | | -13.2..+15.9 SS, -17.3..+16.4 FF (fails) | | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) |  | -21.1..+23.3 SS, -22.0..+22.3 FF (fails) | `make flat-window`, `-revb`, `-revc`, `-hs` |
+| return words per cycle | >= 2 / 16 | 2.000 | 16.000 | 2.000 (2.524 hits) | 16.000 (19.957 hits) | 16.000 (19.957 hits) | 2.000 (2.524 hits) | 16.000 (19.957 hits) | sign-off, bench |
+| ambient words per cycle | >= 1 / 8 | 1.000 | 8.000 | 1.000 (1.226 hits) | 8.000 (9.992 hits) | 8.000 (9.992 hits) | 1.000 (1.226 hits) | 8.000 (9.992 hits) | sign-off, bench |
+| through-bus latency | <= 3 clk_rd cycles | | 3 | | 3 | 3 |  | 3 | sign-off, bench |
+| die area | <= 23,450 / 229,800 um2 | 23,441 | 229,741 | 23,441 | 229,741 | 229,741 | 23,441 | 229,741 | sign-off, goals |
+| SLVT share of cells | <= 35% | 4.6% | 2.7% | 4.6% | 2.7% | 2.7% | 5.9% | 3.4% | `make vt-check`, `-revb`, `-revc`, `-hs` |
+| static IR drop | 0.5% / 1.5% | 0.23% | 0.88% | 0.23% | 0.88% | 0.88% | 0.27% | 0.97% | sign-off, ir |
+| power, workload at TT | | 51.5 mW | 423.3 mW with slices | 51.5 mW | 423.3 mW with slices | 423.3 mW with slices | 57.1 mW | 469.1 mW with slices | sign-off, power |
+| cells, synthesis / placed | 25,000 / 15,000 est. | 28,650 / 34,768 | 13,501 / 20,684 | 28,411 / 34,932 | 13,467 / 20,720 | 13,508 / 20,720 | 29,030 / 35,283 | 14,011 / 22,236 | sign-off, size |
+| ECO cells added or moved | <= 1% | | | 262 of 347 | 36 of 206 | 0 of 207 (1 spare reconnected) |  |  | `make eco-count`, `make eco-count-revc` |
+| scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | 521 to 522 | 957 each | 521 to 522 | floorplan checks |
+| new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps |  |  | | `make eco-links` |
+| line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | 99.2 / 97.5% | 99.4 / 98.1% | 99.2 / 97.5% | sign-off, coverage |
+| mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 95% | 100 / 95% | 93.3 / 85% | 100 / 95% | sign-off, mutants |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | sign-off, drc and lvs |
 
 ## Status
 
@@ -110,9 +135,16 @@ tree unchanged. Revision C is revision B's RTL with one more patch in `eco/`,
 laid out by reconnecting a spare gate of revision B's routed top in metal
 alone, and proved equal to revision C's synthesized RTL the same way.
 
-The one open item is the clock window above (Clock Balance run record,
-section 5; Release 1.1 run record, section 5). Other weaknesses, not
-failures: the through bus's input hold at FF is +0.6 ps in all three
+The 1.25 GHz grade is revision C's RTL laid out again at 0.8 ns by
+revision A's stage scripts with the grade's settings (`make hs`). Its two
+configurations pass the sign-off, and release 1.2, which would sign off all
+seven configurations from one clean checkout with the release bars, has not
+been made yet.
+
+The one open item is the clock window above, in every revision and in the
+grade (Clock Balance run record, section 5; Release 1.1 run record, section
+5; Grade Closure run record, section 3). Other weaknesses, not failures: the
+grade's flat hold at FF is +4.3 ps, on the through bus's input; the through bus's input hold at FF is +0.6 ps in all three
 revisions; the tops of revisions B and C have +3.2 ps of clk_cal hold at FF
 on the one new scan link that the chain balance had to take outside its
 unit; flat hold at FF across the slices is +0.5 ps; the routed slice has two
@@ -151,9 +183,10 @@ link or folder outside version control.
 | `make slice-gds`, `make top-gds` | revision A of each level from the netlist to GDS, stage by stage |
 | `make revb`, `make eco-count`, `make eco-count-revc` | revision B: RTL patches on a copy, netlist patches, layout ECOs, GDS and views; the ECO cell count |
 | `make revc`, `make eco-count-revc` | revision C: start check against release 1.0, spare-gate netlist patch, metal-only route of the changed nets, GDS, views and the masks that differ; the ECO count |
-| `make signoff` | revisions A and B of both levels and revision C's top to GDS, the sign-off command on each of the five, the project's own checks of all three revisions, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make hs`, `make hs-budget`, `make checks-hs` | the 1.25 GHz grade: revision C's RTL copy, synthesis and both levels to GDS and views in `build/hs`; the worst path of each unit for the logic budgets; the grade's own checks |
+| `make signoff` | revisions A and B of both levels, revision C's top and both levels of the grade to GDS, the sign-off command on each of the seven, the project's own checks of all revisions and the grade, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-links` | timing of revision B's new scan links in shift mode on the sign-off runs' outputs |
-| `make handoff` | GDS, database, LEF, Liberty, netlist, SPEF and SDC of both levels of revisions A and B and of revision C's top in `build/handoff`, and their manifest `runs/handoff_manifest.tsv` |
+| `make handoff` | GDS, database, LEF, Liberty, netlist, SPEF and SDC of both levels of revisions A and B, of revision C's top and of both levels of the grade in `build/handoff`, each file named by level, revision and grade, and their manifest `runs/handoff_manifest.tsv` |
 | `make pin-order` | the pin order files `doc/pins/*.csv` |
 | `make model` | the reference model's tests and both Murphi models (outside CI) |
 | `tests/bench/revb.sh --extra` | revision B's testbench runs that its sign-off configurations leave out, on a patched copy |
@@ -162,8 +195,9 @@ link or folder outside version control.
 The sign-off command `signoff` is a required tool. Its configurations are
 `signoff/tcal_slice.toml` and `signoff/tcal_top.toml` for revision A,
 `signoff/tcal_slice_b.toml` and `signoff/tcal_top_b.toml` for revision B and
-`signoff/tcal_top_c.toml` for revision C, all of which include the locked
-limits. The synthesis, place-and-route,
+`signoff/tcal_top_c.toml` for revision C and `signoff/tcal_slice_hs.toml`
+and `signoff/tcal_top_hs.toml` for the 1.25 GHz grade, all of which include
+the locked limits. The synthesis, place-and-route,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`.
 
@@ -171,15 +205,15 @@ listed in `tools/README.rst`.
 
 | Document | Content |
 |---|---|
-| `doc/specification.rst` | the design: levels, data flow, clocks, resets, scan, budgets, floorplan, power, revisions B and C |
+| `doc/specification.rst` | the design: levels, data flow, clocks, resets, scan, budgets, floorplan, power, revisions B and C, the 1.25 GHz grade |
 | `doc/interface.rst` | ports, packets, registers, computation, records, ordering rules and reset timing |
 | `doc/slice_units.rst` | unit boundaries inside the slice |
 | `doc/bank_pipeline.rst` | the bank's read-modify-write pipeline and its Murphi model |
 | `doc/model.rst` | the reference model and the protocol's Murphi model |
-| `doc/budgets.rst` | port budgets of both levels |
+| `doc/budgets.rst` | port budgets of both levels, also at 0.8 ns |
 | `doc/floorplan.rst` | floorplans, pins, grids, scan, clock trees and routing |
-| `doc/integration.rst` | notes for chip integration, reading the revision, and what differs in revisions B and C |
-| `doc/design_review.rst` | review findings of all three revisions, their fixes and the tests that cover them |
+| `doc/integration.rst` | notes for chip integration, reading the revision, and what differs in revisions B and C and in the grade |
+| `doc/design_review.rst` | review findings of all three revisions and the grade, their fixes and the tests that cover them |
 | `doc/pins/` | pin order of each level, written by the pin script |
 | `eco/` | the RTL and bench patches of revisions B and C, their netlist patch generators, revision C's start check and mask comparison |
-| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst` and `release_1.1.rst`, revision C's stage in `revc_metal_eco.rst` |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst` and `release_1.1.rst`, revision C's stage in `revc_metal_eco.rst`, the grade's budgets and closure in `hs_budget.rst` and `hs_closure.rst` |
