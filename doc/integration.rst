@@ -252,6 +252,8 @@ Chains      Clock     Length   Content                     Output
 8, 9        clk_rd    386      through-bus flops            as shifted in
 ==========  ========  =======  ==========================  ===============
 
-The drop analysis of the grade assumes 3.34 mW for each 256x64 SRAM and
-5.56 mW for each 64x256, the base grade's figures scaled to 1.25 GHz, and
+At TT on the workload the grade takes about 57 mW in each slice and 469 mW
+in all, against 52 and 423 mW in revision C (Grade Closure run record). The
+drop analysis of the grade assumes 3.34 mW for each 256x64 SRAM and 5.56 mW
+for each 64x256, the base grade's figures scaled to 1.25 GHz, and
 keeps the same share of the 2% per rail (0.5% in a slice, 1.5% in the top).

@@ -138,10 +138,12 @@ hs-budget: hs-slice-placed
         flat-timing-hs flat-window-hs hs-hold-buffers
 
 # HS_CHECKS, the list of these checks, is set in the Makefile.
-signoff-hs-slice: hs-slice
+# The frozen check compares with revision B's routed slice and revision C's
+# routed top, so those are built first.
+signoff-hs-slice: hs-slice revb-slice
 	signoff run signoff/tcal_slice_hs.toml $(SIGNOFF_FLAGS)
 
-signoff-hs-top: hs-top
+signoff-hs-top: hs-top revc-top
 	signoff run signoff/tcal_top_hs.toml $(SIGNOFF_FLAGS)
 
 checks-hs:

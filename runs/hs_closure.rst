@@ -163,11 +163,31 @@ runs leave the survivors of revision C (slice 16, 29, 91, 98 and 106, top
 103), as the grade's RTL and bench are revision C's, so no mutant survives on
 the grade alone.
 
-5. What was not checked
+5. Hand-off views
+=================
+
+``make handoff`` at commit ``4ccab61`` wrote 84 views, the 60 of revisions A
+to C and 24 of the grade in ``build/handoff/c_hs``, each file named by level,
+revision and grade (``tcal_top_c_hs_SS.lib``), with the grade in the
+manifest's own column. The manifest script refused a copy of that folder in
+which one LEF had been renamed ``tcal_top.lef``:
+
+.. code-block:: text
+
+   handoff_manifest: FAIL c_hs/lef/tcal_top.lef: the name does not give the level, revision and grade
+   handoff_manifest: FAIL c_hs tcal_top: 0 lef views, 1 expected
+
+The committed manifest stays release 1.1's until release 1.2 is made,
+because the grade's views were not judged with the release bars.
+
+6. What was not checked
 =======================
 
-The runs above were not made from a clean checkout, and not with the
-release bars; that is release 1.2's whole run. The SRAM paths rest on the
+The sign-off runs above were not made from a clean checkout, and not with
+the release bars; that is release 1.2's whole run. A clean clone of commit
+``4ccab61`` with an empty build folder built both levels of the grade with
+``make hs`` in 7 minutes, and their routed DEFs equal the working build's to
+the byte. The SRAM paths rest on the
 typical-only view and are estimates. The DRC ran on the sign-off's windows
 only (467 of 2,332 at the top), and the kit has no LVS deck or antenna
 rules. Revision A's top was built again from its placed database with the

@@ -163,12 +163,10 @@ revision A by the block; revision C can (Integration Notes, section 3.1).
 The SPEF views carry the date of their extraction, so their SHA-256 changes
 with every run.
 
-CI (`.ci/run`) passed 22 of 22 steps with an empty `HOME` in 23 minutes on
-commit `319e641`, release 1.1, while the release's whole run shared the
-machine, and in 20 minutes (1,181 s) on commit `14b4191`, which adds the
-release's records; its design and bench steps run on revisions A, B and C.
-The commits after `319e641` change documents, records and the hand-off
-manifest only. Release
+CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 23 minutes
+(1,389 s) on commit `4ccab61`, while a hand-off test shared the machine; its
+design and bench steps run on revisions A, B and C and on the grade. It
+passed 22 of 22 steps on `319e641`, release 1.1. Release
 1.0's commit `b31809b` passed 18 of 18 steps.
 
 ## Building
