@@ -165,8 +165,10 @@ with every run.
 
 CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 23 minutes
 (1,389 s) on commit `4ccab61`, while a hand-off test shared the machine; its
-design and bench steps run on revisions A, B and C and on the grade. It
-passed 22 of 22 steps on `319e641`, release 1.1. Release
+design and bench steps run on revisions A, B and C and on the grade. The
+commits after `4ccab61` change documents, records and the prerequisites of
+the grade's sign-off steps only. CI passed 22 of 22 steps on `319e641`,
+release 1.1. Release
 1.0's commit `b31809b` passed 18 of 18 steps.
 
 ## Building
