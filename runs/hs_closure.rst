@@ -110,8 +110,22 @@ Run hs3 is the grade as it stands. Both levels gave SIGNOFF PASS in whole
 sign-off runs without the release bars (``tcal_slice_hs`` 29 passed,
 ``tcal_top_hs`` 30 passed), and the grade's own checks passed but for the
 clock window, which stands in ``signoff/pending`` under ``flat_window``. The
-worst slack of each clock, mode and corner is listed below in ps, from the
-timing reports of those runs, beside revision C's from the release 1.1 run.
+grade's steps of ``make signoff`` were then run alone with the release bars
+on the same layouts, at commit ``bad1a10`` (``make signoff
+SIGNOFF_STEPS="signoff-hs-slice signoff-hs-top ..." SIGNOFF_FLAGS=--release``,
+61 minutes), with the figures compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff-hs-slice  PASS    13.1  SIGNOFF PASS tcal_slice_hs: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff-hs-top    PASS    48.0  SIGNOFF PASS tcal_top_hs: 31 passed; not applicable: antenna, rebuilt, faults
+   flat-timing-hs    PASS     0.6  flat timing: PASS, 6 of 6 sessions pass
+   flat-window-hs    open (flat_window)  clock window: FAIL, 40 blocks and directions over the limit in 4 sessions
+   8 of 9 steps passed
+
+The worst slack of each clock, mode and corner is listed below in ps, from
+the timing reports of those runs, beside revision C's from the release 1.1
+run.
 
 ==================  =====  ========  ========  ========  =======  =======  =======
 Level               Mode   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
@@ -183,8 +197,8 @@ because the grade's views were not judged with the release bars.
 6. What was not checked
 =======================
 
-The sign-off runs above were not made from a clean checkout, and not with
-the release bars; that is release 1.2's whole run. A clean clone of commit
+The sign-off runs above were made in the working build, not from a clean
+checkout; that is release 1.2's whole run. A clean clone of commit
 ``4ccab61`` with an empty build folder built both levels of the grade with
 ``make hs`` in 7 minutes, and their routed DEFs equal the working build's to
 the byte. The SRAM paths rest on the

@@ -52,3 +52,5 @@ hs1_flat,2026-12-27,c96661c,top_hs,flat,21.5,0.0,-4.4,,,,,flat hold fails at wb_
 hs2_top,2026-12-27,a2b0158,top_hs,slack,30.8,0.0,-1.9,,,,,tree of BUFx8 and BUFx12; hold misses on the through bus input at FF
 hs3_top,2026-12-27,a2b0158,top_hs,signoff,35.2,0.0,4.3,0,0,22236,229741,SIGNOFF PASS without the release bars; hold margin 10 ps on the global routes
 hs3_flat,2026-12-27,a2b0158,top_hs,flat,28.2,0.0,4.3,,,,,window -21.1 to +23.3 ps SS and -22.0 to +22.3 ps FF against 15 ps
+hs3_release_bars,2026-12-27,bad1a10,slice_hs,signoff,33.3,0.0,6.2,0,0,35283,23441,SIGNOFF PASS with the release bars; 30 passed; figures equal runs/signoff.csv
+hs3_release_bars,2026-12-27,bad1a10,top_hs,signoff,35.2,0.0,4.3,0,0,22236,229741,SIGNOFF PASS with the release bars; 31 passed; flat-window-hs open (flat_window)

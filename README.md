@@ -22,9 +22,9 @@ code-density and fine banks in columns, and the hit path at the spine edge.
 
 ## The 1.25 GHz grade
 
-Both levels of the grade give SIGNOFF PASS at 0.8 ns in whole sign-off runs
-of the working build at commit `a2b0158`, without the release bars (Grade
-Closure run record): the slice with +33.3 ps of setup slack at SS and
+Both levels of the grade give SIGNOFF PASS at 0.8 ns, also with the release
+bars, in whole sign-off runs of the working build at commit `bad1a10`, whose
+layouts are those of commit `a2b0158` (Grade Closure run record): the slice with +33.3 ps of setup slack at SS and
 +6.2 ps of hold at FF, the top with +35.2 ps and +4.3 ps. Flat over both
 levels, setup at SS has +28.2 ps and hold at FF +4.3 ps. The grade's RTL is
 revision C's without change, because no pipeline stage of the grade's own
@@ -97,12 +97,12 @@ date of extraction (Release 1.1 run record, section 7).
 ## Targets and results
 
 The grade's columns come from whole sign-off runs of the working build at
-commit `a2b0158`, without the release bars (Grade Closure run record); the
-other columns come from the release 1.1 run.
+commit `bad1a10`, with the release bars (Grade Closure run record); the other
+columns come from the release 1.1 run.
 
 | Target | Limit | A slice | A top | B slice | B top | C top | Grade slice | Grade top | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS, without the release bars | PASS, without the release bars | sign-off |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off |
 | clk_cal setup, SS | >= 0 | +50.7 ps | +52.9 ps | +37.0 ps | +46.4 ps | +46.4 ps | +33.3 ps | +35.2 ps | sign-off, timing reports |
 | clk_cal setup, TT / FF | >= 0 | +143.2 / +182.7 ps | +180.8 / +236.2 ps | +142.0 / +182.6 ps | +180.7 / +236.8 ps | +180.7 / +236.0 ps | +148.4 / +186.3 ps | +122.3 / +170.1 ps | sign-off, timing reports |
 | clk_cal hold, SS / TT / FF | >= 0 | +26.2 / +16.1 / +7.5 ps | +27.5 / +15.4 / +9.2 ps | +24.7 / +16.1 / +6.6 ps | +27.4 / +13.5 / +3.2 ps | +27.4 / +13.5 / +3.2 ps | +22.9 / +15.7 / +6.2 ps | +30.2 / +19.0 / +8.4 ps | sign-off, timing reports |
@@ -137,9 +137,9 @@ alone, and proved equal to revision C's synthesized RTL the same way.
 
 The 1.25 GHz grade is revision C's RTL laid out again at 0.8 ns by
 revision A's stage scripts with the grade's settings (`make hs`). Its two
-configurations pass the sign-off, and release 1.2, which would sign off all
-seven configurations from one clean checkout with the release bars, has not
-been made yet.
+configurations pass the sign-off with the release bars in the working
+build, and release 1.2, which signs off all seven configurations from one
+clean checkout, has not been made yet.
 
 The one open item is the clock window above, in every revision and in the
 grade (Clock Balance run record, section 5; Release 1.1 run record, section
