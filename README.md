@@ -29,9 +29,10 @@ layouts are those of commit `a2b0158` (Grade Closure run record): the slice with
 levels, setup at SS has +28.2 ps and hold at FF +4.3 ps. The grade's RTL is
 revision C's without change, because no pipeline stage of the grade's own
 synthesis exceeds its logic budget at 0.8 ns (Grade Budget run record), so it
-adds no cycle. Its top's clock tree is built of BUFx8 and BUFx12 alone and
-keeps 10 ps of hold margin on the global routes, which brought the slices'
-clock within -3.6..+11.8 ps of the top's registers.
+adds no cycle. The grade's top builds its clock tree of BUFx8 and BUFx12
+alone, which brings the slices' mean clock arrival within -3.6..+11.8 ps of
+the top's registers at the end of the top's layout (-1.0..+15.3 ps in the
+flat timing), and its hold repair on the global routes keeps 10 ps in hand.
 
 - Open: the clock window across the slice boundaries, -21.1..+23.3 ps at SS
   and -22.0..+22.3 ps at FF against 15 ps (row `flat_window` with the other
