@@ -164,11 +164,10 @@ revision A by the block; revision C can (Integration Notes, section 3.1).
 The SPEF views carry the date of their extraction, so their SHA-256 changes
 with every run.
 
-CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 23 minutes
-(1,389 s) on commit `4ccab61`, while a hand-off test shared the machine; its
-design and bench steps run on revisions A, B and C and on the grade. The
-commits after `4ccab61` change documents, records and the prerequisites of
-the grade's sign-off steps only. CI passed 22 of 22 steps on `319e641`,
+CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 21 minutes
+(1,239 s) on commit `caf0d95`, alone on the machine; its design and bench
+steps run on revisions A, B and C and on the grade. The commit after it
+changes this README only. CI passed 22 of 22 steps on `319e641`,
 release 1.1. Release
 1.0's commit `b31809b` passed 18 of 18 steps.
 
