@@ -79,7 +79,7 @@ HS_LAYOUT = $(MAKE) --no-print-directory \
   TOP_BUILD=$(HS)/top TOP_NETLIST=$(HS_TOP_NETLIST) TOP_SDC=$(HS_TOP_SDC) TOP_VIEWS=$(HS_TOP_VIEWS) \
   TOP_TREE_BUFFERS="$(HS_TREE_BUFFERS)" TOP_HOLD_MARGIN=$(HS_TOP_HOLD_MARGIN)
 
-.PHONY: hs hs-src hs-synth hs-slice hs-slice-placed hs-top hs-top-placed
+.PHONY: hs hs-src hs-synth hs-slice hs-slice-placed hs-top hs-top-placed hs-picture
 
 hs-src: $(HS_SRC)/.patched
 
@@ -100,6 +100,11 @@ hs-top: hs-slice
 	$(HS_LAYOUT) top-gds top-abstract top-views
 
 hs: hs-slice hs-top
+
+# Layout pictures of both grade levels, placed and routed (build/hs/*/*.png)
+.PHONY: hs-picture
+hs-picture: hs-top
+	$(HS_LAYOUT) slice-picture top-picture
 
 # ------------------------------------------------------------------------------
 # Logic budgets

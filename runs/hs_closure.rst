@@ -193,12 +193,16 @@ which one LEF had been renamed ``tcal_top.lef``:
 
 The committed manifest stays release 1.1's until release 1.2 is made,
 because the grade's views were not judged with the release bars.
+Release 1.2's whole run wrote the manifest with the grade's views (Release
+1.2 run record, section 7).
 
 6. What was not checked
 =======================
 
 The sign-off runs above were made in the working build, not from a clean
-checkout; that is release 1.2's whole run. A clean clone of commit
+checkout; release 1.2's whole run, from a clean checkout of commit
+``23218dd``, gave the same verdicts, figures and databases (Release 1.2 run
+record, sections 2 to 4). A clean clone of commit
 ``4ccab61`` with an empty build folder built both levels of the grade with
 ``make hs`` in 7 minutes, and their routed DEFs equal the working build's to
 the byte. The SRAM paths rest on the

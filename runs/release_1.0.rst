@@ -11,9 +11,9 @@ Release 1.0 Run Record
 
 Commit ``b31809b`` was cloned into an empty folder whose ``build`` was a link
 to a new, empty folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran there
-from 13:18 UTC on 26 December 2026, at the project's pinned thread count
-(``TOOL_THREADS`` = 4 for synthesis, layout and simulation; the sign-off
-command's ``-j`` left to the command). It built both levels of revision A
+from 13:18 UTC on 26 December 2026, at the project's pinned thread counts
+(``TOOL_THREADS`` = 4 for layout and simulation, ``SYNTH_THREADS`` = 8 for
+synthesis; the sign-off command's ``-j`` left to the command). It built both levels of revision A
 from the RTL to GDS, made revision B by netlist ECO on those layouts, ran the
 sign-off command with the release bars on all four configurations, and ran
 both revisions' own checks. It took 114 minutes (6,854 s) and exited with

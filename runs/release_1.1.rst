@@ -11,9 +11,9 @@ Release 1.1 Run Record
 
 Commit ``319e641`` was cloned into an empty folder whose ``build`` was a link
 to a new, empty folder, and ``make signoff SIGNOFF_FLAGS=--release`` ran there
-from 02:43 UTC on 27 December 2026, at the project's pinned thread count
-(``TOOL_THREADS`` = 4 for synthesis, layout and simulation; the sign-off
-command's ``-j`` left to the command). It built both levels of revisions A
+from 02:43 UTC on 27 December 2026, at the project's pinned thread counts
+(``TOOL_THREADS`` = 4 for layout and simulation, ``SYNTH_THREADS`` = 8 for
+synthesis; the sign-off command's ``-j`` left to the command). It built both levels of revisions A
 and B from the RTL to GDS, made revision C's top by the metal-only stage on
 revision B's routed top, ran the sign-off command with the release bars on
 all five configurations, and ran the three revisions' own checks. It took

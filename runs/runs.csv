@@ -54,3 +54,14 @@ hs3_top,2026-12-27,a2b0158,top_hs,signoff,35.2,0.0,4.3,0,0,22236,229741,SIGNOFF 
 hs3_flat,2026-12-27,a2b0158,top_hs,flat,28.2,0.0,4.3,,,,,window -21.1 to +23.3 ps SS and -22.0 to +22.3 ps FF against 15 ps
 hs3_release_bars,2026-12-27,bad1a10,slice_hs,signoff,33.3,0.0,6.2,0,0,35283,23441,SIGNOFF PASS with the release bars; 30 passed; figures equal runs/signoff.csv
 hs3_release_bars,2026-12-27,bad1a10,top_hs,signoff,35.2,0.0,4.3,0,0,22236,229741,SIGNOFF PASS with the release bars; 31 passed; flat-window-hs open (flat_window)
+release-1.2,2026-12-27,23218dd,slice,signoff,50.7,0.0,7.5,0,0,34768,23441,SIGNOFF PASS with the release bars; whole run of make signoff from a clean checkout; figures as release 1.1
+release-1.2,2026-12-27,23218dd,top,signoff,52.9,0.0,0.6,0,0,20684,229741,SIGNOFF PASS with the release bars; figures as release 1.1
+release-1.2,2026-12-27,23218dd,slice_b,signoff,37.0,0.0,6.6,0,0,34932,23441,SIGNOFF PASS with the release bars; figures as release 1.1
+release-1.2,2026-12-27,23218dd,top_b,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; figures as release 1.1
+release-1.2,2026-12-27,23218dd,top_c,signoff,46.4,0.0,0.6,0,0,20720,229741,SIGNOFF PASS with the release bars; figures as release 1.1
+release-1.2,2026-12-27,23218dd,slice_hs,signoff,33.3,0.0,6.2,0,0,35283,23441,SIGNOFF PASS with the release bars at 0.8 ns; figures as the grade's closure run
+release-1.2,2026-12-27,23218dd,top_hs,signoff,35.2,0.0,4.3,0,0,22236,229741,SIGNOFF PASS with the release bars at 0.8 ns; drop 0.97%; 469.09 mW
+release-1.2,2026-12-27,23218dd,top,flat,50.7,0.0,0.5,,,,,flat PASS; window -13.2 to +15.9 ps SS and -17.3 to +16.4 ps FF against 15 ps
+release-1.2,2026-12-27,23218dd,top_b,flat,31.8,0.0,0.5,,,,,flat PASS; window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
+release-1.2,2026-12-27,23218dd,top_c,flat,31.8,0.0,0.5,,,,,flat PASS; window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
+release-1.2,2026-12-27,23218dd,top_hs,flat,28.2,0.0,4.3,,,,,flat PASS; window -21.1 to +23.3 ps SS and -22.0 to +22.3 ps FF against 15 ps

@@ -22,10 +22,11 @@ code-density and fine banks in columns, and the hit path at the spine edge.
 
 ## The 1.25 GHz grade
 
-Both levels of the grade give SIGNOFF PASS at 0.8 ns, also with the release
-bars, in whole sign-off runs of the working build at commit `bad1a10`, whose
-layouts are those of commit `a2b0158` (Grade Closure run record): the slice with +33.3 ps of setup slack at SS and
-+6.2 ps of hold at FF, the top with +35.2 ps and +4.3 ps. Flat over both
+Both levels of the grade give SIGNOFF PASS at 0.8 ns with the release bars
+in release 1.2's whole run (below; Release 1.2 run record): the slice with
++33.3 ps of setup slack at SS and +6.2 ps of hold at FF, the top with
++35.2 ps and +4.3 ps. The layouts equal those of the grade's closure at
+commit `a2b0158` (Grade Closure run record), SHA-256 for SHA-256. Flat over both
 levels, setup at SS has +28.2 ps and hold at FF +4.3 ps. The grade's RTL is
 revision C's without change, because no pipeline stage of the grade's own
 synthesis exceeds its logic budget at 0.8 ns (Grade Budget run record), so it
@@ -37,8 +38,38 @@ flat timing), and its hold repair on the global routes keeps 10 ps in hand.
 - Open: the clock window across the slice boundaries, -21.1..+23.3 ps at SS
   and -22.0..+22.3 ps at FF against 15 ps (row `flat_window` with the other
   revisions' figures).
-- Not yet made: release 1.2, the whole run of all seven configurations from a
-  clean checkout with the release bars, and the grade's hand-off views.
+
+![Routed grade slice](doc/img/slice_hs_routed.png)
+![Routed grade top](doc/img/top_hs_routed.png)
+
+The grade's routed slice (wires on M5 and M6) and top (M5 to M7), made by
+`make hs-picture` from release 1.2's layouts, in revision C's outline.
+
+## Release 1.2
+
+Release 1.2 is commit `23218dd`. From a clean checkout of it with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` built both levels of
+revisions A and B from the RTL to GDS, revision C's top by its metal-only
+stage, and both levels of the 1.25 GHz grade from revision C's RTL; it ran
+the sign-off command with the release bars on all seven configurations and
+the four revisions' own checks, in 166 minutes (Release 1.2 run record).
+Every figure below comes from that run, unless its row names another.
+
+- Closed: all seven configurations give SIGNOFF PASS under the release bars
+  (`tcal_slice`, `tcal_top`, `tcal_slice_b`, `tcal_top_b`, `tcal_top_c`,
+  `tcal_slice_hs`, `tcal_top_hs`), the lock check passing in each. Revisions
+  A to C give release 1.1's figures to the tenth of a ps, and their
+  databases and GDS have release 1.1's SHA-256; the grade's equal its
+  closure runs'. Flat setup at SS and hold at FF across the slice
+  boundaries pass in all four revisions (grade +28.2 / +4.3 ps). The 84
+  hand-off views, 24 of them the grade's in `c_hs`, are listed with their
+  revision and grade in `runs/handoff_manifest.tsv`; 45 of release 1.1's 60
+  have its SHA-256 and the other 15, the SPEF, differ in their header date
+  alone.
+- Open: the clock window across the slice boundaries in every revision (row
+  `flat_window`), so `make signoff` exits non-zero: 38 of 42 steps pass and
+  the four window steps are open.
+- The grade's RTL is revision C's without a patch; it adds no cycle.
 
 ## Release 1.1
 
@@ -97,9 +128,9 @@ date of extraction (Release 1.1 run record, section 7).
 
 ## Targets and results
 
-The grade's columns come from whole sign-off runs of the working build at
-commit `bad1a10`, with the release bars (Grade Closure run record); the other
-columns come from the release 1.1 run.
+Every column comes from the release 1.2 run of commit `23218dd`, with the
+release bars (Release 1.2 run record); the ECO rows come from the revisions'
+own checks in that run.
 
 | Target | Limit | A slice | A top | B slice | B top | C top | Grade slice | Grade top | Run |
 |---|---|---|---|---|---|---|---|---|---|
@@ -137,13 +168,12 @@ laid out by reconnecting a spare gate of revision B's routed top in metal
 alone, and proved equal to revision C's synthesized RTL the same way.
 
 The 1.25 GHz grade is revision C's RTL laid out again at 0.8 ns by
-revision A's stage scripts with the grade's settings (`make hs`). Its two
-configurations pass the sign-off with the release bars in the working
-build, and release 1.2, which signs off all seven configurations from one
-clean checkout, has not been made yet.
+revision A's stage scripts with the grade's settings (`make hs`). Release
+1.2 signed off all seven configurations from one clean checkout with the
+release bars.
 
 The one open item is the clock window above, in every revision and in the
-grade (Clock Balance run record, section 5; Release 1.1 run record, section
+grade (Clock Balance run record, section 5; Release 1.2 run record, section
 5; Grade Closure run record, section 3). Other weaknesses, not failures: the
 grade's flat hold at FF is +4.3 ps, on the through bus's input; the through bus's input hold at FF is +0.6 ps in all three
 revisions; the tops of revisions B and C have +3.2 ps of clk_cal hold at FF
@@ -216,4 +246,4 @@ listed in `tools/README.rst`.
 | `doc/design_review.rst` | review findings of all three revisions and the grade, their fixes and the tests that cover them |
 | `doc/pins/` | pin order of each level, written by the pin script |
 | `eco/` | the RTL and bench patches of revisions B and C, their netlist patch generators, revision C's start check and mask comparison |
-| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst` and `release_1.1.rst`, revision C's stage in `revc_metal_eco.rst`, the grade's budgets and closure in `hs_budget.rst` and `hs_closure.rst` |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst`, `release_1.1.rst` and `release_1.2.rst`, revision C's stage in `revc_metal_eco.rst`, the grade's budgets and closure in `hs_budget.rst` and `hs_closure.rst` |
