@@ -194,12 +194,13 @@ revision A by the block; revision C can (Integration Notes, section 3.1).
 The SPEF views carry the date of their extraction, so their SHA-256 changes
 with every run.
 
-CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 21 minutes
-(1,239 s) on commit `caf0d95`, alone on the machine; its design and bench
-steps run on revisions A, B and C and on the grade. The commit after it
-changes this README only. CI passed 22 of 22 steps on `319e641`,
-release 1.1. Release
-1.0's commit `b31809b` passed 18 of 18 steps.
+CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 16 minutes
+(988 s) on commit `b03381e`, which adds the release 1.2 record, in a fresh
+clone, alone on the machine; its design and bench steps run on revisions A,
+B and C and on the grade. The commit after it changes this README only.
+Release 1.2's commit `23218dd` changes only the README after `caf0d95`,
+which passed 25 of 25 steps in 21 minutes (1,239 s). CI passed 22 of 22
+steps on `319e641`, release 1.1, and 18 of 18 on `b31809b`, release 1.0.
 
 ## Building
 
@@ -213,7 +214,7 @@ link or folder outside version control.
 | `make slice-gds`, `make top-gds` | revision A of each level from the netlist to GDS, stage by stage |
 | `make revb`, `make eco-count`, `make eco-count-revc` | revision B: RTL patches on a copy, netlist patches, layout ECOs, GDS and views; the ECO cell count |
 | `make revc`, `make eco-count-revc` | revision C: start check against release 1.0, spare-gate netlist patch, metal-only route of the changed nets, GDS, views and the masks that differ; the ECO count |
-| `make hs`, `make hs-budget`, `make checks-hs` | the 1.25 GHz grade: revision C's RTL copy, synthesis and both levels to GDS and views in `build/hs`; the worst path of each unit for the logic budgets; the grade's own checks |
+| `make hs`, `make hs-budget`, `make checks-hs`, `make hs-picture` | the 1.25 GHz grade: revision C's RTL copy, synthesis and both levels to GDS and views in `build/hs`; the worst path of each unit for the logic budgets; the grade's own checks; layout pictures of both levels |
 | `make signoff` | revisions A and B of both levels, revision C's top and both levels of the grade to GDS, the sign-off command on each of the seven, the project's own checks of all revisions and the grade, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-links` | timing of revision B's new scan links in shift mode on the sign-off runs' outputs |
 | `make handoff` | GDS, database, LEF, Liberty, netlist, SPEF and SDC of both levels of revisions A and B, of revision C's top and of both levels of the grade in `build/handoff`, each file named by level, revision and grade, and their manifest `runs/handoff_manifest.tsv` |
