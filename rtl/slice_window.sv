@@ -228,10 +228,13 @@ module slice_window #(
   // Stage 3: second select and code minus offset
   // ----------------------------------------------------------------------------
 
+  // The offset wraps at 15 bits, so the difference is taken modulo 2^15: a
+  // window whose start lies below code 0 still holds the codes above it.
+
   logic [1:0]       stage3_valid;
   logic             stage3_mark;
   logic [1:0][5:0]  stage3_pixel;
-  logic [1:0][15:0] stage3_delta;
+  logic [1:0][14:0] stage3_delta;
   logic [1:0][4:0]  stage3_fine;
   logic [1:0]       stage3_marked;
   logic [1:0][14:0] selected;
@@ -256,7 +259,7 @@ module slice_window #(
   always_ff @(posedge pipe_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       stage3_pixel[lane]  <= stage2_pixel[lane];
-      stage3_delta[lane]  <= {1'b0, stage2_code[lane]} - {1'b0, selected[lane]};
+      stage3_delta[lane]  <= stage2_code[lane] - selected[lane];
       stage3_fine[lane]   <= stage2_code[lane][4:0];
       stage3_marked[lane] <= stage2_marked[lane];
     end
@@ -268,7 +271,7 @@ module slice_window #(
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      hit_return[lane] = stage3_delta[lane][15:6] == 10'd0;
+      hit_return[lane] = stage3_delta[lane][14:6] == 9'd0;
       hit_bin[lane]    = stage3_delta[lane][5:0];
     end
   end

@@ -130,14 +130,23 @@ module top_ev_in
   // able to leave it then, so ready looks at the next packet and pass states
   // and at the next value of the registered slice readiness. PROCESS drops
   // hit beats and leads to COUNT only through a packet, so it needs no room.
+  // A PASS_START holds ready low from the edge that takes it until it reaches
+  // the decoder, so that no beat is taken behind it before SETUP.
+  logic pass_start_taken;
+  logic pass_start_waits;
+
   assign packet_load      = pin_go & pin_packet;
   assign packet_busy_next = !rst & ((packet_busy & !packet_done) | packet_load);
+  assign pass_start_taken = ev_valid & ready_q & (ev_data[23:0] == LANE_PACKET)
+                          & (ev_data[47:40] == OP_PASS_START);
+  assign pass_start_waits = pin_valid & pin_packet & (pin_data[47:40] == OP_PASS_START);
 
   always_ff @(posedge clk) begin
     if (port_rst)
       ready_q <= 1'b0;
     else
-      ready_q <= !packet_busy_next & !writeback_next & (slices_ready | in_process);
+      ready_q <= !packet_busy_next & !writeback_next & (slices_ready | in_process)
+               & !pass_start_taken & !pass_start_waits;
   end
 
   // ----------------------------------------------------------------------------
