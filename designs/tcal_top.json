@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=calibration +seed=2",
+      "+test=window_wrap +seed=11",
       "+test=link +seed=3",
       "+test=failed +seed=4",
       "+test=reset_cal +seed=6",

@@ -274,10 +274,10 @@ module tcal_slice_tb;
       return (value > 65535) ? 65535 : value;
     endfunction
 
-    // A return hit has code - offset, in 16-bit two's complement, of 0 to 63
+    // A return hit has code - offset, modulo 2^15, of 0 to 63
     function logic is_return(int p, logic [14:0] code);
       logic [15:0] difference;
-      difference = {1'b0, code} - {1'b0, offset[p]};
+      difference = {1'b0, code - offset[p]};
       return difference < 16'd64;
     endfunction
 
@@ -297,7 +297,7 @@ module tcal_slice_tb;
         return;
       end
       p = pixel - int'(base);
-      difference = {1'b0, word[14:0]} - {1'b0, offset[p]};
+      difference = {1'b0, word[14:0] - offset[p]};
       if (difference < 16'd64)
         fine_count[p][difference[5:0]] = saturate16(fine_count[p][difference[5:0]] + 1);
       else

@@ -117,6 +117,8 @@ module tcal_top_tb;
     expansion_watch        = 1'b0;
     expansion_start        = 0;
     expansion_longest      = 0;
+    setup_watch            = 1'b0;
+    setup_start            = 0;
     measure_begin_beat     = -1;
     measure_end_beat       = -1;
     measure_begin_edge     = 0;
@@ -196,6 +198,7 @@ module tcal_top_tb;
 
     case (test)
       "workload":    test_workload();
+      "window_wrap": test_window_wrap();
       "calibration": test_calibration();
       "link":        test_link();
       "failed":      test_failed();

@@ -166,6 +166,12 @@
   longint       expansion_start;
   int unsigned  expansion_longest;
 
+  // SETUP clears banks of 256 words, one word a cycle, so the beat after a
+  // PASS_START taken in IDLE comes 256 cycles later at the earliest.
+  localparam longint SETUP_MIN_CYCLES = 256;
+  bit           setup_watch;
+  longint       setup_start;
+
   longint       measure_begin_beat;
   longint       measure_end_beat;
   longint       measure_begin_edge;
@@ -297,6 +303,7 @@
       cal_reset_a   = cal_edge;
       cal_reset_r   = -1;
       cal_resetting = 1'b1;
+      setup_watch   = 1'b0;
       ev_queue.delete();
     end
     if (!port_low && !cal_port_high)
@@ -379,6 +386,16 @@
               rd_reset_request = trigger_length;
             trigger_kind = 0;
           end
+        end
+        // ev_ready is low from PASS_START to the end of SETUP
+        if (setup_watch && cal_edge - setup_start < SETUP_MIN_CYCLES)
+          fail($sformatf("a beat was taken %0d cycles after PASS_START, before SETUP could clear the banks",
+                         cal_edge - setup_start));
+        setup_watch = 1'b0;
+        if (ev_data[23:0] == LANE_PACKET && ev_data[47:40] == OP_PASS_START &&
+            model.model_state == MODEL_IDLE && int'(ev_data[31:24]) * PIXELS < 128) begin
+          setup_watch = 1'b1;
+          setup_start = cal_edge;
         end
         model.model_beat(ev_data);
         if (model.model_state == MODEL_PROCESS && ev_data[23:0] == LANE_PACKET && ev_data[47:40] == OP_END_OF_FLASH) begin

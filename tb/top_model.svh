@@ -214,7 +214,7 @@
         flash_outside[slice]++;
         return;
       end
-      distance = {1'b0, word[14:0]} - {1'b0, model_offset[slice][p]};
+      distance = {1'b0, word[14:0] - model_offset[slice][p]};
       if (distance < 16'd64) begin
         if (fine_count[slice][p][distance[5:0]] < 65535)
           fine_count[slice][p][distance[5:0]]++;

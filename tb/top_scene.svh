@@ -163,7 +163,7 @@
       logic [15:0] distance;
       for (int tries = 0; tries < 100; tries++) begin
         code     = rng.between(STREAM_TEST, 0, 1023) * 32 + fine;
-        distance = 16'(code) - {1'b0, model.model_offset[slice][p]};
+        distance = {1'b0, 15'(code) - model.model_offset[slice][p]};
         if (distance >= 16'd64)
           return code;
       end
@@ -271,6 +271,21 @@
           returns[s][p] = (p % 4 == 0) ? 16 : 0;
           extra[s][p]   = 4;
         end
+    endfunction
+
+    // Returns of every fourth pixel 4 to 24 codes either side of an initial
+    // offset of 0, so that the windows of half of them move below code 0
+    function void low_codes();
+      clear();
+      marked_pct = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        outside[s] = 2;
+        for (int p = 0; p < PIXELS; p += 4) begin
+          true_start[s][p] = (p % 8 == 0) ? -rng.between(STREAM_TEST, 4, 24) : rng.between(STREAM_TEST, 4, 24);
+          returns[s][p]    = 16;
+          extra[s][p]      = 2;
+        end
+      end
     endfunction
 
     // Slice 0 is right from the start, slices 1, 3 and 4 are a few bins off,

@@ -575,6 +575,36 @@
   endtask
 
   // ----------------------------------------------------------------------------
+  // Test: windows that move below code 0
+  // ----------------------------------------------------------------------------
+
+  // With OFFSET_INIT at 0 and TARGET at 32 bins, a return below code 32 moves
+  // its window below code 0, to an offset modulo 2^15. Every group must still
+  // converge, with each window at its pixel's true start.
+  task automatic test_window_wrap();
+    logic [23:0] writes [$];
+    stall_profile = 1;
+    ev_gap_pct    = 0;
+    rd_valid_pct  = 50;
+    writes.push_back({REG_ITER_LIMIT, 16'd3});
+    writes.push_back({REG_M0_MIN, 16'd8});
+    writes.push_back({REG_MIN_TESTED, 16'd8});
+    write_registers(writes);
+    send_packet(OP_PASS_START, 8'd0, 8'd0);
+    wait_link_idle("pass start");
+    scene.low_codes();
+    run_pass_flashes(3);
+    wait_outputs_drained();
+    if (model.last_converged != 8'hFF)
+      fail($sformatf("windows below code 0: converged groups %08b, all expected", model.last_converged));
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < PIXELS; p++)
+        if (scene.returns[s][p] != 0 && model.model_offset[s][p] != 15'(scene.true_start[s][p]))
+          fail($sformatf("slice %0d pixel %0d: offset %04h, true start %04h", s, p,
+                         model.model_offset[s][p], 15'(scene.true_start[s][p])));
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Tests: resets
   // ----------------------------------------------------------------------------
 
