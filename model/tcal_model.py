@@ -114,7 +114,9 @@ def hit_word(pixel, code, mark=0, spare=0):
 
 
 def window(code, offset):
-    distance = code - offset
+    """Whether a code falls in a pixel's return window, and its bin: the
+    difference is taken modulo 2^15, as the offset wraps."""
+    distance = (code - offset) & 0x7FFF
     if 0 <= distance < BINS:
         return True, distance
     return False, distance
@@ -413,8 +415,8 @@ class Slice:
         relative = relative[inside]
         mark = (words >> 23) & 1
         code = words & 0x7FFF
-        distance = code - self.offsets[relative]
-        returned = (distance >= 0) & (distance < BINS)
+        distance = (code - self.offsets[relative]) & 0x7FFF
+        returned = distance < BINS
         step = 1 + mark if self.revision == "B" else np.ones_like(mark)
         self.marked += int(np.count_nonzero(mark))
 

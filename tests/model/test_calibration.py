@@ -389,3 +389,21 @@ def test_register_write_amid_hits_used_by_sweep(generated):
     offsets, _ = final_tables(result)
     scenario = ts.mixed_packets()
     assert offsets[(1, 0)] == expected_offset(scenario, 1, 0)
+
+
+# ------------------------------------------------------------------------------
+# Windows below code 0
+# ------------------------------------------------------------------------------
+
+
+def test_window_below_code_0_converges():
+    # Returns around code 24 with OFFSET_INIT 0: the first move takes every
+    # window about 8 codes below code 0, to offset 7FF8 give or take the
+    # returns' spread, and the next flash must still count the returns there
+    # (d modulo 2^15).
+    scenario = ts.Scenario("window_wrap", origin=24, registers={"OFFSET_INIT": 0})
+    result = ts.generate(scenario)
+    offsets, _ = final_tables(result)
+    assert offsets and all(0x7FF7 <= offset <= 0x7FF9 for offset in offsets.values())
+    assert all(record["m0_ok"] for record in pixel_records(result))
+    assert [record["type"] for record in records(result)][-1] == "PASS_DONE"

@@ -30,9 +30,18 @@ def test_hit_word_fields():
 def test_window_edges():
     assert tm.window(1000, 1000) == (True, 0)
     assert tm.window(1063, 1000) == (True, 63)
-    assert tm.window(999, 1000) == (False, -1)
+    assert tm.window(999, 1000) == (False, 0x7FFF)
     assert tm.window(1064, 1000) == (False, 64)
-    assert tm.window(5, 0x7FF0)[0] is False
+
+
+def test_window_below_code_0():
+    # A window whose start moved below code 0 holds the codes above it:
+    # d = code - offset modulo 2^15
+    assert tm.window(5, 0x7FF0) == (True, 21)
+    assert tm.window(24, 0x7FF8) == (True, 32)
+    assert tm.window(0x7FF8, 0x7FF8) == (True, 0)
+    assert tm.window(56, 0x7FF8) == (False, 64)
+    assert tm.window(0x7FF7, 0x7FF8) == (False, 0x7FFF)
 
 
 def test_fine_mapping_examples():
