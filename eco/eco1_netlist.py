@@ -505,15 +505,18 @@ class Builder:
         """A scan flop of a partner's type on its clock net and scan enable,
         linked into the scan chain right after a register. The clock partner
         is the one with the fewest sinks on its clock net whose QN drives
-        exactly one scan input, directly. The scan partner is the register
-        that the chain balance chose (scan_partners), or else the clock
-        partner."""
+        exactly one scan input, directly; where the chain balance chose the
+        scan partner and no partner's QN does, any partner. The scan partner
+        is the register that the chain balance chose (scan_partners), or else
+        the clock partner."""
         if name in self.netlist.cells:
             raise SystemExit(f"eco1_netlist: {name} exists already")
 
         def linkable(register):
             return len(self.scan_loads.get(self.netlist.cells[register][1].get("QN"), [])) == 1
         usable = [p for p in partners if linkable(p)]
+        if not usable and name in self.scan_partners:
+            usable = list(partners)
         if not usable:
             raise SystemExit(f"eco1_netlist: no scan link to join beside {name}")
         partner = min(usable, key=lambda p: (self.clock_sinks[self.netlist.cells[p][1]["CLK"]],

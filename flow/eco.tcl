@@ -210,6 +210,66 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+
+# A path that still misses setup at SS may run through hold buffers of the
+# base layout, put in on the global routes for a hold miss that the routed
+# base no longer has. Those buffers go, and hold repair then sees their nets
+# again with the rest held; every other cell stays as it is.
+proc late_hold_buffers {} {
+  set found {}
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
+                 -endpoint_path_count 10] {
+    foreach point [get_property $end points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {[regexp {^(hold\d+)/Y$} $pin -> name] && $name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+set late_buffers [late_hold_buffers]
+if {[llength $late_buffers]} {
+  set freed_nets {}
+  foreach name $late_buffers {
+    set inst [$block findInst $name]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set freed_nets [$net getName] 1
+      }
+    }
+  }
+  unset_dont_touch [get_cells $late_buffers]
+  unset_dont_touch [get_nets [dict keys $freed_nets]]
+  remove_buffers $late_buffers
+  foreach name [dict keys $freed_nets] {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set touched $name 1
+    }
+  }
+  foreach name $late_buffers {
+    dict unset status $name
+  }
+  set kept_cells {}
+  foreach name $old_cells {
+    if {$name ni $late_buffers} {
+      lappend kept_cells $name
+    }
+  }
+  set old_cells $kept_cells
+  set kept_nets {}
+  foreach name $held_nets {
+    if {![dict exists $freed_nets $name]} {
+      lappend kept_nets $name
+    }
+  }
+  set held_nets $kept_nets
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5
+  puts "eco: [llength $late_buffers] hold buffers of the base on late paths removed: $late_buffers"
+}
 unset_dont_touch [get_cells $old_cells]
 unset_dont_touch [get_nets $held_nets]
 foreach inst [$block getInsts] {

@@ -171,6 +171,7 @@ TOP_SETTINGS := flow/top/floorplan.toml
 TOP_DENSITY  ?= 0.60
 TOP_TREE_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_HOLD_MARGIN  ?= 5
+TOP_ROUTED_HOLD_MARGIN ?=
 SLICE_LEF    := $(SLICE_BUILD)/tcal_slice.lef
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
@@ -221,8 +222,17 @@ $(TOP_BUILD)/7_groute.odb: flow/top/groute.tcl $(TOP_COMMON) $(TOP_BUILD)/6_cts.
 $(TOP_BUILD)/8_route.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/7_groute.odb
 	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/8_route.log 2>&1
 
-$(TOP_BUILD)/final.odb: flow/top/final.tcl $(TOP_COMMON) $(TOP_BUILD)/8_route.odb
-	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/9_final.log 2>&1
+# Where TOP_ROUTED_HOLD_MARGIN is given (ps), a hold ECO on the detailed
+# routes buffers the registers under it at FF before the final stage.
+TOP_ROUTED_STAGE := $(if $(TOP_ROUTED_HOLD_MARGIN),8_hold,8_route)
+
+$(TOP_BUILD)/8_hold.odb: flow/top/hold_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/8_route.odb
+	$(TOP_ENV) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) $(PNR_RUN) $< > $(TOP_BUILD)/logs/8_hold.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/8_hold.log; exit 1; }
+	grep "^hold_eco" $(TOP_BUILD)/logs/8_hold.log
+
+$(TOP_BUILD)/final.odb: flow/top/final.tcl $(TOP_COMMON) $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb
+	$(TOP_ENV) ROUTED_STAGE=$(TOP_ROUTED_STAGE) $(PNR_RUN) $< > $(TOP_BUILD)/logs/9_final.log 2>&1
 
 # The slice's GDS comes in as a cell of its own, under the top's instances.
 $(TOP_BUILD)/final.gds: flow/gds.py $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds

@@ -55,16 +55,23 @@ $(REVC_TOP)/edits.tsv: eco/netlist_edits.py $(REVC_TOP)/patched.v
 # Start check
 # ------------------------------------------------------------------------------
 
-# Revision C starts from revision B as released in 1.0: the rebuilt databases
-# of both levels must have the hashes of that release's hand-off manifest.
-RELEASED_MANIFEST := runs/handoff_manifest_1.0.tsv
+# Revision C starts from revision B as released: the rebuilt databases of
+# both levels must have the hashes that runs/revc_start.tsv gives. That file
+# is written once from a build of the release's revision B, by
+# 'make revc-start-manifest', and committed; it is never a prerequisite.
+RELEASED_MANIFEST := runs/revc_start.tsv
+REVC_START_VIEWS   = b/odb/tcal_slice_b.odb=$(REVB_SLICE)/final.odb b/odb/tcal_top_b.odb=$(REVB_TOP)/final.odb
 
 $(REVC)/start_check.txt: eco/revc_start_check.py $(RELEASED_MANIFEST) $(REVB_SLICE)/final.odb $(REVB_TOP)/final.odb
 	mkdir -p $(REVC)
-	$(PYTHON) eco/revc_start_check.py --manifest $(RELEASED_MANIFEST) \
-	  --view b/odb/tcal_slice.odb=$(REVB_SLICE)/final.odb --view b/odb/tcal_top.odb=$(REVB_TOP)/final.odb \
+	$(PYTHON) eco/revc_start_check.py --manifest $(RELEASED_MANIFEST) $(addprefix --view ,$(REVC_START_VIEWS)) \
 	  --report $@.part
 	mv $@.part $@
+
+.PHONY: revc-start-manifest
+revc-start-manifest: $(REVB_SLICE)/final.odb $(REVB_TOP)/final.odb
+	$(PYTHON) eco/revc_start_check.py --write --manifest $(RELEASED_MANIFEST) $(addprefix --view ,$(REVC_START_VIEWS)) \
+	  --commit $$(git rev-parse --short HEAD)
 
 # The check must refuse a database with one byte changed.
 .PHONY: revc-start-bad
@@ -73,9 +80,9 @@ revc-start-bad: $(REVB_TOP)/final.odb
 	cp $(REVB_TOP)/final.odb $(REVC)/start_bad/final.odb
 	printf '\001' | dd of=$(REVC)/start_bad/final.odb bs=1 seek=4096 conv=notrunc status=none
 	! $(PYTHON) eco/revc_start_check.py --manifest $(RELEASED_MANIFEST) \
-	  --view b/odb/tcal_slice.odb=$(REVB_SLICE)/final.odb --view b/odb/tcal_top.odb=$(REVC)/start_bad/final.odb \
+	  --view b/odb/tcal_slice_b.odb=$(REVB_SLICE)/final.odb --view b/odb/tcal_top_b.odb=$(REVC)/start_bad/final.odb \
 	  --report $(REVC)/start_bad/report.txt
-	grep -q "^FAIL  b/odb/tcal_top.odb" $(REVC)/start_bad/report.txt
+	grep -q "^FAIL  b/odb/tcal_top_b.odb" $(REVC)/start_bad/report.txt
 	rm -f $(REVC)/start_bad/final.odb
 
 # ------------------------------------------------------------------------------

@@ -4,7 +4,12 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage 8_route
+# The detailed routes, or the hold ECO's database where the flow runs one
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
+  load_stage $::env(ROUTED_STAGE)
+} else {
+  load_stage 8_route
+}
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
