@@ -35,7 +35,8 @@ proc extract {} {
 
 proc hold_ends {limit} {
   set ends {}
-  foreach end [find_timing_paths -path_delay min -corner fast -slack_max [expr {$limit * 1e-12}] \
+  # -slack_max is in the timer's unit, ps here; slack reads in seconds.
+  foreach end [find_timing_paths -path_delay min -corner fast -slack_max $limit \
                  -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [get_full_name [get_property $end endpoint]] [$end slack]]
   }
