@@ -71,7 +71,7 @@
       "+test=link +seed=3 +period_ns=0.8",
       "+test=failed +seed=4 +period_ns=0.8",
       "+test=reset_identify +seed=8 +marked=50 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=0.8",
-      "+test=reset_sweep +seed=9 +period_ns=0.8",
+      "+test=window_wrap +seed=11 +period_ns=0.8",
       "+test=hot_codes_return +seed=10 +period_ns=0.8",
       "+test=merged_link +seed=21 +period_ns=0.8",
       "+test=converge_restart +seed=22 +period_ns=0.8",
