@@ -169,7 +169,7 @@ head register     read of the FIFO entry
 stage 1           p = pixel - pass base, drop of outside hits and of hits
                   outside COUNT or after the mark
 stage 2           first offset select, one candidate per group of 16 pixels
-stage 3           second offset select, d = code - offset
+stage 3           second offset select, d = (code - offset) modulo 2^15
 steer register    return or ambient, bank, word and lane, same-word compare
 bank queue        room check, merge or append
 ================  ==============================================================

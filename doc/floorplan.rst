@@ -459,6 +459,8 @@ Target               Output                  Work
 ``*-cts``            ``6_cts``               port buffers, clock trees, setup and hold repair
 ``*-groute``         ``7_groute``            global route, repair on its wires
 ``*-route``          ``8_route``             detailed route
+``top-hold``         ``8_hold``              hold ECO on the detailed routes, where the flow
+                                             gives a margin (the grade's top: 10 ps at FF)
 ``*-final``          ``final``               fill, final database, netlist, routed timing
 ``*-gds``            ``final.gds``           GDS merged by KLayout
 ``slice-abstract``   ``tcal_slice.lef``      the top's view of the slice

@@ -123,36 +123,46 @@ Code    Name              Legal in    Action
 ======  ================  ==========  ===========================================================
 8'h01   ``REG_WRITE``     every       lanes 2-15 each hold ``{addr[7:0], data[15:0]}``; addr 0 is no write
 8'h02   ``PASS_START``    IDLE        start the pass of pixel group ``arg`` (arg x P < 128); pass base = arg x P
-8'h03   ``OFFSET_LOAD``   LOAD        set offsets of slice ``slice``; lanes 2-15 each hold ``{load, pixel[6:0], 1'b0, offset[14:0]}``, lane skipped when load = 0
+8'h03   ``OFFSET_LOAD``   LOAD        set offsets of slice ``slice``; lanes 2-15 each hold ``{load, pixel[6:0], 1'b0, offset[14:0]}``, lane skipped when load = 0; bit 15 is ignored
 8'h04   ``WIDTH_LOAD``    LOAD        set one width row of slice ``slice``; lane 2 bits 6:0 hold the pixel, lanes 3-13 the 256-bit row, row bits 24k+23:24k in lane 3+k (lane 13 carries bits 255:240 in its bits 15:0)
 8'h05   ``FLASH_START``   LOAD        arm every slice and count the hits that follow
 8'h06   ``END_OF_FLASH``  COUNT       send the end-of-flash mark to every slice behind all earlier hits
 ======  ================  ==========  ===========================================================
 
-The pixel in ``OFFSET_LOAD`` and ``WIDTH_LOAD`` is counted from the pass base
-(0 to P-1); a pixel of P or more is skipped. A load for a group that is
-frozen is ignored and not counted. A packet with another opcode, a load for a
-slice number of 8 or more, a ``PASS_START`` whose pass base would be 128 or
-more, or a packet received in a state where it is not legal, is dropped and
-counted in the dropped-packet count of the ``PASS_DONE`` record. Packets take
-effect in the order received. Hit beats received outside COUNT are taken and
-dropped, and counted in the dropped-beat count of ``PASS_DONE``. Both counts
-are cleared when ``PASS_DONE`` has been sent and by reset.
+The lanes of a packet act in order from lane 2, so of two lanes with one
+address or pixel the higher stands. Bits that a packet's layout does not name
+are ignored. The pixel in ``OFFSET_LOAD`` and ``WIDTH_LOAD`` is counted from
+the pass base (0 to P-1); a pixel of P or more is skipped. A load in LOAD for a
+group that is frozen is ignored and not counted. A packet with another opcode,
+a load for a slice number of 8 or more, a ``PASS_START`` whose pass base would
+be 128 or more, or a packet received in a state where it is not legal, is
+dropped and counted in the dropped-packet count of the ``PASS_DONE`` record.
+Packets take effect in the order received. Hit beats received outside COUNT are
+taken and dropped, and counted in the dropped-beat count of ``PASS_DONE``.
+Reset clears both counts, and so does the end of WRITEBACK (below). A beat
+taken in PROCESS of the last flash counts in this ``PASS_DONE``, or acts in the
+next pass when it is taken as WRITEBACK starts (order free).
 
-``ev_ready`` is low in SETUP and WRITEBACK, while a packet is being expanded
-into slice writes (at most 16 cycles for one packet), while any slice has no
-room for the beats in flight (section 7.1), and while the top is in reset. So
-a ``FLASH_START`` sent at once after ``PASS_START`` waits until SETUP ends, and a
-``PASS_START`` sent at once after the last ``READY`` waits until ``PASS_DONE``.
-In PROCESS ``ev_ready`` stays high: hit beats are dropped there, and packets
-other than ``REG_WRITE`` are dropped and counted, because the controller must
-wait for ``READY`` before it sends the next flash.
+``ev_ready`` is low from the edge that takes a ``PASS_START`` to the end of
+SETUP, in WRITEBACK, while a packet is being expanded into slice writes (at
+most 16 cycles for one packet), while any slice has no room for the beats in
+flight (section 7.1), and while the top is in reset. So a ``FLASH_START`` sent at
+once after ``PASS_START`` is taken when SETUP ends, and a ``PASS_START`` sent at
+once after the last ``READY`` waits until ``PASS_DONE``. ``END_OF_FLASH`` holds
+``ev_ready`` low until its mark has entered every slice, which waits for room
+and can take more than 16 cycles; PROCESS starts then. In PROCESS ``ev_ready``
+stays high: hit beats are dropped there, and packets other than ``REG_WRITE``
+are dropped and counted, because the controller must wait for ``READY`` before
+it sends the next flash. WRITEBACK ends, and the drop counts clear, when
+``PASS_DONE`` is formed; with ``res_`` stalled the last ``GROUP`` record and
+``PASS_DONE`` may still wait at the port when ``ev_ready`` rises.
 
 3.4 Top registers
 -----------------
 
 ``REG_WRITE`` sets the registers below. Reset loads the default. Writes to
-addresses not listed are ignored. A register takes effect for the next use
+addresses not listed are ignored. A register keeps the low bits that its Bits
+column gives and ignores the rest. A register takes effect for the next use
 after the write; the ones marked "slice" are forwarded to every slice at once.
 
 =====  ================  =====  =========  ==========================================================
@@ -161,7 +171,7 @@ Addr   Name              Bits   Default    Meaning
 8'h01  ``TARGET``        14     16'h2000   target centroid in bins, 6.8 fixed point (32.0)
 8'h02  ``THRESH_C``      14     16'h00C0   centroid residual limit, 6.8 fixed point (0.75 bin)
 8'h03  ``THRESH_W``      9      16'h0008   width residual limit, 1/128 LSB
-8'h04  ``ITER_LIMIT``    8      16'h0010   flashes per pass at most; 0 acts as 1
+8'h04  ``ITER_LIMIT``    8      16'h0010   flashes per pass at most; 0 acts as 1; the pass ends after the first flash whose count reaches or passes it
 8'h05  ``M0_MIN``        16     16'h0040   minimum return count of a valid pixel (slice)
 8'h06  ``N_MIN``         16     16'h0100   minimum ambient count for a width update (slice)
 8'h07  ``GAIN_SHIFT``    3      16'h0002   width update moves by residual / 2^GAIN_SHIFT (slice)
@@ -200,9 +210,10 @@ drives it as follows.
 
 For each hit word of a lane with a hit, the slice computes the pixel index
 p = pixel - base. A hit with p outside 0 to P-1 is dropped and counted as an
-outside hit. Otherwise, with ``d = code - offset[p]`` in 16-bit two's
-complement, the hit is a return hit when d is 0 to 63, with bin b = d[5:0], and
-an ambient hit otherwise.
+outside hit. Otherwise, with d = (code - offset[p]) modulo 2^15, the hit is a
+return hit when d is 0 to 63, with bin b = d[5:0], and an ambient hit
+otherwise. A window whose start lies below code 0 therefore holds the codes
+from 0 up to its end.
 
 The memory mapping is listed below (P = 64). Each 64-bit word holds four
 16-bit counts, lane j in bits 16j+15:16j. A count saturates at 65,535.
@@ -286,7 +297,8 @@ SETUP      clearing the banks and tables of every slice
 LOAD       waits for loads and ``FLASH_START``
 COUNT      hits are counted
 PROCESS    records are gathered; hit beats are dropped
-WRITEBACK  tables are written out on ``wb_``, then ``GROUP`` and ``PASS_DONE`` are sent
+WRITEBACK  tables are written out on ``wb_``, then ``GROUP`` and ``PASS_DONE`` are sent; it ends when
+           ``PASS_DONE`` is formed, which may still wait at the port with ``res_`` stalled
 =========  ==========================================================================
 
 6. Output records
@@ -326,7 +338,7 @@ Type   Name           Fields
                       41:28 centroid, 27:10 spread, 9:1 worst, 0 passed
 2      ``READY``      59:52 iteration count so far, 7:0 frozen groups (bit s for slice s)
 3      ``GROUP``      59:57 slice, 56 converged, 55:48 iterations used, 47:24 marked words over the pass,
-                      23:0 outside hits over the pass
+                      23:0 outside hits over the pass, the sum of the trailers' counts
 4      ``PASS_DONE``  59:52 pixel group g, 47:40 converged groups, 39:24 dropped hit beats, 23:8 dropped packets,
                       7:0 revision code
 =====  =============  =====================================================================================
@@ -491,6 +503,7 @@ hits after ``END_OF_FLASH``                    dropped until ``READY``
 ``READBACK`` or a command during a sweep       ignored by the slice; the top never issues one then
 an offset write during COUNT                   order free: hits in flight may use either value
 a register write amid a pass                   takes effect at its next use
+a register write in PROCESS                    used by this flash's sweep and convergence or by the next flash's (order free)
 =============================================  ===========================================================
 
 11. Resets
@@ -501,6 +514,7 @@ domain's clock. Both edges are synchronized, so no flop sees a reset that is
 asynchronous to its clock. While ``test_mode`` is 1 the synchronized reset is
 held inactive, so the reset ports have no effect in test.
 
+Either clock may stop while the other runs; no signal crosses between them.
 A reset of one domain alone leaves the other running. ``rst_rd_n`` alone stops
 the through bus and drops the words in it, and ``clk_cal`` logic goes on.
 ``rst_cal_n`` alone returns every slice and the top to IDLE and drops the words

@@ -251,27 +251,3 @@ Variant  Change                          Counterexample                         
          a reset                         the top waits in IDLE                        after every ``rst_cal_n``. Top bench: reset in each state,
                                                                                       then a new pass.
 =======  ==============================  ===========================================  ==============================================================
-
-5. Readings of the specification
-================================
-
-The Interface Specification now settles the points that the first version of
-the model had to choose, and the model follows it. The readings below remain
-open, and each should be settled there.
-
-1. A ``REG_WRITE`` taken in PROCESS acts in the model after the flash's
-   computation, so it changes nothing until the next flash. In the RTL a
-   slice register (``M0_MIN``, ``N_MIN``, ``GAIN_SHIFT``, ``LAST_PIXEL``) can
-   reach a slice before its sweep, and a top register (``TARGET``,
-   ``THRESH_C``, ``THRESH_W``, ``MIN_TESTED``) can be read by the top's
-   convergence step after the write. The outcome depends on timing, so the
-   scenarios write only ``ITER_LIMIT`` in PROCESS, and with the value it has.
-2. A beat offered in PROCESS of the last flash of a pass is taken in PROCESS
-   and counted in this ``PASS_DONE`` when it arrives before WRITEBACK begins,
-   and it is taken in IDLE and counted in the next ``PASS_DONE`` when
-   ``ev_ready`` holds it until after ``PASS_DONE``. The model takes the first
-   case for every beat before the wait point. That holds for a few beats sent
-   at once after ``END_OF_FLASH``, because each slice then still has its 64
-   pixels to sweep, one after the other.
-3. Bit 15 of an ``OFFSET_LOAD`` lane is given as 0. The model ignores it and
-   loads the lane when the bit is 1.

@@ -484,10 +484,11 @@ how many merged words a flash held (the hits then number the words plus the
 marked words). Each bank's marked-word count still saturates at 65,535 in one
 flash.
 
-ECO 1 adds no cycle to a flash or to its sweep. Under ECO 2 a group whose
-iterations pass from flash k on freezes at flash k + 1 instead of k, so a pass
-that converges takes at least one flash more than in revision A, with its
-processing and ``READY``, and at least two flashes. A pass that runs to
+ECO 1 adds no pipeline stage; the sweep's length still follows the counts.
+Under ECO 2 a group whose iterations pass from flash k on freezes at flash
+k + 1 instead of k, so a pass that converges takes at least one flash more
+than in revision A, with its processing and ``READY``, and at least two
+flashes. A pass that runs to
 ``ITER_LIMIT`` takes as long as before.
 
 Because the revision cannot be read, the system must tell the controller which
@@ -572,7 +573,11 @@ cones from the new netlist, reusing every net that revision A already has. New
 flops take the clock leaf and the scan chain place of a register of the same
 unit. The patched netlist must then be proved equal to revision B's RTL,
 placed and routed on revision A's database, timed, and signed off with its
-touched instances counted against the limits above.
+touched instances counted against the limits above. The layout ECO repairs
+the new cells and their nets alone, with one exception: hold buffers of
+revision A that lie on a path still late at SS after that repair are removed,
+and their nets repaired again, because they were put in on the global routes
+for hold misses that the routed base no longer has (Release 1.3 run record).
 
 10. Revision C
 ==============
@@ -720,6 +725,9 @@ ratio of FF to SS delay, and the slices' registers stay within about 12 ps
 of the top's at both corners. Its hold repair on the global routes keeps
 10 ps in hand, because the through bus's input paths read some 4 ps worse at
 FF in the sign-off's extraction than in the flow's (Grade Closure run record,
-section 3). Power at TT grows with the clock and has no bound.
+section 3). A hold ECO on the detailed routes then puts one buffer before each
+register still under 10 ps of hold at FF in the flow's extraction, because
+those routes moved the through bus's inputs by up to 11.5 ps (Release 1.3 run
+record). Power at TT grows with the clock and has no bound.
 The drop analysis adds 3.34 mW for each 256x64 SRAM and 5.56 mW for each
 64x256, the base grade's 3 and 5 mW scaled from 1.125 to 1.25 GHz.

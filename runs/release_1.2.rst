@@ -179,7 +179,7 @@ listed.
 
 The worst slack of each clock, mode and corner, in ps, read from the timing
 reports of the seven sign-off runs. The grade's clk_cal runs at 0.8 ns in
-func mode, the other revisions' at 0.8888 ns; clk_rd is 0.8888 ns in all;
+func mode, the other revisions' at 0.8888 ns; clk_rd is 1.0 ns in all;
 shift mode runs the clocks at 10 ns.
 
 ==================  =====  ========  ========  ========  =======  =======  =======
