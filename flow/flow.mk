@@ -244,7 +244,7 @@ $(TOP_BUILD)/placed.png: flow/picture.tcl $(TOP_BUILD)/5_stitch.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/5_stitch.def) \
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
 
-.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-cts top-groute top-route top-final top-gds
+.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-cts top-groute top-route top-hold top-final top-gds
 $(TOP_BUILD)/routed.png: flow/picture_routed.tcl $(TOP_BUILD)/final.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/final.def) \
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=1.2 IMAGE_LAYERS="M5 M6 M7" $(PICTURE_RUN) $< \
@@ -271,6 +271,7 @@ top-stitch:    $(TOP_BUILD)/5_stitch.odb
 top-cts:       $(TOP_BUILD)/6_cts.odb
 top-groute:    $(TOP_BUILD)/7_groute.odb
 top-route:     $(TOP_BUILD)/8_route.odb
+top-hold:      $(TOP_BUILD)/8_hold.odb
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds
 top-picture:   $(TOP_BUILD)/placed.png $(TOP_BUILD)/routed.png
