@@ -171,7 +171,10 @@ TOP_SETTINGS := flow/top/floorplan.toml
 TOP_DENSITY  ?= 0.60
 TOP_TREE_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_HOLD_MARGIN  ?= 5
-TOP_ROUTED_HOLD_MARGIN ?=
+# The detailed routes move the through bus's input paths at FF by up to
+# 11.5 ps against the global routes' estimate, so every top runs the hold ECO
+# on its detailed routes with 10 ps in hand.
+TOP_ROUTED_HOLD_MARGIN ?= 10
 SLICE_LEF    := $(SLICE_BUILD)/tcal_slice.lef
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \

@@ -72,20 +72,12 @@ HS_TREE_BUFFERS := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # sign-off's extraction than in the flow's, and missed by 1.9 ps.
 HS_TOP_HOLD_MARGIN := 10
 
-# The detailed routes move hold at FF again: on the through bus's inputs they
-# came out 11.5 ps under the global routes' estimate, at -1.1 ps, with the
-# RTL of release 1.3. A hold ECO on the routed database therefore buffers
-# each register under 10 ps at FF in the flow's extraction, which leaves
-# room for the sign-off's extraction, 4.3 ps worse on those paths.
-HS_TOP_ROUTED_HOLD_MARGIN := 10
-
 # The stages of flow.mk, called again with the grade's names
 HS_LAYOUT = $(MAKE) --no-print-directory \
   SLICE_BUILD=$(HS)/slice SLICE_NETLIST=$(HS_SLICE_NETLIST) SLICE_SDC=$(HS_SLICE_SDC) \
   SLICE_VIEWS=$(HS_SLICE_VIEWS) SLICE_FLOORPLAN_ARGS="--core-width $(HS_SLICE_CORE_WIDTH)" \
   TOP_BUILD=$(HS)/top TOP_NETLIST=$(HS_TOP_NETLIST) TOP_SDC=$(HS_TOP_SDC) TOP_VIEWS=$(HS_TOP_VIEWS) \
-  TOP_TREE_BUFFERS="$(HS_TREE_BUFFERS)" TOP_HOLD_MARGIN=$(HS_TOP_HOLD_MARGIN) \
-  TOP_ROUTED_HOLD_MARGIN=$(HS_TOP_ROUTED_HOLD_MARGIN)
+  TOP_TREE_BUFFERS="$(HS_TREE_BUFFERS)" TOP_HOLD_MARGIN=$(HS_TOP_HOLD_MARGIN)
 
 .PHONY: hs hs-src hs-synth hs-slice hs-slice-placed hs-top hs-top-placed hs-picture
 
