@@ -114,8 +114,8 @@ B6     high      The increment adder in front of each lane adder put about   The
                  where revision A had 132 ps at sign-off.
 B7     low       The ECO stitcher linked each new flop right after the       Each new flop's link is chosen by a least-cost assignment over  Revision B floorplan check, chain balance on the routed
                  register whose clock it took. The partners of many lanes    the chains of its clock, each given the places that bring it    layouts; scan shift on revision B
-                 lie on the same chains, so the slice's chains came out 954  to the longest length (ECO Count run record, section 5): 957
-                 to 962 flops long and the top's clk_cal chains 520 to 528,  on each slice chain, 521 to 522 at the top.
+                 lie on the same chains, so the slice's chains came out 954  to the longest length (ECO Count run record, section 5): 956
+                 to 962 flops long and the top's clk_cal chains 520 to 528,  or 957 on each slice chain, 521 to 522 at the top.
                  against the floorplan check's 1.
 =====  ========  ==========================================================  ==============================================================  =========================================================
 

@@ -431,7 +431,7 @@ the slice begins and ends on a pair of neighbouring port registers within
 1 ps of the port registers' median latency. They trade places with the flops
 that held the ends once the slice's tree is built, since a change of the
 chains' order at placement moved the tree and spread the port registers over
-31 ps. Every chain keeps its 954 flops.
+31 ps. Every chain keeps its length, 953 or 954 flops.
 
 2.8 Routing
 -----------
@@ -459,8 +459,8 @@ Target               Output                  Work
 ``*-cts``            ``6_cts``               port buffers, clock trees, setup and hold repair
 ``*-groute``         ``7_groute``            global route, repair on its wires
 ``*-route``          ``8_route``             detailed route
-``top-hold``         ``8_hold``              hold ECO on the detailed routes, where the flow
-                                             gives a margin (the grade's top: 10 ps at FF)
+``top-hold``         ``8_hold``              hold ECO on the detailed routes, 10 ps in hand
+                                             at FF (tops only)
 ``*-final``          ``final``               fill, final database, netlist, routed timing
 ``*-gds``            ``final.gds``           GDS merged by KLayout
 ``slice-abstract``   ``tcal_slice.lef``      the top's view of the slice

@@ -105,30 +105,34 @@ run record.
 ==========  ========  =======  ==========================  ===============
 Chains      Clock     Length   Content                     Output
 ==========  ========  =======  ==========================  ===============
-0, 4        clk_cal   8,152    slice chain k of slices 0    as shifted in
-                               to 7, then 520 top flops
-1-3, 5-7    clk_cal   8,153    the same, then 521 top       inverted
-                               flops
+0, 4        clk_cal   8,144    slice chain k of slices 0    as shifted in
+                               to 7, 953 flops each, then
+                               520 top flops
+1-3, 5-7    clk_cal   8,153    the same with 954 flops      inverted
+                               each, then 521 top flops
 8, 9        clk_rd    386      through-bus flops            as shifted in
 ==========  ========  =======  ==========================  ===============
 
 In shift mode ``scan_en`` and ``test_mode`` are 1. Clock gates open through
 their test enable.
 
-Revision B adds 24 flops to the chains of each slice, three to each, and 9 to
-the top's clk_cal chains, so its chains are longer and chain 7 inverts where
-revision A's did not. Its chains are listed below, from the chain reports of
+Revision B adds 24 flops to the chains of each slice, two to four to each so
+that they stay within one flop of each other, and 9 to the top's clk_cal
+chains, so its chains are longer, and chains 1 to 3, 5 and 6 no longer
+invert. Its chains are listed below, from the chain reports of
 its ECO stages and the scan shift run on its netlists, and need scan patterns
 of their own.
 
 ==========  ========  =======  ==========================  ===============
 Chains      Clock     Length   Content                     Output
 ==========  ========  =======  ==========================  ===============
-0-6         clk_cal   8,178    slice chain k of slices 0    as shifted in
+0-2, 5, 6   clk_cal   8,178    slice chain k of slices 0    as shifted in
                                to 7, 957 flops each, then
                                522 top flops
-7           clk_cal   8,177    the same, then 521 top       inverted
-                               flops
+3, 4        clk_cal   8,170    the same with 956 flops      as shifted in
+                               each, then 522 top flops
+7           clk_cal   8,177    the same with 957 flops      inverted
+                               each, then 521 top flops
 8, 9        clk_rd    386      through-bus flops            as shifted in
 ==========  ========  =======  ==========================  ===============
 
@@ -244,11 +248,13 @@ layout stages.
 ==========  ========  =======  ==========================  ===============
 Chains      Clock     Length   Content                     Output
 ==========  ========  =======  ==========================  ===============
-0           clk_cal   8,177    slice chain k of slices 0    inverted
-                               to 7, 957 flops each, then
+0           clk_cal   8,169    slice chain k of slices 0    inverted
+                               to 7, 956 flops each, then
                                521 top flops
-1-7         clk_cal   8,178    the same, then 522 top       as shifted in
-                               flops
+4           clk_cal   8,170    the same with 956 flops      as shifted in
+                               each, then 522 top flops
+1-3, 5-7    clk_cal   8,178    the same with 957 flops      as shifted in
+                               each, then 522 top flops
 8, 9        clk_rd    386      through-bus flops            as shifted in
 ==========  ========  =======  ==========================  ===============
 

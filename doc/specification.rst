@@ -195,7 +195,11 @@ wire between registers. The split of those paths between the levels is derived
 in the Port Budgets document.
 
 Hold is closed at FF with 8 ps uncertainty. The SRAM inputs need about 50 ps of
-hold and room for buffers at their pins. SLVT cells are limited to 35% of each
+hold and room for buffers at their pins. The detailed routes move the top's
+through-bus input paths at FF by up to 11.5 ps against the global routes'
+estimate, so the top's flow ends with a hold ECO on its detailed routes, which
+puts one buffer before each register still under 10 ps of hold at FF in the
+flow's extraction (RTL Mends run record). SLVT cells are limited to 35% of each
 level's cells, and LVT is the default.
 
 7. Floorplan
@@ -386,14 +390,13 @@ lane adders and feeds them the registered increment.
 
 Each new flop takes the clock net and scan enable of one of its lane's
 ``stage2_hits`` flops, a leaf behind the bank's stage clock gate: of the
-lane's three flops, the one whose leaf has the fewest sinks (8 to 15 at
-sign-off, 16 at most afterwards). Its place in the scan chains is chosen so
-that the chains stay balanced: each of the eight chains takes three new flops,
-each after a register of the flop's bank near its lane whose output feeds a
-scan input directly, by a least-cost assignment of the new scan wiring (ECO
-Count run record, section 5). Every chain grows from 954 flops to 957. Every
-scan flop inverts in shift, so each slice chain's output inverts where
-revision A's did not. The slice of revision B therefore has its own chain
+lane's three flops, the one whose leaf has the fewest sinks. Its place in the
+scan chains is chosen so that the chains stay balanced: each new flop goes
+after a register of its bank near its lane, by a least-cost assignment of the
+new scan wiring (ECO Count run record, section 5), and the chains of 953 or
+954 flops grow to 956 or 957. Every scan flop inverts in shift, so a chain that
+grows by an odd count inverts where revision A's did not. The slice of
+revision B therefore has its own chain
 lengths and scan patterns, as the top has under ECO 2, whose 9 flops are
 placed the same way among the top's clk_cal chains (521 or 522 top flops
 each).
@@ -577,7 +580,7 @@ touched instances counted against the limits above. The layout ECO repairs
 the new cells and their nets alone, with one exception: hold buffers of
 revision A that lie on a path still late at SS after that repair are removed,
 and their nets repaired again, because they were put in on the global routes
-for hold misses that the routed base no longer has (Release 1.3 run record).
+for hold misses that the routed base no longer has (RTL Mends run record).
 
 10. Revision C
 ==============
@@ -604,11 +607,12 @@ A record's type stands in bits 63:60, and bit 62 is set in ``PASS_DONE``
 (type 4) alone. The new bit 0 is the old bit 0 ORed with bit 62, which one
 two-input gate makes. In revision B's routed top the record register's bit 0
 (``u_res.u_pins.spare_data[0]`` and the output select in front of
-``u_res.u_pins.out_data[0]``) is driven by one AO332 of ``u_res``, and spare
-cluster 1 of the convergence unit stands about 3 um from it. Its OR2x2 takes
-over bit 0's two loads, with bit 62 taken from the buffered copy of that bit
-that passes nearest it. ``eco/revc_spares.py`` finds the nets by the record
-register's names and chooses the spare.
+``u_res.u_pins.out_data[0]``) is driven by one AO332 of ``u_res``, and the
+nearest spare clusters of the convergence unit stand about 15 um from it. The
+chosen cluster's OR2x2 takes over bit 0's two loads, with bit 62 taken from
+the copy of that bit that passes nearest it. ``eco/revc_spares.py`` finds the
+nets by the record register's names and chooses the spare (RTL Mends run
+record).
 
 10.2 Layout
 -----------
@@ -725,9 +729,7 @@ ratio of FF to SS delay, and the slices' registers stay within about 12 ps
 of the top's at both corners. Its hold repair on the global routes keeps
 10 ps in hand, because the through bus's input paths read some 4 ps worse at
 FF in the sign-off's extraction than in the flow's (Grade Closure run record,
-section 3). A hold ECO on the detailed routes then puts one buffer before each
-register still under 10 ps of hold at FF in the flow's extraction, because
-those routes moved the through bus's inputs by up to 11.5 ps (Release 1.3 run
-record). Power at TT grows with the clock and has no bound.
+section 3), and its flow ends with the hold ECO of every top (section 6).
+Power at TT grows with the clock and has no bound.
 The drop analysis adds 3.34 mW for each 256x64 SRAM and 5.56 mW for each
 64x256, the base grade's 3 and 5 mW scaled from 1.125 to 1.25 GHz.
