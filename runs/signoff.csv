@@ -75,10 +75,10 @@ tcal_top,core_area_um2,26329.8
 tcal_top,die_area_um2,229741
 tcal_top,excepted_endpoints,0
 tcal_top,exceptions,4
-tcal_top,hold_slack_ns,0.000575
+tcal_top,hold_slack_ns,0.00338
 tcal_top,period_ns,0.8888
 tcal_top,power_mw,423.281
-tcal_top,setup_slack_ns,0.052925
+tcal_top,setup_slack_ns,0.104621
 tcal_top,synth_cells,13501
 tcal_top,timed_endpoints,22272
 tcal_top,wire_length_um,414286
@@ -94,10 +94,10 @@ tcal_top_b,core_area_um2,26329.8
 tcal_top_b,die_area_um2,229741
 tcal_top_b,excepted_endpoints,0
 tcal_top_b,exceptions,4
-tcal_top_b,hold_slack_ns,0.000558
+tcal_top_b,hold_slack_ns,0.000835
 tcal_top_b,period_ns,0.8888
 tcal_top_b,power_mw,423.329
-tcal_top_b,setup_slack_ns,0.046386
+tcal_top_b,setup_slack_ns,0.103298
 tcal_top_b,synth_cells,13467
 tcal_top_b,timed_endpoints,22308
 tcal_top_b,wire_length_um,415365
@@ -113,10 +113,10 @@ tcal_top_c,core_area_um2,26329.8
 tcal_top_c,die_area_um2,229741
 tcal_top_c,excepted_endpoints,0
 tcal_top_c,exceptions,4
-tcal_top_c,hold_slack_ns,0.000558
+tcal_top_c,hold_slack_ns,0.000834
 tcal_top_c,period_ns,0.8888
 tcal_top_c,power_mw,423.329
-tcal_top_c,setup_slack_ns,0.046388
+tcal_top_c,setup_slack_ns,0.103298
 tcal_top_c,synth_cells,13508
 tcal_top_c,timed_endpoints,22308
 tcal_top_c,wire_length_um,415371
