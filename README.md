@@ -20,6 +20,21 @@ same outline, pins and pin order (`tcal_slice_hs`, `tcal_top_hs`).
 The routed slice (226.8 x 103.4 um): the width table at the west edge, the
 code-density and fine banks in columns, and the hit path at the spine edge.
 
+## Release 1.3 in progress
+
+Release 1.3 mends two faults of revision A's RTL in every revision and the
+grade (commit `f8f4aa0`): the slice takes a pixel's return window modulo
+2^15, so a window whose start moves below code 0 still counts its returns,
+and the top takes no beat behind `PASS_START` before SETUP (RTL Mends run
+record). Revision A of both levels and both levels of the grade are laid out
+again from the mended RTL, and revisions B and C are made again by their ECO
+stages on the new revision A. The whole sign-off run of commit `682c74c` with
+the release bars is under way; until it has ended, the figures below are
+release 1.2's and describe layouts that release 1.3 replaces. So far:
+`tcal_slice` and `tcal_slice_b` give SIGNOFF PASS; `tcal_top` passed every
+check but the record, whose recorded setup slack was release 1.2's, and the
+record is renewed in commit `041dfc3`.
+
 ## The 1.25 GHz grade
 
 Both levels of the grade give SIGNOFF PASS at 0.8 ns with the release bars
@@ -213,7 +228,8 @@ link or folder outside version control.
 | `make synth` | synthesis of the slice and the top |
 | `make slice-gds`, `make top-gds` | revision A of each level from the netlist to GDS, stage by stage |
 | `make revb`, `make eco-count`, `make eco-count-revc` | revision B: RTL patches on a copy, netlist patches, layout ECOs, GDS and views; the ECO cell count |
-| `make revc`, `make eco-count-revc` | revision C: start check against release 1.0, spare-gate netlist patch, metal-only route of the changed nets, GDS, views and the masks that differ; the ECO count |
+| `make revc`, `make eco-count-revc` | revision C: start check against the revision B databases of `runs/revc_start.tsv`, spare-gate netlist patch, metal-only route of the changed nets, GDS, views and the masks that differ; the ECO count |
+| `make revc-start-manifest` | writes `runs/revc_start.tsv` from the revision B databases of the build, once for a release whose revision B changes |
 | `make hs`, `make hs-budget`, `make checks-hs`, `make hs-picture` | the 1.25 GHz grade: revision C's RTL copy, synthesis and both levels to GDS and views in `build/hs`; the worst path of each unit for the logic budgets; the grade's own checks; layout pictures of both levels |
 | `make signoff` | revisions A and B of both levels, revision C's top and both levels of the grade to GDS, the sign-off command on each of the seven, the project's own checks of all revisions and the grade, and a summary of every step; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make eco-links` | timing of revision B's new scan links in shift mode on the sign-off runs' outputs |
@@ -221,6 +237,7 @@ link or folder outside version control.
 | `make pin-order` | the pin order files `doc/pins/*.csv` |
 | `make model` | the reference model's tests and both Murphi models (outside CI) |
 | `tests/bench/revb.sh --extra` | revision B's testbench runs that its sign-off configurations leave out, on a patched copy |
+| `tests/bench/beyond.sh designs/tcal_top_c.json` (or `tcal_top_hs.json`) | the top runs of revision C's or the grade's copy that its design description leaves out |
 | `.ci/run` | the test command that CI runs (also `make ci`) |
 
 The sign-off command `signoff` is a required tool. Its configurations are
