@@ -65,7 +65,7 @@ tcal_slice_hs,power_mw,57.1147
 tcal_slice_hs,setup_slack_ns,0.03329
 tcal_slice_hs,synth_cells,29030
 tcal_slice_hs,timed_endpoints,32486
-tcal_slice_hs,wire_length_um,262958
+tcal_slice_hs,wire_length_um,271302
 tcal_top,bench_ambient_ipc,8
 tcal_top,bench_ambient_random_ipc,6.958
 tcal_top,bench_return_ipc,16

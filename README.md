@@ -20,7 +20,7 @@ same outline, pins and pin order (`tcal_slice_hs`, `tcal_top_hs`).
 The routed slice (226.8 x 103.4 um): the width table at the west edge, the
 code-density and fine banks in columns, and the hit path at the spine edge.
 
-## Release 1.3 in progress
+## Release 1.3, not complete
 
 Release 1.3 mends two faults of revision A's RTL in every revision and the
 grade (commit `f8f4aa0`): the slice takes a pixel's return window modulo
@@ -28,12 +28,28 @@ grade (commit `f8f4aa0`): the slice takes a pixel's return window modulo
 and the top takes no beat behind `PASS_START` before SETUP (RTL Mends run
 record). Revision A of both levels and both levels of the grade are laid out
 again from the mended RTL, and revisions B and C are made again by their ECO
-stages on the new revision A. The whole sign-off run of commit `682c74c` with
-the release bars is under way; until it has ended, the figures below are
-release 1.2's and describe layouts that release 1.3 replaces. So far:
-`tcal_slice` and `tcal_slice_b` give SIGNOFF PASS; `tcal_top` passed every
-check but the record, whose recorded setup slack was release 1.2's, and the
-record is renewed in commit `041dfc3`.
+stages on the new revision A; every top now ends with a hold ECO on its
+detailed routes. No ECO or metal-change script became unneeded.
+
+Sign-off of the new layouts with the release bars (Release 1.3 run record,
+runs of `682c74c` and `041dfc3`):
+
+- Closed: `tcal_slice`, `tcal_slice_b` and `tcal_top_b` give SIGNOFF PASS.
+- Open: `tcal_top` passed every check but the record, which held release
+  1.2's slack and is renewed; its run again was stopped by the machine's
+  memory. `tcal_top_c` and `tcal_top_hs` have no verdict, and
+  `tcal_slice_hs` ran only without the release bars (29 checks passed, the
+  record's wire length renewed since). The project's own checks, the
+  hand-off views and the clock window were not run on these layouts, so
+  `runs/handoff_manifest.tsv` and the `flat_window` row are still
+  release 1.2's.
+- CI passed 27 of 27 steps in 2,336 s on `a21ba53`; the commits after it
+  change documents, records and pictures only.
+
+Until those runs end, the sections below from "The 1.25 GHz grade" on give
+release 1.2's figures, which describe layouts that release 1.3 replaces. The
+slice pictures are of the release 1.3 layouts; `doc/img/top_*.png` of
+revision A's top are release 1.2's.
 
 ## The 1.25 GHz grade
 
@@ -264,4 +280,4 @@ listed in `tools/README.rst`.
 | `doc/design_review.rst` | review findings of all three revisions and the grade, their fixes and the tests that cover them |
 | `doc/pins/` | pin order of each level, written by the pin script |
 | `eco/` | the RTL and bench patches of revisions B and C, their netlist patch generators, revision C's start check and mask comparison |
-| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst`, `release_1.1.rst` and `release_1.2.rst`, revision C's stage in `revc_metal_eco.rst`, the grade's budgets and closure in `hs_budget.rst` and `hs_closure.rst` |
+| `runs/` | run table (`runs.csv`), sign-off figures (`signoff.csv`), the hand-off manifest (`handoff_manifest.tsv`, release 1.0's kept as `handoff_manifest_1.0.tsv`) and a record of each run that decided something; the releases are in `release_1.0.rst` to `release_1.3.rst`, the RTL mends in `rtl_mends.rst`, revision C's start manifest in `revc_start.tsv`, revision C's stage in `revc_metal_eco.rst`, the grade's budgets and closure in `hs_budget.rst` and `hs_closure.rst` |
