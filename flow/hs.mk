@@ -204,7 +204,9 @@ flat-window-hs:
 hs-hold-buffers:
 	for level in slice top; do \
 	  test -s $(HS)/$$level/final.def || { echo "no $(HS)/$$level/final.def"; exit 1; }; \
-	  echo "hold buffers $$level: $$(grep -cE '^\s*- hold[0-9]+ ' $(HS)/$$level/final.def)"; \
+	  sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(HS)/$$level/final.def > $(HS)/$$level/components.txt; \
+	  echo "hold buffers $$level: $$(grep -cE '^\s*- hold[0-9]+ ' $(HS)/$$level/components.txt) from repair," \
+	    "$$(grep -cE '^\s*- hold_route_[0-9]+ ' $(HS)/$$level/components.txt) from the hold ECO on the routes"; \
 	done
 
 # SLVT on the slices' port registers and the top's drivers of slice inputs
