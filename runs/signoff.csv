@@ -136,6 +136,6 @@ tcal_top_hs,hold_slack_ns,0.00427
 tcal_top_hs,period_ns,0.8
 tcal_top_hs,power_mw,469.094
 tcal_top_hs,setup_slack_ns,0.035214
-tcal_top_hs,synth_cells,14011
+tcal_top_hs,synth_cells,13603
 tcal_top_hs,timed_endpoints,22308
 tcal_top_hs,wire_length_um,414618
