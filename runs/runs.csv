@@ -65,3 +65,14 @@ release-1.2,2026-12-27,23218dd,top,flat,50.7,0.0,0.5,,,,,flat PASS; window -13.2
 release-1.2,2026-12-27,23218dd,top_b,flat,31.8,0.0,0.5,,,,,flat PASS; window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
 release-1.2,2026-12-27,23218dd,top_c,flat,31.8,0.0,0.5,,,,,flat PASS; window -13.4 to +15.9 ps SS and -17.4 to +16.4 ps FF against 15 ps
 release-1.2,2026-12-27,23218dd,top_hs,flat,28.2,0.0,4.3,,,,,flat PASS; window -21.1 to +23.3 ps SS and -22.0 to +22.3 ps FF against 15 ps
+release-1.3,2026-12-28,1a9e373,slice,signoff,43.2,0.0,8.6,0,0,34540,23441,SIGNOFF PASS with the release bars; whole run of make signoff on the layouts of the mended RTL
+release-1.3,2026-12-28,1a9e373,top,signoff,104.6,0.0,3.4,0,0,21156,229741,SIGNOFF PASS with the release bars; hold 3.4 ps is clk_rd at FF (scan_in[8])
+release-1.3,2026-12-28,1a9e373,slice_b,signoff,34.6,0.0,7.7,0,0,34721,23441,SIGNOFF PASS with the release bars; ECO 300 cells of 345
+release-1.3,2026-12-28,1a9e373,top_b,signoff,103.3,0.0,0.8,0,0,21194,229741,SIGNOFF PASS with the release bars; hold 0.8 ps on the scan link into passed_before[0]
+release-1.3,2026-12-28,1a9e373,top_c,signoff,103.3,0.0,0.8,0,0,21194,229741,SIGNOFF PASS with the release bars; spare_converge_7_5 reconnected
+release-1.3,2026-12-28,1a9e373,slice_hs,signoff,30.2,0.0,7.0,0,0,36008,23441,SIGNOFF PASS with the release bars at 0.8 ns
+release-1.3,2026-12-28,1a9e373,top_hs,signoff,29.3,0.0,6.0,0,0,,229741,SIGNOFF FAIL on record alone: synth_cells 13603 recorded as 14011 (release 1.2's)
+release-1.3,2026-12-28,1a9e373,top,flat,42.7,0.0,3.3,,,,,flat PASS; window -15.4 to +17.5 ps SS and -17.1 to +16.8 ps FF against 15 ps
+release-1.3,2026-12-28,1a9e373,top_b,flat,27.1,0.0,0.8,,,,,flat PASS; window -15.8 to +17.6 ps SS and -17.3 to +17.1 ps FF against 15 ps
+release-1.3,2026-12-28,1a9e373,top_c,flat,27.1,0.0,0.8,,,,,flat PASS; window -15.8 to +17.6 ps SS and -17.3 to +17.1 ps FF against 15 ps
+release-1.3,2026-12-28,1a9e373,top_hs,flat,21.7,0.0,2.8,,,,,flat PASS; window -20.6 to +25.8 ps SS and -19.6 to +18.8 ps FF against 15 ps
