@@ -6,7 +6,7 @@ slices histogram the returns and the ambient code density of 64 pixels each,
 and the top decodes the 384-bit event link, divides the moments into centroid
 and spread, runs the convergence loop and writes offset and width tables to
 the front end's correction RAM. A 256-bit through bus crosses the block on its
-own clock. The block holds 299,000 placed cells (242,600 from synthesis) and
+own clock. The block holds 297,500 placed cells (243,000 from synthesis) and
 56 SRAMs. Revision A is the frozen base. Revision B adds two functional ECOs
 made in revision A's routed layouts: a merged hit word counts as two hits, and
 a pixel group converges after two passing iterations in a row. Revision C is
@@ -20,7 +20,7 @@ same outline, pins and pin order (`tcal_slice_hs`, `tcal_top_hs`).
 The routed slice (226.8 x 103.4 um): the width table at the west edge, the
 code-density and fine banks in columns, and the hit path at the spine edge.
 
-## Release 1.3, not complete
+## Release 1.3
 
 Release 1.3 mends two faults of revision A's RTL in every revision and the
 grade (commit `f8f4aa0`): the slice takes a pixel's return window modulo
@@ -31,50 +31,62 @@ again from the mended RTL, and revisions B and C are made again by their ECO
 stages on the new revision A; every top now ends with a hold ECO on its
 detailed routes. No ECO or metal-change script became unneeded.
 
-Sign-off of the new layouts with the release bars (Release 1.3 run record,
-runs of `682c74c` and `041dfc3`):
+In a clean clone beside the locked files, at commit `1a9e373`,
+`make signoff SIGNOFF_FLAGS=--release` ran the sign-off command with the
+release bars on all seven configurations and the project's own checks of
+all revisions and the grade (Release 1.3 run record). It ran on the layouts
+that the same clone had built from an empty folder at `682c74c`, whose flow,
+RTL and constraints equal `1a9e373`'s, so no stage ran again. Every figure
+below comes from that run, unless its row names another.
 
-- Closed: `tcal_slice`, `tcal_slice_b` and `tcal_top_b` give SIGNOFF PASS.
-- Open: `tcal_top` passed every check but the record, which held release
-  1.2's slack and is renewed; its run again was stopped by the machine's
-  memory. `tcal_top_c` and `tcal_top_hs` have no verdict, and
-  `tcal_slice_hs` ran only without the release bars (29 checks passed, the
-  record's wire length renewed since). The project's own checks, the
-  hand-off views and the clock window were not run on these layouts, so
-  `runs/handoff_manifest.tsv` and the `flat_window` row are still
-  release 1.2's.
-- CI passed 27 of 27 steps in 2,336 s on `a21ba53`; the commits after it
-  change documents, records and pictures only.
+- Closed: six configurations give SIGNOFF PASS under the release bars in the
+  whole run (`tcal_slice`, `tcal_top`, `tcal_slice_b`, `tcal_top_b`,
+  `tcal_top_c`, `tcal_slice_hs`). `tcal_top_hs` failed there on the record
+  check alone, whose synthesis cell count (14,011) was release 1.2's; with
+  the count of the mended RTL recorded (13,603, commit `d17adc5`) its run
+  again on the same build gives SIGNOFF PASS (31 passed). Flat setup at SS
+  and hold at FF across the slice boundaries pass in all four revisions, and
+  every other own check passes: 37 of 42 steps of the whole run, the other
+  five being the four clock window steps and `tcal_top_hs`'s first run.
+  `make handoff` in the same clone at `d17adc5` wrote the 84 hand-off views,
+  each from a configuration with SIGNOFF PASS under the release bars, listed
+  in `runs/handoff_manifest.tsv`.
+- Open: the clock window across the slice boundaries in every revision and
+  the grade (row `flat_window`), so `make signoff` exits non-zero.
+- CI: `.ci/run` passed 27 of 27 steps in 2,336 s on `a21ba53`; the commits
+  after it change the grade's hold buffer counter (`make hs-hold-buffers`,
+  outside CI), one recorded figure, documents, records and pictures. A run
+  on `100dc26` had not ended when this section was written.
 
-Until those runs end, the sections below from "The 1.25 GHz grade" on give
-release 1.2's figures, which describe layouts that release 1.3 replaces. The
-slice pictures are of the release 1.3 layouts; `doc/img/top_*.png` of
-revision A's top are release 1.2's.
+![Routed top](doc/img/top_routed.png)
+
+The routed top of revision A (wires on M5 to M7): eight slices in two
+columns of four, and the top's logic in the spine between them, made by
+`make top-picture` from release 1.3's layout.
 
 ## The 1.25 GHz grade
 
-Both levels of the grade give SIGNOFF PASS at 0.8 ns with the release bars
-in release 1.2's whole run (below; Release 1.2 run record): the slice with
-+33.3 ps of setup slack at SS and +6.2 ps of hold at FF, the top with
-+35.2 ps and +4.3 ps. The layouts equal those of the grade's closure at
-commit `a2b0158` (Grade Closure run record), SHA-256 for SHA-256. Flat over both
-levels, setup at SS has +28.2 ps and hold at FF +4.3 ps. The grade's RTL is
-revision C's without change, because no pipeline stage of the grade's own
-synthesis exceeds its logic budget at 0.8 ns (Grade Budget run record), so it
-adds no cycle. The grade's top builds its clock tree of BUFx8 and BUFx12
-alone, which brings the slices' mean clock arrival within -3.6..+11.8 ps of
-the top's registers at the end of the top's layout (-1.0..+15.3 ps in the
-flat timing), and its hold repair on the global routes keeps 10 ps in hand.
+Both levels of the grade are laid out again from the mended RTL, which is
+revision C's with the two mends, and signed off at 0.8 ns with the release
+bars in release 1.3 (Release 1.3 run record): the slice with +30.2 ps of
+setup slack at SS and +7.0 ps of hold at FF, the top with +29.3 ps and
++6.0 ps. Flat over both levels, setup at SS has +21.7 ps and hold at FF
++2.8 ps. The grade adds no cycle to revision C's RTL (Grade Budget run
+record). Its top builds its clock tree of BUFx8 and BUFx12 alone; in the
+flat timing the slices' mean clock arrival lies within -1.0..+14.9 ps of the
+top's registers at SS and -5.9..+7.0 ps at FF. Its hold repair on the
+global routes keeps 10 ps in hand, and the hold ECO on its detailed routes
+added 86 buffers (`make hs-hold-buffers`).
 
-- Open: the clock window across the slice boundaries, -21.1..+23.3 ps at SS
-  and -22.0..+22.3 ps at FF against 15 ps (row `flat_window` with the other
+- Open: the clock window across the slice boundaries, -20.6..+25.8 ps at SS
+  and -19.6..+18.8 ps at FF against 15 ps (row `flat_window` with the other
   revisions' figures).
 
 ![Routed grade slice](doc/img/slice_hs_routed.png)
 ![Routed grade top](doc/img/top_hs_routed.png)
 
 The grade's routed slice (wires on M5 and M6) and top (M5 to M7), made by
-`make hs-picture` from release 1.2's layouts, in revision C's outline.
+`make hs-picture` from release 1.3's layouts, in revision C's outline.
 
 ## Release 1.2
 
@@ -159,79 +171,77 @@ date of extraction (Release 1.1 run record, section 7).
 
 ## Targets and results
 
-Every column comes from the release 1.2 run of commit `23218dd`, with the
-release bars (Release 1.2 run record); the ECO rows come from the revisions'
-own checks in that run.
+Every column comes from the release 1.3 run of commit `1a9e373`, with the
+release bars (Release 1.3 run record), the grade top's from its run again
+with the renewed record; the ECO rows come from the revisions' own checks in
+that run.
 
 | Target | Limit | A slice | A top | B slice | B top | C top | Grade slice | Grade top | Run |
 |---|---|---|---|---|---|---|---|---|---|
 | sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off |
-| clk_cal setup, SS | >= 0 | +50.7 ps | +52.9 ps | +37.0 ps | +46.4 ps | +46.4 ps | +33.3 ps | +35.2 ps | sign-off, timing reports |
-| clk_cal setup, TT / FF | >= 0 | +143.2 / +182.7 ps | +180.8 / +236.2 ps | +142.0 / +182.6 ps | +180.7 / +236.8 ps | +180.7 / +236.0 ps | +148.4 / +186.3 ps | +122.3 / +170.1 ps | sign-off, timing reports |
-| clk_cal hold, SS / TT / FF | >= 0 | +26.2 / +16.1 / +7.5 ps | +27.5 / +15.4 / +9.2 ps | +24.7 / +16.1 / +6.6 ps | +27.4 / +13.5 / +3.2 ps | +27.4 / +13.5 / +3.2 ps | +22.9 / +15.7 / +6.2 ps | +30.2 / +19.0 / +8.4 ps | sign-off, timing reports |
-| clk_rd setup, SS / TT / FF | >= 0 | | +115.1 / +210.9 / +265.7 ps | | +115.1 / +210.9 / +265.7 ps | +115.1 / +210.9 / +265.7 ps |  | +162.1 / +245.7 / +292.1 ps | sign-off, timing reports |
-| clk_rd hold, SS / TT / FF | >= 0 | | +9.9 / +6.4 / +0.6 ps | | +9.9 / +6.4 / +0.6 ps | +9.9 / +6.4 / +0.6 ps |  | +10.2 / +9.1 / +4.3 ps | sign-off, timing reports |
-| flat timing, setup SS / hold FF | >= 0 | | +50.7 / +0.5 ps | | +31.8 / +0.5 ps | +31.8 / +0.5 ps | | +28.2 / +4.3 ps | `make flat-timing`, `-revb`, `-revc`, `-hs` |
-| clock window, slice boundaries | <= 15 ps | | -13.2..+15.9 SS, -17.3..+16.4 FF (fails) | | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) | -13.4..+15.9 SS, -17.4..+16.4 FF (fails) |  | -21.1..+23.3 SS, -22.0..+22.3 FF (fails) | `make flat-window`, `-revb`, `-revc`, `-hs` |
+| clk_cal setup, SS | >= 0 | +43.2 ps | +104.6 ps | +34.6 ps | +103.3 ps | +103.3 ps | +30.2 ps | +29.3 ps | sign-off, timing reports |
+| clk_cal setup, TT / FF | >= 0 | +147.7 / +187.3 ps | +197.7 / +249.1 ps | +147.7 / +186.5 ps | +197.7 / +249.0 ps | +197.7 / +249.5 ps | +127.5 / +168.5 ps | +112.0 / +160.6 ps | sign-off, timing reports |
+| clk_cal hold, SS / TT / FF | >= 0 | +27.6 / +17.1 / +8.6 ps | +27.2 / +18.4 / +9.3 ps | +28.3 / +16.9 / +7.7 ps | +27.2 / +11.8 / +0.8 ps | +27.2 / +11.8 / +0.8 ps | +19.9 / +14.2 / +7.0 ps | +35.8 / +18.5 / +6.0 ps | sign-off, timing reports |
+| clk_rd setup, SS / TT / FF | >= 0 | | +149.3 / +243.4 / +294.5 ps | | +149.3 / +243.5 / +294.5 ps | +149.3 / +243.5 / +294.5 ps |  | +144.1 / +259.3 / +317.5 ps | sign-off, timing reports |
+| clk_rd hold, SS / TT / FF | >= 0 | | +30.6 / +10.8 / +3.4 ps | | +30.3 / +10.8 / +3.4 ps | +30.3 / +10.8 / +3.4 ps |  | +34.1 / +19.3 / +6.4 ps | sign-off, timing reports |
+| flat timing, setup SS / hold FF | >= 0 | | +42.7 / +3.3 ps | | +27.1 / +0.8 ps | +27.1 / +0.8 ps | | +21.7 / +2.8 ps | `make flat-timing`, `-revb`, `-revc`, `-hs` |
+| clock window, slice boundaries | <= 15 ps | | -15.4..+17.5 SS, -17.1..+16.8 FF (fails) | | -15.8..+17.6 SS, -17.3..+17.1 FF (fails) | -15.8..+17.6 SS, -17.3..+17.1 FF (fails) |  | -20.6..+25.8 SS, -19.6..+18.8 FF (fails) | `make flat-window`, `-revb`, `-revc`, `-hs` |
 | return words per cycle | >= 2 / 16 | 2.000 | 16.000 | 2.000 (2.524 hits) | 16.000 (19.957 hits) | 16.000 (19.957 hits) | 2.000 (2.524 hits) | 16.000 (19.957 hits) | sign-off, bench |
 | ambient words per cycle | >= 1 / 8 | 1.000 | 8.000 | 1.000 (1.226 hits) | 8.000 (9.992 hits) | 8.000 (9.992 hits) | 1.000 (1.226 hits) | 8.000 (9.992 hits) | sign-off, bench |
 | through-bus latency | <= 3 clk_rd cycles | | 3 | | 3 | 3 |  | 3 | sign-off, bench |
 | die area | <= 23,450 / 229,800 um2 | 23,441 | 229,741 | 23,441 | 229,741 | 229,741 | 23,441 | 229,741 | sign-off, goals |
-| SLVT share of cells | <= 35% | 4.6% | 2.7% | 4.6% | 2.7% | 2.7% | 5.9% | 3.4% | `make vt-check`, `-revb`, `-revc`, `-hs` |
-| static IR drop | 0.5% / 1.5% | 0.23% | 0.88% | 0.23% | 0.88% | 0.88% | 0.27% | 0.97% | sign-off, ir |
-| power, workload at TT | | 51.5 mW | 423.3 mW with slices | 51.5 mW | 423.3 mW with slices | 423.3 mW with slices | 57.1 mW | 469.1 mW with slices | sign-off, power |
-| cells, synthesis / placed | 25,000 / 15,000 est. | 28,650 / 34,768 | 13,501 / 20,684 | 28,411 / 34,932 | 13,467 / 20,720 | 13,508 / 20,720 | 29,030 / 35,283 | 14,011 / 22,236 | sign-off, size |
-| ECO cells added or moved | <= 1% | | | 262 of 347 | 36 of 206 | 0 of 207 (1 spare reconnected) |  |  | `make eco-count`, `make eco-count-revc` |
-| scan chains of one clock | within 1 flop | 954 each | 520 to 521 | 957 each | 521 to 522 | 521 to 522 | 957 each | 521 to 522 | floorplan checks |
-| new scan links, shift hold FF | >= 0 | | | +6.6 ps | +3.2 ps |  |  | | `make eco-links` |
-| line / branch coverage | >= 90% | 99.4 / 98.1% | 99.1 / 97.1% | 99.4 / 98.1% | 99.2 / 97.5% | 99.2 / 97.5% | 99.4 / 98.1% | 99.2 / 97.5% | sign-off, coverage |
+| SLVT share of cells | <= 35% | 4.5% | 2.6% | 4.5% | 2.6% | 2.6% | 6.0% | 3.9% | `make vt-check`, `-revb`, `-revc`, `-hs` |
+| static IR drop | 0.5% / 1.5% | 0.23% | 0.88% | 0.23% | 0.88% | 0.88% | 0.25% | 0.97% | sign-off, ir |
+| power, workload at TT | | 51.5 mW | 423.7 mW with slices | 51.5 mW | 423.7 mW with slices | 423.7 mW with slices | 57.1 mW | 469.2 mW with slices | sign-off, power |
+| cells, synthesis / placed | 25,000 / 15,000 est. | 28,688 / 34,540 | 13,480 / 21,156 | 28,443 / 34,721 | 13,564 / 21,194 | 13,528 / 21,194 | 29,040 / 36,008 | 13,603 / 21,403 | sign-off, size |
+| ECO cells added or moved | <= 1% | | | 300 of 345 | 38 of 211 | 0 of 212 (1 spare reconnected) |  |  | `make eco-count`, `make eco-count-revc` |
+| scan chains of one clock | within 1 flop | 953 to 954 | 520 to 521 | 956 to 957 | 521 to 522 | 521 to 522 | 956 to 957 | 521 to 522 | floorplan checks |
+| new scan links, shift hold FF | >= 0 | | | +10.2 ps | +0.8 ps |  |  | | `make eco-links` |
+| line / branch coverage | >= 90% | 99.4 / 98.1% | 99.2 / 97.3% | 99.4 / 98.1% | 99.2 / 97.3% | 99.2 / 97.3% | 99.4 / 98.1% | 99.2 / 97.3% | sign-off, coverage |
 | mutants caught, all / control | >= 85 / 70% | 93.3 / 85% | 100 / 95% | 93.3 / 85% | 100 / 95% | 100 / 95% | 93.3 / 85% | 100 / 95% | sign-off, mutants |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | sign-off, drc and lvs |
 
 ## Status
 
-The RTL is frozen at commit `a7721d2` (revision A); revision B is that RTL
-with the patches in `eco/`, laid out by netlist ECO on revision A's routed
-databases, each patched netlist proved equal to revision B's synthesized RTL
-by the sign-off's equivalence check, with macros, pins, outline and clock
-tree unchanged. Revision C is revision B's RTL with one more patch in `eco/`,
-laid out by reconnecting a spare gate of revision B's routed top in metal
-alone, and proved equal to revision C's synthesized RTL the same way.
+The RTL is frozen at commit `a7721d2` (revision A) with the two mends of
+commit `f8f4aa0`; revision B is that RTL with the patches in `eco/`, laid out
+by netlist ECO on revision A's routed databases, each patched netlist proved
+equal to revision B's synthesized RTL by the sign-off's equivalence check,
+with macros, pins, outline and clock tree unchanged. Revision C is revision
+B's RTL with one more patch in `eco/`, laid out by reconnecting a spare gate
+of revision B's routed top (`spare_converge_7_5`, an OR2x2) in metal alone,
+and proved equal to revision C's synthesized RTL the same way; its masks
+differ from revision B's in M1 to M7 and V1 to V6.
 
 The 1.25 GHz grade is revision C's RTL laid out again at 0.8 ns by
 revision A's stage scripts with the grade's settings (`make hs`). Release
-1.2 signed off all seven configurations from one clean checkout with the
-release bars.
+1.3 signed off all seven configurations with the release bars (Release 1.3
+run record).
 
 The one open item is the clock window above, in every revision and in the
-grade (Clock Balance run record, section 5; Release 1.2 run record, section
-5; Grade Closure run record, section 3). Other weaknesses, not failures: the
-grade's flat hold at FF is +4.3 ps, on the through bus's input; the through bus's input hold at FF is +0.6 ps in all three
-revisions; the tops of revisions B and C have +3.2 ps of clk_cal hold at FF
-on the one new scan link that the chain balance had to take outside its
-unit; flat hold at FF across the slices is +0.5 ps; the routed slice has two
-CDU cells 0.03 and 0.14 um inside the width table's hold band (design review
-L1). The slice's mutant run leaves five survivors in both revisions, none of
-which changes a record word (Slice Bench Mutant Kills run record), and the
-top's leaves survivor 103 in all three revisions, which changes no port (Top
-Bench Mutant Kills run record). Revision B's top left survivor 108 in
-release 1.0's run; the bench's run `hot_codes_return` catches it in release
-1.1's (Top Bench Mutant Kills run record, sections 9 and 10). The mutant draw
-holds no mutant of revision C's code gate; the revision C bench was seen to
-fail on revision B's RTL (Metal-only ECO run record, section 7). Revision
-B's controller rules (merge mode only with revision B, `ITER_LIMIT` of 2 or
-more) rest on the system, because revision B as released cannot be told from
+grade (row `flat_window`; Release 1.3 run record, section 3). Other
+weaknesses, not failures: the tops of revisions B and C have +0.8 ps of
+clk_cal hold at FF, on the scan link from `trailers[3]` into ECO 2's flop
+`passed_before[0]`; revision A's top and B and C have +3.4 ps of clk_rd hold
+at FF on the through bus's scan input; flat hold at FF across the slices is
++3.3 ps in revision A, +0.8 ps in B and C and +2.8 ps in the grade; flat
+setup at SS inside the slices of revisions B and C is +27.1 ps, 7.5 ps below
+the slice's own sign-off. The slice's mutant run leaves five survivors in
+both revisions, none of which changes a record word (Slice Bench Mutant Kills
+run record), and the top's leaves survivor 103 in all three revisions, which
+changes no port (Top Bench Mutant Kills run record). The mutant draw holds no
+mutant of revision C's code gate; the revision C bench was seen to fail on
+revision B's RTL (Metal-only ECO run record, section 7). Revision B's
+controller rules (merge mode only with revision B, `ITER_LIMIT` of 2 or more)
+rest on the system, because revision B as released cannot be told from
 revision A by the block; revision C can (Integration Notes, section 3.1).
 The SPEF views carry the date of their extraction, so their SHA-256 changes
 with every run.
 
-CI (`.ci/run`) passed 25 of 25 steps with an empty `HOME` in 16 minutes
-(988 s) on commit `b03381e`, which adds the release 1.2 record, in a fresh
-clone, alone on the machine; its design and bench steps run on revisions A,
-B and C and on the grade. The commit after it changes this README only.
-Release 1.2's commit `23218dd` changes only the README after `caf0d95`,
-which passed 25 of 25 steps in 21 minutes (1,239 s). CI passed 22 of 22
-steps on `319e641`, release 1.1, and 18 of 18 on `b31809b`, release 1.0.
+CI (`.ci/run`) passed 27 of 27 steps with an empty `HOME` in 2,336 s on
+commit `a21ba53`, in a fresh clone under `env -i`; its design and bench
+steps run on revisions A, B and C and on the grade. Release 1.2's commit
+`23218dd` passed 25 of 25, release 1.1's 22 of 22, release 1.0's 18 of 18.
 
 ## Building
 
