@@ -76,3 +76,4 @@ release-1.3,2026-12-28,1a9e373,top,flat,42.7,0.0,3.3,,,,,flat PASS; window -15.4
 release-1.3,2026-12-28,1a9e373,top_b,flat,27.1,0.0,0.8,,,,,flat PASS; window -15.8 to +17.6 ps SS and -17.3 to +17.1 ps FF against 15 ps
 release-1.3,2026-12-28,1a9e373,top_c,flat,27.1,0.0,0.8,,,,,flat PASS; window -15.8 to +17.6 ps SS and -17.3 to +17.1 ps FF against 15 ps
 release-1.3,2026-12-28,1a9e373,top_hs,flat,21.7,0.0,2.8,,,,,flat PASS; window -20.6 to +25.8 ps SS and -19.6 to +18.8 ps FF against 15 ps
+release-1.3,2026-12-28,d17adc5,top_hs,signoff,29.3,0.0,6.0,0,0,21403,229741,SIGNOFF PASS with the release bars at 0.8 ns; run again on the same build with synth_cells 13603 recorded; drop 0.97%; 469.22 mW
