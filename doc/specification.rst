@@ -37,18 +37,18 @@ made it. The top's counts are its own cells, without the slices.
 ====================  ==========  ========  ==================================================
 Level                 Stage       Cells     Run
 ====================  ==========  ========  ==================================================
-slice                 synthesis   28,650    ``make synth-slice`` at the RTL freeze, commit
-                                            a7721d2 (``build/synth/tcal_slice/counts.txt``)
-slice                 placed      34,768    Third Sign-off run record, section 3
-top                   synthesis   13,493    Third Sign-off run record, section 3 (13,501
+slice                 synthesis   28,688    Release 1.3 run record, section 4 (the
+                                            mended RTL, commit f8f4aa0)
+slice                 placed      34,540    Release 1.3 run record, section 4
+top                   synthesis   13,472    Release 1.3 run record, section 4 (13,480
                                             with the eight slice instances)
-top                   placed      20,684    Third Sign-off run record, section 3
-eight slices and top  synthesis   242,626   Third Sign-off run record, section 3, counted
-                                            without buffers and tie cells
+top                   placed      21,148    Release 1.3 run record, section 4 (21,156
+                                            with the eight slice instances)
+eight slices and top  synthesis   242,976   8 x 28,688 + 13,472, from the same run
 ====================  ==========  ========  ==================================================
 
-The slice is some 15% over its estimate at synthesis and 39% after placement.
-The top is 10% under its estimate at synthesis and 38% over after placement.
+The slice is some 15% over its estimate at synthesis and 38% after placement.
+The top is 10% under its estimate at synthesis and 41% over after placement.
 The design is neither padded nor cut to meet an estimate.
 
 The ports, packets, registers, records, ordering rules and reset timing are
