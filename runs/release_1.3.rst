@@ -224,9 +224,11 @@ and SPEF differ, since every layout was made again.
 =====
 
 ``.ci/run`` passed 27 of 27 steps in 2,336 s on ``a21ba53``, in a fresh clone
-under ``env -i`` with an empty ``HOME``. A run on ``100dc26``, in a fresh
-clone under ``env -i`` with an empty ``HOME``, started at 16:20 UTC beside
-``make handoff``; it had not ended when this record was written.
+under ``env -i`` with an empty ``HOME``. On ``100dc26``, which holds the
+release run's flow and the renewed record, it passed 27 of 27 steps in
+1,393 s, in a fresh clone under ``env -i`` with an empty ``HOME``, from 16:20
+UTC, beside ``make handoff`` for its first minute. The commits after it
+change documents, records and the run table only.
 
 7. Open and unchecked
 =====================

@@ -53,10 +53,9 @@ below comes from that run, unless its row names another.
   in `runs/handoff_manifest.tsv`.
 - Open: the clock window across the slice boundaries in every revision and
   the grade (row `flat_window`), so `make signoff` exits non-zero.
-- CI: `.ci/run` passed 27 of 27 steps in 2,336 s on `a21ba53`; the commits
-  after it change the grade's hold buffer counter (`make hs-hold-buffers`,
-  outside CI), one recorded figure, documents, records and pictures. A run
-  on `100dc26` had not ended when this section was written.
+- CI: `.ci/run` passed 27 of 27 steps in 1,393 s on `100dc26`, in a fresh
+  clone under `env -i` with an empty `HOME`; the commits after it change
+  documents, records and the run table only.
 
 ![Routed top](doc/img/top_routed.png)
 
@@ -238,8 +237,8 @@ revision A by the block; revision C can (Integration Notes, section 3.1).
 The SPEF views carry the date of their extraction, so their SHA-256 changes
 with every run.
 
-CI (`.ci/run`) passed 27 of 27 steps with an empty `HOME` in 2,336 s on
-commit `a21ba53`, in a fresh clone under `env -i`; its design and bench
+CI (`.ci/run`) passed 27 of 27 steps with an empty `HOME` in 1,393 s on
+commit `100dc26`, in a fresh clone under `env -i`; its design and bench
 steps run on revisions A, B and C and on the grade. Release 1.2's commit
 `23218dd` passed 25 of 25, release 1.1's 22 of 22, release 1.0's 18 of 18.
 
