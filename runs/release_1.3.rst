@@ -158,14 +158,14 @@ top's clk_rd the input ``scan_in[8]`` into ``u_through.south_data[85]``
 every slice's netlist and SPEF in one session a corner and mode, on the
 sign-off runs' outputs. Slack in ps:
 
-========  ==================  ==================  ================================
+========  ====================  ====================  ============================
 Revision  func SS setup / hold  func FF setup / hold  boundary skew SS, FF
-========  ==================  ==================  ================================
-A         +42.7 / +27.1       +241.0 / +3.3       -15.4..+17.5, -17.1..+16.8
-B         +27.1 / +27.1       +241.7 / +0.8       -15.8..+17.6, -17.3..+17.1
-C         +27.1 / +27.1       +241.2 / +0.8       -15.8..+17.6, -17.3..+17.1
-Grade     +21.7 / +20.0       +160.0 / +2.8       -20.6..+25.8, -19.6..+18.8
-========  ==================  ==================  ================================
+========  ====================  ====================  ============================
+A         +42.7 / +27.1         +241.0 / +3.3         -15.4..+17.5, -17.1..+16.8
+B         +27.1 / +27.1         +241.7 / +0.8         -15.8..+17.6, -17.3..+17.1
+C         +27.1 / +27.1         +241.2 / +0.8         -15.8..+17.6, -17.3..+17.1
+Grade     +21.7 / +20.0         +160.0 / +2.8         -20.6..+25.8, -19.6..+18.8
+========  ====================  ====================  ============================
 
 Hold inside the slice at FF is the same flat as alone in all four (+8.6, +7.7,
 +7.7 and +7.0 ps). Setup at SS inside the slices of revisions B and C is
