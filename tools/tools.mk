@@ -103,6 +103,12 @@ endef
 PNR_RUN     := $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
 
+# The trim stage's parasitics come from the open OpenROAD's extraction, which
+# the sign-off also runs: laypnr's own put 6% more capacitance on the top's
+# nets (67.8 against 64.1 pF on release 1.3's top) and moved the slices' clock
+# windows by up to 2.5 ps.
+EXTRACT_RUN := openroad -no_splash -exit -threads $(TOOL_THREADS)
+
 # ------------------------------------------------------------------------------
 # Tool check
 # ------------------------------------------------------------------------------
