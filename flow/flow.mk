@@ -225,11 +225,83 @@ $(TOP_BUILD)/7_groute.odb: flow/top/groute.tcl $(TOP_COMMON) $(TOP_BUILD)/6_cts.
 $(TOP_BUILD)/8_route.odb: flow/top/route.tcl $(TOP_COMMON) $(TOP_BUILD)/7_groute.odb
 	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/8_route.log 2>&1
 
+# The slices' clock buffers are trimmed on the detailed routes against the
+# clock window, from flat timing of this layout's routes with every slice's
+# final netlist and parasitics (trim_measure.tcl, one session a corner; the
+# cells tried are the buffers of x3 to x12 drive in each flavour), in two
+# rounds (trim.tcl). The
+# netlists and parasitics come from OpenROAD's extraction of the DEF
+# (rc_extract.tcl), as the sign-off's do. The same timing of the trimmed
+# routes, with the cells as laid out, is the stage's record
+# (trim/8_trim_SS.tsv and _FF.tsv).
+TRIM_CELLS := $(foreach size,3 4 4f 5 6f 8 10 12,$(foreach vt,R L SL,BUFx$(size)_ASAP7_75t_$(vt)))
+TRIM_DIR   := $(TOP_BUILD)/trim
+SLICE_FLAT := $(SLICE_BUILD)/flat
+
+# $(call rc_extract,DEF,LEFS,OUT_STEM)
+define rc_extract
+	mkdir -p $(dir $(3))
+	PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(2)" DEF_FILE=$(abspath $(1)) \
+	SPEF_FILE=$(abspath $(3)).spef VERILOG_FILE=$(abspath $(3)).v \
+	  $(EXTRACT_RUN) flow/rc_extract.tcl > $(3)_extract.log 2>&1 \
+	  || { tail -n 20 $(3)_extract.log; exit 1; }
+endef
+
+$(SLICE_FLAT)/final.spef: flow/rc_extract.tcl $(SLICE_BUILD)/final.odb
+	$(call rc_extract,$(SLICE_BUILD)/final.def,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),$(SLICE_FLAT)/final)
+
+$(TRIM_DIR)/%.spef: flow/rc_extract.tcl $(TOP_BUILD)/%.odb $(SLICE_LEF)
+	$(call rc_extract,$(TOP_BUILD)/$*.def,$(TECH_LEF) $(CELL_LEFS) $(abspath $(SLICE_LEF)),$(TRIM_DIR)/$*)
+
+# $(call trim_measure,STAGE,CORNER,CELLS)
+define trim_measure
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) THREADS=$(THREADS) \
+	TOP_NETLIST=$(abspath $(TRIM_DIR)/$(1).v) TOP_SPEF=$(abspath $(TRIM_DIR)/$(1).spef) \
+	SLICE_NETLIST=$(abspath $(SLICE_FLAT)/final.v) SLICE_SPEF=$(abspath $(SLICE_FLAT)/final.spef) \
+	SDC_FILE=$(abspath $(TOP_SDC)) TRIM_CELLS="$(3)" RESULT_FILE=$(abspath $(TRIM_DIR)/$(1)_$(2).tsv) \
+	$(PNR_RUN) flow/top/trim_measure.tcl > $(TRIM_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(TRIM_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+# Kept after the build, for the record and for a later stage's restart
+.SECONDARY: $(SLICE_FLAT)/final.spef $(foreach stage,8_route 8_trim1 8_trim,$(TRIM_DIR)/$(stage).spef)
+
+TRIM_MEASURE_INPUTS = flow/top/trim_measure.tcl $(TOP_SDC) $(SLICE_FLAT)/final.spef
+
+# First round from the detailed routes, second round from the first's
+$(TRIM_DIR)/8_route_%.tsv: $(TRIM_MEASURE_INPUTS) $(TRIM_DIR)/8_route.spef
+	$(call trim_measure,8_route,$*,$(TRIM_CELLS))
+
+$(TRIM_DIR)/8_trim1_%.tsv: $(TRIM_MEASURE_INPUTS) $(TRIM_DIR)/8_trim1.spef
+	$(call trim_measure,8_trim1,$*,$(TRIM_CELLS))
+
+# $(call trim_round,FROM,TO)
+define trim_round
+	$(TOP_ENV) TRIM_FROM=$(1) TRIM_TO=$(2) \
+	  TRIM_TABLES="$(abspath $(TRIM_DIR)/$(1)_SS.tsv $(TRIM_DIR)/$(1)_FF.tsv)" \
+	  $(PNR_RUN) flow/top/trim.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+	grep "^trim: " $(TOP_BUILD)/logs/$(2).log
+endef
+
+$(TOP_BUILD)/8_trim1.odb: flow/top/trim.tcl $(TOP_COMMON) $(TOP_BUILD)/8_route.odb \
+                          $(TRIM_DIR)/8_route_SS.tsv $(TRIM_DIR)/8_route_FF.tsv
+	$(call trim_round,8_route,8_trim1)
+
+$(TOP_BUILD)/8_trim.odb: flow/top/trim.tcl $(TOP_COMMON) $(TOP_BUILD)/8_trim1.odb \
+                         $(TRIM_DIR)/8_trim1_SS.tsv $(TRIM_DIR)/8_trim1_FF.tsv
+	$(call trim_round,8_trim1,8_trim)
+
+# The trimmed routes with their cells as laid out: the stage's record
+$(TRIM_DIR)/8_trim_%.tsv: $(TRIM_MEASURE_INPUTS) $(TRIM_DIR)/8_trim.spef
+	$(call trim_measure,8_trim,$*,)
+	cut -f 3,5-7 $@ | sed 's/^/trimmed $*: /'
+
 # Where TOP_ROUTED_HOLD_MARGIN is given (ps), a hold ECO on the detailed
 # routes buffers the registers under it at FF before the final stage.
-TOP_ROUTED_STAGE := $(if $(TOP_ROUTED_HOLD_MARGIN),8_hold,8_route)
+TOP_ROUTED_STAGE := $(if $(TOP_ROUTED_HOLD_MARGIN),8_hold,8_trim)
 
-$(TOP_BUILD)/8_hold.odb: flow/top/hold_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/8_route.odb
+$(TOP_BUILD)/8_hold.odb: flow/top/hold_eco.tcl $(TOP_COMMON) $(TOP_BUILD)/8_trim.odb \
+                         $(TRIM_DIR)/8_trim_SS.tsv $(TRIM_DIR)/8_trim_FF.tsv
 	$(TOP_ENV) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) $(PNR_RUN) $< > $(TOP_BUILD)/logs/8_hold.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/8_hold.log; exit 1; }
 	grep "^hold_eco" $(TOP_BUILD)/logs/8_hold.log
@@ -247,7 +319,7 @@ $(TOP_BUILD)/placed.png: flow/picture.tcl $(TOP_BUILD)/5_stitch.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/5_stitch.def) \
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.8 $(PICTURE_RUN) $< > $(TOP_BUILD)/logs/picture.log 2>&1
 
-.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-cts top-groute top-route top-hold top-final top-gds
+.PHONY: top-floorplan top-grid top-swap top-place top-stitch top-cts top-groute top-route top-trim top-hold top-final top-gds
 $(TOP_BUILD)/routed.png: flow/picture_routed.tcl $(TOP_BUILD)/final.odb
 	$(TOP_ENV) MACRO_LEFS="$(abspath $(SLICE_LEF))" DEF_FILE=$(abspath $(TOP_BUILD)/final.def) \
 	  IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=1.2 IMAGE_LAYERS="M5 M6 M7" $(PICTURE_RUN) $< \
@@ -274,6 +346,7 @@ top-stitch:    $(TOP_BUILD)/5_stitch.odb
 top-cts:       $(TOP_BUILD)/6_cts.odb
 top-groute:    $(TOP_BUILD)/7_groute.odb
 top-route:     $(TOP_BUILD)/8_route.odb
+top-trim:      $(TOP_BUILD)/8_trim.odb
 top-hold:      $(TOP_BUILD)/8_hold.odb
 top-final:     $(TOP_BUILD)/final.odb
 top-gds:       $(TOP_BUILD)/final.gds

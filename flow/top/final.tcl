@@ -4,11 +4,11 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-# The detailed routes, or the hold ECO's database where the flow runs one
+# The trimmed detailed routes, or the hold ECO's database where the flow runs one
 if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
   load_stage $::env(ROUTED_STAGE)
 } else {
-  load_stage 8_route
+  load_stage 8_trim
 }
 set_propagated_clock [all_clocks]
 

@@ -4,9 +4,10 @@
 
 # Hold repair runs on the global routes, whose estimate can differ from the
 # extraction of the detailed routes by more than its margin. This stage reads
-# the routed database, extracts it, and puts one buffer before the data pin of
-# each register whose hold slack at FF lies under ROUTED_HOLD_MARGIN ps (in
-# this extraction), beside that register. Only the new buffers move in
+# the routed database with the slices' clock buffers trimmed (8_trim),
+# extracts it, and puts one buffer before the data pin of each register whose
+# hold slack at FF lies under ROUTED_HOLD_MARGIN ps (in this extraction),
+# beside that register. Only the new buffers move in
 # legalization, and only the split nets are routed again. Registers whose
 # setup slack at SS is under 50 ps are left as they are and reported, and so
 # is any endpoint that is not a register's data pin. The stage fails where
@@ -14,7 +15,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage 8_route
+load_stage 8_trim
 set_propagated_clock [all_clocks]
 clock_wires
 
