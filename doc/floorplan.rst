@@ -412,6 +412,24 @@ one more is put in front of it, wherever that narrows the widest difference
 between them at the worse corner. A weaker BUFx2 gave the pin a 119 ps edge
 at SS, which the slice's view does not see, so it is not among the cells.
 
+Both choices rest on estimates, which left slices 2 to 7 of release 1.3's
+top 2 to 7 ps late in the flat timing of the signed-off layouts, so the top's
+flow trims the same buffers once more on its detailed routes, before the
+hold ECO. Both levels are extracted from their DEFs by OpenROAD, as the
+sign-off extracts them, with the kit's via resistance, and timed flat, one
+session a corner. For each slice, every register pair on a worst path across
+its boundary is timed for each choice of cells on the buffers in front of its
+clock pin (BUFx3 to BUFx12 in all three flavours, every combination for a
+chain of two, and one more buffer in front of a lone one), and the choice
+whose worst pair at either corner lies nearest to zero is made, unless the
+cells as laid out come within 0.3 ps of it. Only those buffers move and only
+their nets are routed again. The stage runs twice, since the tables estimate
+an added buffer's wires, and the flat timing of its result is kept with the
+layout (``trim/8_trim_SS.tsv`` and ``_FF.tsv``). Most cells move a slice
+2.3 to 3.4 times as much at SS as at FF, so a slice whose pairs ask for a
+larger shift at FF than at SS keeps part of its gap (Clock Balance run
+record, section 6).
+
 A slice's port registers are taken at the arrival at its clock pin plus the
 insertion delay that the slice's own flow measured from that pin to them, as
 the mean, the earliest and the latest of them. That delay grows with the edge
@@ -459,6 +477,10 @@ Target               Output                  Work
 ``*-cts``            ``6_cts``               port buffers, clock trees, setup and hold repair
 ``*-groute``         ``7_groute``            global route, repair on its wires
 ``*-route``          ``8_route``             detailed route
+``top-trim``         ``8_trim``              slice clock buffers trimmed on the detailed
+                                             routes against the clock window, in two
+                                             rounds (``8_trim1``, then ``8_trim``; tops
+                                             only)
 ``top-hold``         ``8_hold``              hold ECO on the detailed routes, 10 ps in hand
                                              at FF (tops only)
 ``*-final``          ``final``               fill, final database, netlist, routed timing

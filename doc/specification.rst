@@ -148,7 +148,9 @@ under the spine and runs up a trunk in the spine to the eight slice clock pins,
 at the middle of each slice's spine edge, and to the spine's register groups.
 Each slice has its own balanced tree. The top's tree is built to the slice's
 insertion delay, taken from the slice's timing view, so that registers on both
-sides of a slice boundary see the same edge within 15 ps. ``clk_rd`` enters at
+sides of a slice boundary see the same edge within 15 ps; the buffers in front
+of each slice's clock pin are chosen again on the detailed routes from flat
+timing of both levels (Floorplan document, section 2.7). ``clk_rd`` enters at
 the south edge and is balanced over the three through-bus stages.
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an

@@ -156,3 +156,89 @@ slice's port registers and the top's hit distribution registers or table
 buffer. Every setup and hold slack across the boundaries is positive (worst
 hold +0.5 ps at FF, on a clk_rd input port). This was the fourth attempt, and
 the item stays in ``signoff/pending`` with these figures.
+
+6. Trim on the detailed routes
+==============================
+
+Release 1.3 laid the tops out again from the mended RTL, and the whole run
+of its commit ``1a9e373`` found the window wider than release 1.2 listed:
+-15.4..+17.5 ps at SS and -17.1..+16.8 ps at FF in revision A, 15 slices and
+directions over 15 ps, and -20.6..+25.8 ps at SS in the grade (Release 1.3
+run record, section 3). The runs below read that run's flat timing and
+layouts, and then laid out the tops with the flow of commit ``3cc452c``.
+
+Cause. Shifting each slice's latency by one amount at both corners, and
+judging every pair of the release run's flat timing after the shift, puts
+every slice of revision A within 14.4 ps: slices 0 and 1 need no shift, and
+slices 2 to 7 need 1.8 to 6.2 ps earlier. The global-route stage had left
+them late, because it judges the slices on the global routes' estimate and
+on the spans of the slice's port registers from its views. Its own estimate
+of each slice's window was 17.6 to 21.2 ps, where the flat timing of the
+routed layout gave 12.3 to 17.5 ps.
+
+Extraction. The router's own extraction of the detailed routes put 67.8 pF
+on the top's nets, where the sign-off's, OpenROAD's with the kit's via
+resistance, puts 64.1 pF; flat timing on the router's extraction moved the
+slices' windows by up to 2.5 ps against the sign-off's. OpenROAD's
+extraction of the release's top DEF, with the via resistance of the kit's
+RC settings, gave the same total capacitance as the sign-off's SPEF, and
+flat timing on it gave every slice's lowest and highest skew of the release
+run to the tenth of a ps, at SS and at FF. The trim stage therefore
+extracts both levels' DEFs in OpenROAD.
+
+Method. The top's flow trims the slices' clock buffers between the detailed
+route and the hold ECO (``flow/top/trim.tcl``, ``trim_measure.tcl``,
+Floorplan document, section 2.7). For each slice and corner it times, flat,
+every register pair of the worst paths across the boundary for each choice
+of cells on the buffers in front of the clock pin: 24 cells (BUFx3, x4,
+x4f, x5, x6f, x8, x10 and x12 in RVT, LVT and SLVT), all 576 pairs for a
+chain of two, and, where the chain has one buffer, the same with one more
+buffer in front of it. It keeps the choice whose worst pair at either
+corner lies nearest to zero. An added buffer's input wire is taken as the
+old buffer's, with the net's extracted capacitance as a load, so the stage
+runs a second time on its own result, where slice 2 of revision A came out
+1.3 ps from its table at FF in the first round and within 0.1 ps in the
+second.
+
+Revision A (lowest and highest skew of each slice's pairs in ps, from
+``trim/8_route_*.tsv`` and ``trim/8_trim_*.tsv`` of the flow's run; the
+buffer at the clock pin is named first; the figures as routed equal the
+release 1.3 run's flat timing):
+
+=======  ======================  ==============  ==============  ======================================  ==============  ==============
+Slice    Buffers as routed       SS              FF              Buffers trimmed                         SS              FF
+=======  ======================  ==============  ==============  ======================================  ==============  ==============
+0        BUFx4 R                 -10.2..+12.7    -12.2..+10.8    as routed                               -10.2..+12.7    -12.2..+10.8
+1        BUFx4 R                 -9.3..+12.2     -12.3..+10.9    as routed                               -9.3..+12.2     -12.3..+10.9
+2        BUFx4 R                 -15.4..+17.5    -17.1..+15.9    BUFx6f R, one more BUFx6f L in front    -10.7..+14.4    -15.7..+14.5
+3        BUFx4 R                 -14.1..+16.1    -16.6..+15.4    BUFx3 R                                 -12.6..+14.7    -13.8..+12.6
+4        BUFx8 R, BUFx8 R        -12.6..+15.8    -15.9..+16.1    BUFx4f R, BUFx4f R                      -11.2..+14.2    -11.1..+11.3
+5        BUFx8 R, BUFx8 R        -13.5..+16.7    -16.6..+16.8    BUFx3 L, BUFx4f R                       -12.0..+12.6    -11.9..+12.1
+6        BUFx4 L, BUFx6f R       -10.7..+12.0    -16.6..+13.5    BUFx4f R, BUFx3 L                       -10.6..+13.5    -12.7..+9.7
+7        BUFx4 L, BUFx6f R       -11.6..+12.8    -17.1..+14.0    BUFx4f R, BUFx6f L                      -11.2..+13.2    -13.0..+9.9
+=======  ======================  ==============  ==============  ======================================  ==============  ==============
+
+Revision A's window goes from -15.4..+17.5 / -17.1..+16.8 ps to
+-12.6..+14.7 / -15.7..+14.5 ps (SS / FF) in the stage's record, within
+release 1.2's listed -13.2..+15.9 / -17.3..+16.4. Revisions B and C, made by
+their ECO stages on the trimmed revision A, give -12.9..+14.8 / -15.9..+14.9
+ps in the same timing of their final DEFs, within release 1.2's
+-13.4..+15.9 / -17.4..+16.4. The grade's top, trimmed by its own run of the
+stage, goes from -20.6..+25.8 / -19.6..+18.8 ps to -20.2..+20.9 /
+-19.4..+18.1 ps, within release 1.2's -21.1..+23.3 / -22.0..+22.3. The hold
+ECO that follows added 54 buffers on revision A's top and 86 on the grade's,
+as before the trim. The sign-off figures are in the Release 1.4 run record.
+
+What is left. Slice 2 of revisions A to C stays over 15 ps at FF, by 0.7 to
+0.9 ps. Its pairs ask for the slice some 6 ps earlier at SS and 9 ps at FF.
+Of the cells at its pin, BUFx3 RVT alone moves it by about as much at both
+corners, 3.4 ps at SS and 3.7 ps at FF against BUFx4 RVT; the others move it
+2.3 to 3.4 times as much at SS as at FF (probe on revision A's routed
+layout, ten cells), so the best choice leaves FF at -15.7 ps. A probe that also resized the
+tree's leaf buffer in front of slice 2's chain, which drives that chain
+alone (six cells, with all 576 choices of the chain, on revision A's trimmed
+layout), found nothing better than 15.7 ps, and is not in the flow. The
+grade's slices 0, 2, 3, 6 and 7 stay at 20.0 to 20.9 ps at SS, because the pairs of
+each spread over 39.6 to 41.6 ps there in the release 1.3 run, so no shift
+brings them within 15 ps (Grade Closure run record). Closing them needs the top's facing registers
+moved, not the slices.
