@@ -207,7 +207,8 @@ signoff-top: top-gds
 # Every step runs, each with its log under $(SIGNOFF_LOGS); the target ends
 # with a summary of every step's verdict (signoff_summary.py), and fails if
 # any step failed, an open one included.
-REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing flat-window flat-timing-bad slice-check top-check
+REVA_CHECKS   := xcheck-slice xcheck-top vt-check scan-shift flat-timing flat-window flat-window-bad flat-timing-bad \
+                 slice-check top-check
 REVB_CHECKS   := eco-count eco-links eco-links-bad xcheck-revb vt-check-revb scan-shift-revb flat-timing-revb flat-window-revb \
                  floorplan-revb floorplan-revb-bad
 REVC_CHECKS   := revc-start-bad revc-masks-bad eco-count-revc xcheck-revc vt-check-revc scan-shift-revc flat-timing-revc \
@@ -221,8 +222,9 @@ SIGNOFF_LOGS  := $(BUILD)/signoff_steps
 # with 'make signoff SIGNOFF_FLAGS=--release', which applies the release bars
 # to the same runs.
 SIGNOFF_FLAGS ?=
-# Own checks whose failure stands as an open row of signoff/pending. Flat
-# setup and hold are never among them: only the clock window may stand open.
+# Own checks whose failure stands as an open row of signoff/pending, while
+# their verdict line says OPEN. Flat setup and hold are never among them: only
+# the clock window may stand open, and only within the row's figures.
 STEP_PENDING  := flat-window=flat_window flat-window-revb=flat_window flat-window-revc=flat_window \
                  flat-window-hs=flat_window
 
@@ -398,7 +400,7 @@ FLAT_GRADE ?=
 FLAT_UNITS ?=
 flat_sdc = $(call flat_field,$(1),1)$(if $(filter func,$(call flat_field,$(1),3)),$(FLAT_GRADE))_$(call flat_field,$(1),3).sdc
 
-.PHONY: flat-timing flat-timing-bad flat-window
+.PHONY: flat-timing flat-timing-bad flat-window flat-window-bad
 
 $(FLAT_DIR)/%.tsv: scripts/flat_timing/flat_timing.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(abspath $(FLAT_SIGNOFF)) THREADS=$(TOOL_THREADS) \
@@ -437,9 +439,32 @@ flat-timing-bad:
 	grep -m 3 -P "^across\t\S+\t\S+\thold\t-" $(FLAT_BAD_DIR)/hold/tcal_top-FF-func.tsv
 
 # The clock window across the slice boundaries, from the sessions that
-# flat-timing ran
+# flat-timing ran. Where pairs lie over the limit, the step is open under the
+# pending row flat_window only while every session's window lies at or within
+# the figures that the row lists for FLAT_WINDOW_LABEL; a wider one fails.
+FLAT_WINDOW_LABEL ?= revision A
+FLAT_WINDOW_ROWS  ?= signoff/pending
+
 flat-window:
-	$(PYTHON) scripts/flat_timing/summary.py window $(FLAT_DIR) $(filter tcal_top-%,$(FLAT_SESSIONS))
+	$(PYTHON) scripts/flat_timing/summary.py window --pending $(FLAT_WINDOW_ROWS) --row flat_window \
+	  --label "$(FLAT_WINDOW_LABEL)" $(FLAT_DIR) $(filter tcal_top-%,$(FLAT_SESSIONS))
+
+# The same step must fail on revision A's sessions against a row whose
+# windows lie 0.1 ps inside its figures, and against a row without them.
+flat-window-bad:
+	rm -rf $(FLAT_BAD_DIR)/window
+	mkdir -p $(FLAT_BAD_DIR)/window
+	sed -e 's/revision A: -12.6..+14.7 at SS, -15.7..+14.5 at FF/revision A: -12.5..+14.6 at SS, -15.6..+14.4 at FF/' \
+	  signoff/pending > $(FLAT_BAD_DIR)/window/narrow
+	! grep -q "revision A: -12.6" $(FLAT_BAD_DIR)/window/narrow
+	grep '^#' signoff/pending > $(FLAT_BAD_DIR)/window/none
+	! $(MAKE) --no-print-directory flat-window FLAT_WINDOW_ROWS=$(FLAT_BAD_DIR)/window/narrow \
+	  > $(FLAT_BAD_DIR)/window/narrow.log 2>&1
+	grep -q "^clock window: FAIL, .* beyond row flat_window's figures" $(FLAT_BAD_DIR)/window/narrow.log
+	! $(MAKE) --no-print-directory flat-window FLAT_WINDOW_ROWS=$(FLAT_BAD_DIR)/window/none \
+	  > $(FLAT_BAD_DIR)/window/none.log 2>&1
+	grep -q "^clock window: FAIL" $(FLAT_BAD_DIR)/window/none.log
+	echo "flat-window-bad: PASS, the step fails on a narrower row and on a missing one"
 
 # ------------------------------------------------------------------------------
 # Revision B's own checks
@@ -544,4 +569,4 @@ flat-timing-revb:
 
 .PHONY: flat-window-revb
 flat-window-revb:
-	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(BUILD)/revb/flat_timing
+	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(BUILD)/revb/flat_timing FLAT_WINDOW_LABEL="revisions B and C"

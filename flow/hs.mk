@@ -198,7 +198,7 @@ flat-timing-hs:
 	  FLAT_CONFIGS="signoff/tcal_slice_hs.toml signoff/tcal_top_hs.toml"
 
 flat-window-hs:
-	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(HS)/flat_timing
+	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(HS)/flat_timing FLAT_WINDOW_LABEL="the 1.25 GHz grade"
 
 # Buffers that the hold repair added, per level
 hs-hold-buffers:

@@ -229,4 +229,4 @@ flat-timing-revc:
 
 .PHONY: flat-window-revc
 flat-window-revc:
-	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(REVC)/flat_timing
+	$(MAKE) --no-print-directory flat-window FLAT_DIR=$(REVC)/flat_timing FLAT_WINDOW_LABEL="revisions B and C"

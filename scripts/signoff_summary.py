@@ -7,9 +7,9 @@ log that carries the verdict.
 
 A sign-off step's verdict is the last SIGNOFF line of its log, and FAIL when
 there is none. An own check passes on exit status 0; a failed one is 'open'
-only where the step is mapped to a row that stands in the pending file, and
-FAIL otherwise. A step listed in neither the steps file nor its log is
-MISSING. The summary exits with 1 unless every step passed."""
+only where the step is mapped to a row that stands in the pending file and
+its verdict line says OPEN, and FAIL otherwise. A step listed in neither the
+steps file nor its log is MISSING. The summary exits with 1 unless every step passed."""
 
 import argparse
 import os
@@ -55,7 +55,7 @@ def main():
         else:
             # The last line that gives a verdict, make's own lines aside
             own = [line.strip() for line in text if line.strip() and not line.startswith("make")]
-            words = re.compile(r"\b(PASS|FAIL|pass|fail|passed|failed)\b")
+            words = re.compile(r"\b(PASS|FAIL|OPEN|pass|fail|passed|failed)\b")
             verdicts = [line for line in own if words.search(line)]
             if own and words.search(own[-1]):
                 detail = own[-1]
@@ -63,7 +63,7 @@ def main():
                 detail = verdicts[-1] if verdicts else (own[-1] if own else "empty log")
             if code == "0":
                 verdict = "PASS"
-            elif step in mapped and mapped[step] in rows:
+            elif step in mapped and mapped[step] in rows and re.search(r"\bOPEN\b", detail):
                 verdict = f"open ({mapped[step]})"
             else:
                 verdict = "FAIL"

@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import re
 import pathlib
 import sys
 import tomllib
@@ -209,11 +210,42 @@ def summarize(folder, sessions, slice_report):
 # Clock window
 # ------------------------------------------------------------------------------
 
-def window(folder, sessions):
+FIGURE = r"([-+]?\d+\.\d)"
+
+
+def listed_window(pending, row, label):
+    """The window that row ROW of the pending file lists for LABEL, in the form
+    'LABEL: LOW..HIGH at SS, LOW..HIGH at FF', as {corner: (low, high)}."""
+    lines = [line for line in pathlib.Path(pending).read_text().splitlines()
+             if line.split(" ", 1)[0] == row]
+    if not label:
+        raise Unreadable("no layout named for the pending row's window")
+    if len(lines) != 1:
+        raise Unreadable(f"{pending}: {len(lines)} rows named {row}, 1 expected")
+    pattern = re.escape(label) + rf": {FIGURE}\.\.{FIGURE} at SS, {FIGURE}\.\.{FIGURE} at FF"
+    found = re.findall(pattern, lines[0])
+    if len(found) != 1:
+        raise Unreadable(f"{pending}: row {row} gives {len(found)} windows for '{label}', 1 expected")
+    values = [float(value) for value in found[0]]
+    return {"SS": (values[0], values[1]), "FF": (values[2], values[3])}
+
+
+def window(folder, sessions, pending=None, row_name=None, label=None):
+    """Exit 0 when every register pair across a slice boundary lies within the
+    limit. Otherwise the verdict is OPEN where each session's window lies at or
+    within the figures that the pending row lists for this layout, and FAIL
+    where one lies beyond them, or where no such row or figure is found."""
     folder = pathlib.Path(folder)
     rows = []
     misses = []
     faults = []
+    wider = []
+    listed = None
+    if pending:
+        try:
+            listed = listed_window(pending, row_name, label)
+        except (Unreadable, OSError) as error:
+            faults.append(str(error))
     for session in sessions:
         try:
             result = read_session(folder / f"{session}.tsv")
@@ -234,20 +266,43 @@ def window(folder, sessions):
                      str(len(result["window_miss"])),
                      result["window"][0][0]])
         misses += [f"{session}: {row[0]}" for row in result["window_miss"]]
+        if listed is not None and result["window_miss"]:
+            if corner not in listed:
+                faults.append(f"{session}: row {row_name} lists no window at {corner}")
+                continue
+            bound = listed[corner]
+            # Figures are compared as printed, to 0.1 ps.
+            if round(low, 1) < bound[0] or round(high, 1) > bound[1]:
+                wider.append(f"{session}: {text(low)}..{text(high)} lies beyond "
+                             f"{text(bound[0])}..{text(bound[1])} at {corner}")
     if rows:
         print_table("Clock window across the slice boundaries in ps",
                     ["mode", "corner", "pairs", "skew", "over", "verdict"], rows)
     print()
+    if listed is not None:
+        print(f"row {row_name} of the pending file, {label}: "
+              + ", ".join(f"{text(low)}..{text(high)} at {corner}" for corner, (low, high) in listed.items()))
     for line in faults:
         print(f"FAULT: {line}")
     for line in misses[:SHOWN]:
         print(f"WINDOW: {line}")
     if len(misses) > SHOWN:
         print(f"... and {len(misses) - SHOWN} more, listed in {folder}/*.tsv")
-    failed = faults or misses or not rows
-    print(f"clock window: {'FAIL' if failed else 'PASS'}, {len(misses)} blocks and directions over the limit"
-          f" in {len(rows)} sessions")
-    return 1 if failed else 0
+    for line in wider:
+        print(f"WIDER: {line}")
+    counts = f"{len(misses)} blocks and directions over the limit in {len(rows)} sessions"
+    if faults or not rows or wider:
+        beyond = f", {len(wider)} sessions beyond row {row_name}'s figures" if wider else ""
+        print(f"clock window: FAIL, {counts}{beyond}")
+        return 1
+    if misses:
+        if listed is None:
+            print(f"clock window: FAIL, {counts}")
+        else:
+            print(f"clock window: OPEN, {counts}, each at or within row {row_name}'s figures")
+        return 1
+    print(f"clock window: PASS, {counts}")
+    return 0
 
 
 # ------------------------------------------------------------------------------
@@ -266,6 +321,9 @@ def main():
     table.add_argument("sessions", nargs="+")
     windows = commands.add_parser("window")
     windows.add_argument("folder")
+    windows.add_argument("--pending", help="pending file whose row lists the window that may stand")
+    windows.add_argument("--row", default="flat_window")
+    windows.add_argument("--label", help="the layout's name in the row, such as 'revision A'")
     windows.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
 
@@ -273,7 +331,8 @@ def main():
         if arguments.command == "inputs":
             return check_inputs(arguments.signoff, arguments.configs)
         if arguments.command == "window":
-            return window(arguments.folder, arguments.sessions)
+            return window(arguments.folder, arguments.sessions,
+                          arguments.pending, arguments.row, arguments.label)
         return summarize(arguments.folder, arguments.sessions, arguments.slice_report)
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"FAULT: {error}")
