@@ -42,7 +42,7 @@ slice                 synthesis   28,688    Release 1.3 run record, section 4 (t
 slice                 placed      34,540    Release 1.3 run record, section 4
 top                   synthesis   13,472    Release 1.3 run record, section 4 (13,480
                                             with the eight slice instances)
-top                   placed      21,148    Release 1.3 run record, section 4 (21,156
+top                   placed      21,149    Release 1.4 run record, section 4 (21,157
                                             with the eight slice instances)
 eight slices and top  synthesis   242,976   8 x 28,688 + 13,472, from the same run
 ====================  ==========  ========  ==================================================

@@ -77,3 +77,16 @@ release-1.3,2026-12-28,1a9e373,top_b,flat,27.1,0.0,0.8,,,,,flat PASS; window -15
 release-1.3,2026-12-28,1a9e373,top_c,flat,27.1,0.0,0.8,,,,,flat PASS; window -15.8 to +17.6 ps SS and -17.3 to +17.1 ps FF against 15 ps
 release-1.3,2026-12-28,1a9e373,top_hs,flat,21.7,0.0,2.8,,,,,flat PASS; window -20.6 to +25.8 ps SS and -19.6 to +18.8 ps FF against 15 ps
 release-1.3,2026-12-28,d17adc5,top_hs,signoff,29.3,0.0,6.0,0,0,21403,229741,SIGNOFF PASS with the release bars at 0.8 ns; run again on the same build with synth_cells 13603 recorded; drop 0.97%; 469.22 mW
+trim,2026-12-28,3cc452c,top,trim,,,,,,,,slice clock trim on the detailed routes in two rounds before the hold ECO; flat window in OpenROAD's extraction -12.6..+14.7 ps SS and -15.7..+14.5 ps FF (as routed -15.4..+17.5 and -17.1..+16.8)
+trim,2026-12-28,3cc452c,top_hs,trim,,,,,,,,slice clock trim of the grade's top; flat window -20.2..+20.9 ps SS and -19.4..+18.1 ps FF (as routed -20.6..+25.8 and -19.6..+18.8)
+release-1.4,2026-12-29,63d9ffa,slice,signoff,43.2,0.0,8.6,0,0,34540,23441,SIGNOFF PASS with the release bars; whole run of make signoff; layout of release 1.3
+release-1.4,2026-12-29,63d9ffa,top,signoff,104.6,0.0,3.4,0,0,21157,229741,SIGNOFF PASS with the release bars; top with the slice clock trim; hold 3.4 ps is clk_rd at FF (scan_in[8])
+release-1.4,2026-12-29,63d9ffa,slice_b,signoff,34.6,0.0,7.7,0,0,34721,23441,SIGNOFF PASS with the release bars; ECO 300 cells of 345
+release-1.4,2026-12-29,63d9ffa,top_b,signoff,103.5,0.0,0.9,0,0,21195,229741,SIGNOFF PASS with the release bars; hold 0.9 ps on the scan link into passed_before[0]
+release-1.4,2026-12-29,63d9ffa,top_c,signoff,103.5,0.0,0.9,0,0,21195,229741,SIGNOFF PASS with the release bars; spare_converge_7_5 reconnected
+release-1.4,2026-12-29,63d9ffa,slice_hs,signoff,30.2,0.0,7.0,0,0,36008,23441,SIGNOFF PASS with the release bars at 0.8 ns
+release-1.4,2026-12-29,63d9ffa,top_hs,signoff,28.0,0.0,4.6,0,0,21404,229741,SIGNOFF PASS with the release bars at 0.8 ns; drop 0.97%; 469.24 mW
+release-1.4,2026-12-29,63d9ffa,top,flat,42.7,0.0,3.3,,,,,flat PASS; window -12.6 to +14.7 ps SS and -15.7 to +14.5 ps FF against 15 ps; within release 1.2's figures
+release-1.4,2026-12-29,63d9ffa,top_b,flat,27.1,0.0,0.9,,,,,flat PASS; window -12.9 to +14.8 ps SS and -15.9 to +14.9 ps FF against 15 ps; within release 1.2's figures
+release-1.4,2026-12-29,63d9ffa,top_c,flat,27.1,0.0,0.9,,,,,flat PASS; window -12.9 to +14.8 ps SS and -15.9 to +14.9 ps FF against 15 ps; within release 1.2's figures
+release-1.4,2026-12-29,63d9ffa,top_hs,flat,18.7,0.0,3.4,,,,,flat PASS; window -20.2 to +20.9 ps SS and -19.4 to +18.1 ps FF against 15 ps; within release 1.2's figures
