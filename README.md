@@ -266,9 +266,9 @@ with every run.
 
 CI (`.ci/run`) passed 27 of 27 steps with an empty `HOME` in 1,283 s on
 commit `63d9ffa`, in a fresh clone under `env -i`; its design and bench
-steps run on revisions A, B and C and on the grade. Release 1.3's `100dc26` passed 27 of 27, release
-1.2's commit `23218dd` 25 of 25, release 1.1's 22 of 22, release 1.0's 18 of
-18.
+steps run on revisions A, B and C and on the grade. Release 1.3's
+`100dc26` passed 27 of 27, release 1.2's commit `23218dd` 25 of 25, release
+1.1's 22 of 22, release 1.0's 18 of 18.
 
 ## Building
 
